@@ -1,0 +1,483 @@
+=====================================
+Moonbow-CSL curler segment linker
+=====================================
+
+The curler segment linker takes track segments from the drift chamber's segment receiver,
+fits a circle through the beam line to each one, bins the circle's center in a map, links
+segments whose centers fall together into candidates, sums each candidate's moments and refits
+the closed candidates into tracks. Low-momentum tracks curl for several turns, so one center
+collects segments from several superlayers, sectors and turns. The block is one flat level
+(``csl``) on IHP SG13G2 with fourteen 512x64 single-port SRAMs, closed at 127.2 MHz at the slow
+corner.
+
+This document is the block's specification. What is seen at the ports and registers, with the
+outcome wherever requests meet, is in the interface document (Moonbow-CSL interface, all
+sections). All numbers below are exact: the reference model and the RTL follow them bit for bit.
+
+Units
+=====
+
+Lengths (radial position, center coordinates, radius) are in r units of 0.25 mm. Azimuth is in
+1/8192 of a turn. The tangent angle is in units of pi/1024, so one unit of angle is four units of
+azimuth. Shifts written ``>>>`` are arithmetic (floor division by a power of two, also for
+negative numbers) and ``mod`` is the non-negative remainder.
+
+Data flow
+=========
+
+.. table:: Units of the core pipeline
+
+   ============== ===========================================================================
+   unit           function
+   ============== ===========================================================================
+   seg_in         input register at the west pins, slot alignment, window numbering,
+                  resynchronisation after reset, per-window configuration capture
+   seg_fit        circle through the beam line, center bin and sub-bin, nine moment terms
+   map_link       reads the 2x2 quad of bins, links to the best live candidate or opens one,
+                  writes the segment's own bin back (first recurrence)
+   cand_accum     reads the candidate's 320-bit entry, adds the terms, writes back (second
+                  recurrence); owns tables A and B
+   refit_drain    reads a closed table in candidate order and hands entries to the engines
+   refit_engine   algebraic circle fit from the nine sums, one candidate per eight clocks;
+                  ``ENGINES`` copies
+   trk_out        orders results, adds each window's marker, drives the track stream
+   ahb_regs       AHB-Lite slave with configuration and counters (fabric clock)
+   cdc_cfg        configuration into the core by request/acknowledge
+   cdc_stat       core counters and their snapshot to the fabric by request/acknowledge
+   ============== ===========================================================================
+
+A segment moves down the pipeline as a token. Every token carries its window number, its
+window's first and last marks, its kind and its window's configuration, so no stage switches
+on a global signal at a window boundary. Dropped segments still travel as tokens, so a dropped
+last segment still closes its window.
+
+Segment word
+============
+
+.. table:: seg_data
+
+   ======== =========== =============================================================
+   bits     field       meaning
+   ======== =========== =============================================================
+   [39]     last        last segment of its window
+   [38:35]  superlayer  0 to 8; 9 to 15 are dropped and counted
+   [34:22]  azimuth     azimuth of the segment, unsigned, 8192 per turn
+   [21:12]  angle       tangent angle to the radial direction, signed, pi/1024 per unit
+   [11:0]   radius      radial position, unsigned, r units
+   ======== =========== =============================================================
+
+Segments arrive on a valid-only stream, at most one every two core clocks, with no
+back-pressure. A window is the run of segments up to and including one with ``last`` set. The
+receiver sends windows of up to 1,024 clocks.
+
+Windows at the input
+====================
+
+The window number is an 8-bit count, 0 after core reset, incremented after each segment that
+has ``last`` set. The window tag is its low three bits.
+
+The pipeline works in two-clock slots. A slot phase toggles every clock from reset, and tokens
+enter the pipeline only on one phase. A segment that arrives on the other phase waits one clock
+in a one-entry skid register. Because arrivals are at least two clocks apart, one entry is
+enough.
+
+A window takes the configuration in force when its first segment is received. The weights are
+used at the fit, the minimum count and the determinant threshold at the drain and the engines.
+A configuration transfer that completes later takes effect at the next window's first segment.
+
+After a core reset the block does not know where the receiver is within a window, because the
+segment word has no start mark. So the first window after a core reset is always discarded: its
+segments are counted and dropped, and only its last segment passes on, as a discard token that
+closes the window and gets it reported with drop reason resync. The same happens to any window
+whose first segment arrives before a configuration has been loaded since the core reset.
+
+Fit
+===
+
+The fit places the center of the circle through the beam line that passes through the segment
+with the segment's direction. With radial position r and tangent angle a to the radial direction,
+the radius is r/(2 sin a) and the center lies at azimuth phi + pi/2 - a. A negative angle gives a
+negative radius, which we fold into the azimuth by adding half a turn.
+
+Two tables are used. Both are generated from the formulas below (the RTL's by a script, the
+reference model's by its own code).
+
+* ``COS[i] = floor(16383 cos(2 pi i / 1024) + 0.5)`` for i = 0 to 1023, and
+  ``SIN(i) = COS[(i - 256) mod 1024]``.
+* ``INV2S[k] = min(65535, floor(2048 / sin(k pi / 1024) + 0.5))`` for k = 1 to 512.
+
+Center and bin:
+
+* An angle of 0 is a radial segment, whose center is at infinity. The token becomes an outside
+  token.
+* ``phi_c = (phi + 2048 - 4a + (a < 0 ? 4096 : 0)) mod 8192``
+* ``R = (r * INV2S[|a|]) >> 12``. R of 1,024 or more is outside the map and the token becomes an
+  outside token.
+* Bin x is ``phi_c >> 6`` (128 bins of 64 azimuth units), bin y is ``R >> 4`` (64 bins of 16 r
+  units, so the map covers center radii below 256 mm). The sub-bin halves are
+  ``(phi_c >> 5) & 1`` and ``(R >> 3) & 1``.
+
+Position p and tangent t:
+
+* ``px = (r * COS[phi >> 3]) >>> 14`` and ``py = (r * SIN(phi >> 3)) >>> 14``
+* ``tx = COS[it] >>> 7`` and ``ty = SIN(it) >>> 7`` with ``it = ((phi + 4a) mod 8192) >> 3``
+
+Moment terms, with w the weight of the segment's superlayer (0 to 15), ``pp = px^2 + py^2`` and
+``tp = tx px + ty py``:
+
+.. table:: Moment terms
+
+   ====== ================================================= ==============
+   term   value                                             sum
+   ====== ================================================= ==============
+   T0     ``w``                                             weight
+   T1     ``(w px px) >>> 6``                               xx of w p p^T
+   T2     ``(w px py) >>> 6``                               xy of w p p^T
+   T3     ``(w py py) >>> 6``                               yy of w p p^T
+   T4     ``(w tx tx) << 3``                                xx of w t t^T
+   T5     ``(w tx ty) << 3``                                xy of w t t^T
+   T6     ``(w ty ty) << 3``                                yy of w t t^T
+   T7     ``(w (2 px pp + 2048 tx tp)) >>> 20``             x of the right-hand side
+   T8     ``(w (2 py pp + 2048 ty tp)) >>> 20``             y of the right-hand side
+   ====== ================================================= ==============
+
+Every term stays below 2^23 in magnitude, so 512 of them fit a 33-bit sum. The intermediate
+products need up to 44 bits. Outside tokens compute their terms too, because they open a
+candidate of their own.
+
+Why these sums: a circle through the beam line with center c satisfies ``2 p.c = |p|^2`` at each
+segment, and the center lies on the segment's normal, so ``t.c = t.p``. The least-squares
+solution of both equations over the candidate's segments, with the tangent equation weighted by a
+fixed length k, is ``M c = b`` with ``M = sum w (4 p p^T + k t t^T)`` and
+``b = sum w (2 p |p|^2 + k t (t.p))``. The scale factors above make ``M = 256 (S1..S3 + S4..S6)``
+and ``b = 2^20 (S7, S8)`` with ``k = 2048 * 16129`` in position units squared, which weighs the
+tangent equation about like the position one for a segment 2,000 r units out. One segment fixes
+the center already, so the fit never goes singular for one- or two-segment candidates, except for
+a radial segment.
+
+Center map and link
+===================
+
+The map has 128 x 64 bins. Bin x wraps around the azimuth, bin y does not. A bin holds 16 bits:
+
+.. table:: Bin
+
+   ========= ===========================
+   bits      field
+   ========= ===========================
+   [15:7]    candidate index
+   [6:3]     occupancy, saturating at 15
+   [2:0]     window tag
+   ========= ===========================
+
+Four banks hold the map, bank ``2 (y & 1) + (x & 1)``, so any 2x2 neighbourhood reads one bin
+from each bank in one access. Within a bank, the word address is ``{x >> 3, y >> 1}`` (9 bits,
+``x >> 3`` in the high four) and the lane is ``(x >> 1) & 3``, in word bits ``[16L+15:16L]``.
+A flip-flop array holds one flag per word (2,048 in all) and the window number the flags
+belong to.
+
+The quad of a token with bin (bx, by) and halves (hx, hy) is P0 = (bx, by), P1 = (xn, by),
+P2 = (bx, yn) and P3 = (xn, yn), with ``xn = (bx + (hx ? 1 : -1)) mod 128`` and
+``yn = by + (hy ? 1 : -1)``. A bin is live when y is within 0 to 63, its word's flag is set,
+its occupancy is not zero and its tag equals the token's window tag.
+
+When a window's first token reaches the map stage, all flags are cleared, the flag window is set
+to the token's window and the candidate count restarts at 0. The link decision for a normal token:
+
+1. Among the live bins of the quad, the one with the highest occupancy wins, and a tie goes to
+   the lowest position (P0 first). Its candidate index is taken.
+2. With no live bin, the token opens candidate ``next_cand``, if fewer than 512 are open.
+   Otherwise the token is dropped and counted (table full) and nothing is written.
+3. The own bin's word is written whole: the own lane gets the candidate, occupancy
+   ``own live ? min(15, occupancy + 1) : 1`` and the window tag. The other three lanes keep their
+   contents when the word's flag is set, and are written as zero when it is not. The write sets the
+   word's flag only if the token's window equals the flag window.
+
+An outside token opens a candidate without touching the map. Bad-superlayer and discard tokens do
+nothing here, except that a first mark still opens the window. The last token of a window
+carries the window's final candidate count (0 to 512).
+
+As a result, a bin is live exactly when it has been written by a token of the current window. The
+tag and the flag rule together keep that true when the last write of the previous window lands
+after the flags were cleared, and the nonzero occupancy keeps zeroed bins dead in windows whose
+tag is 0.
+
+Slot schedule of the map
+------------------------
+
+An SRAM read at the slow corner takes 6.4 to 6.6 ns, so every SRAM output goes straight into a
+flip-flop beside its pins and every SRAM input comes from a flip-flop through at most a 2:1 mux.
+Edges are numbered from the token's map read.
+
+.. table:: Map recurrence
+
+   ====== ==========================================================
+   edge   action for token n
+   ====== ==========================================================
+   0      read the four banks
+   1      read data captured beside the SRAM pins
+   1 - 2  link decision, one full clock
+   2      decision and write word registered; token n+1 reads
+   3      own word written
+   ====== ==========================================================
+
+Token n+1 reads at edge 2, before n's write at edge 3. When its word in a bank is the word n
+writes (same bank, address and window), it takes n's write data from a one-deep forward register
+in place of the read data. Token n-1 wrote at edge 1, before n+1's read, so one level is enough.
+The flags are flip-flops and n's flag is set by the time n+1 decides.
+
+Candidate tables
+================
+
+Two tables, A and B, each of five SRAMs, hold 512 entries of 320 bits. Slice i holds entry bits
+64i + 63 to 64i.
+
+.. table:: Table entry
+
+   ============ ============================================
+   bits         field
+   ============ ============================================
+   [32:0]       S0, sum of T0
+   [65:33]      S1
+   [98:66]      S2
+   [131:99]     S3 (straddles slices 1 and 2)
+   [164:132]    S4
+   [197:165]    S5
+   [230:198]    S6
+   [263:231]    S7 (straddles slices 3 and 4)
+   [296:264]    S8
+   [306:297]    segment count, saturating at 1,023
+   [315:307]    superlayer mask
+   [319:316]    zero
+   ============ ============================================
+
+Sums are 33-bit two's complement and wrap. S3 and S7 cross between macro pairs in different
+channels, so their carries are budgeted by name in the timing reports.
+
+Binding: a window's first token, at this stage, takes the table other than the one the last bound
+window took (A after reset). If that table is still being read by the drain, the whole window is
+dropped with reason busy and counted, and none of its tokens touches a table. The next window again
+tries the table other than the last bound one. A window whose first token is a discard token is
+dropped with reason resync.
+
+Update of a normal or outside token: a new candidate's entry becomes its terms (sign-extended),
+count 1 and the superlayer's mask bit, ignoring the read data, so a table needs no clearing.
+An existing candidate adds the terms, increments the count and ORs the mask bit.
+
+.. table:: Table recurrence (edges of the map schedule)
+
+   ====== ==========================================================
+   edge   action for token n
+   ====== ==========================================================
+   3      read the five slices
+   4      read data captured
+   4 - 5  add, one full clock
+   5      new entry registered; token n+1 reads
+   6      entry written
+   ====== ==========================================================
+
+Token n+1 takes n's new entry from a one-deep forward register when the candidate and window
+match. After a window's last token has been written, the window's record (window number, table,
+candidate count, drop reason, minimum count and determinant threshold) goes to the drain.
+
+Drain and refit
+===============
+
+Windows are drained strictly in order. For a bound window the drain reads entries 0 to N-1 one per
+clock, from the clock after the window's last write. Entries below the window's minimum count are
+skipped. The others go to the engines in a fixed rotation through a holding register in each
+engine, and the drain waits when the next engine's holding register is full. The table is free
+once its last entry has been read.
+
+Refit of one entry, exact:
+
+1. ``m11 = S1 + S4``, ``m12 = S2 + S5``, ``m22 = S3 + S6`` (34 bits).
+2. sM is the least s from 0 to 18 for which m11, m12 and m22 shifted right by s all lie within
+   -32,768 to 32,767; a11, a12 and a22 are the shifted values. sB is the same for S7 and S8,
+   giving g1 and g2.
+3. ``det = a11 a22 - a12^2``. If det is below ``max(det_min, 1)`` the candidate is singular: it is
+   sent with center 0 and radius 0, and counted.
+4. ``nx = a22 g1 - a12 g2`` and ``ny = a11 g2 - a12 g1``.
+5. With L the position of det's leading one and ``e = L - 15``, det is normalised to
+   ``dn = det >> e`` (or ``det << -e``), between 32,768 and 65,535, and ``q = floor(2^31 / dn)``.
+6. With ``sh = 19 + e + sM - sB``, each of nx and ny is multiplied by q and shifted right by sh
+   (left by -sh when negative), then clamped to 16 bits signed, giving cx and cy.
+7. ``radius = min(16383, floor(sqrt(cx^2 + cy^2)))``.
+
+Example: one segment of weight 1 at r = 1000, phi = 0, a = 256 (45 degrees). The true circle has
+center (500, 500) and radius 707. The fit gives px = 999, py = 0, tx = ty = 90, T1 = 15,593,
+T4 = T5 = T6 = 64,800, T7 = 17,706, T8 = 15,804, then sM = 2, sB = 0, det = 63,147,600, e = 10,
+dn = 61,667, q = 34,824 and sh = 31, so cx = 499, cy = 499 and radius 705.
+
+Each engine takes one candidate every eight clocks. ``ENGINES`` engines together take one every
+8/ENGINES clocks, so four match the segment rate.
+
+Track stream
+============
+
+.. table:: Track word
+
+   ========= =========================================================
+   bits      field
+   ========= =========================================================
+   [63:48]   center x, signed, r units
+   [47:32]   center y, signed, r units
+   [31:18]   radius, r units
+   [17:9]    superlayer mask
+   [8:0]     segment count, saturating at 511
+   ========= =========================================================
+
+Tracks leave in candidate order within a window and windows leave in order. After a window's last
+track comes one marker word, whose count field is 0:
+
+.. table:: Marker word
+
+   ========= =========================================================
+   bits      field
+   ========= =========================================================
+   [63:56]   window number
+   [55:46]   tracks sent in the window
+   [45:44]   drop reason: 0 none, 1 busy (no free table), 2 resync
+   [43:0]    zero
+   ========= =========================================================
+
+A dropped window sends only its marker, so the receiver sees every window.
+
+Limits and overload
+===================
+
+* Table full: a segment that needs a new candidate when 512 are open is dropped and counted.
+  Segments that join existing candidates are still taken, so a window may hold more than 512
+  segments (only with windows longer than 1,024 clocks). Counts saturate at 1,023 in the table and
+  511 in the track word.
+* Dropped segments: a bad superlayer or a full table drops the segment but not its window marks.
+* No free table: a window whose table is still being drained when its first token reaches the
+  accumulate stage is dropped whole, decided once at its first token.
+* Drain deadline: with back-to-back windows of 1,024 clocks and ``trk_ready`` high, a table is
+  filled for 1,024 clocks and drained while the other table fills. The drain has to free it before
+  the window after next reaches the accumulate stage. With four engines the engines take one
+  candidate every two clocks, exactly the segment rate, and the read-ahead into one holding register
+  per engine frees the table about eight entries (16 clocks) before the last candidate starts in
+  its engine, which gives the margin. A window can only be dropped for lack of a table when
+  ``trk_ready`` has held the stream back or when a window shorter than 1,024 clocks follows one with
+  many candidates (a short window brings the window after it forward before the drain is done).
+
+Configuration and counters
+==========================
+
+The register map is in the interface document. The configuration holds nine 4-bit superlayer
+weights, the minimum count (9 bits) and the determinant threshold (16 bits), 61 bits in all. It
+lives in shadow registers on the fabric clock and crosses into the core as a whole.
+
+Clocks, resets and crossings
+============================
+
+.. table:: Clocks
+
+   ============ ========== =========================================================
+   clock        frequency  domain
+   ============ ========== =========================================================
+   core_clk     127.2 MHz  the whole pipeline, counters, core side of the crossings
+   fabric_clk   50 MHz     AHB-Lite slave, shadow registers, fabric side
+   ============ ========== =========================================================
+
+The clocks are asynchronous. Configuration crosses by a four-phase request/acknowledge: the
+fabric holds the 61-bit data register stable while the request is up, and the core copies it only
+on a completed request. A transfer starts after every configuration write (one more if a write
+comes during a transfer) and whenever the core reports that it has no configuration (a core flag,
+set by core reset and cleared by a completed transfer, synchronised into the fabric domain). That
+reloads the shadow after every core reset, also when both resets overlap. Counters cross out as a
+snapshot that an AHB read requests. The data registers of both crossings have no reset. A receiver
+ignores a request while the sender's reset, synchronised into its own domain, is asserted. Every
+single-bit crossing uses a two-flop synchroniser.
+
+``core_rst_n`` is asserted asynchronously and released through a two-flop synchroniser in the
+core domain. ``fabric_rst_n`` is the AHB bus reset, shared with the bridge. The bridge releases it
+synchronously to ``fabric_clk``, so the fabric domain uses it directly, with recovery and removal
+timed against ``fabric_clk``. A release synchroniser there would let the bridge start a transfer
+one or two clocks before the slave leaves reset.
+
+.. table:: Resets
+
+   ================== ================================================================
+   reset              effect of this reset alone
+   ================== ================================================================
+   core_rst_n         pipeline, map flags, tables' state and counters cleared; the core
+                      is unsynchronised and unconfigured; ``seg_valid`` ignored and
+                      ``trk_valid`` low; configuration writes wait in the shadow; counter
+                      reads end with ERROR
+   fabric_rst_n       shadow registers to their reset values; the core keeps running on
+                      its last configuration; no address phase is sampled and
+                      ``ahb_hreadyout`` is high
+   ================== ================================================================
+
+No transfer is started by the fabric reset or its release, so software writes the configuration
+again after a fabric reset. Each reset must be held for at least four cycles of each clock, 80 ns
+at the nominal clocks. That covers the two-flop synchroniser of the reset status into the other
+domain plus one cycle for the receiver to abandon a handshake, in the slower clock.
+
+Scan and test
+=============
+
+Full scan: every flip-flop becomes a scan flop after the floorplan, and chains are stitched by
+location after global placement. There are 16 chains: chains 0 to 14 hold ``core_clk`` flops and
+chain 15 the ``fabric_clk`` flops. No chain ends on a synchroniser's first stage. In the shift
+mode both clocks run at 25 MHz with ``scan_en`` and ``test_mode`` high. The clock gates are forced
+open by their test enable (``scan_en`` or ``test_mode``) and ``test_mode`` bypasses the core reset
+synchroniser.
+
+Timing budgets
+==============
+
+.. table:: Budgets at the slow corner (1.08 V, 125 C, 5% OCV)
+
+   ====================================== ==============================================
+   path                                   budget
+   ====================================== ==============================================
+   SRAM read to capture flip-flop         6.6 ns clock-to-output, about 0.4 ns left
+   link decision, table add               one full clock each
+   ``seg_data`` to first flip-flop        7.861 - 3.5 - 0.24 = 4.1 ns
+   output register to ``trk_*``           7.861 - 3.1 - 0.24 = 4.5 ns
+   ``trk_ready``                          4.1 ns, into the skid control only
+   AHB in and out                         11 ns of the 20 ns period
+   SRAM inputs, hold                      0.85 to 1.05 ns at slow, 0.3 to 0.4 ns at fast
+   engine arithmetic                      about 6.5 ns a stage
+   ====================================== ==============================================
+
+Port drivers and loads are not given by the limits, so we state them here: every input is driven
+by an sg13g2_buf_4 and every output drives 10 fF. In the shift mode, ``scan_in`` and ``scan_out``
+have 10 ns of input and output delay against their chain's clock.
+
+Floorplan
+=========
+
+Metal5 is horizontal and the SRAMs block Metal1 to Metal4, so no signal crosses a macro from south
+to north. The macros therefore sit in horizontal rows with channels between them. The block has a
+west zone (``seg_in``, ``seg_fit``, and ``ahb_regs`` with the crossings at its south end), a macro
+zone of two macro columns with a 40 um gap for the clock trunk, and an east zone for the drain, the
+engines and ``trk_out``.
+
+.. table:: Macro rows, south to north
+
+   ====== =============== ======== ===================================
+   row    macros          pins     channel faced
+   ====== =============== ======== ===================================
+   R1     map banks 0, 1  north    C1 (map_link and the flag array)
+   R2     map banks 2, 3  south    C1
+   R3     A0, B0          north    C2
+   R4     A1, B1          south    C2
+   R5     A2, B2          north    C3
+   R6     A3, B3          south    C3
+   R7     A4, B4          north    C4 at the north edge
+   ====== =============== ======== ===================================
+
+Table A takes the west column and table B the east one, so slice i of both tables faces the same
+channel with its accumulate logic between them. The sizes of the outline, zones and channels are
+derived by the floorplan script from the synthesised netlist, and are recorded in the run records.
+
+Sizing
+======
+
+``ENGINES`` sets the size: planned 4, accepted 2 to 5. It is chosen from the first full synthesis
+so that the placed instance count comes nearest to 114,000, and the choice is recorded here with
+the run that made it.
