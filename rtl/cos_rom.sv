@@ -5,1040 +5,1035 @@ module cos_rom (
   output logic signed [14:0] data
 );
 
-  logic signed [14:0] value;
-
-  always_comb begin
-    unique case (addr)
-      10'd0: value = 15'sd16383;
-      10'd1: value = 15'sd16383;
-      10'd2: value = 15'sd16382;
-      10'd3: value = 15'sd16380;
-      10'd4: value = 15'sd16378;
-      10'd5: value = 15'sd16375;
-      10'd6: value = 15'sd16372;
-      10'd7: value = 15'sd16368;
-      10'd8: value = 15'sd16363;
-      10'd9: value = 15'sd16358;
-      10'd10: value = 15'sd16352;
-      10'd11: value = 15'sd16346;
-      10'd12: value = 15'sd16339;
-      10'd13: value = 15'sd16331;
-      10'd14: value = 15'sd16323;
-      10'd15: value = 15'sd16314;
-      10'd16: value = 15'sd16304;
-      10'd17: value = 15'sd16294;
-      10'd18: value = 15'sd16283;
-      10'd19: value = 15'sd16272;
-      10'd20: value = 15'sd16260;
-      10'd21: value = 15'sd16247;
-      10'd22: value = 15'sd16234;
-      10'd23: value = 15'sd16220;
-      10'd24: value = 15'sd16206;
-      10'd25: value = 15'sd16191;
-      10'd26: value = 15'sd16175;
-      10'd27: value = 15'sd16159;
-      10'd28: value = 15'sd16142;
-      10'd29: value = 15'sd16124;
-      10'd30: value = 15'sd16106;
-      10'd31: value = 15'sd16088;
-      10'd32: value = 15'sd16068;
-      10'd33: value = 15'sd16048;
-      10'd34: value = 15'sd16028;
-      10'd35: value = 15'sd16007;
-      10'd36: value = 15'sd15985;
-      10'd37: value = 15'sd15963;
-      10'd38: value = 15'sd15940;
-      10'd39: value = 15'sd15916;
-      10'd40: value = 15'sd15892;
-      10'd41: value = 15'sd15867;
-      10'd42: value = 15'sd15842;
-      10'd43: value = 15'sd15816;
-      10'd44: value = 15'sd15790;
-      10'd45: value = 15'sd15762;
-      10'd46: value = 15'sd15735;
-      10'd47: value = 15'sd15706;
-      10'd48: value = 15'sd15678;
-      10'd49: value = 15'sd15648;
-      10'd50: value = 15'sd15618;
-      10'd51: value = 15'sd15587;
-      10'd52: value = 15'sd15556;
-      10'd53: value = 15'sd15524;
-      10'd54: value = 15'sd15492;
-      10'd55: value = 15'sd15459;
-      10'd56: value = 15'sd15425;
-      10'd57: value = 15'sd15391;
-      10'd58: value = 15'sd15356;
-      10'd59: value = 15'sd15321;
-      10'd60: value = 15'sd15285;
-      10'd61: value = 15'sd15249;
-      10'd62: value = 15'sd15212;
-      10'd63: value = 15'sd15174;
-      10'd64: value = 15'sd15136;
-      10'd65: value = 15'sd15097;
-      10'd66: value = 15'sd15058;
-      10'd67: value = 15'sd15018;
-      10'd68: value = 15'sd14977;
-      10'd69: value = 15'sd14936;
-      10'd70: value = 15'sd14895;
-      10'd71: value = 15'sd14853;
-      10'd72: value = 15'sd14810;
-      10'd73: value = 15'sd14767;
-      10'd74: value = 15'sd14723;
-      10'd75: value = 15'sd14679;
-      10'd76: value = 15'sd14634;
-      10'd77: value = 15'sd14588;
-      10'd78: value = 15'sd14542;
-      10'd79: value = 15'sd14496;
-      10'd80: value = 15'sd14449;
-      10'd81: value = 15'sd14401;
-      10'd82: value = 15'sd14353;
-      10'd83: value = 15'sd14304;
-      10'd84: value = 15'sd14255;
-      10'd85: value = 15'sd14205;
-      10'd86: value = 15'sd14154;
-      10'd87: value = 15'sd14104;
-      10'd88: value = 15'sd14052;
-      10'd89: value = 15'sd14000;
-      10'd90: value = 15'sd13948;
-      10'd91: value = 15'sd13895;
-      10'd92: value = 15'sd13841;
-      10'd93: value = 15'sd13787;
-      10'd94: value = 15'sd13733;
-      10'd95: value = 15'sd13678;
-      10'd96: value = 15'sd13622;
-      10'd97: value = 15'sd13566;
-      10'd98: value = 15'sd13509;
-      10'd99: value = 15'sd13452;
-      10'd100: value = 15'sd13394;
-      10'd101: value = 15'sd13336;
-      10'd102: value = 15'sd13278;
-      10'd103: value = 15'sd13219;
-      10'd104: value = 15'sd13159;
-      10'd105: value = 15'sd13099;
-      10'd106: value = 15'sd13038;
-      10'd107: value = 15'sd12977;
-      10'd108: value = 15'sd12915;
-      10'd109: value = 15'sd12853;
-      10'd110: value = 15'sd12791;
-      10'd111: value = 15'sd12728;
-      10'd112: value = 15'sd12664;
-      10'd113: value = 15'sd12600;
-      10'd114: value = 15'sd12536;
-      10'd115: value = 15'sd12471;
-      10'd116: value = 15'sd12405;
-      10'd117: value = 15'sd12339;
-      10'd118: value = 15'sd12273;
-      10'd119: value = 15'sd12206;
-      10'd120: value = 15'sd12139;
-      10'd121: value = 15'sd12071;
-      10'd122: value = 15'sd12003;
-      10'd123: value = 15'sd11934;
-      10'd124: value = 15'sd11865;
-      10'd125: value = 15'sd11796;
-      10'd126: value = 15'sd11726;
-      10'd127: value = 15'sd11655;
-      10'd128: value = 15'sd11585;
-      10'd129: value = 15'sd11513;
-      10'd130: value = 15'sd11441;
-      10'd131: value = 15'sd11369;
-      10'd132: value = 15'sd11297;
-      10'd133: value = 15'sd11224;
-      10'd134: value = 15'sd11150;
-      10'd135: value = 15'sd11076;
-      10'd136: value = 15'sd11002;
-      10'd137: value = 15'sd10927;
-      10'd138: value = 15'sd10852;
-      10'd139: value = 15'sd10777;
-      10'd140: value = 15'sd10701;
-      10'd141: value = 15'sd10625;
-      10'd142: value = 15'sd10548;
-      10'd143: value = 15'sd10471;
-      10'd144: value = 15'sd10393;
-      10'd145: value = 15'sd10315;
-      10'd146: value = 15'sd10237;
-      10'd147: value = 15'sd10158;
-      10'd148: value = 15'sd10079;
-      10'd149: value = 15'sd10000;
-      10'd150: value = 15'sd9920;
-      10'd151: value = 15'sd9840;
-      10'd152: value = 15'sd9759;
-      10'd153: value = 15'sd9678;
-      10'd154: value = 15'sd9597;
-      10'd155: value = 15'sd9515;
-      10'd156: value = 15'sd9433;
-      10'd157: value = 15'sd9351;
-      10'd158: value = 15'sd9268;
-      10'd159: value = 15'sd9185;
-      10'd160: value = 15'sd9102;
-      10'd161: value = 15'sd9018;
-      10'd162: value = 15'sd8934;
-      10'd163: value = 15'sd8850;
-      10'd164: value = 15'sd8765;
-      10'd165: value = 15'sd8680;
-      10'd166: value = 15'sd8594;
-      10'd167: value = 15'sd8509;
-      10'd168: value = 15'sd8423;
-      10'd169: value = 15'sd8336;
-      10'd170: value = 15'sd8249;
-      10'd171: value = 15'sd8162;
-      10'd172: value = 15'sd8075;
-      10'd173: value = 15'sd7988;
-      10'd174: value = 15'sd7900;
-      10'd175: value = 15'sd7811;
-      10'd176: value = 15'sd7723;
-      10'd177: value = 15'sd7634;
-      10'd178: value = 15'sd7545;
-      10'd179: value = 15'sd7456;
-      10'd180: value = 15'sd7366;
-      10'd181: value = 15'sd7276;
-      10'd182: value = 15'sd7186;
-      10'd183: value = 15'sd7095;
-      10'd184: value = 15'sd7005;
-      10'd185: value = 15'sd6914;
-      10'd186: value = 15'sd6822;
-      10'd187: value = 15'sd6731;
-      10'd188: value = 15'sd6639;
-      10'd189: value = 15'sd6547;
-      10'd190: value = 15'sd6455;
-      10'd191: value = 15'sd6362;
-      10'd192: value = 15'sd6270;
-      10'd193: value = 15'sd6177;
-      10'd194: value = 15'sd6083;
-      10'd195: value = 15'sd5990;
-      10'd196: value = 15'sd5896;
-      10'd197: value = 15'sd5802;
-      10'd198: value = 15'sd5708;
-      10'd199: value = 15'sd5614;
-      10'd200: value = 15'sd5519;
-      10'd201: value = 15'sd5425;
-      10'd202: value = 15'sd5330;
-      10'd203: value = 15'sd5234;
-      10'd204: value = 15'sd5139;
-      10'd205: value = 15'sd5044;
-      10'd206: value = 15'sd4948;
-      10'd207: value = 15'sd4852;
-      10'd208: value = 15'sd4756;
-      10'd209: value = 15'sd4659;
-      10'd210: value = 15'sd4563;
-      10'd211: value = 15'sd4466;
-      10'd212: value = 15'sd4370;
-      10'd213: value = 15'sd4273;
-      10'd214: value = 15'sd4175;
-      10'd215: value = 15'sd4078;
-      10'd216: value = 15'sd3981;
-      10'd217: value = 15'sd3883;
-      10'd218: value = 15'sd3785;
-      10'd219: value = 15'sd3688;
-      10'd220: value = 15'sd3590;
-      10'd221: value = 15'sd3491;
-      10'd222: value = 15'sd3393;
-      10'd223: value = 15'sd3295;
-      10'd224: value = 15'sd3196;
-      10'd225: value = 15'sd3098;
-      10'd226: value = 15'sd2999;
-      10'd227: value = 15'sd2900;
-      10'd228: value = 15'sd2801;
-      10'd229: value = 15'sd2702;
-      10'd230: value = 15'sd2603;
-      10'd231: value = 15'sd2503;
-      10'd232: value = 15'sd2404;
-      10'd233: value = 15'sd2304;
-      10'd234: value = 15'sd2205;
-      10'd235: value = 15'sd2105;
-      10'd236: value = 15'sd2005;
-      10'd237: value = 15'sd1906;
-      10'd238: value = 15'sd1806;
-      10'd239: value = 15'sd1706;
-      10'd240: value = 15'sd1606;
-      10'd241: value = 15'sd1506;
-      10'd242: value = 15'sd1406;
-      10'd243: value = 15'sd1305;
-      10'd244: value = 15'sd1205;
-      10'd245: value = 15'sd1105;
-      10'd246: value = 15'sd1005;
-      10'd247: value = 15'sd904;
-      10'd248: value = 15'sd804;
-      10'd249: value = 15'sd703;
-      10'd250: value = 15'sd603;
-      10'd251: value = 15'sd503;
-      10'd252: value = 15'sd402;
-      10'd253: value = 15'sd302;
-      10'd254: value = 15'sd201;
-      10'd255: value = 15'sd101;
-      10'd256: value = 15'sd0;
-      10'd257: value = -15'sd101;
-      10'd258: value = -15'sd201;
-      10'd259: value = -15'sd302;
-      10'd260: value = -15'sd402;
-      10'd261: value = -15'sd503;
-      10'd262: value = -15'sd603;
-      10'd263: value = -15'sd703;
-      10'd264: value = -15'sd804;
-      10'd265: value = -15'sd904;
-      10'd266: value = -15'sd1005;
-      10'd267: value = -15'sd1105;
-      10'd268: value = -15'sd1205;
-      10'd269: value = -15'sd1305;
-      10'd270: value = -15'sd1406;
-      10'd271: value = -15'sd1506;
-      10'd272: value = -15'sd1606;
-      10'd273: value = -15'sd1706;
-      10'd274: value = -15'sd1806;
-      10'd275: value = -15'sd1906;
-      10'd276: value = -15'sd2005;
-      10'd277: value = -15'sd2105;
-      10'd278: value = -15'sd2205;
-      10'd279: value = -15'sd2304;
-      10'd280: value = -15'sd2404;
-      10'd281: value = -15'sd2503;
-      10'd282: value = -15'sd2603;
-      10'd283: value = -15'sd2702;
-      10'd284: value = -15'sd2801;
-      10'd285: value = -15'sd2900;
-      10'd286: value = -15'sd2999;
-      10'd287: value = -15'sd3098;
-      10'd288: value = -15'sd3196;
-      10'd289: value = -15'sd3295;
-      10'd290: value = -15'sd3393;
-      10'd291: value = -15'sd3491;
-      10'd292: value = -15'sd3590;
-      10'd293: value = -15'sd3688;
-      10'd294: value = -15'sd3785;
-      10'd295: value = -15'sd3883;
-      10'd296: value = -15'sd3981;
-      10'd297: value = -15'sd4078;
-      10'd298: value = -15'sd4175;
-      10'd299: value = -15'sd4273;
-      10'd300: value = -15'sd4370;
-      10'd301: value = -15'sd4466;
-      10'd302: value = -15'sd4563;
-      10'd303: value = -15'sd4659;
-      10'd304: value = -15'sd4756;
-      10'd305: value = -15'sd4852;
-      10'd306: value = -15'sd4948;
-      10'd307: value = -15'sd5044;
-      10'd308: value = -15'sd5139;
-      10'd309: value = -15'sd5234;
-      10'd310: value = -15'sd5330;
-      10'd311: value = -15'sd5425;
-      10'd312: value = -15'sd5519;
-      10'd313: value = -15'sd5614;
-      10'd314: value = -15'sd5708;
-      10'd315: value = -15'sd5802;
-      10'd316: value = -15'sd5896;
-      10'd317: value = -15'sd5990;
-      10'd318: value = -15'sd6083;
-      10'd319: value = -15'sd6177;
-      10'd320: value = -15'sd6270;
-      10'd321: value = -15'sd6362;
-      10'd322: value = -15'sd6455;
-      10'd323: value = -15'sd6547;
-      10'd324: value = -15'sd6639;
-      10'd325: value = -15'sd6731;
-      10'd326: value = -15'sd6822;
-      10'd327: value = -15'sd6914;
-      10'd328: value = -15'sd7005;
-      10'd329: value = -15'sd7095;
-      10'd330: value = -15'sd7186;
-      10'd331: value = -15'sd7276;
-      10'd332: value = -15'sd7366;
-      10'd333: value = -15'sd7456;
-      10'd334: value = -15'sd7545;
-      10'd335: value = -15'sd7634;
-      10'd336: value = -15'sd7723;
-      10'd337: value = -15'sd7811;
-      10'd338: value = -15'sd7900;
-      10'd339: value = -15'sd7988;
-      10'd340: value = -15'sd8075;
-      10'd341: value = -15'sd8162;
-      10'd342: value = -15'sd8249;
-      10'd343: value = -15'sd8336;
-      10'd344: value = -15'sd8423;
-      10'd345: value = -15'sd8509;
-      10'd346: value = -15'sd8594;
-      10'd347: value = -15'sd8680;
-      10'd348: value = -15'sd8765;
-      10'd349: value = -15'sd8850;
-      10'd350: value = -15'sd8934;
-      10'd351: value = -15'sd9018;
-      10'd352: value = -15'sd9102;
-      10'd353: value = -15'sd9185;
-      10'd354: value = -15'sd9268;
-      10'd355: value = -15'sd9351;
-      10'd356: value = -15'sd9433;
-      10'd357: value = -15'sd9515;
-      10'd358: value = -15'sd9597;
-      10'd359: value = -15'sd9678;
-      10'd360: value = -15'sd9759;
-      10'd361: value = -15'sd9840;
-      10'd362: value = -15'sd9920;
-      10'd363: value = -15'sd10000;
-      10'd364: value = -15'sd10079;
-      10'd365: value = -15'sd10158;
-      10'd366: value = -15'sd10237;
-      10'd367: value = -15'sd10315;
-      10'd368: value = -15'sd10393;
-      10'd369: value = -15'sd10471;
-      10'd370: value = -15'sd10548;
-      10'd371: value = -15'sd10625;
-      10'd372: value = -15'sd10701;
-      10'd373: value = -15'sd10777;
-      10'd374: value = -15'sd10852;
-      10'd375: value = -15'sd10927;
-      10'd376: value = -15'sd11002;
-      10'd377: value = -15'sd11076;
-      10'd378: value = -15'sd11150;
-      10'd379: value = -15'sd11224;
-      10'd380: value = -15'sd11297;
-      10'd381: value = -15'sd11369;
-      10'd382: value = -15'sd11441;
-      10'd383: value = -15'sd11513;
-      10'd384: value = -15'sd11585;
-      10'd385: value = -15'sd11655;
-      10'd386: value = -15'sd11726;
-      10'd387: value = -15'sd11796;
-      10'd388: value = -15'sd11865;
-      10'd389: value = -15'sd11934;
-      10'd390: value = -15'sd12003;
-      10'd391: value = -15'sd12071;
-      10'd392: value = -15'sd12139;
-      10'd393: value = -15'sd12206;
-      10'd394: value = -15'sd12273;
-      10'd395: value = -15'sd12339;
-      10'd396: value = -15'sd12405;
-      10'd397: value = -15'sd12471;
-      10'd398: value = -15'sd12536;
-      10'd399: value = -15'sd12600;
-      10'd400: value = -15'sd12664;
-      10'd401: value = -15'sd12728;
-      10'd402: value = -15'sd12791;
-      10'd403: value = -15'sd12853;
-      10'd404: value = -15'sd12915;
-      10'd405: value = -15'sd12977;
-      10'd406: value = -15'sd13038;
-      10'd407: value = -15'sd13099;
-      10'd408: value = -15'sd13159;
-      10'd409: value = -15'sd13219;
-      10'd410: value = -15'sd13278;
-      10'd411: value = -15'sd13336;
-      10'd412: value = -15'sd13394;
-      10'd413: value = -15'sd13452;
-      10'd414: value = -15'sd13509;
-      10'd415: value = -15'sd13566;
-      10'd416: value = -15'sd13622;
-      10'd417: value = -15'sd13678;
-      10'd418: value = -15'sd13733;
-      10'd419: value = -15'sd13787;
-      10'd420: value = -15'sd13841;
-      10'd421: value = -15'sd13895;
-      10'd422: value = -15'sd13948;
-      10'd423: value = -15'sd14000;
-      10'd424: value = -15'sd14052;
-      10'd425: value = -15'sd14104;
-      10'd426: value = -15'sd14154;
-      10'd427: value = -15'sd14205;
-      10'd428: value = -15'sd14255;
-      10'd429: value = -15'sd14304;
-      10'd430: value = -15'sd14353;
-      10'd431: value = -15'sd14401;
-      10'd432: value = -15'sd14449;
-      10'd433: value = -15'sd14496;
-      10'd434: value = -15'sd14542;
-      10'd435: value = -15'sd14588;
-      10'd436: value = -15'sd14634;
-      10'd437: value = -15'sd14679;
-      10'd438: value = -15'sd14723;
-      10'd439: value = -15'sd14767;
-      10'd440: value = -15'sd14810;
-      10'd441: value = -15'sd14853;
-      10'd442: value = -15'sd14895;
-      10'd443: value = -15'sd14936;
-      10'd444: value = -15'sd14977;
-      10'd445: value = -15'sd15018;
-      10'd446: value = -15'sd15058;
-      10'd447: value = -15'sd15097;
-      10'd448: value = -15'sd15136;
-      10'd449: value = -15'sd15174;
-      10'd450: value = -15'sd15212;
-      10'd451: value = -15'sd15249;
-      10'd452: value = -15'sd15285;
-      10'd453: value = -15'sd15321;
-      10'd454: value = -15'sd15356;
-      10'd455: value = -15'sd15391;
-      10'd456: value = -15'sd15425;
-      10'd457: value = -15'sd15459;
-      10'd458: value = -15'sd15492;
-      10'd459: value = -15'sd15524;
-      10'd460: value = -15'sd15556;
-      10'd461: value = -15'sd15587;
-      10'd462: value = -15'sd15618;
-      10'd463: value = -15'sd15648;
-      10'd464: value = -15'sd15678;
-      10'd465: value = -15'sd15706;
-      10'd466: value = -15'sd15735;
-      10'd467: value = -15'sd15762;
-      10'd468: value = -15'sd15790;
-      10'd469: value = -15'sd15816;
-      10'd470: value = -15'sd15842;
-      10'd471: value = -15'sd15867;
-      10'd472: value = -15'sd15892;
-      10'd473: value = -15'sd15916;
-      10'd474: value = -15'sd15940;
-      10'd475: value = -15'sd15963;
-      10'd476: value = -15'sd15985;
-      10'd477: value = -15'sd16007;
-      10'd478: value = -15'sd16028;
-      10'd479: value = -15'sd16048;
-      10'd480: value = -15'sd16068;
-      10'd481: value = -15'sd16088;
-      10'd482: value = -15'sd16106;
-      10'd483: value = -15'sd16124;
-      10'd484: value = -15'sd16142;
-      10'd485: value = -15'sd16159;
-      10'd486: value = -15'sd16175;
-      10'd487: value = -15'sd16191;
-      10'd488: value = -15'sd16206;
-      10'd489: value = -15'sd16220;
-      10'd490: value = -15'sd16234;
-      10'd491: value = -15'sd16247;
-      10'd492: value = -15'sd16260;
-      10'd493: value = -15'sd16272;
-      10'd494: value = -15'sd16283;
-      10'd495: value = -15'sd16294;
-      10'd496: value = -15'sd16304;
-      10'd497: value = -15'sd16314;
-      10'd498: value = -15'sd16323;
-      10'd499: value = -15'sd16331;
-      10'd500: value = -15'sd16339;
-      10'd501: value = -15'sd16346;
-      10'd502: value = -15'sd16352;
-      10'd503: value = -15'sd16358;
-      10'd504: value = -15'sd16363;
-      10'd505: value = -15'sd16368;
-      10'd506: value = -15'sd16372;
-      10'd507: value = -15'sd16375;
-      10'd508: value = -15'sd16378;
-      10'd509: value = -15'sd16380;
-      10'd510: value = -15'sd16382;
-      10'd511: value = -15'sd16383;
-      10'd512: value = -15'sd16383;
-      10'd513: value = -15'sd16383;
-      10'd514: value = -15'sd16382;
-      10'd515: value = -15'sd16380;
-      10'd516: value = -15'sd16378;
-      10'd517: value = -15'sd16375;
-      10'd518: value = -15'sd16372;
-      10'd519: value = -15'sd16368;
-      10'd520: value = -15'sd16363;
-      10'd521: value = -15'sd16358;
-      10'd522: value = -15'sd16352;
-      10'd523: value = -15'sd16346;
-      10'd524: value = -15'sd16339;
-      10'd525: value = -15'sd16331;
-      10'd526: value = -15'sd16323;
-      10'd527: value = -15'sd16314;
-      10'd528: value = -15'sd16304;
-      10'd529: value = -15'sd16294;
-      10'd530: value = -15'sd16283;
-      10'd531: value = -15'sd16272;
-      10'd532: value = -15'sd16260;
-      10'd533: value = -15'sd16247;
-      10'd534: value = -15'sd16234;
-      10'd535: value = -15'sd16220;
-      10'd536: value = -15'sd16206;
-      10'd537: value = -15'sd16191;
-      10'd538: value = -15'sd16175;
-      10'd539: value = -15'sd16159;
-      10'd540: value = -15'sd16142;
-      10'd541: value = -15'sd16124;
-      10'd542: value = -15'sd16106;
-      10'd543: value = -15'sd16088;
-      10'd544: value = -15'sd16068;
-      10'd545: value = -15'sd16048;
-      10'd546: value = -15'sd16028;
-      10'd547: value = -15'sd16007;
-      10'd548: value = -15'sd15985;
-      10'd549: value = -15'sd15963;
-      10'd550: value = -15'sd15940;
-      10'd551: value = -15'sd15916;
-      10'd552: value = -15'sd15892;
-      10'd553: value = -15'sd15867;
-      10'd554: value = -15'sd15842;
-      10'd555: value = -15'sd15816;
-      10'd556: value = -15'sd15790;
-      10'd557: value = -15'sd15762;
-      10'd558: value = -15'sd15735;
-      10'd559: value = -15'sd15706;
-      10'd560: value = -15'sd15678;
-      10'd561: value = -15'sd15648;
-      10'd562: value = -15'sd15618;
-      10'd563: value = -15'sd15587;
-      10'd564: value = -15'sd15556;
-      10'd565: value = -15'sd15524;
-      10'd566: value = -15'sd15492;
-      10'd567: value = -15'sd15459;
-      10'd568: value = -15'sd15425;
-      10'd569: value = -15'sd15391;
-      10'd570: value = -15'sd15356;
-      10'd571: value = -15'sd15321;
-      10'd572: value = -15'sd15285;
-      10'd573: value = -15'sd15249;
-      10'd574: value = -15'sd15212;
-      10'd575: value = -15'sd15174;
-      10'd576: value = -15'sd15136;
-      10'd577: value = -15'sd15097;
-      10'd578: value = -15'sd15058;
-      10'd579: value = -15'sd15018;
-      10'd580: value = -15'sd14977;
-      10'd581: value = -15'sd14936;
-      10'd582: value = -15'sd14895;
-      10'd583: value = -15'sd14853;
-      10'd584: value = -15'sd14810;
-      10'd585: value = -15'sd14767;
-      10'd586: value = -15'sd14723;
-      10'd587: value = -15'sd14679;
-      10'd588: value = -15'sd14634;
-      10'd589: value = -15'sd14588;
-      10'd590: value = -15'sd14542;
-      10'd591: value = -15'sd14496;
-      10'd592: value = -15'sd14449;
-      10'd593: value = -15'sd14401;
-      10'd594: value = -15'sd14353;
-      10'd595: value = -15'sd14304;
-      10'd596: value = -15'sd14255;
-      10'd597: value = -15'sd14205;
-      10'd598: value = -15'sd14154;
-      10'd599: value = -15'sd14104;
-      10'd600: value = -15'sd14052;
-      10'd601: value = -15'sd14000;
-      10'd602: value = -15'sd13948;
-      10'd603: value = -15'sd13895;
-      10'd604: value = -15'sd13841;
-      10'd605: value = -15'sd13787;
-      10'd606: value = -15'sd13733;
-      10'd607: value = -15'sd13678;
-      10'd608: value = -15'sd13622;
-      10'd609: value = -15'sd13566;
-      10'd610: value = -15'sd13509;
-      10'd611: value = -15'sd13452;
-      10'd612: value = -15'sd13394;
-      10'd613: value = -15'sd13336;
-      10'd614: value = -15'sd13278;
-      10'd615: value = -15'sd13219;
-      10'd616: value = -15'sd13159;
-      10'd617: value = -15'sd13099;
-      10'd618: value = -15'sd13038;
-      10'd619: value = -15'sd12977;
-      10'd620: value = -15'sd12915;
-      10'd621: value = -15'sd12853;
-      10'd622: value = -15'sd12791;
-      10'd623: value = -15'sd12728;
-      10'd624: value = -15'sd12664;
-      10'd625: value = -15'sd12600;
-      10'd626: value = -15'sd12536;
-      10'd627: value = -15'sd12471;
-      10'd628: value = -15'sd12405;
-      10'd629: value = -15'sd12339;
-      10'd630: value = -15'sd12273;
-      10'd631: value = -15'sd12206;
-      10'd632: value = -15'sd12139;
-      10'd633: value = -15'sd12071;
-      10'd634: value = -15'sd12003;
-      10'd635: value = -15'sd11934;
-      10'd636: value = -15'sd11865;
-      10'd637: value = -15'sd11796;
-      10'd638: value = -15'sd11726;
-      10'd639: value = -15'sd11655;
-      10'd640: value = -15'sd11585;
-      10'd641: value = -15'sd11513;
-      10'd642: value = -15'sd11441;
-      10'd643: value = -15'sd11369;
-      10'd644: value = -15'sd11297;
-      10'd645: value = -15'sd11224;
-      10'd646: value = -15'sd11150;
-      10'd647: value = -15'sd11076;
-      10'd648: value = -15'sd11002;
-      10'd649: value = -15'sd10927;
-      10'd650: value = -15'sd10852;
-      10'd651: value = -15'sd10777;
-      10'd652: value = -15'sd10701;
-      10'd653: value = -15'sd10625;
-      10'd654: value = -15'sd10548;
-      10'd655: value = -15'sd10471;
-      10'd656: value = -15'sd10393;
-      10'd657: value = -15'sd10315;
-      10'd658: value = -15'sd10237;
-      10'd659: value = -15'sd10158;
-      10'd660: value = -15'sd10079;
-      10'd661: value = -15'sd10000;
-      10'd662: value = -15'sd9920;
-      10'd663: value = -15'sd9840;
-      10'd664: value = -15'sd9759;
-      10'd665: value = -15'sd9678;
-      10'd666: value = -15'sd9597;
-      10'd667: value = -15'sd9515;
-      10'd668: value = -15'sd9433;
-      10'd669: value = -15'sd9351;
-      10'd670: value = -15'sd9268;
-      10'd671: value = -15'sd9185;
-      10'd672: value = -15'sd9102;
-      10'd673: value = -15'sd9018;
-      10'd674: value = -15'sd8934;
-      10'd675: value = -15'sd8850;
-      10'd676: value = -15'sd8765;
-      10'd677: value = -15'sd8680;
-      10'd678: value = -15'sd8594;
-      10'd679: value = -15'sd8509;
-      10'd680: value = -15'sd8423;
-      10'd681: value = -15'sd8336;
-      10'd682: value = -15'sd8249;
-      10'd683: value = -15'sd8162;
-      10'd684: value = -15'sd8075;
-      10'd685: value = -15'sd7988;
-      10'd686: value = -15'sd7900;
-      10'd687: value = -15'sd7811;
-      10'd688: value = -15'sd7723;
-      10'd689: value = -15'sd7634;
-      10'd690: value = -15'sd7545;
-      10'd691: value = -15'sd7456;
-      10'd692: value = -15'sd7366;
-      10'd693: value = -15'sd7276;
-      10'd694: value = -15'sd7186;
-      10'd695: value = -15'sd7095;
-      10'd696: value = -15'sd7005;
-      10'd697: value = -15'sd6914;
-      10'd698: value = -15'sd6822;
-      10'd699: value = -15'sd6731;
-      10'd700: value = -15'sd6639;
-      10'd701: value = -15'sd6547;
-      10'd702: value = -15'sd6455;
-      10'd703: value = -15'sd6362;
-      10'd704: value = -15'sd6270;
-      10'd705: value = -15'sd6177;
-      10'd706: value = -15'sd6083;
-      10'd707: value = -15'sd5990;
-      10'd708: value = -15'sd5896;
-      10'd709: value = -15'sd5802;
-      10'd710: value = -15'sd5708;
-      10'd711: value = -15'sd5614;
-      10'd712: value = -15'sd5519;
-      10'd713: value = -15'sd5425;
-      10'd714: value = -15'sd5330;
-      10'd715: value = -15'sd5234;
-      10'd716: value = -15'sd5139;
-      10'd717: value = -15'sd5044;
-      10'd718: value = -15'sd4948;
-      10'd719: value = -15'sd4852;
-      10'd720: value = -15'sd4756;
-      10'd721: value = -15'sd4659;
-      10'd722: value = -15'sd4563;
-      10'd723: value = -15'sd4466;
-      10'd724: value = -15'sd4370;
-      10'd725: value = -15'sd4273;
-      10'd726: value = -15'sd4175;
-      10'd727: value = -15'sd4078;
-      10'd728: value = -15'sd3981;
-      10'd729: value = -15'sd3883;
-      10'd730: value = -15'sd3785;
-      10'd731: value = -15'sd3688;
-      10'd732: value = -15'sd3590;
-      10'd733: value = -15'sd3491;
-      10'd734: value = -15'sd3393;
-      10'd735: value = -15'sd3295;
-      10'd736: value = -15'sd3196;
-      10'd737: value = -15'sd3098;
-      10'd738: value = -15'sd2999;
-      10'd739: value = -15'sd2900;
-      10'd740: value = -15'sd2801;
-      10'd741: value = -15'sd2702;
-      10'd742: value = -15'sd2603;
-      10'd743: value = -15'sd2503;
-      10'd744: value = -15'sd2404;
-      10'd745: value = -15'sd2304;
-      10'd746: value = -15'sd2205;
-      10'd747: value = -15'sd2105;
-      10'd748: value = -15'sd2005;
-      10'd749: value = -15'sd1906;
-      10'd750: value = -15'sd1806;
-      10'd751: value = -15'sd1706;
-      10'd752: value = -15'sd1606;
-      10'd753: value = -15'sd1506;
-      10'd754: value = -15'sd1406;
-      10'd755: value = -15'sd1305;
-      10'd756: value = -15'sd1205;
-      10'd757: value = -15'sd1105;
-      10'd758: value = -15'sd1005;
-      10'd759: value = -15'sd904;
-      10'd760: value = -15'sd804;
-      10'd761: value = -15'sd703;
-      10'd762: value = -15'sd603;
-      10'd763: value = -15'sd503;
-      10'd764: value = -15'sd402;
-      10'd765: value = -15'sd302;
-      10'd766: value = -15'sd201;
-      10'd767: value = -15'sd101;
-      10'd768: value = 15'sd0;
-      10'd769: value = 15'sd101;
-      10'd770: value = 15'sd201;
-      10'd771: value = 15'sd302;
-      10'd772: value = 15'sd402;
-      10'd773: value = 15'sd503;
-      10'd774: value = 15'sd603;
-      10'd775: value = 15'sd703;
-      10'd776: value = 15'sd804;
-      10'd777: value = 15'sd904;
-      10'd778: value = 15'sd1005;
-      10'd779: value = 15'sd1105;
-      10'd780: value = 15'sd1205;
-      10'd781: value = 15'sd1305;
-      10'd782: value = 15'sd1406;
-      10'd783: value = 15'sd1506;
-      10'd784: value = 15'sd1606;
-      10'd785: value = 15'sd1706;
-      10'd786: value = 15'sd1806;
-      10'd787: value = 15'sd1906;
-      10'd788: value = 15'sd2005;
-      10'd789: value = 15'sd2105;
-      10'd790: value = 15'sd2205;
-      10'd791: value = 15'sd2304;
-      10'd792: value = 15'sd2404;
-      10'd793: value = 15'sd2503;
-      10'd794: value = 15'sd2603;
-      10'd795: value = 15'sd2702;
-      10'd796: value = 15'sd2801;
-      10'd797: value = 15'sd2900;
-      10'd798: value = 15'sd2999;
-      10'd799: value = 15'sd3098;
-      10'd800: value = 15'sd3196;
-      10'd801: value = 15'sd3295;
-      10'd802: value = 15'sd3393;
-      10'd803: value = 15'sd3491;
-      10'd804: value = 15'sd3590;
-      10'd805: value = 15'sd3688;
-      10'd806: value = 15'sd3785;
-      10'd807: value = 15'sd3883;
-      10'd808: value = 15'sd3981;
-      10'd809: value = 15'sd4078;
-      10'd810: value = 15'sd4175;
-      10'd811: value = 15'sd4273;
-      10'd812: value = 15'sd4370;
-      10'd813: value = 15'sd4466;
-      10'd814: value = 15'sd4563;
-      10'd815: value = 15'sd4659;
-      10'd816: value = 15'sd4756;
-      10'd817: value = 15'sd4852;
-      10'd818: value = 15'sd4948;
-      10'd819: value = 15'sd5044;
-      10'd820: value = 15'sd5139;
-      10'd821: value = 15'sd5234;
-      10'd822: value = 15'sd5330;
-      10'd823: value = 15'sd5425;
-      10'd824: value = 15'sd5519;
-      10'd825: value = 15'sd5614;
-      10'd826: value = 15'sd5708;
-      10'd827: value = 15'sd5802;
-      10'd828: value = 15'sd5896;
-      10'd829: value = 15'sd5990;
-      10'd830: value = 15'sd6083;
-      10'd831: value = 15'sd6177;
-      10'd832: value = 15'sd6270;
-      10'd833: value = 15'sd6362;
-      10'd834: value = 15'sd6455;
-      10'd835: value = 15'sd6547;
-      10'd836: value = 15'sd6639;
-      10'd837: value = 15'sd6731;
-      10'd838: value = 15'sd6822;
-      10'd839: value = 15'sd6914;
-      10'd840: value = 15'sd7005;
-      10'd841: value = 15'sd7095;
-      10'd842: value = 15'sd7186;
-      10'd843: value = 15'sd7276;
-      10'd844: value = 15'sd7366;
-      10'd845: value = 15'sd7456;
-      10'd846: value = 15'sd7545;
-      10'd847: value = 15'sd7634;
-      10'd848: value = 15'sd7723;
-      10'd849: value = 15'sd7811;
-      10'd850: value = 15'sd7900;
-      10'd851: value = 15'sd7988;
-      10'd852: value = 15'sd8075;
-      10'd853: value = 15'sd8162;
-      10'd854: value = 15'sd8249;
-      10'd855: value = 15'sd8336;
-      10'd856: value = 15'sd8423;
-      10'd857: value = 15'sd8509;
-      10'd858: value = 15'sd8594;
-      10'd859: value = 15'sd8680;
-      10'd860: value = 15'sd8765;
-      10'd861: value = 15'sd8850;
-      10'd862: value = 15'sd8934;
-      10'd863: value = 15'sd9018;
-      10'd864: value = 15'sd9102;
-      10'd865: value = 15'sd9185;
-      10'd866: value = 15'sd9268;
-      10'd867: value = 15'sd9351;
-      10'd868: value = 15'sd9433;
-      10'd869: value = 15'sd9515;
-      10'd870: value = 15'sd9597;
-      10'd871: value = 15'sd9678;
-      10'd872: value = 15'sd9759;
-      10'd873: value = 15'sd9840;
-      10'd874: value = 15'sd9920;
-      10'd875: value = 15'sd10000;
-      10'd876: value = 15'sd10079;
-      10'd877: value = 15'sd10158;
-      10'd878: value = 15'sd10237;
-      10'd879: value = 15'sd10315;
-      10'd880: value = 15'sd10393;
-      10'd881: value = 15'sd10471;
-      10'd882: value = 15'sd10548;
-      10'd883: value = 15'sd10625;
-      10'd884: value = 15'sd10701;
-      10'd885: value = 15'sd10777;
-      10'd886: value = 15'sd10852;
-      10'd887: value = 15'sd10927;
-      10'd888: value = 15'sd11002;
-      10'd889: value = 15'sd11076;
-      10'd890: value = 15'sd11150;
-      10'd891: value = 15'sd11224;
-      10'd892: value = 15'sd11297;
-      10'd893: value = 15'sd11369;
-      10'd894: value = 15'sd11441;
-      10'd895: value = 15'sd11513;
-      10'd896: value = 15'sd11585;
-      10'd897: value = 15'sd11655;
-      10'd898: value = 15'sd11726;
-      10'd899: value = 15'sd11796;
-      10'd900: value = 15'sd11865;
-      10'd901: value = 15'sd11934;
-      10'd902: value = 15'sd12003;
-      10'd903: value = 15'sd12071;
-      10'd904: value = 15'sd12139;
-      10'd905: value = 15'sd12206;
-      10'd906: value = 15'sd12273;
-      10'd907: value = 15'sd12339;
-      10'd908: value = 15'sd12405;
-      10'd909: value = 15'sd12471;
-      10'd910: value = 15'sd12536;
-      10'd911: value = 15'sd12600;
-      10'd912: value = 15'sd12664;
-      10'd913: value = 15'sd12728;
-      10'd914: value = 15'sd12791;
-      10'd915: value = 15'sd12853;
-      10'd916: value = 15'sd12915;
-      10'd917: value = 15'sd12977;
-      10'd918: value = 15'sd13038;
-      10'd919: value = 15'sd13099;
-      10'd920: value = 15'sd13159;
-      10'd921: value = 15'sd13219;
-      10'd922: value = 15'sd13278;
-      10'd923: value = 15'sd13336;
-      10'd924: value = 15'sd13394;
-      10'd925: value = 15'sd13452;
-      10'd926: value = 15'sd13509;
-      10'd927: value = 15'sd13566;
-      10'd928: value = 15'sd13622;
-      10'd929: value = 15'sd13678;
-      10'd930: value = 15'sd13733;
-      10'd931: value = 15'sd13787;
-      10'd932: value = 15'sd13841;
-      10'd933: value = 15'sd13895;
-      10'd934: value = 15'sd13948;
-      10'd935: value = 15'sd14000;
-      10'd936: value = 15'sd14052;
-      10'd937: value = 15'sd14104;
-      10'd938: value = 15'sd14154;
-      10'd939: value = 15'sd14205;
-      10'd940: value = 15'sd14255;
-      10'd941: value = 15'sd14304;
-      10'd942: value = 15'sd14353;
-      10'd943: value = 15'sd14401;
-      10'd944: value = 15'sd14449;
-      10'd945: value = 15'sd14496;
-      10'd946: value = 15'sd14542;
-      10'd947: value = 15'sd14588;
-      10'd948: value = 15'sd14634;
-      10'd949: value = 15'sd14679;
-      10'd950: value = 15'sd14723;
-      10'd951: value = 15'sd14767;
-      10'd952: value = 15'sd14810;
-      10'd953: value = 15'sd14853;
-      10'd954: value = 15'sd14895;
-      10'd955: value = 15'sd14936;
-      10'd956: value = 15'sd14977;
-      10'd957: value = 15'sd15018;
-      10'd958: value = 15'sd15058;
-      10'd959: value = 15'sd15097;
-      10'd960: value = 15'sd15136;
-      10'd961: value = 15'sd15174;
-      10'd962: value = 15'sd15212;
-      10'd963: value = 15'sd15249;
-      10'd964: value = 15'sd15285;
-      10'd965: value = 15'sd15321;
-      10'd966: value = 15'sd15356;
-      10'd967: value = 15'sd15391;
-      10'd968: value = 15'sd15425;
-      10'd969: value = 15'sd15459;
-      10'd970: value = 15'sd15492;
-      10'd971: value = 15'sd15524;
-      10'd972: value = 15'sd15556;
-      10'd973: value = 15'sd15587;
-      10'd974: value = 15'sd15618;
-      10'd975: value = 15'sd15648;
-      10'd976: value = 15'sd15678;
-      10'd977: value = 15'sd15706;
-      10'd978: value = 15'sd15735;
-      10'd979: value = 15'sd15762;
-      10'd980: value = 15'sd15790;
-      10'd981: value = 15'sd15816;
-      10'd982: value = 15'sd15842;
-      10'd983: value = 15'sd15867;
-      10'd984: value = 15'sd15892;
-      10'd985: value = 15'sd15916;
-      10'd986: value = 15'sd15940;
-      10'd987: value = 15'sd15963;
-      10'd988: value = 15'sd15985;
-      10'd989: value = 15'sd16007;
-      10'd990: value = 15'sd16028;
-      10'd991: value = 15'sd16048;
-      10'd992: value = 15'sd16068;
-      10'd993: value = 15'sd16088;
-      10'd994: value = 15'sd16106;
-      10'd995: value = 15'sd16124;
-      10'd996: value = 15'sd16142;
-      10'd997: value = 15'sd16159;
-      10'd998: value = 15'sd16175;
-      10'd999: value = 15'sd16191;
-      10'd1000: value = 15'sd16206;
-      10'd1001: value = 15'sd16220;
-      10'd1002: value = 15'sd16234;
-      10'd1003: value = 15'sd16247;
-      10'd1004: value = 15'sd16260;
-      10'd1005: value = 15'sd16272;
-      10'd1006: value = 15'sd16283;
-      10'd1007: value = 15'sd16294;
-      10'd1008: value = 15'sd16304;
-      10'd1009: value = 15'sd16314;
-      10'd1010: value = 15'sd16323;
-      10'd1011: value = 15'sd16331;
-      10'd1012: value = 15'sd16339;
-      10'd1013: value = 15'sd16346;
-      10'd1014: value = 15'sd16352;
-      10'd1015: value = 15'sd16358;
-      10'd1016: value = 15'sd16363;
-      10'd1017: value = 15'sd16368;
-      10'd1018: value = 15'sd16372;
-      10'd1019: value = 15'sd16375;
-      10'd1020: value = 15'sd16378;
-      10'd1021: value = 15'sd16380;
-      10'd1022: value = 15'sd16382;
-      10'd1023: value = 15'sd16383;
-      default: value = '0;
-    endcase
-  end
+  localparam logic signed [14:0] TABLE [1024] = '{
+    15'sd16383,
+    15'sd16383,
+    15'sd16382,
+    15'sd16380,
+    15'sd16378,
+    15'sd16375,
+    15'sd16372,
+    15'sd16368,
+    15'sd16363,
+    15'sd16358,
+    15'sd16352,
+    15'sd16346,
+    15'sd16339,
+    15'sd16331,
+    15'sd16323,
+    15'sd16314,
+    15'sd16304,
+    15'sd16294,
+    15'sd16283,
+    15'sd16272,
+    15'sd16260,
+    15'sd16247,
+    15'sd16234,
+    15'sd16220,
+    15'sd16206,
+    15'sd16191,
+    15'sd16175,
+    15'sd16159,
+    15'sd16142,
+    15'sd16124,
+    15'sd16106,
+    15'sd16088,
+    15'sd16068,
+    15'sd16048,
+    15'sd16028,
+    15'sd16007,
+    15'sd15985,
+    15'sd15963,
+    15'sd15940,
+    15'sd15916,
+    15'sd15892,
+    15'sd15867,
+    15'sd15842,
+    15'sd15816,
+    15'sd15790,
+    15'sd15762,
+    15'sd15735,
+    15'sd15706,
+    15'sd15678,
+    15'sd15648,
+    15'sd15618,
+    15'sd15587,
+    15'sd15556,
+    15'sd15524,
+    15'sd15492,
+    15'sd15459,
+    15'sd15425,
+    15'sd15391,
+    15'sd15356,
+    15'sd15321,
+    15'sd15285,
+    15'sd15249,
+    15'sd15212,
+    15'sd15174,
+    15'sd15136,
+    15'sd15097,
+    15'sd15058,
+    15'sd15018,
+    15'sd14977,
+    15'sd14936,
+    15'sd14895,
+    15'sd14853,
+    15'sd14810,
+    15'sd14767,
+    15'sd14723,
+    15'sd14679,
+    15'sd14634,
+    15'sd14588,
+    15'sd14542,
+    15'sd14496,
+    15'sd14449,
+    15'sd14401,
+    15'sd14353,
+    15'sd14304,
+    15'sd14255,
+    15'sd14205,
+    15'sd14154,
+    15'sd14104,
+    15'sd14052,
+    15'sd14000,
+    15'sd13948,
+    15'sd13895,
+    15'sd13841,
+    15'sd13787,
+    15'sd13733,
+    15'sd13678,
+    15'sd13622,
+    15'sd13566,
+    15'sd13509,
+    15'sd13452,
+    15'sd13394,
+    15'sd13336,
+    15'sd13278,
+    15'sd13219,
+    15'sd13159,
+    15'sd13099,
+    15'sd13038,
+    15'sd12977,
+    15'sd12915,
+    15'sd12853,
+    15'sd12791,
+    15'sd12728,
+    15'sd12664,
+    15'sd12600,
+    15'sd12536,
+    15'sd12471,
+    15'sd12405,
+    15'sd12339,
+    15'sd12273,
+    15'sd12206,
+    15'sd12139,
+    15'sd12071,
+    15'sd12003,
+    15'sd11934,
+    15'sd11865,
+    15'sd11796,
+    15'sd11726,
+    15'sd11655,
+    15'sd11585,
+    15'sd11513,
+    15'sd11441,
+    15'sd11369,
+    15'sd11297,
+    15'sd11224,
+    15'sd11150,
+    15'sd11076,
+    15'sd11002,
+    15'sd10927,
+    15'sd10852,
+    15'sd10777,
+    15'sd10701,
+    15'sd10625,
+    15'sd10548,
+    15'sd10471,
+    15'sd10393,
+    15'sd10315,
+    15'sd10237,
+    15'sd10158,
+    15'sd10079,
+    15'sd10000,
+    15'sd9920,
+    15'sd9840,
+    15'sd9759,
+    15'sd9678,
+    15'sd9597,
+    15'sd9515,
+    15'sd9433,
+    15'sd9351,
+    15'sd9268,
+    15'sd9185,
+    15'sd9102,
+    15'sd9018,
+    15'sd8934,
+    15'sd8850,
+    15'sd8765,
+    15'sd8680,
+    15'sd8594,
+    15'sd8509,
+    15'sd8423,
+    15'sd8336,
+    15'sd8249,
+    15'sd8162,
+    15'sd8075,
+    15'sd7988,
+    15'sd7900,
+    15'sd7811,
+    15'sd7723,
+    15'sd7634,
+    15'sd7545,
+    15'sd7456,
+    15'sd7366,
+    15'sd7276,
+    15'sd7186,
+    15'sd7095,
+    15'sd7005,
+    15'sd6914,
+    15'sd6822,
+    15'sd6731,
+    15'sd6639,
+    15'sd6547,
+    15'sd6455,
+    15'sd6362,
+    15'sd6270,
+    15'sd6177,
+    15'sd6083,
+    15'sd5990,
+    15'sd5896,
+    15'sd5802,
+    15'sd5708,
+    15'sd5614,
+    15'sd5519,
+    15'sd5425,
+    15'sd5330,
+    15'sd5234,
+    15'sd5139,
+    15'sd5044,
+    15'sd4948,
+    15'sd4852,
+    15'sd4756,
+    15'sd4659,
+    15'sd4563,
+    15'sd4466,
+    15'sd4370,
+    15'sd4273,
+    15'sd4175,
+    15'sd4078,
+    15'sd3981,
+    15'sd3883,
+    15'sd3785,
+    15'sd3688,
+    15'sd3590,
+    15'sd3491,
+    15'sd3393,
+    15'sd3295,
+    15'sd3196,
+    15'sd3098,
+    15'sd2999,
+    15'sd2900,
+    15'sd2801,
+    15'sd2702,
+    15'sd2603,
+    15'sd2503,
+    15'sd2404,
+    15'sd2304,
+    15'sd2205,
+    15'sd2105,
+    15'sd2005,
+    15'sd1906,
+    15'sd1806,
+    15'sd1706,
+    15'sd1606,
+    15'sd1506,
+    15'sd1406,
+    15'sd1305,
+    15'sd1205,
+    15'sd1105,
+    15'sd1005,
+    15'sd904,
+    15'sd804,
+    15'sd703,
+    15'sd603,
+    15'sd503,
+    15'sd402,
+    15'sd302,
+    15'sd201,
+    15'sd101,
+    15'sd0,
+    -15'sd101,
+    -15'sd201,
+    -15'sd302,
+    -15'sd402,
+    -15'sd503,
+    -15'sd603,
+    -15'sd703,
+    -15'sd804,
+    -15'sd904,
+    -15'sd1005,
+    -15'sd1105,
+    -15'sd1205,
+    -15'sd1305,
+    -15'sd1406,
+    -15'sd1506,
+    -15'sd1606,
+    -15'sd1706,
+    -15'sd1806,
+    -15'sd1906,
+    -15'sd2005,
+    -15'sd2105,
+    -15'sd2205,
+    -15'sd2304,
+    -15'sd2404,
+    -15'sd2503,
+    -15'sd2603,
+    -15'sd2702,
+    -15'sd2801,
+    -15'sd2900,
+    -15'sd2999,
+    -15'sd3098,
+    -15'sd3196,
+    -15'sd3295,
+    -15'sd3393,
+    -15'sd3491,
+    -15'sd3590,
+    -15'sd3688,
+    -15'sd3785,
+    -15'sd3883,
+    -15'sd3981,
+    -15'sd4078,
+    -15'sd4175,
+    -15'sd4273,
+    -15'sd4370,
+    -15'sd4466,
+    -15'sd4563,
+    -15'sd4659,
+    -15'sd4756,
+    -15'sd4852,
+    -15'sd4948,
+    -15'sd5044,
+    -15'sd5139,
+    -15'sd5234,
+    -15'sd5330,
+    -15'sd5425,
+    -15'sd5519,
+    -15'sd5614,
+    -15'sd5708,
+    -15'sd5802,
+    -15'sd5896,
+    -15'sd5990,
+    -15'sd6083,
+    -15'sd6177,
+    -15'sd6270,
+    -15'sd6362,
+    -15'sd6455,
+    -15'sd6547,
+    -15'sd6639,
+    -15'sd6731,
+    -15'sd6822,
+    -15'sd6914,
+    -15'sd7005,
+    -15'sd7095,
+    -15'sd7186,
+    -15'sd7276,
+    -15'sd7366,
+    -15'sd7456,
+    -15'sd7545,
+    -15'sd7634,
+    -15'sd7723,
+    -15'sd7811,
+    -15'sd7900,
+    -15'sd7988,
+    -15'sd8075,
+    -15'sd8162,
+    -15'sd8249,
+    -15'sd8336,
+    -15'sd8423,
+    -15'sd8509,
+    -15'sd8594,
+    -15'sd8680,
+    -15'sd8765,
+    -15'sd8850,
+    -15'sd8934,
+    -15'sd9018,
+    -15'sd9102,
+    -15'sd9185,
+    -15'sd9268,
+    -15'sd9351,
+    -15'sd9433,
+    -15'sd9515,
+    -15'sd9597,
+    -15'sd9678,
+    -15'sd9759,
+    -15'sd9840,
+    -15'sd9920,
+    -15'sd10000,
+    -15'sd10079,
+    -15'sd10158,
+    -15'sd10237,
+    -15'sd10315,
+    -15'sd10393,
+    -15'sd10471,
+    -15'sd10548,
+    -15'sd10625,
+    -15'sd10701,
+    -15'sd10777,
+    -15'sd10852,
+    -15'sd10927,
+    -15'sd11002,
+    -15'sd11076,
+    -15'sd11150,
+    -15'sd11224,
+    -15'sd11297,
+    -15'sd11369,
+    -15'sd11441,
+    -15'sd11513,
+    -15'sd11585,
+    -15'sd11655,
+    -15'sd11726,
+    -15'sd11796,
+    -15'sd11865,
+    -15'sd11934,
+    -15'sd12003,
+    -15'sd12071,
+    -15'sd12139,
+    -15'sd12206,
+    -15'sd12273,
+    -15'sd12339,
+    -15'sd12405,
+    -15'sd12471,
+    -15'sd12536,
+    -15'sd12600,
+    -15'sd12664,
+    -15'sd12728,
+    -15'sd12791,
+    -15'sd12853,
+    -15'sd12915,
+    -15'sd12977,
+    -15'sd13038,
+    -15'sd13099,
+    -15'sd13159,
+    -15'sd13219,
+    -15'sd13278,
+    -15'sd13336,
+    -15'sd13394,
+    -15'sd13452,
+    -15'sd13509,
+    -15'sd13566,
+    -15'sd13622,
+    -15'sd13678,
+    -15'sd13733,
+    -15'sd13787,
+    -15'sd13841,
+    -15'sd13895,
+    -15'sd13948,
+    -15'sd14000,
+    -15'sd14052,
+    -15'sd14104,
+    -15'sd14154,
+    -15'sd14205,
+    -15'sd14255,
+    -15'sd14304,
+    -15'sd14353,
+    -15'sd14401,
+    -15'sd14449,
+    -15'sd14496,
+    -15'sd14542,
+    -15'sd14588,
+    -15'sd14634,
+    -15'sd14679,
+    -15'sd14723,
+    -15'sd14767,
+    -15'sd14810,
+    -15'sd14853,
+    -15'sd14895,
+    -15'sd14936,
+    -15'sd14977,
+    -15'sd15018,
+    -15'sd15058,
+    -15'sd15097,
+    -15'sd15136,
+    -15'sd15174,
+    -15'sd15212,
+    -15'sd15249,
+    -15'sd15285,
+    -15'sd15321,
+    -15'sd15356,
+    -15'sd15391,
+    -15'sd15425,
+    -15'sd15459,
+    -15'sd15492,
+    -15'sd15524,
+    -15'sd15556,
+    -15'sd15587,
+    -15'sd15618,
+    -15'sd15648,
+    -15'sd15678,
+    -15'sd15706,
+    -15'sd15735,
+    -15'sd15762,
+    -15'sd15790,
+    -15'sd15816,
+    -15'sd15842,
+    -15'sd15867,
+    -15'sd15892,
+    -15'sd15916,
+    -15'sd15940,
+    -15'sd15963,
+    -15'sd15985,
+    -15'sd16007,
+    -15'sd16028,
+    -15'sd16048,
+    -15'sd16068,
+    -15'sd16088,
+    -15'sd16106,
+    -15'sd16124,
+    -15'sd16142,
+    -15'sd16159,
+    -15'sd16175,
+    -15'sd16191,
+    -15'sd16206,
+    -15'sd16220,
+    -15'sd16234,
+    -15'sd16247,
+    -15'sd16260,
+    -15'sd16272,
+    -15'sd16283,
+    -15'sd16294,
+    -15'sd16304,
+    -15'sd16314,
+    -15'sd16323,
+    -15'sd16331,
+    -15'sd16339,
+    -15'sd16346,
+    -15'sd16352,
+    -15'sd16358,
+    -15'sd16363,
+    -15'sd16368,
+    -15'sd16372,
+    -15'sd16375,
+    -15'sd16378,
+    -15'sd16380,
+    -15'sd16382,
+    -15'sd16383,
+    -15'sd16383,
+    -15'sd16383,
+    -15'sd16382,
+    -15'sd16380,
+    -15'sd16378,
+    -15'sd16375,
+    -15'sd16372,
+    -15'sd16368,
+    -15'sd16363,
+    -15'sd16358,
+    -15'sd16352,
+    -15'sd16346,
+    -15'sd16339,
+    -15'sd16331,
+    -15'sd16323,
+    -15'sd16314,
+    -15'sd16304,
+    -15'sd16294,
+    -15'sd16283,
+    -15'sd16272,
+    -15'sd16260,
+    -15'sd16247,
+    -15'sd16234,
+    -15'sd16220,
+    -15'sd16206,
+    -15'sd16191,
+    -15'sd16175,
+    -15'sd16159,
+    -15'sd16142,
+    -15'sd16124,
+    -15'sd16106,
+    -15'sd16088,
+    -15'sd16068,
+    -15'sd16048,
+    -15'sd16028,
+    -15'sd16007,
+    -15'sd15985,
+    -15'sd15963,
+    -15'sd15940,
+    -15'sd15916,
+    -15'sd15892,
+    -15'sd15867,
+    -15'sd15842,
+    -15'sd15816,
+    -15'sd15790,
+    -15'sd15762,
+    -15'sd15735,
+    -15'sd15706,
+    -15'sd15678,
+    -15'sd15648,
+    -15'sd15618,
+    -15'sd15587,
+    -15'sd15556,
+    -15'sd15524,
+    -15'sd15492,
+    -15'sd15459,
+    -15'sd15425,
+    -15'sd15391,
+    -15'sd15356,
+    -15'sd15321,
+    -15'sd15285,
+    -15'sd15249,
+    -15'sd15212,
+    -15'sd15174,
+    -15'sd15136,
+    -15'sd15097,
+    -15'sd15058,
+    -15'sd15018,
+    -15'sd14977,
+    -15'sd14936,
+    -15'sd14895,
+    -15'sd14853,
+    -15'sd14810,
+    -15'sd14767,
+    -15'sd14723,
+    -15'sd14679,
+    -15'sd14634,
+    -15'sd14588,
+    -15'sd14542,
+    -15'sd14496,
+    -15'sd14449,
+    -15'sd14401,
+    -15'sd14353,
+    -15'sd14304,
+    -15'sd14255,
+    -15'sd14205,
+    -15'sd14154,
+    -15'sd14104,
+    -15'sd14052,
+    -15'sd14000,
+    -15'sd13948,
+    -15'sd13895,
+    -15'sd13841,
+    -15'sd13787,
+    -15'sd13733,
+    -15'sd13678,
+    -15'sd13622,
+    -15'sd13566,
+    -15'sd13509,
+    -15'sd13452,
+    -15'sd13394,
+    -15'sd13336,
+    -15'sd13278,
+    -15'sd13219,
+    -15'sd13159,
+    -15'sd13099,
+    -15'sd13038,
+    -15'sd12977,
+    -15'sd12915,
+    -15'sd12853,
+    -15'sd12791,
+    -15'sd12728,
+    -15'sd12664,
+    -15'sd12600,
+    -15'sd12536,
+    -15'sd12471,
+    -15'sd12405,
+    -15'sd12339,
+    -15'sd12273,
+    -15'sd12206,
+    -15'sd12139,
+    -15'sd12071,
+    -15'sd12003,
+    -15'sd11934,
+    -15'sd11865,
+    -15'sd11796,
+    -15'sd11726,
+    -15'sd11655,
+    -15'sd11585,
+    -15'sd11513,
+    -15'sd11441,
+    -15'sd11369,
+    -15'sd11297,
+    -15'sd11224,
+    -15'sd11150,
+    -15'sd11076,
+    -15'sd11002,
+    -15'sd10927,
+    -15'sd10852,
+    -15'sd10777,
+    -15'sd10701,
+    -15'sd10625,
+    -15'sd10548,
+    -15'sd10471,
+    -15'sd10393,
+    -15'sd10315,
+    -15'sd10237,
+    -15'sd10158,
+    -15'sd10079,
+    -15'sd10000,
+    -15'sd9920,
+    -15'sd9840,
+    -15'sd9759,
+    -15'sd9678,
+    -15'sd9597,
+    -15'sd9515,
+    -15'sd9433,
+    -15'sd9351,
+    -15'sd9268,
+    -15'sd9185,
+    -15'sd9102,
+    -15'sd9018,
+    -15'sd8934,
+    -15'sd8850,
+    -15'sd8765,
+    -15'sd8680,
+    -15'sd8594,
+    -15'sd8509,
+    -15'sd8423,
+    -15'sd8336,
+    -15'sd8249,
+    -15'sd8162,
+    -15'sd8075,
+    -15'sd7988,
+    -15'sd7900,
+    -15'sd7811,
+    -15'sd7723,
+    -15'sd7634,
+    -15'sd7545,
+    -15'sd7456,
+    -15'sd7366,
+    -15'sd7276,
+    -15'sd7186,
+    -15'sd7095,
+    -15'sd7005,
+    -15'sd6914,
+    -15'sd6822,
+    -15'sd6731,
+    -15'sd6639,
+    -15'sd6547,
+    -15'sd6455,
+    -15'sd6362,
+    -15'sd6270,
+    -15'sd6177,
+    -15'sd6083,
+    -15'sd5990,
+    -15'sd5896,
+    -15'sd5802,
+    -15'sd5708,
+    -15'sd5614,
+    -15'sd5519,
+    -15'sd5425,
+    -15'sd5330,
+    -15'sd5234,
+    -15'sd5139,
+    -15'sd5044,
+    -15'sd4948,
+    -15'sd4852,
+    -15'sd4756,
+    -15'sd4659,
+    -15'sd4563,
+    -15'sd4466,
+    -15'sd4370,
+    -15'sd4273,
+    -15'sd4175,
+    -15'sd4078,
+    -15'sd3981,
+    -15'sd3883,
+    -15'sd3785,
+    -15'sd3688,
+    -15'sd3590,
+    -15'sd3491,
+    -15'sd3393,
+    -15'sd3295,
+    -15'sd3196,
+    -15'sd3098,
+    -15'sd2999,
+    -15'sd2900,
+    -15'sd2801,
+    -15'sd2702,
+    -15'sd2603,
+    -15'sd2503,
+    -15'sd2404,
+    -15'sd2304,
+    -15'sd2205,
+    -15'sd2105,
+    -15'sd2005,
+    -15'sd1906,
+    -15'sd1806,
+    -15'sd1706,
+    -15'sd1606,
+    -15'sd1506,
+    -15'sd1406,
+    -15'sd1305,
+    -15'sd1205,
+    -15'sd1105,
+    -15'sd1005,
+    -15'sd904,
+    -15'sd804,
+    -15'sd703,
+    -15'sd603,
+    -15'sd503,
+    -15'sd402,
+    -15'sd302,
+    -15'sd201,
+    -15'sd101,
+    15'sd0,
+    15'sd101,
+    15'sd201,
+    15'sd302,
+    15'sd402,
+    15'sd503,
+    15'sd603,
+    15'sd703,
+    15'sd804,
+    15'sd904,
+    15'sd1005,
+    15'sd1105,
+    15'sd1205,
+    15'sd1305,
+    15'sd1406,
+    15'sd1506,
+    15'sd1606,
+    15'sd1706,
+    15'sd1806,
+    15'sd1906,
+    15'sd2005,
+    15'sd2105,
+    15'sd2205,
+    15'sd2304,
+    15'sd2404,
+    15'sd2503,
+    15'sd2603,
+    15'sd2702,
+    15'sd2801,
+    15'sd2900,
+    15'sd2999,
+    15'sd3098,
+    15'sd3196,
+    15'sd3295,
+    15'sd3393,
+    15'sd3491,
+    15'sd3590,
+    15'sd3688,
+    15'sd3785,
+    15'sd3883,
+    15'sd3981,
+    15'sd4078,
+    15'sd4175,
+    15'sd4273,
+    15'sd4370,
+    15'sd4466,
+    15'sd4563,
+    15'sd4659,
+    15'sd4756,
+    15'sd4852,
+    15'sd4948,
+    15'sd5044,
+    15'sd5139,
+    15'sd5234,
+    15'sd5330,
+    15'sd5425,
+    15'sd5519,
+    15'sd5614,
+    15'sd5708,
+    15'sd5802,
+    15'sd5896,
+    15'sd5990,
+    15'sd6083,
+    15'sd6177,
+    15'sd6270,
+    15'sd6362,
+    15'sd6455,
+    15'sd6547,
+    15'sd6639,
+    15'sd6731,
+    15'sd6822,
+    15'sd6914,
+    15'sd7005,
+    15'sd7095,
+    15'sd7186,
+    15'sd7276,
+    15'sd7366,
+    15'sd7456,
+    15'sd7545,
+    15'sd7634,
+    15'sd7723,
+    15'sd7811,
+    15'sd7900,
+    15'sd7988,
+    15'sd8075,
+    15'sd8162,
+    15'sd8249,
+    15'sd8336,
+    15'sd8423,
+    15'sd8509,
+    15'sd8594,
+    15'sd8680,
+    15'sd8765,
+    15'sd8850,
+    15'sd8934,
+    15'sd9018,
+    15'sd9102,
+    15'sd9185,
+    15'sd9268,
+    15'sd9351,
+    15'sd9433,
+    15'sd9515,
+    15'sd9597,
+    15'sd9678,
+    15'sd9759,
+    15'sd9840,
+    15'sd9920,
+    15'sd10000,
+    15'sd10079,
+    15'sd10158,
+    15'sd10237,
+    15'sd10315,
+    15'sd10393,
+    15'sd10471,
+    15'sd10548,
+    15'sd10625,
+    15'sd10701,
+    15'sd10777,
+    15'sd10852,
+    15'sd10927,
+    15'sd11002,
+    15'sd11076,
+    15'sd11150,
+    15'sd11224,
+    15'sd11297,
+    15'sd11369,
+    15'sd11441,
+    15'sd11513,
+    15'sd11585,
+    15'sd11655,
+    15'sd11726,
+    15'sd11796,
+    15'sd11865,
+    15'sd11934,
+    15'sd12003,
+    15'sd12071,
+    15'sd12139,
+    15'sd12206,
+    15'sd12273,
+    15'sd12339,
+    15'sd12405,
+    15'sd12471,
+    15'sd12536,
+    15'sd12600,
+    15'sd12664,
+    15'sd12728,
+    15'sd12791,
+    15'sd12853,
+    15'sd12915,
+    15'sd12977,
+    15'sd13038,
+    15'sd13099,
+    15'sd13159,
+    15'sd13219,
+    15'sd13278,
+    15'sd13336,
+    15'sd13394,
+    15'sd13452,
+    15'sd13509,
+    15'sd13566,
+    15'sd13622,
+    15'sd13678,
+    15'sd13733,
+    15'sd13787,
+    15'sd13841,
+    15'sd13895,
+    15'sd13948,
+    15'sd14000,
+    15'sd14052,
+    15'sd14104,
+    15'sd14154,
+    15'sd14205,
+    15'sd14255,
+    15'sd14304,
+    15'sd14353,
+    15'sd14401,
+    15'sd14449,
+    15'sd14496,
+    15'sd14542,
+    15'sd14588,
+    15'sd14634,
+    15'sd14679,
+    15'sd14723,
+    15'sd14767,
+    15'sd14810,
+    15'sd14853,
+    15'sd14895,
+    15'sd14936,
+    15'sd14977,
+    15'sd15018,
+    15'sd15058,
+    15'sd15097,
+    15'sd15136,
+    15'sd15174,
+    15'sd15212,
+    15'sd15249,
+    15'sd15285,
+    15'sd15321,
+    15'sd15356,
+    15'sd15391,
+    15'sd15425,
+    15'sd15459,
+    15'sd15492,
+    15'sd15524,
+    15'sd15556,
+    15'sd15587,
+    15'sd15618,
+    15'sd15648,
+    15'sd15678,
+    15'sd15706,
+    15'sd15735,
+    15'sd15762,
+    15'sd15790,
+    15'sd15816,
+    15'sd15842,
+    15'sd15867,
+    15'sd15892,
+    15'sd15916,
+    15'sd15940,
+    15'sd15963,
+    15'sd15985,
+    15'sd16007,
+    15'sd16028,
+    15'sd16048,
+    15'sd16068,
+    15'sd16088,
+    15'sd16106,
+    15'sd16124,
+    15'sd16142,
+    15'sd16159,
+    15'sd16175,
+    15'sd16191,
+    15'sd16206,
+    15'sd16220,
+    15'sd16234,
+    15'sd16247,
+    15'sd16260,
+    15'sd16272,
+    15'sd16283,
+    15'sd16294,
+    15'sd16304,
+    15'sd16314,
+    15'sd16323,
+    15'sd16331,
+    15'sd16339,
+    15'sd16346,
+    15'sd16352,
+    15'sd16358,
+    15'sd16363,
+    15'sd16368,
+    15'sd16372,
+    15'sd16375,
+    15'sd16378,
+    15'sd16380,
+    15'sd16382,
+    15'sd16383
+  };
 
   always_ff @(posedge clk) begin
-    data <= value;
+    data <= TABLE[addr];
   end
 
 endmodule

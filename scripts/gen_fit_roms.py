@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the cosine and inverse-sine tables of the segment fit as case-statement ROMs."""
+"""Write the cosine and inverse-sine tables of the segment fit as registered constant-table ROMs."""
 
 import argparse
 import math
@@ -34,24 +34,20 @@ def write_rom(path, module, address_width, data_width, signed, entries, caption)
         f"  output {kind} [{data_width - 1}:0] data",
         ");",
         "",
-        f"  {kind} [{data_width - 1}:0] value;",
-        "",
-        "  always_comb begin",
-        "    unique case (addr)",
+        f"  localparam {kind} [{data_width - 1}:0] TABLE [{len(entries)}] = '{{",
     ]
     for address, entry in enumerate(entries):
         if signed:
             text = literal(data_width, entry)
         else:
             text = f"{data_width}'d{entry}"
-        lines.append(f"      {address_width}'d{address}: value = {text};")
+        separator = "," if address < len(entries) - 1 else ""
+        lines.append(f"    {text}{separator}")
     lines += [
-        "      default: value = '0;",
-        "    endcase",
-        "  end",
+        "  };",
         "",
         "  always_ff @(posedge clk) begin",
-        "    data <= value;",
+        "    data <= TABLE[addr];",
         "  end",
         "",
         "endmodule",
