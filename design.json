@@ -34,7 +34,19 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=hazards",
+      "+test=candidates",
+      "+test=tag0",
+      "+test=limits",
+      "+test=backpressure",
+      "+test=config",
+      "+test=ahb",
+      "+test=resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/csl_model_pkg.sv",

@@ -102,7 +102,7 @@ Responses
 An ERROR response (two cycles: ``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high)
 ends:
 
-* an access to an address that is not in the map,
+* an access to an address that is not in the map or not word-aligned,
 * a write to a read-only register,
 * an access whose ``ahb_hsize`` is not word,
 * a counter read while the core is in reset, as seen on the fabric clock,
@@ -141,7 +141,7 @@ Where requests meet
    * - counter read while the counter counts
      - the value lies between the count when the read was issued and the count when it completed
    * - counter read while the core is in reset
-     - ERROR
+     - ERROR, also in the first few fabric clocks after ``core_rst_n`` rises, until the fabric's synchronised view of the core reset clears
    * - configuration write while the core is in reset
      - OKAY; the value waits in the shadow and reaches the core when it leaves reset
    * - AHB access in the first cycle after fabric reset

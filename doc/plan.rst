@@ -269,11 +269,12 @@ An existing candidate adds the terms, increments the count and ORs the mask bit.
    ====== ==========================================================
    edge   action for token n
    ====== ==========================================================
-   3      read the five slices
-   4      read data captured
-   4 - 5  add, one full clock
-   5      new entry registered; token n+1 reads
-   6      entry written
+   3      link token registered in the flops beside the table macros
+   4      read the five slices
+   5      read data captured
+   5 - 6  add, one full clock
+   6      new entry registered; token n+1 reads
+   7      entry written
    ====== ==========================================================
 
 Token n+1 takes n's new entry from a one-deep forward register when the candidate and window
@@ -285,9 +286,15 @@ Drain and refit
 
 Windows are drained strictly in order. For a bound window the drain reads entries 0 to N-1 one per
 clock, from the clock after the window's last write. Entries below the window's minimum count are
-skipped. The others go to the engines in a fixed rotation through a holding register in each
-engine, and the drain waits when the next engine's holding register is full. The table is free
-once its last entry has been read.
+skipped. The others go into a read-ahead buffer of ``ENGINES`` entries in the drain, and from there
+to the engines in a fixed rotation through a holding register in each engine. The drain waits when
+its buffer is full. The table is free once its last entry has been read.
+
+The engines run on a common eight-clock beat and all take their holding registers on the same
+edge. With holding registers alone, the last entries of a table wait for that edge, and back-to-back
+full windows lost a window at most phases of the beat. The read-ahead buffer takes the whole
+shortfall: with four engines, a window of 512 single-segment candidates frees its table 4 to 8 clocks
+(depending on the beat phase) before the window after next reaches the binding point.
 
 Refit of one entry, exact:
 
@@ -355,10 +362,11 @@ Limits and overload
   accumulate stage is dropped whole, decided once at its first token.
 * Drain deadline: with back-to-back windows of 1,024 clocks and ``trk_ready`` high, a table is
   filled for 1,024 clocks and drained while the other table fills. The drain has to free it before
-  the window after next reaches the accumulate stage. With four engines the engines take one
-  candidate every two clocks, exactly the segment rate, and the read-ahead into one holding register
-  per engine frees the table about eight entries (16 clocks) before the last candidate starts in
-  its engine, which gives the margin. A window can only be dropped for lack of a table when
+  the window after next reaches the accumulate stage. Four engines take one candidate every two
+  clocks, exactly the segment rate. Counting from the edge at which window n's first token reaches
+  the binding point (t), its last token follows at t + 1022, its last write at t + 1026, the drain's
+  first read at t + 1027 and its last read at t + 2040 to t + 2044, against t + 2048 for the first
+  token of window n + 2. The margin is therefore 4 to 8 clocks. A window can only be dropped for lack of a table when
   ``trk_ready`` has held the stream back or when a window shorter than 1,024 clocks follows one with
   many candidates (a short window brings the window after it forward before the drain is done).
 
