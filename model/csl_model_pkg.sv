@@ -313,7 +313,6 @@ package csl_model_pkg;
     int bad;
     int singular;
     int tracks;
-    int segments;
 
     function new();
       clear();
@@ -327,7 +326,6 @@ package csl_model_pkg;
       bad = 0;
       singular = 0;
       tracks = 0;
-      segments = 0;
     endfunction
 
     function bit live(int x, int y);
@@ -401,7 +399,6 @@ package csl_model_pkg;
       fit_t fit;
       int cand;
       bit is_new;
-      segments++;
       fit = fit_segment(seg, cfg);
       if (fit.kind == KIND_BAD) begin
         bad++;

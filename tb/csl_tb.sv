@@ -203,7 +203,6 @@ module csl_tb;
   longint expect_min[8];
   longint expect_max[8];
   longint seen_tracks = 0;
-  longint seen_markers = 0;
 
   function automatic void clear_expectations();
     for (int k = 0; k < 8; k++) begin
@@ -211,7 +210,6 @@ module csl_tb;
       expect_max[k] = 0;
     end
     seen_tracks = 0;
-    seen_markers = 0;
   endfunction
 
   function automatic void expect_add(int k, longint low, longint high);
@@ -481,7 +479,6 @@ module csl_tb;
       seen_tracks++;
       expect_add(CNT_TRACKS, 1, 1);
     end else begin
-      seen_markers++;
       check_window(word);
       window_words.delete();
     end
@@ -543,8 +540,6 @@ module csl_tb;
   end
 
   // AHB-Lite master
-  realtime last_address_time;
-
   task automatic ahb_idle();
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
@@ -589,7 +584,6 @@ module csl_tb;
       end
       if (ahb_hready === 1'b1) break;
     end
-    last_address_time = $realtime;
     #(DRIVE_DELAY);
     ahb_idle();
     ahb_haddr = 12'(bus_rnd(4096));
@@ -1172,6 +1166,11 @@ module csl_tb;
     settle_config();
     build_singleton_window(segments, 30);
     send_window(segments, 2, 300);
+
+    // Only candidate 0 passes
+    build_singleton_window(segments, 30);
+    for (int i = 0; i < 5; i++) segments.insert(1, segments[0]);
+    send_window(segments, 2, 300);
     reg_write(ADDR_MIN_COUNT, 32'd0);
     settle_config();
     build_curler_window(segments, 60);
@@ -1594,6 +1593,23 @@ module csl_tb;
     first_access_after_fabric_reset();
     wait_drained();
     check_counters("long fabric reset");
+
+    // Core reset with the synchronizer bypassed, then back to functional mode
+    test_mode = 1'b1;
+    apply_reset(1, 0, RESET_LENGTH);
+    idle_core(40);
+    if (trk_valid !== 1'b0) fail("trk_valid high after a test-mode reset");
+    test_mode = 1'b0;
+    apply_reset(1, 0, RESET_LENGTH);
+    idle_core(20);
+    segments.delete();
+    segments.push_back(seg_for_bin(9, 9, 0, 0, 0, 1));
+    send_window(segments, 2, 0);
+    #(CONFIG_SETTLE);
+    build_curler_window(segments, 40);
+    send_window(segments, 2, 200);
+    wait_drained();
+    check_counters("after test-mode reset");
   endtask
 
   task automatic run_random();
