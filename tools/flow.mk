@@ -1,0 +1,23 @@
+# Tool commands of the flow: gatesyn for synthesis, laypnr for floorplan and placement
+# The root Makefile includes this file and names no tool itself.
+
+SYNTH_TOOL ?= gatesyn
+LAYOUT_TOOL ?= laypnr
+
+# $(call synthesize,OUTPUT_FOLDER)
+synthesize = mkdir -p $(1) && \
+	env THREADS=$(THREADS) ENGINES=$(ENGINES) SYNTH_OUT=$(abspath $(1)) SYNTH_TOP=$(TOP) \
+	    SYNTH_SOURCES="$(abspath $(RTL_FILES))" SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_SDC=$(abspath $(SDC)) \
+	$(SYNTH_TOOL) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }; \
+	grep -h "FLOW-040" $(1)/synth.log
+
+# $(call layout,OUTPUT_FOLDER,SCRIPT,VARIABLES)
+layout = mkdir -p $(1) && \
+	env STAGE_OUT=$(abspath $(1)) RULES=$(abspath $(FLOW)/rules/rules.tcl) SDC=$(abspath $(SDC)) $(FLOW_SETTINGS) $(3) \
+	$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(1)/$(notdir $(basename $(2))).log $(2) \
+	    > /dev/null 2>&1 || { tail -30 $(1)/$(notdir $(basename $(2))).log; exit 1; }
+
+# Version lines for the README
+tool-versions:
+	@$(SYNTH_TOOL) --version
+	@$(LAYOUT_TOOL) -version
