@@ -1,0 +1,84 @@
+# Implementation flow of the curler segment linker
+# The tools' own commands live in tools/flow.mk; see tools/README.rst.
+
+THREADS ?= 8
+ENGINES ?= 4
+DESIGN ?= design.json
+SDC ?= constraints/func.sdc
+SDC_FILES = $(SDC) $(filter-out $(SDC),$(wildcard $(dir $(SDC))*.sdc))
+FLOW ?= build/flow
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+TOP := $(shell tclsh flow/design.tcl $(DESIGN) top)
+RTL_FILES := $(shell tclsh flow/design.tcl $(DESIGN) files)
+RTL_DEFINES := $(shell tclsh flow/design.tcl $(DESIGN) defines)
+
+.DEFAULT_GOAL := all
+include flow/config.mk
+include tools/flow.mk
+
+.PHONY: all rules synth floorplan place report check check-cases clean tool-versions FORCE
+all: report check
+
+# A stage reruns when the content of its inputs changes. Each stamp holds a hash of
+# its inputs and is rewritten only when that hash changes, so dates alone move nothing.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Rules from the PDK
+RULES_INPUTS := flow/rules.tcl $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+	$(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+$(FLOW)/rules.stamp: FORCE
+	$(call stamp,$(RULES_INPUTS))
+$(FLOW)/rules/rules.tcl: $(FLOW)/rules.stamp
+	tclsh flow/rules.tcl $(FLOW)/rules
+rules: $(FLOW)/rules/rules.tcl
+
+# Synthesis
+SYNTH_INPUTS := tools/synth.tcl tools/flow.mk $(DESIGN) $(RTL_FILES) $(SDC_FILES)
+$(FLOW)/synth.stamp: FORCE
+	$(call stamp,$(SYNTH_INPUTS),ENGINES=$(ENGINES) DEFINES=$(RTL_DEFINES))
+$(FLOW)/synth/csl.v: $(FLOW)/synth.stamp
+	$(call synthesize,$(FLOW)/synth)
+synth: $(FLOW)/synth/csl.v
+
+# Floorplan: outline, macros, pins, grid, scan swap
+FLOORPLAN_INPUTS := $(FLOW)/synth.stamp $(FLOW)/rules.stamp flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(SDC_FILES)
+$(FLOW)/floorplan.stamp: FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),$(FLOW_SETTINGS))
+$(FLOW)/floorplan/floorplan.odb: $(FLOW)/floorplan.stamp $(FLOW)/synth/csl.v $(FLOW)/rules/rules.tcl
+	$(call layout,$(FLOW)/floorplan,flow/floorplan.tcl,NETLIST=$(abspath $(FLOW)/synth/csl.v))
+floorplan: $(FLOW)/floorplan/floorplan.odb
+
+# Placement: global placement, scan stitch, detailed placement
+PLACE_INPUTS := $(FLOW)/floorplan.stamp flow/place.tcl flow/scan_stitch.tcl
+$(FLOW)/place.stamp: FORCE
+	$(call stamp,$(PLACE_INPUTS),$(FLOW_SETTINGS) THREADS=$(THREADS))
+$(FLOW)/place/place.odb: $(FLOW)/place.stamp $(FLOW)/floorplan/floorplan.odb
+	$(call layout,$(FLOW)/place,flow/place.tcl,FLOORPLAN=$(abspath $(FLOW)/floorplan))
+place: $(FLOW)/place/place.odb
+
+# Reports: timing, densities, congestion, picture
+REPORT_INPUTS := $(FLOW)/place.stamp flow/report.tcl flow/picture.tcl
+$(FLOW)/report.stamp: FORCE
+	$(call stamp,$(REPORT_INPUTS))
+$(FLOW)/report/timing.rpt: $(FLOW)/report.stamp $(FLOW)/place/place.odb
+	$(call layout,$(FLOW)/report,flow/report.tcl,FLOORPLAN=$(abspath $(FLOW)/floorplan) PLACE=$(abspath $(FLOW)/place))
+	cd $(FLOW)/report && env QT_QPA_PLATFORM=offscreen DEF=$(abspath $(FLOW)/place/place.def) \
+	    IMAGE=$(abspath $(FLOW)/report/place.png) openroad -exit -no_splash $(abspath flow/picture.tcl) > picture.log 2>&1
+report: $(FLOW)/report/timing.rpt
+
+# Floorplan and scan targets on the placed design
+check: $(FLOW)/place/place.odb
+	tclsh flow/check_floorplan.tcl $(FLOW)/place/place.def $(FLOW)/floorplan/floorplan_settings.tcl \
+	    $(FLOW)/rules/rules.tcl $(FLOW)/place/scan_chains.txt
+
+# The check must fail on a copy with one macro turned the wrong way
+check-cases: $(FLOW)/place/place.odb
+	tclsh tests/cases/macro_flipped.tcl $(FLOW)
+
+clean:
+	rm -rf $(FLOW)
