@@ -216,16 +216,50 @@ package csl_model_pkg;
     return (value >= -32768) && (value <= 32767);
   endfunction
 
-  // Refit of one candidate
-  function automatic logic [63:0] refit(entry_t entry, logic [15:0] det_min, output bit singular);
-    longint m11;
-    longint m12;
-    longint m22;
+  // Normalised moments and determinant of one candidate
+  typedef struct {
     longint a11;
     longint a12;
     longint a22;
     longint g1;
     longint g2;
+    longint det;
+    int shift_m;
+    int shift_b;
+  } normalised_t;
+
+  function automatic normalised_t normalise(entry_t entry);
+    normalised_t matrix;
+    longint m11;
+    longint m12;
+    longint m22;
+    m11 = entry.sums[1] + entry.sums[4];
+    m12 = entry.sums[2] + entry.sums[5];
+    m22 = entry.sums[3] + entry.sums[6];
+    matrix.shift_m = 18;
+    for (int s = 18; s >= 0; s--)
+      if (fits16(m11 >>> s) && fits16(m12 >>> s) && fits16(m22 >>> s)) matrix.shift_m = s;
+    matrix.a11 = m11 >>> matrix.shift_m;
+    matrix.a12 = m12 >>> matrix.shift_m;
+    matrix.a22 = m22 >>> matrix.shift_m;
+    matrix.shift_b = 18;
+    for (int s = 18; s >= 0; s--)
+      if (fits16(entry.sums[7] >>> s) && fits16(entry.sums[8] >>> s)) matrix.shift_b = s;
+    matrix.g1 = entry.sums[7] >>> matrix.shift_b;
+    matrix.g2 = entry.sums[8] >>> matrix.shift_b;
+    matrix.det = matrix.a11 * matrix.a22 - matrix.a12 * matrix.a12;
+    return matrix;
+  endfunction
+
+  function automatic longint candidate_det(entry_t entry);
+    normalised_t matrix;
+    matrix = normalise(entry);
+    return matrix.det;
+  endfunction
+
+  // Refit of one candidate
+  function automatic logic [63:0] refit(entry_t entry, logic [15:0] det_min, output bit singular);
+    normalised_t matrix;
     longint det;
     longint nx;
     longint ny;
@@ -236,29 +270,13 @@ package csl_model_pkg;
     longint v[2];
     longint radius;
     longint det_floor;
-    int shift_m;
-    int shift_b;
     int msb;
     int e;
     int sh;
     logic [63:0] word;
 
-    m11 = entry.sums[1] + entry.sums[4];
-    m12 = entry.sums[2] + entry.sums[5];
-    m22 = entry.sums[3] + entry.sums[6];
-    shift_m = 18;
-    for (int s = 18; s >= 0; s--)
-      if (fits16(m11 >>> s) && fits16(m12 >>> s) && fits16(m22 >>> s)) shift_m = s;
-    a11 = m11 >>> shift_m;
-    a12 = m12 >>> shift_m;
-    a22 = m22 >>> shift_m;
-    shift_b = 18;
-    for (int s = 18; s >= 0; s--)
-      if (fits16(entry.sums[7] >>> s) && fits16(entry.sums[8] >>> s)) shift_b = s;
-    g1 = entry.sums[7] >>> shift_b;
-    g2 = entry.sums[8] >>> shift_b;
-    det = a11 * a22 - a12 * a12;
-
+    matrix = normalise(entry);
+    det = matrix.det;
     det_floor = (det_min == 0) ? 1 : longint'(det_min);
     singular = (det < det_floor);
     if (singular) begin
@@ -266,14 +284,14 @@ package csl_model_pkg;
       c[1] = 0;
       radius = 0;
     end else begin
-      nx = a22 * g1 - a12 * g2;
-      ny = a11 * g2 - a12 * g1;
+      nx = matrix.a22 * matrix.g1 - matrix.a12 * matrix.g2;
+      ny = matrix.a11 * matrix.g2 - matrix.a12 * matrix.g1;
       msb = 0;
       for (int b = 0; b < 63; b++) if (det[b]) msb = b;
       e = msb - 15;
       dn = (e >= 0) ? (det >> e) : (det << (-e));
       q = (longint'(1) << 31) / dn;
-      sh = 19 + e + shift_m - shift_b;
+      sh = 19 + e + matrix.shift_m - matrix.shift_b;
       v[0] = nx;
       v[1] = ny;
       for (int k = 0; k < 2; k++) begin

@@ -695,6 +695,54 @@ module csl_tb;
     end
   endtask
 
+  // Counter reads back to back, each address phase in the data phase of the one before. A new
+  // request then reaches the snapshot handshake while the acknowledge of the last one is still high.
+  task automatic counter_burst(string when);
+    int issued;
+    int completed;
+    int waits;
+    int in_data;
+    in_data = -1;
+    waits = 0;
+    completed = 0;
+    fabric_edge();
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'b010;
+    ahb_haddr = ADDR_COUNTERS;
+    issued = 1;
+    while (completed < 8) begin
+      @(posedge fabric_clk);
+      if (ahb_hready !== 1'b1) begin
+        waits++;
+        if (waits > 400) begin
+          fail($sformatf("%s: counter burst stalled after %0d of 8 reads", when, completed));
+          ahb_idle();
+          return;
+        end
+        continue;
+      end
+      if (in_data >= 0) begin
+        if (ahb_hresp !== 1'b0)
+          fail($sformatf("%s: counter read %0d of a burst gave ERROR", when, in_data));
+        else if (longint'(ahb_hrdata) < expect_min[in_data] || longint'(ahb_hrdata) > expect_max[in_data])
+          fail($sformatf("%s: counter %0d = %0d in a burst, expected %0d..%0d", when, in_data, ahb_hrdata,
+                         expect_min[in_data], expect_max[in_data]));
+        completed++;
+        waits = 0;
+      end
+      in_data = (ahb_htrans == 2'b10) ? int'(ahb_haddr[4:2]) : -1;
+      #(DRIVE_DELAY);
+      if (issued < 8) begin
+        ahb_haddr = ADDR_COUNTERS + 12'(4 * issued);
+        issued++;
+      end else begin
+        ahb_idle();
+      end
+    end
+  endtask
+
   // Segment stream
   task automatic wait_last_allowed();
     while (core_rst_n !== 1'b1 || (core_cycle - core_release_cycle) < 10) @(posedge core_clk);
@@ -1129,6 +1177,101 @@ module csl_tb;
     send_window(segments, 2, 300);
     wait_drained();
     check_counters("tag0");
+
+    // First write of a window to each word of each bank, read back by a second segment in the same bin
+    for (int k = 0; k < 512; k++) begin
+      int x[4];
+      int y[4];
+      int word;
+      int lane;
+      segments.delete();
+      lane = (k / 3) % 4;
+      for (int bank = 0; bank < 4; bank++) begin
+        word = (k + 128 * bank) % 512;
+        x[bank] = 8 * (word >> 5) + 2 * lane + (bank & 1);
+        y[bank] = 2 * (word & 31) + (bank >> 1);
+        segments.push_back(seg_for_bin(x[bank], y[bank], k % 2, (k / 2) % 2, bank, k));
+      end
+      for (int bank = 0; bank < 4; bank++)
+        segments.push_back(seg_for_bin(x[bank], y[bank], 1 - (k % 2), (k / 2) % 2, bank + 4, k + 1000));
+      send_window(segments, 2, 8);
+    end
+    wait_drained();
+    check_counters("first write of each word");
+  endtask
+
+  // Outside segments open a candidate each, so a segment sent five times in a row gives five
+  // equal candidates and one of them reaches every engine, for any engine count up to five.
+  localparam int ENGINE_SPAN = 5;
+
+  // Candidates exactly at DET_MIN and one below it. The determinants are picked from a pool of
+  // outside segments so that every bit of DET_MIN is 0 in some threshold and 1 in another.
+  task automatic determinant_threshold();
+    logic [39:0] pool[$];
+    longint dets[$];
+    logic [39:0] chosen[$];
+    longint thresholds[$];
+    logic [39:0] segments[$];
+    model_config_t cfg;
+    fit_t fit;
+    entry_t entry;
+    longint det;
+    int zero_needed;
+    int one_needed;
+    int best;
+    int best_gain;
+    int gain;
+    cfg = shadow_config();
+
+    // Pool
+    for (int a = -16; a <= 16; a++) begin
+      for (int r = 200; r < 4096; r += 97) begin
+        logic [39:0] seg;
+        seg = make_segment(0, 4, (a * 397 + r * 5) & 8191, a, r);
+        fit = fit_segment(seg, cfg);
+        if (fit.kind != KIND_OUTSIDE) continue;
+        for (int k = 0; k < 9; k++) entry.sums[k] = fit.terms[k];
+        entry.count = 1;
+        entry.mask = 1 << 4;
+        det = candidate_det(entry);
+        if (det < 2 || det > 65534) continue;
+        pool.push_back(seg);
+        dets.push_back(det);
+      end
+    end
+
+    // Greedy cover of the threshold bits
+    zero_needed = 32'hFFFF;
+    one_needed = 32'hFFFF;
+    while ((zero_needed | one_needed) != 0) begin
+      best = -1;
+      best_gain = 0;
+      foreach (dets[i]) begin
+        gain = $countones(zero_needed & ~int'(dets[i])) + $countones(one_needed & int'(dets[i] + 1));
+        if (gain > best_gain) begin
+          best = i;
+          best_gain = gain;
+        end
+      end
+      if (best < 0) break;
+      zero_needed &= int'(dets[best]);
+      one_needed &= ~int'(dets[best] + 1);
+      chosen.push_back(pool[best]);
+      thresholds.push_back(dets[best]);
+    end
+    if ((zero_needed | one_needed) != 0) fail("no outside segments cover every DET_MIN bit");
+
+    segments.delete();
+    foreach (chosen[i]) repeat (ENGINE_SPAN) segments.push_back(chosen[i]);
+    foreach (thresholds[i]) begin
+      for (int above = 0; above < 2; above++) begin
+        $display("DET_MIN %0d, candidate determinants %0d", thresholds[i] + above, thresholds[i]);
+        reg_write(ADDR_DET_MIN, 32'(thresholds[i] + above));
+        settle_config();
+        send_window(segments, 2, 300);
+      end
+    end
+    wait_drained();
   endtask
 
   task automatic run_limits();
@@ -1186,6 +1329,9 @@ module csl_tb;
     idle_core(400);
     wait_drained();
     check_counters("limits");
+
+    determinant_threshold();
+    check_counters("determinant threshold");
   endtask
 
   task automatic run_backpressure();
@@ -1401,6 +1547,8 @@ module csl_tb;
     reg_read(ADDR_COUNTERS, count_before, error);
     reg_read(ADDR_COUNTERS, count_after, error);
     if (count_before !== count_after) fail("counters moved with no traffic");
+    counter_burst("ahb");
+    counter_burst("ahb, second burst");
 
     // Counter read and status during a core reset
     fork
