@@ -16,7 +16,7 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal [join $signal_layers -]
 
 # Settings
-set_dont_use {sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_lgcp_1 sg13g2_dl*}
+set_dont_use {sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_lgcp_1 sg13g2_dlh* sg13g2_dll*}
 set_placement_padding -masters $padding_masters -left $padding_sites -right $padding_sites
 
 # Global placement at the zones' start density
