@@ -2,7 +2,8 @@
 # The tools' own commands live in tools/flow.mk; see tools/README.rst.
 
 THREADS ?= 8
-ENGINES ?= 4
+# The trial runs may override the engine count; the default is the RTL's own.
+ENGINES ?= $(shell sed -n 's/.*parameter int ENGINES = \([0-9]*\).*/\1/p' rtl/csl.sv)
 DESIGN ?= design.json
 SDC ?= constraints/func.sdc
 SDC_FILES = $(SDC) $(filter-out $(SDC),$(wildcard $(dir $(SDC))*.sdc))

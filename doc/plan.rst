@@ -467,25 +467,67 @@ engines and ``trk_out``.
 
 .. table:: Macro rows, south to north
 
-   ====== =============== ======== ===================================
-   row    macros          pins     channel faced
-   ====== =============== ======== ===================================
-   R1     map banks 0, 1  north    C1 (map_link and the flag array)
-   R2     map banks 2, 3  south    C1
-   R3     A0, B0          north    C2
-   R4     A1, B1          south    C2
-   R5     A2, B2          north    C3
-   R6     A3, B3          south    C3
-   R7     A4, B4          north    C4 at the north edge
-   ====== =============== ======== ===================================
+   ====== ================ ======== ===================================
+   row    macros           pins     channel faced
+   ====== ================ ======== ===================================
+   R1     map banks 0, 1   north    C1 (map_link and the flag array)
+   R2     map banks 2, 3   south    C1
+   R3     A0, A1           north    C2
+   R4     B0, B1           south    C2
+   R5     A2, A3           north    C3
+   R6     B2, B3           south    C3
+   R7     A4, B4           north    C4 at the north edge
+   ====== ================ ======== ===================================
 
-Table A takes the west column and table B the east one, so slice i of both tables faces the same
-channel with its accumulate logic between them. The sizes of the outline, zones and channels are
-derived by the floorplan script from the synthesised netlist, and are recorded in the run records.
+Slice i of table A faces slice i of table B across its channel (A0 over B0 in the west column of
+C2, A1 over B1 in the east column, and so on), so each slice's accumulate logic sits between its
+two macros. Slice 4 of both tables lies side by side in R7 and its logic runs along C4. The carry
+of S3 crosses from the east column of C2 to the west column of C3, and that of S7 from the east
+column of C3 to C4.
+
+The floorplan script derives the outline, the zones and the channels from the synthesised
+netlist. The core is sized for 66% utilization with the padding counted and width 1.5 times the
+height. The west and east zones get the logic that connects to them at a starting density of about
+45%, and the channel heights are shared out half by the logic that belongs to each channel and half
+by the number of macros that face it (C4 counts as four, since A4 and B4 lie side by side).
+
+.. table:: Derived floorplan at ``ENGINES`` = 5 (run r03)
+
+   ======================= ==============================
+   item                    value
+   ======================= ==============================
+   core                    2,989.44 x 1,995.84 um (5.966 mm2)
+   die                     3,020.16 x 2,026.08 um (6.119 mm2)
+   cells (scan flops)      1.721 mm2
+   padding                 0.116 mm2
+   macros                  2.101 mm2
+   west zone               313.44 um
+   macro zone              1,608.96 um (two columns and a 40 um gap)
+   east zone               1,067.04 um
+   channels C1 to C4       292.50, 111.06, 111.06, 95.94 um
+   ======================= ==============================
+
+The outline is smaller than the plan's first estimate of 3.12 x 2.08 mm, because the synthesised
+cell area came out below the estimate. The outline is not frozen yet: it is fixed at RTL freeze from
+the frozen netlist.
 
 Sizing
 ======
 
-``ENGINES`` sets the size: planned 4, accepted 2 to 5. It is chosen from the first full synthesis
-so that the placed instance count comes nearest to 114,000, and the choice is recorded here with
-the run that made it.
+``ENGINES`` sets the size: planned 4, accepted 2 to 5. Each engine came out at about 9,800
+synthesized cells (0.145 mm2), far below the plan's estimate, so the block is smaller than planned
+at every engine count.
+
+.. table:: Trial synthesis at the slow corner (runs r01 and r03)
+
+   ========= ======================= ============= ==========================
+   ENGINES   synthesized cells       registers     placed instances
+   ========= ======================= ============= ==========================
+   2         70,162                  10,701        not placed
+   4         89,827                  13,432        101,341
+   5         99,537                  14,800        111,646
+   ========= ======================= ============= ==========================
+
+We chose ``ENGINES`` = 5. It comes nearest to the 114,000 placed instances (111,646 after
+placement, before the clock tree and hold repair add their buffers), the die of 6.12 mm2 stays
+under the 7 mm2 cap, and the fifth engine widens the drain's margin on back-to-back windows.

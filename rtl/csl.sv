@@ -2,7 +2,7 @@
 module csl
   import csl_pkg::*;
 #(
-  parameter int ENGINES = 4
+  parameter int ENGINES = 5
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
