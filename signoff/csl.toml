@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/csl.v"
-def = "build/flow/place/csl.def"
+def = "build/flow/place/place.def"
 
 [[mode]]
 name = "func"
@@ -15,6 +15,12 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The layout is built on the PDK's own technology LEF, whose via rules (viaTop1Array and
+# the like) the flow's copy of it names differently.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
 [timing]
 max_fanout = 8
