@@ -18,7 +18,7 @@ RTL_DEFINES := $(shell tclsh flow/design.tcl $(DESIGN) defines)
 include flow/config.mk
 include tools/flow.mk
 
-.PHONY: all rules synth floorplan place report check check-cases clean tool-versions FORCE
+.PHONY: all rules synth floorplan place report check check-cases cts route gds clean tool-versions FORCE
 all: report check
 
 # A stage reruns when the content of its inputs changes. Each stamp holds a hash of
@@ -72,6 +72,22 @@ $(FLOW)/report/timing.rpt: $(FLOW)/report.stamp $(FLOW)/place/place.odb
 	    IMAGE=$(abspath $(FLOW)/report/place.png) openroad -exit -no_splash $(abspath flow/picture.tcl) > picture.log 2>&1
 report: $(FLOW)/report/timing.rpt
 
+# Clock tree, setup and hold repair
+CTS_INPUTS := $(FLOW)/place.stamp flow/cts.tcl
+$(FLOW)/cts.stamp: FORCE $(FLOW)/place.stamp
+	$(call stamp,$(CTS_INPUTS),$(CTS_SETTINGS) THREADS=$(THREADS))
+$(FLOW)/cts/cts.odb: $(FLOW)/cts.stamp $(FLOW)/place/place.odb
+	$(call layout,$(FLOW)/cts,flow/cts.tcl,PLACE=$(abspath $(FLOW)/place) $(CTS_SETTINGS))
+cts: $(FLOW)/cts/cts.odb
+
+# Global route, antenna repair, detailed route and fill
+ROUTE_INPUTS := $(FLOW)/cts.stamp flow/route.tcl
+$(FLOW)/route.stamp: FORCE $(FLOW)/cts.stamp
+	$(call stamp,$(ROUTE_INPUTS),$(ROUTE_SETTINGS) THREADS=$(THREADS))
+$(FLOW)/route/route.def: $(FLOW)/route.stamp $(FLOW)/cts/cts.odb
+	$(call layout,$(FLOW)/route,flow/route.tcl,CTS=$(abspath $(FLOW)/cts) THREADS=$(THREADS) $(ROUTE_SETTINGS))
+route: $(FLOW)/route/route.def
+
 # Floorplan and scan targets on the placed design
 check: $(FLOW)/place/place.odb
 	tclsh flow/check_floorplan.tcl $(FLOW)/place/place.def $(FLOW)/floorplan/floorplan_settings.tcl \
@@ -83,3 +99,9 @@ check-cases: $(FLOW)/place/place.odb
 
 clean:
 	rm -rf $(FLOW)
+
+# Small picture of the placed block for the README (doc/placed.png, committed)
+doc/placed.png: $(FLOW)/report/timing.rpt
+	env QT_QPA_PLATFORM=offscreen DEF=$(abspath $(FLOW)/place/place.def) IMAGE_WIDTH=800 \
+	    IMAGE=$(abspath $@) openroad -exit -no_splash flow/picture.tcl > $(FLOW)/report/readme_picture.log 2>&1
+picture: doc/placed.png

@@ -1,0 +1,83 @@
+====
+Runs
+====
+
+One row per run that decided something. Slacks are at the slow corner (1.08 V, 125 C) with 5% OCV
+and 0.24 ns setup uncertainty, on ideal clocks until the tree is built, so hold before the tree
+only shows the SRAM input hold still to be fixed. Overflow is the global router's estimate after
+placement, in tracks over the adjusted capacity (every such edge still had free tracks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - r01
+     - 654ca4c
+     - synthesis, ENGINES 4 and 2
+     - +0.12 (synthesis estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3.460 mm2 cells and SRAMs at 4
+     - `r01 <r01_trial_synthesis.rst>`_
+   * - r02
+     - 6092d08
+     - placement, ENGINES 4
+     - +0.519
+     - 0
+     - -0.632 (SRAM inputs)
+     - 62 tracks over 60 edges
+     - not run
+     - die 5.855 mm2
+     - `r02 <r02_first_placement.rst>`_
+   * - r03
+     - 43da0c9
+     - placement, ENGINES 5
+     - +0.514
+     - 0
+     - -0.634 (SRAM inputs)
+     - 651 tracks over 521 edges, 625 in C3
+     - not run
+     - die 6.119 mm2
+     - `r03 <r03_five_engines.rst>`_
+
+Function checks by the sign-off command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - check
+     - result
+     - record
+   * - f01
+     - a2f66aa
+     - bench, coverage, mutants
+     - bench 11 of 11 runs, throughput 100%; coverage pass; mutants 24 of 30 (bar 26), control pass
+     - `f01 <f01_mutants.rst>`_
+   * - f02
+     - 4fdeec1
+     - bench, mutants
+     - bench pass; mutants 28 of 30 and 18 of 20
+     - `f01 <f01_mutants.rst>`_
+   * - f03
+     - 43da0c9
+     - bench at ENGINES 5
+     - bench 11 of 11 runs, throughput 100%
+     -
+   * - e01
+     - c78d28a
+     - early check on the placed DEF
+     - sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 (SIGNOFF PARTIAL)
+     - `r03 <r03_five_engines.rst>`_
