@@ -76,6 +76,11 @@ Function checks by the sign-off command:
      - bench at ENGINES 5
      - bench 11 of 11 runs, throughput 100%
      -
+   * - f04
+     - 43da0c9
+     - coverage, mutants at ENGINES 5
+     - coverage pass; mutants 28 of 30 and 18 of 20, the same four survivors as f02
+     - `f01 <f01_mutants.rst>`_
    * - e01
      - c78d28a
      - early check on the placed DEF
