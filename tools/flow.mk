@@ -1,4 +1,4 @@
-# Tool commands of the flow: gatesyn for synthesis, laypnr for floorplan and placement
+# Tool commands of the flow: gatesyn for synthesis, laypnr for floorplan and placement, poppy for simulation
 # The root Makefile includes this file and names no tool itself.
 
 SYNTH_TOOL ?= gatesyn
@@ -16,6 +16,12 @@ layout = mkdir -p $(1) && \
 	env STAGE_OUT=$(abspath $(1)) RULES=$(abspath $(FLOW)/rules/rules.tcl) SDC=$(abspath $(SDC)) $(FLOW_SETTINGS) $(3) \
 	$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(1)/$(notdir $(basename $(2))).log $(2) \
 	    > /dev/null 2>&1 || { tail -30 $(1)/$(notdir $(basename $(2))).log; exit 1; }
+
+# $(call simulate,FILE_LIST,TOP,LOG,PASS_LINE): poppy in four states, without cell delays
+SIM_TOOL ?= poppy
+SIM_TIMEOUT ?= 1200
+simulate = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim -nospecify -f $(1) --top $(2) --seed 1 > $(3) 2>&1 \
+	&& grep -q '^$(4)' $(3) || { tail -20 $(3); echo "no '$(4)' line in $(3)"; exit 1; }; grep '^$(4)' $(3)
 
 # Version lines for the README
 tool-versions:

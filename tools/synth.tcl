@@ -40,7 +40,8 @@ if {[llength $gates] > 0} {
   set_dont_touch $gates
 }
 
-synthesize
+# The stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages $out/stages
 
 write_netlist $out/csl.v
 report_results > $out/results.rpt
