@@ -17,6 +17,7 @@ RTL_DEFINES := $(shell tclsh flow/design.tcl $(DESIGN) defines)
 .DEFAULT_GOAL := all
 include flow/config.mk
 include tools/flow.mk
+include tools/equiv.mk
 
 .PHONY: all rules synth floorplan place report check check-cases cts route gds clean tool-versions FORCE
 all: report check
@@ -48,7 +49,7 @@ synth: $(FLOW)/synth/csl.v
 
 # Floorplan: outline, macros, pins, grid, scan swap
 FLOORPLAN_INPUTS := $(FLOW)/synth.stamp $(FLOW)/rules.stamp flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(SDC_FILES)
-$(FLOW)/floorplan.stamp: FORCE
+$(FLOW)/floorplan.stamp: FORCE $(FLOW)/synth.stamp $(FLOW)/rules.stamp
 	$(call stamp,$(FLOORPLAN_INPUTS),$(FLOW_SETTINGS))
 $(FLOW)/floorplan/floorplan.odb: $(FLOW)/floorplan.stamp $(FLOW)/synth/csl.v $(FLOW)/rules/rules.tcl
 	$(call layout,$(FLOW)/floorplan,flow/floorplan.tcl,NETLIST=$(abspath $(FLOW)/synth/csl.v))
@@ -56,7 +57,7 @@ floorplan: $(FLOW)/floorplan/floorplan.odb
 
 # Placement: global placement, scan stitch, detailed placement
 PLACE_INPUTS := $(FLOW)/floorplan.stamp flow/place.tcl flow/scan_stitch.tcl
-$(FLOW)/place.stamp: FORCE
+$(FLOW)/place.stamp: FORCE $(FLOW)/floorplan.stamp
 	$(call stamp,$(PLACE_INPUTS),$(FLOW_SETTINGS) THREADS=$(THREADS))
 $(FLOW)/place/place.odb: $(FLOW)/place.stamp $(FLOW)/floorplan/floorplan.odb
 	$(call layout,$(FLOW)/place,flow/place.tcl,FLOORPLAN=$(abspath $(FLOW)/floorplan))
@@ -64,7 +65,7 @@ place: $(FLOW)/place/place.odb
 
 # Reports: timing, densities, congestion, picture
 REPORT_INPUTS := $(FLOW)/place.stamp flow/report.tcl flow/picture.tcl
-$(FLOW)/report.stamp: FORCE
+$(FLOW)/report.stamp: FORCE $(FLOW)/place.stamp
 	$(call stamp,$(REPORT_INPUTS))
 $(FLOW)/report/timing.rpt: $(FLOW)/report.stamp $(FLOW)/place/place.odb
 	$(call layout,$(FLOW)/report,flow/report.tcl,FLOORPLAN=$(abspath $(FLOW)/floorplan) PLACE=$(abspath $(FLOW)/place))
@@ -88,6 +89,16 @@ $(FLOW)/route/route.def: $(FLOW)/route.stamp $(FLOW)/cts/cts.odb
 	$(call layout,$(FLOW)/route,flow/route.tcl,CTS=$(abspath $(FLOW)/cts) THREADS=$(THREADS) $(ROUTE_SETTINGS))
 route: $(FLOW)/route/route.def
 
+# Layout: routed DEF with the PDK's cell and SRAM views
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_INPUTS := $(FLOW)/route.stamp flow/gds.py
+$(FLOW)/gds.stamp: FORCE $(FLOW)/route.stamp
+	$(call stamp,$(GDS_INPUTS))
+$(FLOW)/final/csl.gds: $(FLOW)/gds.stamp $(FLOW)/route/route.def
+	mkdir -p $(FLOW)/final
+	$(PYTHON) flow/gds.py $(FLOW)/route/route.def $@ > $(FLOW)/final/gds.log 2>&1 || { tail -20 $(FLOW)/final/gds.log; exit 1; }
+gds: $(FLOW)/final/csl.gds
+
 # Floorplan and scan targets on the placed design
 check: $(FLOW)/place/place.odb
 	tclsh flow/check_floorplan.tcl $(FLOW)/place/place.def $(FLOW)/floorplan/floorplan_settings.tcl \
@@ -105,3 +116,49 @@ doc/placed.png: $(FLOW)/report/timing.rpt
 	env QT_QPA_PLATFORM=offscreen DEF=$(abspath $(FLOW)/place/place.def) IMAGE_WIDTH=800 \
 	    IMAGE=$(abspath $@) openroad -exit -no_splash flow/picture.tcl > $(FLOW)/report/readme_picture.log 2>&1
 picture: doc/placed.png
+
+# Own checks beside sign-off: equivalence, scan shift and four-state reset
+CHECKS ?= build/checks
+# The last stage that has a database: route, else the clock tree, else placement
+NETLIST_DATABASE ?= $(lastword $(wildcard $(FLOW)/place/place.odb $(FLOW)/cts/cts.odb $(FLOW)/route/route.odb))
+SYNTH_NETLIST ?= $(FLOW)/synth/csl.v
+SYNTH_STAGES ?= $(FLOW)/synth/stages
+SCAN_CHAINS ?= $(FLOW)/place/scan_chains.txt
+XPROP_RTL ?= $(abspath $(RTL_FILES))
+CELL_MODELS := $(addprefix $(KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v) \
+	$(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v)
+.PHONY: equiv equiv-synth equiv-layout scan-shift xprop equiv-case scan-shift-case xprop-case
+
+# Netlist of the last database; rewritten on every call, since it takes a second
+$(CHECKS)/netlist/csl.v: FORCE
+	@test -n "$(NETLIST_DATABASE)" -a -f "$(NETLIST_DATABASE)" || { echo "missing database '$(NETLIST_DATABASE)'"; exit 1; }
+	$(call layout,$(CHECKS)/netlist,flow/write_netlist.tcl,DATABASE=$(abspath $(NETLIST_DATABASE)) NETLIST_NAME=csl.v)
+
+# Equivalence with the RTL, first the synthesized netlist, then the laid-out one
+equiv: equiv-synth equiv-layout
+equiv-synth:
+	$(call equivalence,$(CHECKS)/equiv/synth,$(SYNTH_NETLIST),$(SYNTH_STAGES))
+equiv-layout: $(CHECKS)/netlist/csl.v | equiv-synth
+	$(call equivalence,$(CHECKS)/equiv/layout,$(CHECKS)/netlist/csl.v,$(SYNTH_STAGES))
+
+# Shift through every chain, against the chain order file
+scan-shift: $(CHECKS)/netlist/csl.v
+	mkdir -p $(CHECKS)/scan
+	tclsh scripts/scan_chain_table.tcl $(SCAN_CHAINS) $(CHECKS)/scan/scan_chains.svh
+	printf '%s\n' +incdir+$(abspath $(CHECKS)/scan) $(CELL_MODELS) $(abspath $(CHECKS)/netlist/csl.v tests/scan_shift_tb.sv) \
+	    > $(CHECKS)/scan/files.f
+	$(call simulate,$(CHECKS)/scan/files.f,scan_shift_tb,$(CHECKS)/scan/scan_shift.log,SCAN SHIFT PASS)
+
+# No unknown control output after both resets, on the RTL
+xprop:
+	mkdir -p $(CHECKS)/xprop
+	printf '%s\n' $(addprefix -D,$(RTL_DEFINES)) $(CELL_MODELS) $(XPROP_RTL) $(abspath tests/xprop_tb.sv) > $(CHECKS)/xprop/files.f
+	$(call simulate,$(CHECKS)/xprop/files.f,xprop_tb,$(CHECKS)/xprop/xprop.log,XPROP PASS)
+
+# Each check must fail on its broken input
+equiv-case:
+	tclsh tests/cases/equiv_gate_swapped.tcl $(SYNTH_NETLIST) $(SYNTH_STAGES) $(CHECKS)/cases/equiv
+scan-shift-case:
+	tclsh tests/cases/scan_order_swapped.tcl $(SCAN_CHAINS) $(CHECKS)/cases/scan
+xprop-case:
+	tclsh tests/cases/xprop_reset_removed.tcl $(CHECKS)/cases/xprop

@@ -14,3 +14,34 @@ PLACE_DENSITY ?= 0.60
 
 FLOW_SETTINGS := CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) ZONE_DENSITY=$(ZONE_DENSITY) \
 	MACRO_COLUMN_GAP=$(MACRO_COLUMN_GAP) MACRO_EDGE_CLEARANCE=$(MACRO_EDGE_CLEARANCE) PLACE_DENSITY=$(PLACE_DENSITY)
+
+# Clock tree
+# The cell fanout limit of 8 holds on clock nets too
+CTS_CLUSTER_SIZE ?= 8
+# Skew bound for the builder, 0.1 ns under the limit to leave room for routing
+CTS_MAX_SKEW ?= 0.5
+CTS_SETUP_MARGIN ?= 0.1
+# Hold margin of every repair, which the SRAM inputs need at the slow corner
+HOLD_MARGIN ?= 0.1
+
+# Buffers in front of each SRAM clock pin until it is within the tolerance (ns) of its capture flops
+CTS_SRAM_BALANCE_CELL ?= sg13g2_buf_2
+CTS_SRAM_BALANCE_STEPS ?= 6
+CTS_SRAM_BALANCE_TOLERANCE ?= 0.05
+
+CTS_SETTINGS := CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_MAX_SKEW=$(CTS_MAX_SKEW) \
+	CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
+	CTS_SRAM_BALANCE_CELL=$(CTS_SRAM_BALANCE_CELL) CTS_SRAM_BALANCE_STEPS=$(CTS_SRAM_BALANCE_STEPS) \
+	CTS_SRAM_BALANCE_TOLERANCE=$(CTS_SRAM_BALANCE_TOLERANCE)
+
+# Routing
+# Less global capacity on the crowded lower layers shortens detailed routing on this kit
+ROUTE_LAYER_ADJUSTMENT ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+ROUTE_SETUP_MARGIN ?= 0.05
+# Detailed routing starts only with setup and hold slack above this (ns) on the global routes
+ROUTE_MIN_SLACK ?= -0.05
+# Antenna repair keeps this many percent below the allowed ratios
+ANTENNA_MARGIN ?= 10
+
+ROUTE_SETTINGS := ROUTE_LAYER_ADJUSTMENT="$(ROUTE_LAYER_ADJUSTMENT)" ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) \
+	HOLD_MARGIN=$(HOLD_MARGIN) ANTENNA_MARGIN=$(ANTENNA_MARGIN) ROUTE_MIN_SLACK=$(ROUTE_MIN_SLACK)

@@ -1,0 +1,149 @@
+# Global and detailed routing of the block with its clock tree
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set out $::env(STAGE_OUT)
+source $::env(RULES)
+
+# Hold is repaired at the fast corner too, where the SRAM inputs missed by up to 40 ps after
+# a repair at the slow corner alone
+define_corners slow fast
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+read_db $::env(CTS)/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_thread_count $::env(THREADS)
+
+set_dont_use {sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_lgcp_1 sg13g2_dlh* sg13g2_dll*}
+set_placement_padding -masters $padding_masters -left $padding_sites -right $padding_sites
+
+proc report_slack {file title} {
+  set handle [open $file a]
+  puts $handle "\n$title"
+  close $handle
+  report_worst_slack -max -digits 3 >> $file
+  report_tns -max -digits 3 >> $file
+  report_worst_slack -min -digits 3 >> $file
+  report_tns -min -digits 3 >> $file
+  foreach corner {slow fast} {
+    set handle [open $file a]
+    puts $handle "\n$title, $corner corner"
+    close $handle
+    report_checks -corner $corner -path_delay max -group_path_count 5 -format end >> $file
+    report_checks -corner $corner -path_delay min -group_path_count 5 -format end >> $file
+  }
+  report_checks -corner slow -path_delay max -digits 3 >> $file
+  report_checks -corner fast -path_delay min -digits 3 >> $file
+}
+
+# Layers
+# Clock nets above the leaf level keep to the trunk layers. The reserved Metal5 tracks
+# already carry routing blockages from the grid stage.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Global route
+# Overflow left here comes back as router violations, so the stage stops on it.
+set congestion $out/congestion.rpt
+if {[catch {global_route -guide_file $out/route.guide -congestion_report_file $congestion} message]} {
+  write_db $out/global_failed.odb
+  error "route: global routing left overflow ($message); see $congestion"
+}
+
+# Timing on the global routes
+set timing $out/timing.rpt
+file delete $timing
+estimate_parasitics -global_routing
+report_slack $timing "Global route, before repair"
+
+# Nets that run around the SRAMs come out longer than placement estimated them, and some
+# break the slew limit, so the drivers are repaired on the routes first.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+estimate_parasitics -global_routing
+report_slack $timing "Global route, after repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+if {$setup < $::env(ROUTE_MIN_SLACK) || $hold < $::env(ROUTE_MIN_SLACK)} {
+  write_db $out/global_failed.odb
+  error "route: setup slack [format %.3f $setup] ns, hold [format %.3f $hold] ns on the global routes; see $timing"
+}
+
+# Antennas
+repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
+check_placement
+write_db $out/global.odb
+
+# Detailed route
+detailed_route -output_drc $out/drc.rpt -verbose 1
+
+# Hold on the extracted routes
+# A few SRAM inputs lose up to 0.1 ns of hold between the global-route estimate and extraction,
+# so hold is repaired once more on the extracted wires and the touched nets are routed again.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/route_first.spef
+read_spef $out/route_first.spef
+report_slack $timing "Detailed route, extracted, before the hold repair"
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $out/drc.rpt -verbose 1
+
+# Fill cells alone, since the decap cells break the Metal1 spacing rule next to routed wires
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# The database goes out before extraction, which drops the router's patches
+write_db $out/route.odb
+write_def $out/route.def
+
+# Router DRC, wire length and timing on the extracted routes
+set violations 0
+if {[file exists $out/drc.rpt]} {
+  set handle [open $out/drc.rpt]
+  while {[gets $handle line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $handle
+}
+set length 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    incr length [$wire getLength]
+  }
+}
+set summary [open $out/route.rpt w]
+puts $summary "router violations  $violations"
+puts $summary [format "signal wire length %.0f um" [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+close $summary
+
+check_antennas
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/route.spef
+read_spef $out/route.spef
+report_slack $timing "Detailed route, extracted"
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
