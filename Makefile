@@ -162,3 +162,11 @@ scan-shift-case:
 	tclsh tests/cases/scan_order_swapped.tcl $(SCAN_CHAINS) $(CHECKS)/cases/scan
 xprop-case:
 	tclsh tests/cases/xprop_reset_removed.tcl $(CHECKS)/cases/xprop
+
+# Routed block against CI's bars (router violations, slack on the extracted routes)
+route-check: $(FLOW)/route/route.def
+	tclsh scripts/check_route.tcl $(FLOW)/route/route.rpt $(FLOW)/route/timing.rpt signoff/pending
+
+# The check must fail on a report with router violations
+route-check-case: $(FLOW)/route/route.def
+	! tclsh scripts/check_route.tcl tests/cases/route_violations.rpt $(FLOW)/route/timing.rpt signoff/pending

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/csl.v"
-def = "build/flow/place/place.def"
+def = "build/flow/route/route.def"
+gds = "build/flow/final/csl.gds"
 
 [[mode]]
 name = "func"
