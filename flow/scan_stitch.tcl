@@ -122,6 +122,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   } else {
     $bterm disconnect
     $bterm connect $previous
+
+    # The tie net keeps its other loads but must not keep the port's name, or a netlist
+    # written from the layout drives the port from both the tie cell and the chain.
+    if {[$out_net getName] eq [$bterm getName]} {
+      $out_net rename "scan_tie_$chain"
+    }
   }
 }
 close $report

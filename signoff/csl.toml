@@ -92,6 +92,23 @@ from = ["*"]
 to = ["*stage1"]
 reason = "request, acknowledge and reset-status flags cross through two-flop synchronizers"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_cfg.transfer_data"]
+to = ["u_cdc_cfg.cfg"]
+reason = "the fabric holds the configuration still while its request is up, and the core copies it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_stat.snapshot"]
+to = ["u_cdc_stat.stat_data"]
+reason = "the core holds the counter snapshot still while its acknowledge is up, and the fabric takes it only on the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot"]
+reason = "AHB-Lite burst and protection attributes carry no meaning for this slave, which serves every beat as a single transfer"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
