@@ -170,3 +170,52 @@ route-check: $(FLOW)/route/route.def
 # The check must fail on a report with router violations
 route-check-case: $(FLOW)/route/route.def
 	! tclsh scripts/check_route.tcl tests/cases/route_violations.rpt $(FLOW)/route/timing.rpt signoff/pending
+
+# Hand-off report on the routed block: clock trunk layers, padding, reserved tracks, top metal
+.PHONY: handoff-report clock-report handoff-cases
+HANDOFF ?= $(FLOW)/handoff
+HANDOFF_DATABASE ?= $(FLOW)/route/route.odb
+RESERVED_TRACKS ?= $(FLOW)/floorplan/reserved_tracks.txt
+handoff-report: $(FLOW)/route/route.def
+	$(call layout,$(HANDOFF),flow/handoff_report.tcl,DATABASE=$(abspath $(HANDOFF_DATABASE)) RESERVED_TRACKS=$(abspath $(RESERVED_TRACKS)))
+	@cat $(HANDOFF)/handoff.rpt
+
+# Core clock insertion delay and skew on the routed block, each corner in a session of its own
+CLOCK_REPORT ?= $(HANDOFF)
+CLOCK_DATABASE ?= $(HANDOFF_DATABASE)
+CLOCK_SPEF ?= $(FLOW)/route/route.spef
+CLOCK_MAX_INSERTION ?= 3.0
+CLOCK_MAX_SKEW ?= 0.6
+CLOCK_EXTRA_SDC ?=
+CLOCK_CORNERS ?= slow fast
+clock-report: $(FLOW)/route/route.def
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	  $(call layout,$(CLOCK_REPORT),flow/clock_report.tcl,CORNER=$$corner DATABASE=$(abspath $(CLOCK_DATABASE)) \
+	    SPEF=$(abspath $(CLOCK_SPEF)) CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
+	    EXTRA_SDC="$(abspath $(CLOCK_EXTRA_SDC))") || status=1; \
+	  head -4 $(CLOCK_REPORT)/clock_$$corner.rpt; \
+	done; exit $$status
+
+# Each hand-off and clock check must fail on its broken input
+HANDOFF_FAULTS := trunk_wire:clock_trunk padding:padding reserved_track:reserved top_metal:no_TopMetal2
+handoff-cases: $(FLOW)/route/route.def
+	@for entry in $(HANDOFF_FAULTS); do \
+	  fault=$${entry%%:*}; item=$$(echo $${entry#*:} | tr _ ' '); case_out=$(HANDOFF)/cases/$$fault; \
+	  $(call layout,$$case_out,tests/cases/handoff_faults.tcl,DATABASE=$(abspath $(HANDOFF_DATABASE)) FAULT=$$fault) || exit 1; \
+	  if ( $(call layout,$$case_out,flow/handoff_report.tcl,DATABASE=$(abspath $(HANDOFF))/cases/$$fault/$$fault.odb \
+	      RESERVED_TRACKS=$(abspath $(RESERVED_TRACKS))) ) > /dev/null; then \
+	    echo "case $$fault: the hand-off report passed"; exit 1; fi; \
+	  grep -q "^FAIL  $$item" $$case_out/handoff.rpt && grep -q -F -- "$$(cat $$case_out/$$fault.planted)" $$case_out/handoff_details.rpt \
+	    || { echo "case $$fault: the report did not catch it"; exit 1; }; \
+	  echo "case $$fault: caught, $$(grep "^FAIL  $$item" $$case_out/handoff.rpt | cut -c1-160)"; \
+	  rm -f $$case_out/$$fault.odb; \
+	done
+	@for entry in clock_skew:skew:CLOCK_MAX_SKEW=0.2 clock_insertion:insertion:CLOCK_MAX_INSERTION=2.0 \
+	    clock_slew:clock-path:CLOCK_EXTRA_SDC=tests/cases/clock_slew_limit.sdc; do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; item=$${rest%%:*}; setting=$${rest#*:}; \
+	  if $(MAKE) --no-print-directory -o $(FLOW)/route/route.def clock-report CLOCK_CORNERS=slow \
+	      CLOCK_REPORT=$(HANDOFF)/cases/$$name $$setting > /dev/null 2>&1; then \
+	    echo "case $$name: the clock report passed"; exit 1; fi; \
+	  grep -q "^FAIL  $$item" $(HANDOFF)/cases/$$name/clock_slow.rpt || { echo "case $$name: the report did not catch it"; exit 1; }; \
+	  echo "case $$name: caught, $$(grep "^FAIL  $$item" $(HANDOFF)/cases/$$name/clock_slow.rpt | cut -c1-160)"; \
+	done
