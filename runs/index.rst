@@ -50,6 +50,23 @@ placement, in tracks over the adjusted capacity (every such edge still had free 
      - not run
      - die 6.119 mm2
      - `r03 <r03_five_engines.rst>`_
+   * - r04
+     - dd26ecb
+     - detailed route and GDS, ENGINES 5
+     - +0.301
+     - 0
+     - +0.109
+     - none over real capacity
+     - 0
+     - 120,824 instances besides fill
+     - `r04 <r04_first_route.rst>`_
+
+The first whole sign-off run (s01, commit dd26ecb, stopped before its DRC deck finished) passed
+lock, design, size, bench, placement, coverage, grid, antenna, macros, gatesim, parasitics, slack,
+corners, power, exceptions, constrained, clocks, sdc, routing, ir, mutants and lvs. It failed
+structure (scan_out[0] driven twice), equiv and rtl (registers on the same misnamed tie net, and
+table B's SRAM enables), crossings (two data crossings unlisted) and electrical (54 inputs without a
+port buffer). The tie net and the crossings are fixed since, not yet re-run.
 
 Function checks by the sign-off command:
 
