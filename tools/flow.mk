@@ -13,7 +13,7 @@ synthesize = mkdir -p $(1) && \
 
 # $(call layout,OUTPUT_FOLDER,SCRIPT,VARIABLES)
 layout = mkdir -p $(1) && \
-	env STAGE_OUT=$(abspath $(1)) RULES=$(abspath $(FLOW)/rules/rules.tcl) SDC=$(abspath $(SDC)) $(FLOW_SETTINGS) $(3) \
+	env STAGE_OUT=$(abspath $(1)) RULES=$(abspath $(FLOW)/rules/rules.tcl) LAYOUT_HOOKS=$(abspath tools/layout_hooks.tcl) SDC=$(abspath $(SDC)) $(FLOW_SETTINGS) $(3) \
 	$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(1)/$(notdir $(basename $(2))).log $(2) \
 	    > /dev/null 2>&1 || { tail -30 $(1)/$(notdir $(basename $(2))).log; exit 1; }
 
