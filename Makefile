@@ -82,7 +82,7 @@ $(FLOW)/cts/cts.odb: $(FLOW)/cts.stamp $(FLOW)/place/place.odb
 cts: $(FLOW)/cts/cts.odb
 
 # Global route, antenna repair, detailed route and fill
-ROUTE_INPUTS := $(FLOW)/cts.stamp flow/route.tcl
+ROUTE_INPUTS := $(FLOW)/cts.stamp flow/route.tcl flow/clock_trunk.tcl tools/layout_hooks.tcl
 $(FLOW)/route.stamp: FORCE $(FLOW)/cts.stamp
 	$(call stamp,$(ROUTE_INPUTS),$(ROUTE_SETTINGS) THREADS=$(THREADS))
 $(FLOW)/route/route.def: $(FLOW)/route.stamp $(FLOW)/cts/cts.odb

@@ -38,8 +38,9 @@ CTS_SETTINGS := CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_MAX_SKEW=$(CTS_MAX_SKEW
 # Less global capacity on the crowded lower layers shortens detailed routing on this kit
 ROUTE_LAYER_ADJUSTMENT ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 ROUTE_SETUP_MARGIN ?= 0.05
-# Detailed routing starts only with setup and hold slack above this (ns) on the global routes
-ROUTE_MIN_SLACK ?= -0.05
+# Detailed routing starts only with setup and hold slack above this (ns) on the global routes, which
+# read 0.25 to 0.6 ns of setup worse than the extracted wires (run r04: +0.04 became +0.30)
+ROUTE_MIN_SLACK ?= -0.5
 # Antenna repair keeps this many percent below the allowed ratios
 ANTENNA_MARGIN ?= 10
 

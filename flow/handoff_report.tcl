@@ -36,66 +36,9 @@ proc box_of {object} {
 }
 
 # Clock nets above the leaf level
-# A trunk net drives only buffers, inverters and clock gates. We start from the nets that the
-# tree builder marked as clock and follow the tree cells, so an unmarked net of the tree is
-# still found.
-set tree_masters {sg13g2_buf_* sg13g2_inv_* sg13g2_slgcp_* sg13g2_lgcp_*}
-proc is_tree_cell {inst} {
-  global tree_masters
-  set name [[$inst getMaster] getName]
-  foreach pattern $tree_masters {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc net_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] in {INPUT INOUT}} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-set pending {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    lappend pending $net
-  }
-}
-set clock_nets [dict create]
-while {[llength $pending] > 0} {
-  set net [lindex $pending end]
-  set pending [lrange $pending 0 end-1]
-  if {[dict exists $clock_nets [$net getName]]} {
-    continue
-  }
-  set loads [net_loads $net]
-  set trunk [expr {[llength $loads] > 0}]
-  foreach iterm $loads {
-    set inst [$iterm getInst]
-    if {![is_tree_cell $inst]} {
-      set trunk 0
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-        lappend pending [$output getNet]
-      }
-    }
-  }
-  dict set clock_nets [$net getName] [list $net $trunk]
-}
-set trunk_nets {}
-dict for {name entry} $clock_nets {
-  if {[lindex $entry 1]} {
-    lappend trunk_nets [lindex $entry 0]
-  }
-}
+source [file dirname [info script]]/clock_trunk.tcl
+set clock_nets [clock_net_table $block]
+set trunk_nets [trunk_nets_of $clock_nets]
 
 # Pin access reach
 # A stub may end on the far pad of a via stack that lands on the pin, so pin shapes are
@@ -123,8 +66,18 @@ proc touches {box reference margin} {
   expr {$x0 <= $u1 + $margin && $x1 >= $u0 - $margin && $y0 <= $v1 + $margin && $y1 >= $v0 - $margin}
 }
 
+set row_dbu [expr {round($row_height * $dbu)}]
 set stubs {}
 set others {}
+# Ports count as pins: a clock input's own pin is where its trunk starts.
+set port_pins [dict create]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict lappend port_pins [[$bterm getNet] getName] [box_of $box]
+    }
+  }
+}
 foreach net $trunk_nets {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -136,11 +89,21 @@ foreach net $trunk_nets {
       lappend pins [box_of [lindex $geometry end]]
     }
   }
+  if {[dict exists $port_pins [$net getName]]} {
+    lappend pins {*}[dict get $port_pins [$net getName]]
+  }
+  # Shapes below the trunk layers, and the vias among them, which join them to each other
+  set shapes {}
+  set vias {}
   set iterator [odb::dbWireShapeItr]
   set shape [odb::dbShape]
   $iterator begin $wire
   while {[$iterator next $shape]} {
     if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via ne "NULL" && [[$via getBottomLayer] getRoutingLevel] < $trunk_level} {
+        lappend vias [box_of $shape]
+      }
       continue
     }
     set layer [$shape getTechLayer]
@@ -149,20 +112,44 @@ foreach net $trunk_nets {
     }
     set box [box_of $shape]
     set length [expr {max([$shape getDX], [$shape getDY]) - min([$shape getDX], [$shape getDY])}]
-    set entry [list $length [$net getName] [$layer getName] $box [$iterator isPatch]]
-    set stub 0
-    foreach pin $pins {
-      if {[touches $box $pin $reach]} {
-        set stub 1
-        break
+    lappend shapes [list $length [$net getName] [$layer getName] $box [$iterator isPatch]]
+  }
+  # A way into a pin is a chain of shapes below the trunk layers that starts within reach of
+  # the pin, each shape touching the one before it or a via on it, and each no longer than a
+  # row. Anything else below the trunk layers is trunk wiring there.
+  set reached [lmap pin $pins {list $pin $reach}]
+  set open $shapes
+  set grown 1
+  while {$grown} {
+    set grown 0
+    set still {}
+    foreach entry $open {
+      set box [lindex $entry 3]
+      set joined 0
+      if {[lindex $entry 0] <= $row_dbu} {
+        foreach item $reached {
+          if {[touches $box [lindex $item 0] [lindex $item 1]]} {
+            set joined 1
+            break
+          }
+        }
+      }
+      if {$joined} {
+        lappend stubs $entry
+        lappend reached [list $box 0]
+        foreach via $vias {
+          if {[touches $via $box 0]} {
+            lappend reached [list $via 0]
+          }
+        }
+        set grown 1
+      } else {
+        lappend still $entry
       }
     }
-    if {$stub} {
-      lappend stubs $entry
-    } else {
-      lappend others $entry
-    }
+    set open $still
   }
+  lappend others {*}$open
 }
 
 # Patches are the router's small rectangles (minimum area, tapers), counted apart from paths
@@ -186,30 +173,15 @@ foreach layer [$tech getLayers] {
     lappend below [$layer getName]
   }
 }
-set row_dbu [expr {round($row_height * $dbu)}]
-set long_stubs 0
-foreach entry $stubs {
-  if {[lindex $entry 0] > $row_dbu} {
-    incr long_stubs
-  }
-}
 verdict "clock trunk below [$lowest_trunk getName]" [expr {[llength $others] == 0}] \
   "[llength $trunk_nets] trunk nets of [dict size $clock_nets] clock nets; off pins [segment_figures $others];\
-  pin stubs (within [um $reach] um of a pin) [segment_figures $stubs], with $long_stubs stubs longer than a row;\
+  ways into pins (chains from within [um $reach] um of a pin, each shape at most a row long) [segment_figures $stubs];\
   strict rule, stubs included, [segment_figures [concat $stubs $others]]"
 puts $details "Trunk nets\n  [join [lsort [lmap net $trunk_nets {$net getName}]] "\n  "]"
 puts $details "\nTrunk segments on [join $below {, }] away from pins (length um, net, layer, box um)"
 foreach entry [lsort -integer -decreasing -index 0 $others] {
   lassign $entry length net layer box patch
   puts $details "  [um $length]  $net  $layer[expr {$patch ? " patch" : ""}]  [lmap coordinate $box {um $coordinate}]"
-}
-puts $details "\nPin stubs longer than a row (length um, net, layer, box um)"
-foreach entry [lsort -integer -decreasing -index 0 $stubs] {
-  lassign $entry length net layer box
-  if {$length <= $row_dbu} {
-    break
-  }
-  puts $details "  [um $length]  $net  $layer  [lmap coordinate $box {um $coordinate}]"
 }
 
 # Padding

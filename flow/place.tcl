@@ -83,6 +83,11 @@ puts "place: $moved SRAM capture flops moved to their pins"
 
 source [file dirname [info script]]/scan_stitch.tcl
 
+# A buffer at every port that switches, so that the outside sees one cell's pin and the logic
+# one cell's drive; clock inputs are left to the tree. After the stitch, so scan ports get theirs.
+buffer_ports
+estimate_parasitics -placement
+
 # Buffer trees for scan_en, the resets and other wide nets
 estimate_parasitics -placement
 repair_design

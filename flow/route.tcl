@@ -4,6 +4,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set out $::env(STAGE_OUT)
 source $::env(RULES)
+source $::env(LAYOUT_HOOKS)
 
 # Hold is repaired at the fast corner too, where the SRAM inputs missed by up to 40 ps after
 # a repair at the slow corner alone
@@ -47,6 +48,21 @@ proc report_slack {file title} {
 # Clock nets above the leaf level keep to the trunk layers. The reserved Metal5 tracks
 # already carry routing blockages from the grid stage.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
+# The router's clock range covers only nets that reach no register or macro clock pin, and a
+# clock gate's clock pin counts as a register's, so the nets that feed the gates get the trunk
+# layers by name. Ways into pins may still leave them.
+source [file dirname [info script]]/clock_trunk.tcl
+set trunk_names [lmap net [trunk_nets_of [clock_net_table [ord::get_db_block]]] {$net getName}]
+set trunk_sta_nets {}
+foreach name $trunk_names {
+  set found [get_nets -quiet [list $name]]
+  if {[llength $found] != 1} {
+    error "route: clock trunk net $name not found by name"
+  }
+  lappend trunk_sta_nets $found
+}
+keep_net_layers $trunk_sta_nets [join $clock_trunk_layers -]
+puts "route: [llength $trunk_sta_nets] clock trunk nets kept to [join $clock_trunk_layers {, }]"
 foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -75,6 +91,35 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 report_slack $timing "Global route, after repair"
+
+# Rerouting the repaired nets can lay some of them round a macro row, which no repair saw (an
+# o21ai_1 into an SRAM address flop once took 2.8 ns), and a further round can make it worse,
+# since its new nets are judged by placement until they are routed. So up to two more rounds
+# run as trials, each kept only if it improves setup.
+set setup [sta::worst_slack -max]
+for {set round 2} {$round <= 3 && $setup < $::env(ROUTE_SETUP_MARGIN)} {incr round} {
+  trial_begin
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion
+  estimate_parasitics -global_routing
+  set tried [sta::worst_slack -max]
+  if {$tried > $setup + 0.001 && [sta::worst_slack -min] >= 0} {
+    trial_end 1
+    report_slack $timing "Global route, after repair round $round"
+    set setup $tried
+  } else {
+    trial_end 0
+    estimate_parasitics -global_routing
+    set handle [open $timing a]
+    puts $handle "\nRepair round $round undone: setup [format %.3f $tried] ns against [format %.3f $setup] ns"
+    close $handle
+    break
+  }
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 
 set setup [sta::worst_slack -max]
@@ -92,18 +137,16 @@ write_db $out/global.odb
 # Detailed route
 detailed_route -output_drc $out/drc.rpt -verbose 1
 
-# Hold on the extracted routes
-# A few SRAM inputs lose up to 0.1 ns of hold between the global-route estimate and extraction,
-# so hold is repaired once more on the extracted wires and the touched nets are routed again.
+# Timing on the extracted routes
+# The global routes read 0.25 to 0.6 ns of setup worse than the extracted wires, and a few SRAM
+# inputs lose up to 0.1 ns of hold between the two, so setup and hold are repaired once more on
+# the extracted wires; the router's own repair routes each round and takes back a round that
+# does not gain.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/route_first.spef
 read_spef $out/route_first.spef
-report_slack $timing "Detailed route, extracted, before the hold repair"
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $out/drc.rpt -verbose 1
+report_slack $timing "Detailed route, extracted, before the repair"
+repair_extracted_routes 3 0 $::env(HOLD_MARGIN) $platform/rcx_patterns.rules $out/drc.rpt
 
 # Fill cells alone, since the decap cells break the Metal1 spacing rule next to routed wires
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
