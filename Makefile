@@ -8,6 +8,7 @@ DESIGN ?= design.json
 SDC ?= constraints/func.sdc
 SDC_FILES = $(SDC) $(filter-out $(SDC),$(wildcard $(dir $(SDC))*.sdc))
 FLOW ?= build/flow
+VIEWS ?= $(FLOW)/views
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 TOP := $(shell tclsh flow/design.tcl $(DESIGN) top)
@@ -183,15 +184,16 @@ handoff-report: $(FLOW)/route/route.def
 # Core clock insertion delay and skew on the routed block, each corner in a session of its own
 CLOCK_REPORT ?= $(HANDOFF)
 CLOCK_DATABASE ?= $(HANDOFF_DATABASE)
-CLOCK_SPEF ?= $(FLOW)/route/route.spef
+# Each corner is read with its own SPEF: max RC at slow, min RC at fast (see the views below)
+CLOCK_SPEF_DIR ?= $(VIEWS)
 CLOCK_MAX_INSERTION ?= 3.0
 CLOCK_MAX_SKEW ?= 0.6
 CLOCK_EXTRA_SDC ?=
 CLOCK_CORNERS ?= slow fast
-clock-report: $(FLOW)/route/route.def
+clock-report: $(FLOW)/route/route.def $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_SPEF_DIR)/csl_$(corner).spef)
 	@status=0; for corner in $(CLOCK_CORNERS); do \
 	  $(call layout,$(CLOCK_REPORT),flow/clock_report.tcl,CORNER=$$corner DATABASE=$(abspath $(CLOCK_DATABASE)) \
-	    SPEF=$(abspath $(CLOCK_SPEF)) CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
+	    SPEF=$(abspath $(CLOCK_SPEF_DIR))/csl_$$corner.spef CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
 	    EXTRA_SDC="$(abspath $(CLOCK_EXTRA_SDC))") || status=1; \
 	  head -4 $(CLOCK_REPORT)/clock_$$corner.rpt; \
 	done; exit $$status
@@ -219,3 +221,58 @@ handoff-cases: $(FLOW)/route/route.def
 	  grep -q "^FAIL  $$item" $(HANDOFF)/cases/$$name/clock_slow.rpt || { echo "case $$name: the report did not catch it"; exit 1; }; \
 	  echo "case $$name: caught, $$(grep "^FAIL  $$item" $(HANDOFF)/cases/$$name/clock_slow.rpt | cut -c1-160)"; \
 	done
+
+# Hand-off views of the routed block, in $(VIEWS): LEF abstract with the reserved tracks open,
+# a timing model and a SPEF for each corner, the constraints of each mode, netlist and GDS.
+# Each timing model comes from a session with one corner loaded. Corner SPEF files scale the
+# nominal extraction's capacitance as the sign-off corners do (max 1.12, min 0.88).
+.PHONY: views
+VIEW_CORNERS := slow typ fast
+SPEF_SCALE_slow := 1.12
+SPEF_SCALE_typ := 1.0
+SPEF_SCALE_fast := 0.88
+VIEW_FILES := $(VIEWS)/csl.lef $(VIEWS)/csl.v $(VIEWS)/csl.gds $(VIEWS)/csl_func.sdc $(VIEWS)/csl_shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/csl_$(corner).lib $(VIEWS)/csl_$(corner).spef)
+views: $(VIEW_FILES)
+	@cd $(VIEWS) && sha256sum $(notdir $(VIEW_FILES)) > SHA256SUMS && ls -l $(notdir $(VIEW_FILES))
+
+$(VIEWS)/csl.lef: $(FLOW)/route/route.def flow/abstract.tcl
+	$(call layout,$(VIEWS)/abstract,flow/abstract.tcl,DATABASE=$(abspath $(FLOW)/route/route.odb) RESERVED_TRACKS=$(abspath $(RESERVED_TRACKS)))
+	cp $(VIEWS)/abstract/csl.lef $@
+	@grep -h '^abstract:' $(VIEWS)/abstract/abstract.log
+
+$(VIEWS)/csl.v: $(FLOW)/route/route.def flow/write_netlist.tcl
+	$(call layout,$(VIEWS)/netlist,flow/write_netlist.tcl,DATABASE=$(abspath $(FLOW)/route/route.odb) NETLIST_NAME=csl.v)
+	cp $(VIEWS)/netlist/csl.v $@
+
+$(VIEWS)/csl.gds: $(FLOW)/final/csl.gds
+	mkdir -p $(VIEWS) && cp $< $@
+
+$(VIEWS)/csl_%.spef: $(FLOW)/route/route.def scripts/scale_spef.py
+	mkdir -p $(VIEWS)
+	$(PYTHON) scripts/scale_spef.py $(FLOW)/route/route.spef $(SPEF_SCALE_$*) $@
+
+$(VIEWS)/csl_%.lib: $(VIEWS)/csl_%.spef flow/views.tcl $(SDC_FILES)
+	$(call layout,$(VIEWS)/liberty_$*,flow/views.tcl,VIEW=liberty CORNER=$* DATABASE=$(abspath $(FLOW)/route/route.odb) \
+	    SPEF=$(abspath $<))
+	cp $(VIEWS)/liberty_$*/csl_$*.lib $@
+
+$(VIEWS)/csl_%.sdc: $(FLOW)/route/route.def flow/views.tcl $(SDC_FILES)
+	$(call layout,$(VIEWS)/sdc_$*,flow/views.tcl,VIEW=sdc CORNER=slow DATABASE=$(abspath $(FLOW)/route/route.odb) \
+	    SDC=$(abspath constraints/$*.sdc))
+	cp $(VIEWS)/sdc_$*/csl_$*.sdc $@
+
+# Whole sign-off: rebuild to GDS, the sign-off command on every check, then the project's own
+# scripts and the hand-off views. Fails where any of them fails; only a SIGNOFF PASS passes,
+# so a run whose misses are all listed as pending (SIGNOFF OPEN) fails here too.
+.PHONY: signoff
+SIGNOFF_OUT ?= build/signoff/csl
+SIGNOFF_JOBS ?= 8
+signoff:
+	$(MAKE) all route gds
+	@status=0; \
+	signoff run signoff/csl.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	tail -1 $(SIGNOFF_OUT).log; grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || status=1; \
+	for target in route-check handoff-report clock-report equiv scan-shift xprop views; do \
+	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
+	done; exit $$status
