@@ -236,10 +236,11 @@ module cand_accum
     end
   end
 
-  logic       enable_a_q [SLICES];
-  logic       enable_b_q [SLICES];
-  logic       write_a_q [SLICES];
-  logic       write_b_q [SLICES];
+  // One strobe bit per slice, packed so that bit i is slice i under every tool's naming
+  logic [SLICES-1:0] enable_a_q;
+  logic [SLICES-1:0] enable_b_q;
+  logic [SLICES-1:0] write_a_q;
+  logic [SLICES-1:0] write_b_q;
   logic [8:0] address_a_q [SLICES];
   logic [8:0] address_b_q [SLICES];
 
