@@ -491,25 +491,36 @@ height. The west and east zones get the logic that connects to them at a startin
 45%, and the channel heights are shared out half by the logic that belongs to each channel and half
 by the number of macros that face it (C4 counts as four, since A4 and B4 lie side by side).
 
-.. table:: Derived floorplan at ``ENGINES`` = 5 (run r03)
+.. table:: Floorplan derived from the frozen netlist at ``ENGINES`` = 5 (run r05)
 
    ======================= ==============================
    item                    value
    ======================= ==============================
-   core                    2,989.44 x 1,995.84 um (5.966 mm2)
-   die                     3,020.16 x 2,026.08 um (6.119 mm2)
-   cells (scan flops)      1.721 mm2
-   padding                 0.116 mm2
+   synthesized cells       99,620 (14,800 registers)
+   core                    2,988.96 x 1,995.84 um (5.965 mm2)
+   die                     3,019.68 x 2,026.08 um (6.118 mm2, die_area_um2 = 6,118,113)
+   cells (scan flops)      1.720 mm2
+   padding                 0.115 mm2
    macros                  2.101 mm2
-   west zone               313.44 um
+   utilization             66.0% with the padding counted, core aspect 1.498
+   west zone               314.40 um
    macro zone              1,608.96 um (two columns and a 40 um gap)
-   east zone               1,067.04 um
+   east zone               1,065.60 um
    channels C1 to C4       292.50, 111.06, 111.06, 95.94 um
    ======================= ==============================
 
 The outline is smaller than the plan's first estimate of 3.12 x 2.08 mm, because the synthesised
-cell area came out below the estimate. The outline is not frozen yet: it is fixed at RTL freeze from
-the frozen netlist.
+cell area came out below the estimate. It is fixed from the frozen netlist (see "RTL freeze"
+below); the trial netlist of run r03 gave a core 0.48 um wider.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 4a78f36. The last change before it packed the per-slice table
+strobes of ``cand_accum`` into vectors, so that bit i is slice i under every tool's naming: the
+sign-off's RTL reader had numbered the elements of those one-bit arrays in reverse, and its
+comparison with the netlist failed on them (run s01). Later RTL changes need a reason from a
+report, a review finding or a failing test, and each one is listed here.
 
 Sizing
 ======
