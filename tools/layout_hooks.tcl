@@ -20,9 +20,9 @@ proc trial_end {keep} {
 }
 
 # Setup and hold repair on extracted parasitics: each round repairs, routes and extracts again,
-# and a round that does not gain is taken back.
-proc repair_extracted_routes {rounds setup_margin hold_margin rules drc_file} {
+# and a round that does not gain is taken back. design_args go to the slew and capacitance repair.
+proc repair_extracted_routes {rounds setup_margin hold_margin rules drc_file design_args} {
   repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules] \
+    -extract_args [list -ext_model_file $rules] -design_args $design_args \
     -route_args [list -output_drc $drc_file -verbose 1]
 }
