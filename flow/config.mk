@@ -18,8 +18,10 @@ FLOW_SETTINGS := CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT)
 # Clock tree
 # The cell fanout limit of 8 holds on clock nets too
 CTS_CLUSTER_SIZE ?= 8
-# Skew bound for the builder, 0.1 ns under the limit to leave room for routing
-CTS_MAX_SKEW ?= 0.5
+# Skew bound for the builder. At 0.5 the routed tree read 0.391 ns of skew at the slow corner
+# with max RC, and 0.610 ns from the earliest early to the latest late arrival, over the 0.6 ns
+# limit; at 0.3 it reads 0.356 and 0.561 ns, with 0.24 ns less insertion delay (run r05)
+CTS_MAX_SKEW ?= 0.3
 CTS_SETUP_MARGIN ?= 0.1
 # Hold margin of every repair, which the SRAM inputs need at the slow corner
 HOLD_MARGIN ?= 0.1
@@ -41,8 +43,11 @@ ROUTE_SETUP_MARGIN ?= 0.05
 # Detailed routing starts only with setup and hold slack above this (ns) on the global routes, which
 # read 0.25 to 0.6 ns of setup worse than the extracted wires (run r04: +0.04 became +0.30)
 ROUTE_MIN_SLACK ?= -0.5
+# Slew and capacitance repair on the routes keeps this many percent below the limits
+ROUTE_LIMIT_MARGIN ?= 15
 # Antenna repair keeps this many percent below the allowed ratios
 ANTENNA_MARGIN ?= 10
 
 ROUTE_SETTINGS := ROUTE_LAYER_ADJUSTMENT="$(ROUTE_LAYER_ADJUSTMENT)" ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) \
-	HOLD_MARGIN=$(HOLD_MARGIN) ANTENNA_MARGIN=$(ANTENNA_MARGIN) ROUTE_MIN_SLACK=$(ROUTE_MIN_SLACK)
+	HOLD_MARGIN=$(HOLD_MARGIN) ANTENNA_MARGIN=$(ANTENNA_MARGIN) ROUTE_MIN_SLACK=$(ROUTE_MIN_SLACK) \
+	ROUTE_LIMIT_MARGIN=$(ROUTE_LIMIT_MARGIN)

@@ -82,9 +82,11 @@ estimate_parasitics -global_routing
 report_slack $timing "Global route, before repair"
 
 # Nets that run around the SRAMs come out longer than placement estimated them, and some
-# break the slew limit, so the drivers are repaired on the routes first.
+# break the slew limit, so the drivers are repaired on the routes first, with a margin on the
+# slew and capacitance limits: sign-off reads the slow corner with 12% more capacitance than
+# the nominal extraction, and once found two pins 0.2 ns over a 2.5 ns slew limit there.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(ROUTE_LIMIT_MARGIN) -cap_margin $::env(ROUTE_LIMIT_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
@@ -100,7 +102,7 @@ set setup [sta::worst_slack -max]
 for {set round 2} {$round <= 3 && $setup < $::env(ROUTE_SETUP_MARGIN)} {incr round} {
   trial_begin
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $::env(ROUTE_LIMIT_MARGIN) -cap_margin $::env(ROUTE_LIMIT_MARGIN)
   repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   detailed_placement
@@ -146,7 +148,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/route_first.spef
 read_spef $out/route_first.spef
 report_slack $timing "Detailed route, extracted, before the repair"
-repair_extracted_routes 3 0 $::env(HOLD_MARGIN) $platform/rcx_patterns.rules $out/drc.rpt
+repair_extracted_routes 3 0 $::env(HOLD_MARGIN) $platform/rcx_patterns.rules $out/drc.rpt \
+  [list -slew_margin $::env(ROUTE_LIMIT_MARGIN) -cap_margin $::env(ROUTE_LIMIT_MARGIN)]
 
 # Fill cells alone, since the decap cells break the Metal1 spacing rule next to routed wires
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
