@@ -199,7 +199,7 @@ clock-report: $(FLOW)/route/route.def $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_
 	done; exit $$status
 
 # Each hand-off and clock check must fail on its broken input
-HANDOFF_FAULTS := trunk_wire:clock_trunk padding:padding reserved_track:reserved top_metal:no_TopMetal2
+HANDOFF_FAULTS := trunk_wire:clock_trunk trunk_stub:clock_trunk padding:padding reserved_track:reserved top_metal:no_TopMetal2
 handoff-cases: $(FLOW)/route/route.def
 	@for entry in $(HANDOFF_FAULTS); do \
 	  fault=$${entry%%:*}; item=$$(echo $${entry#*:} | tr _ ' '); case_out=$(HANDOFF)/cases/$$fault; \

@@ -32,12 +32,8 @@ detailed placement fixed that.
      - 0
      - 43
 
-.. code-block:: text
-
-   [INFO RSZ-0094] Found 55 endpoints with setup violations.
-   [INFO RSZ-0040] Inserted 1154 buffers.
-   [INFO RSZ-0051] Resized 7833 instances: 4812 up, 0 up match, 3021 down, 0 VT
-   worst slack max 0.519
+The setup repair found 55 endpoints with setup violations, inserted 1,154 buffers and resized
+7,833 instances (4,812 up, 3,021 down), ending at a worst slack of +0.519 ns.
 
 The worst setup path after repair is an SRAM read, from ``u_table_a3`` into its capture flop.
 All 896 SRAM read pins are within 45.8 um of their capture flops. The two straddling carries have

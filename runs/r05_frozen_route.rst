@@ -97,7 +97,7 @@ What this run decided
 Own checks on this layout
 =========================
 
-``make route-check``, ``handoff-report``, ``clock-report``, ``equiv`` (eqcheck: the synthesized and
+``make route-check``, ``handoff-report``, ``clock-report``, ``equiv`` (the synthesized and
 the routed netlist EQUIVALENT to the RTL), ``scan-shift`` (16 chains, 14,800 flops in order),
 ``xprop`` (no unknown control output after both resets) and ``handoff-cases`` (every planted fault
 caught) all pass.

@@ -53,6 +53,28 @@ switch -- $fault {
     add_path $net Metal2 $x [expr {$y - 5 * $dbu}] $x [expr {$y + 5 * $dbu}]
     set planted "10.00  [$net getName]  Metal2"
   }
+  trunk_stub {
+    # 10 um of Metal2 that starts on a load pin of the first tree net: it touches the pin, but is
+    # longer than a way into a pin may be
+    set net [$block findNet clknet_0_core_clk]
+    set pin_box ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+        set geometries [$iterm getGeometries]
+        if {[llength $geometries] > 0} {
+          set pin_box [lindex $geometries 0 end]
+          break
+        }
+      }
+    }
+    if {$pin_box eq ""} {
+      error "handoff_faults: no load pin on [$net getName]"
+    }
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    add_path $net Metal2 $x $y $x [expr {$y + 10 * $dbu}]
+    set planted "10.00  [$net getName]  Metal2"
+  }
   padding {
     # Slide a padded flop left until it abuts its nearest placed neighbour
     set padded [dict create]
