@@ -60,13 +60,51 @@ placement, in tracks over the adjusted capacity (every such edge still had free 
      - 0
      - 120,824 instances besides fill
      - `r04 <r04_first_route.rst>`_
+   * - r05
+     - 2f66c03
+     - frozen RTL, detailed route, GDS and views, ENGINES 5
+     - +0.243
+     - 0
+     - +0.101
+     - none over real capacity
+     - 0
+     - 116,833 instances besides fill, die 6.118 mm2
+     - `r05 <r05_frozen_route.rst>`_
+
+Whole sign-off runs, every check in both modes at the slow, typical and fast corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - verdict
+     - what failed
+     - record
+   * - s01
+     - dd26ecb
+     - stopped before DRC finished
+     - structure, equiv, rtl, crossings, electrical (see below)
+     - this page
+   * - s02
+     - 8877f27
+     - SIGNOFF FAIL
+     - structure (three unread inputs not listed), electrical (two pins 0.2 ns over the 2.5 ns slew
+       limit at max RC); equiv, rtl, crossings and drc failed only on pending rows under which
+       nothing failed any more
+     - `s02 and s03 <s03_signoff.rst>`_
+   * - s03
+     - 03f5337
+     - SIGNOFF PASS
+     - nothing (30 checks passed; frozen, levels, faults and record not applicable)
+     - `s02 and s03 <s03_signoff.rst>`_
 
 The first whole sign-off run (s01, commit dd26ecb, stopped before its DRC deck finished) passed
 lock, design, size, bench, placement, coverage, grid, antenna, macros, gatesim, parasitics, slack,
 corners, power, exceptions, constrained, clocks, sdc, routing, ir, mutants and lvs. It failed
 structure (scan_out[0] driven twice), equiv and rtl (registers on the same misnamed tie net, and
 table B's SRAM enables), crossings (two data crossings unlisted) and electrical (54 inputs without a
-port buffer). The tie net and the crossings are fixed since, not yet re-run.
+port buffer). Runs s02 and s03 re-ran them after the fixes.
 
 Function checks by the sign-off command:
 
