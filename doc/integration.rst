@@ -11,7 +11,8 @@ Views
 =====
 
 ``make views`` writes every view of the routed block into ``build/flow/views/`` with a
-``SHA256SUMS`` file. ``make signoff`` rebuilds them after the sign-off run.
+``SHA256SUMS`` file. ``make signoff`` rebuilds them before the sign-off run, which holds the LEF,
+the timing models and the SDC files to the copies committed in ``views/``.
 
 .. list-table::
    :header-rows: 1
