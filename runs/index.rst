@@ -98,6 +98,12 @@ Whole sign-off runs, every check in both modes at the slow, typical and fast cor
      - SIGNOFF PASS
      - nothing (30 checks passed; frozen, levels, faults and record not applicable)
      - `s02 and s03 <s03_signoff.rst>`_
+   * - s04
+     - 5a9b805
+     - SIGNOFF PASS
+     - nothing (31 checks passed, record among them: the figures equal s03's); ``make signoff`` from a
+       clean checkout, which also ran every own script and broken case, all passing, in 69 minutes
+     - `s02 and s03 <s03_signoff.rst>`_
 
 The first whole sign-off run (s01, commit dd26ecb, stopped before its DRC deck finished) passed
 lock, design, size, bench, placement, coverage, grid, antenna, macros, gatesim, parasitics, slack,

@@ -121,3 +121,13 @@ the four survivors those of ``runs/f01_mutants.rst``.
 The thinnest setup path is a recovery check: the core reset from its synchronizer to an engine's
 ``count_singular`` register, through about 30 repair buffers in series (+0.028 ns). It meets the
 limit; a reset buffer tree would give it margin.
+
+s04 (commit 5a9b805)
+====================
+
+``make signoff`` in a clean checkout with an empty build folder: synthesis to GDS and the views
+(identical to the committed ones, so rebuilt passed), then the whole sign-off, SIGNOFF PASS with
+31 checks passed (record now compared, and within 2% of s03's figures, which it equals), then
+route-check, the hand-off report, the clock report at slow and fast, equivalence of the
+synthesized and routed netlists, the scan shift, the four-state reset simulation and all eight
+broken cases of the hand-off and clock reports, each passing or caught. 69 minutes in all.
