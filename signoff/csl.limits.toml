@@ -59,3 +59,9 @@ output_ns = [0.0, 9.0]
 [[goal]]
 figure = "bench_throughput_pct"
 min = 100
+
+# Die outline fixed at RTL freeze from the 66% starting utilization, padding counted:
+# 3,019.68 x 2,026.08 um.
+[[goal]]
+figure = "die_area_um2"
+max = 6118114
