@@ -8,7 +8,7 @@ and the VSS straps at y = VSS_OFFSET + k * PITCH, in the block's coordinates. Ea
 every TopMetal1 strap segment of its own net that it crosses, by a via array taken as ideal.
 
 Usage: power_sources.py ROUTED.def CONFIG.toml [PITCH VDD_OFFSET VSS_OFFSET]
-Rewrites the lines between the markers in CONFIG.toml (signoff/csl.toml) and prints a summary.
+Rewrites the lines between the markers in CONFIG.toml (signoff/csl_common.toml) and prints a summary.
 """
 import re
 import sys
