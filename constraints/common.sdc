@@ -7,6 +7,15 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# Transition limits
+# Data at 1.0 ns stays below the cells' third table point (1.26 ns), so no delay is read off the
+# tables' last segment up to their 2.5 ns edge, and is 13% of the core period. The SRAM inputs
+# keep their own 0.6 ns limit. Clock nets at 0.5 ns keep every tree pin in the tables' first
+# two segments, and the longest trunk nets on Metal4 and Metal5 reach 0.40 ns at the slow
+# corner with max RC.
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.5 [all_clocks]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
