@@ -1,6 +1,6 @@
 # Clock nets of the block and which of them lie above the leaf level
-# A trunk net drives only buffers, inverters and clock gates. We start from the nets that the
-# tree builder marked as clock and follow the tree cells, so an unmarked net of the tree is
+# A trunk net drives only buffers, inverters and clock gates. The search starts from the nets that
+# the tree builder marked as clock and follows the tree cells, so an unmarked net of the tree is
 # still found. Sourced by the routing stage, which keeps trunk nets on the trunk layers, and by
 # the hand-off report, which checks that they stayed there.
 

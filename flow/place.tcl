@@ -8,8 +8,9 @@ source $::env(FLOORPLAN)/floorplan_settings.tcl
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+source [file dirname [info script]]/libraries.tcl
+read_liberty [dict get $cell_libraries slow]
+read_liberty [dict get $sram_libraries slow]
 read_db $::env(FLOORPLAN)/floorplan.odb
 read_sdc $::env(SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -88,15 +89,22 @@ source [file dirname [info script]]/scan_stitch.tcl
 buffer_ports
 estimate_parasitics -placement
 
-# Buffer trees for scan_en, the resets and other wide nets
+source [file dirname [info script]]/reset_tree.tcl
+
+# Buffer trees for scan_en, the fabric reset and other wide nets
+# The sign-off judges slew on nets that case analysis holds constant too, so the test controls
+# are left free for this repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 detailed_placement
 
 # Setup repair under ideal clocks, so that the report shows the logic and wires, not weak drivers
 estimate_parasitics -placement
 repair_timing -setup
+source [file dirname [info script]]/tie_trees.tcl
 detailed_placement
 check_placement
 

@@ -8,21 +8,16 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set out $::env(STAGE_OUT)
 set corner $::env(CORNER)
-set libraries {
-  slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C}
-  typ {sg13g2_stdcell_typ_1p20V_25C RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C}
-  fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C}
-}
-if {![dict exists $libraries $corner]} {
+source [file dirname [info script]]/libraries.tcl
+if {![dict exists $cell_libraries $corner]} {
   error "views: unknown corner '$corner'"
 }
-lassign [dict get $libraries $corner] cell_lib sram_lib
 
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-read_liberty $kit/sg13g2_stdcell/lib/$cell_lib.lib
-read_liberty $kit/sg13g2_sram/lib/$sram_lib.lib
+read_liberty [dict get $cell_libraries $corner]
+read_liberty [dict get $sram_libraries $corner]
 read_db $::env(DATABASE)
 set ::clock_tree_built 1
 
