@@ -11,9 +11,15 @@ MACRO_EDGE_CLEARANCE ?= 20
 
 # Placement
 PLACE_DENSITY ?= 0.60
+# Core reset tree: sinks per buffer (the cells' fanout limit), and the cell of each level from the
+# leaves up, the last one also for the root. The reset registers are spread over the whole die, so
+# a leaf cell drives about 0.4 pF.
+RESET_TREE_FANOUT ?= 8
+RESET_TREE_CELLS ?= sg13g2_buf_8,sg13g2_buf_16
 
 FLOW_SETTINGS := CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) ZONE_DENSITY=$(ZONE_DENSITY) \
-	MACRO_COLUMN_GAP=$(MACRO_COLUMN_GAP) MACRO_EDGE_CLEARANCE=$(MACRO_EDGE_CLEARANCE) PLACE_DENSITY=$(PLACE_DENSITY)
+	MACRO_COLUMN_GAP=$(MACRO_COLUMN_GAP) MACRO_EDGE_CLEARANCE=$(MACRO_EDGE_CLEARANCE) PLACE_DENSITY=$(PLACE_DENSITY) \
+	RESET_TREE_FANOUT=$(RESET_TREE_FANOUT) RESET_TREE_CELLS=$(RESET_TREE_CELLS)
 
 # Clock tree
 # The cell fanout limit of 8 holds on clock nets too
@@ -51,3 +57,14 @@ ANTENNA_MARGIN ?= 10
 ROUTE_SETTINGS := ROUTE_LAYER_ADJUSTMENT="$(ROUTE_LAYER_ADJUSTMENT)" ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) \
 	HOLD_MARGIN=$(HOLD_MARGIN) ANTENNA_MARGIN=$(ANTENNA_MARGIN) ROUTE_MIN_SLACK=$(ROUTE_MIN_SLACK) \
 	ROUTE_LIMIT_MARGIN=$(ROUTE_LIMIT_MARGIN)
+
+# ECO on the routed block at the sign-off's corners
+# Margins on the slew and capacitance limits (percent), and setup and hold (ns)
+ECO_LIMIT_MARGIN ?= 5
+ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN ?= 0.03
+# Optional Tcl file of sizing and buffer commands, applied before the repairs
+ECO_CHANGES ?=
+
+ECO_SETTINGS := ECO_LIMIT_MARGIN=$(ECO_LIMIT_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CHANGES=$(ECO_CHANGES)
