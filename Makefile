@@ -20,7 +20,7 @@ include flow/config.mk
 include tools/flow.mk
 include tools/equiv.mk
 
-.PHONY: all rules synth floorplan place report check check-cases cts route gds clean tool-versions FORCE
+.PHONY: all rules synth floorplan place report check check-cases cts route eco gds clean tool-versions FORCE
 all: report check
 
 # A stage reruns when the content of its inputs changes. Each stamp holds a hash of
@@ -57,7 +57,7 @@ $(FLOW)/floorplan/floorplan.odb: $(FLOW)/floorplan.stamp $(FLOW)/synth/csl.v $(F
 floorplan: $(FLOW)/floorplan/floorplan.odb
 
 # Placement: global placement, scan stitch, detailed placement
-PLACE_INPUTS := $(FLOW)/floorplan.stamp flow/place.tcl flow/scan_stitch.tcl
+PLACE_INPUTS := $(FLOW)/floorplan.stamp flow/place.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/tie_trees.tcl flow/location_groups.tcl flow/libraries.tcl
 $(FLOW)/place.stamp: FORCE $(FLOW)/floorplan.stamp
 	$(call stamp,$(PLACE_INPUTS),$(FLOW_SETTINGS) THREADS=$(THREADS))
 $(FLOW)/place/place.odb: $(FLOW)/place.stamp $(FLOW)/floorplan/floorplan.odb
@@ -90,14 +90,41 @@ $(FLOW)/route/route.def: $(FLOW)/route.stamp $(FLOW)/cts/cts.odb
 	$(call layout,$(FLOW)/route,flow/route.tcl,CTS=$(abspath $(FLOW)/cts) THREADS=$(THREADS) $(ROUTE_SETTINGS))
 route: $(FLOW)/route/route.def
 
-# Layout: routed DEF with the PDK's cell and SRAM views
+# Extraction of the routed wires as the sign-off extracts them: $(call extract,DEF,SPEF)
+extract = env DEF=$(abspath $(1)) SPEF=$(abspath $(2)) openroad -exit -no_splash -threads $(THREADS) \
+	    $(abspath flow/extract.tcl) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+
+# ECO on the routed block: repairs at the sign-off's corners, an optional change list, and the
+# final layout's timing at each corner on its own extraction
+FINAL := $(FLOW)/eco
+ECO_INPUTS := $(FLOW)/route.stamp flow/eco.tcl flow/tie_trees.tcl flow/location_groups.tcl flow/extract.tcl flow/libraries.tcl flow/final_timing.tcl \
+	scripts/scale_spef.py $(ECO_CHANGES)
+$(FLOW)/eco.stamp: FORCE $(FLOW)/route.stamp
+	$(call stamp,$(ECO_INPUTS),$(ECO_SETTINGS) $(ROUTE_SETTINGS) THREADS=$(THREADS))
+$(FINAL)/eco.def: $(FLOW)/eco.stamp $(FLOW)/route/route.def
+	mkdir -p $(FINAL)
+	$(call extract,$(FLOW)/route/route.def,$(FINAL)/route.spef)
+	$(call layout,$(FINAL),flow/eco.tcl,ROUTE=$(abspath $(FLOW)/route) SPEF=$(abspath $(FINAL)/route.spef) \
+	    THREADS=$(THREADS) $(ECO_SETTINGS) $(ROUTE_SETTINGS) ECO_CHANGES=$(if $(ECO_CHANGES),$(abspath $(ECO_CHANGES))))
+	$(call extract,$(FINAL)/eco.def,$(FINAL)/eco.spef)
+	@for entry in $(foreach corner,$(VIEW_CORNERS),$(corner):$(SPEF_SCALE_$(corner))); do \
+	  corner=$${entry%%:*}; \
+	  $(PYTHON) scripts/scale_spef.py $(FINAL)/eco.spef $${entry#*:} $(FINAL)/eco_$$corner.spef || exit 1; \
+	  $(call layout,$(FINAL),flow/final_timing.tcl,CORNER=$$corner DATABASE=$(abspath $(FINAL)/eco.odb) \
+	    SPEF=$(abspath $(FINAL))/eco_$$corner.spef) || exit 1; \
+	  head -3 $(FINAL)/timing_$$corner.rpt; \
+	done
+	@head -1 $(FINAL)/changes.rpt
+eco: $(FINAL)/eco.def
+
+# Layout: final DEF with the PDK's cell and SRAM views
 PYTHON ?= $(or $(PYTHON_EXE),python3)
-GDS_INPUTS := $(FLOW)/route.stamp flow/gds.py
-$(FLOW)/gds.stamp: FORCE $(FLOW)/route.stamp
+GDS_INPUTS := $(FLOW)/eco.stamp flow/gds.py
+$(FLOW)/gds.stamp: FORCE $(FLOW)/eco.stamp
 	$(call stamp,$(GDS_INPUTS))
-$(FLOW)/final/csl.gds: $(FLOW)/gds.stamp $(FLOW)/route/route.def
+$(FLOW)/final/csl.gds: $(FLOW)/gds.stamp $(FINAL)/eco.def
 	mkdir -p $(FLOW)/final
-	$(PYTHON) flow/gds.py $(FLOW)/route/route.def $@ > $(FLOW)/final/gds.log 2>&1 || { tail -20 $(FLOW)/final/gds.log; exit 1; }
+	$(PYTHON) flow/gds.py $(FINAL)/eco.def $@ > $(FLOW)/final/gds.log 2>&1 || { tail -20 $(FLOW)/final/gds.log; exit 1; }
 gds: $(FLOW)/final/csl.gds
 
 # Floorplan and scan targets on the placed design
@@ -118,10 +145,19 @@ doc/placed.png: $(FLOW)/report/timing.rpt
 	    IMAGE=$(abspath $@) openroad -exit -no_splash flow/picture.tcl > $(FLOW)/report/readme_picture.log 2>&1
 picture: doc/placed.png
 
+# Pictures of the routed block (doc/routed.png and doc/congestion.png, committed): cells by unit
+# on the final layout, and the global router's demand over the free tracks
+doc/routed.png: $(FINAL)/eco.def flow/picture_units.py
+	$(PYTHON) flow/picture_units.py $(FINAL)/eco.def $@
+doc/congestion.png: $(FLOW)/route/route.def flow/picture_congestion.py flow/picture_units.py
+	env ROUTE_LAYER_ADJUSTMENT="$(ROUTE_LAYER_ADJUSTMENT)" $(PYTHON) flow/picture_congestion.py $(FLOW)/route/route.def $@
+.PHONY: pictures
+pictures: doc/routed.png doc/congestion.png
+
 # Own checks beside sign-off: equivalence, scan shift and four-state reset
 CHECKS ?= build/checks
 # The last stage that has a database: route, else the clock tree, else placement
-NETLIST_DATABASE ?= $(lastword $(wildcard $(FLOW)/place/place.odb $(FLOW)/cts/cts.odb $(FLOW)/route/route.odb))
+NETLIST_DATABASE ?= $(lastword $(wildcard $(FLOW)/place/place.odb $(FLOW)/cts/cts.odb $(FLOW)/route/route.odb $(FINAL)/eco.odb))
 SYNTH_NETLIST ?= $(FLOW)/synth/csl.v
 SYNTH_STAGES ?= $(FLOW)/synth/stages
 SCAN_CHAINS ?= $(FLOW)/place/scan_chains.txt
@@ -175,13 +211,14 @@ route-check-case: $(FLOW)/route/route.def
 # Hand-off report on the routed block: clock trunk layers, padding, reserved tracks, top metal
 .PHONY: handoff-report clock-report handoff-cases
 HANDOFF ?= $(FLOW)/handoff
-HANDOFF_DATABASE ?= $(FLOW)/route/route.odb
+HANDOFF_DATABASE ?= $(FINAL)/eco.odb
 RESERVED_TRACKS ?= $(FLOW)/floorplan/reserved_tracks.txt
-handoff-report: $(FLOW)/route/route.def
+handoff-report: $(FINAL)/eco.def
 	$(call layout,$(HANDOFF),flow/handoff_report.tcl,DATABASE=$(abspath $(HANDOFF_DATABASE)) RESERVED_TRACKS=$(abspath $(RESERVED_TRACKS)))
 	@cat $(HANDOFF)/handoff.rpt
 
-# Core clock insertion delay and skew on the routed block, each corner in a session of its own
+# Core clock insertion delay and skew, and the slew at every clock tree pin against the
+# constraints' clock-path limit, on the final layout, each corner and mode in a session of its own
 CLOCK_REPORT ?= $(HANDOFF)
 CLOCK_DATABASE ?= $(HANDOFF_DATABASE)
 # Each corner is read with its own SPEF: max RC at slow, min RC at fast (see the views below)
@@ -189,18 +226,20 @@ CLOCK_SPEF_DIR ?= $(VIEWS)
 CLOCK_MAX_INSERTION ?= 3.0
 CLOCK_MAX_SKEW ?= 0.6
 CLOCK_EXTRA_SDC ?=
-CLOCK_CORNERS ?= slow fast
-clock-report: $(FLOW)/route/route.def $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_SPEF_DIR)/csl_$(corner).spef)
-	@status=0; for corner in $(CLOCK_CORNERS); do \
-	  $(call layout,$(CLOCK_REPORT),flow/clock_report.tcl,CORNER=$$corner DATABASE=$(abspath $(CLOCK_DATABASE)) \
-	    SPEF=$(abspath $(CLOCK_SPEF_DIR))/csl_$$corner.spef CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
+CLOCK_CORNERS ?= slow typ fast
+CLOCK_MODES ?= func shift
+clock-report: $(FINAL)/eco.def $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_SPEF_DIR)/csl_$(corner).spef)
+	@status=0; for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+	  $(call layout,$(CLOCK_REPORT),flow/clock_report.tcl,CORNER=$$corner MODE=$$mode SDC=$(abspath constraints)/$$mode.sdc \
+	    DATABASE=$(abspath $(CLOCK_DATABASE)) SPEF=$(abspath $(CLOCK_SPEF_DIR))/csl_$$corner.spef \
+	    CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
 	    EXTRA_SDC="$(abspath $(CLOCK_EXTRA_SDC))") || status=1; \
-	  head -4 $(CLOCK_REPORT)/clock_$$corner.rpt; \
-	done; exit $$status
+	  head -4 $(CLOCK_REPORT)/clock_$${corner}_$$mode.rpt; \
+	done; done; exit $$status
 
 # Each hand-off and clock check must fail on its broken input
 HANDOFF_FAULTS := trunk_wire:clock_trunk trunk_stub:clock_trunk padding:padding reserved_track:reserved top_metal:no_TopMetal2
-handoff-cases: $(FLOW)/route/route.def
+handoff-cases: $(FINAL)/eco.def
 	@for entry in $(HANDOFF_FAULTS); do \
 	  fault=$${entry%%:*}; item=$$(echo $${entry#*:} | tr _ ' '); case_out=$(HANDOFF)/cases/$$fault; \
 	  $(call layout,$$case_out,tests/cases/handoff_faults.tcl,DATABASE=$(abspath $(HANDOFF_DATABASE)) FAULT=$$fault) || exit 1; \
@@ -215,12 +254,50 @@ handoff-cases: $(FLOW)/route/route.def
 	@for entry in clock_skew:skew:CLOCK_MAX_SKEW=0.2 clock_insertion:insertion:CLOCK_MAX_INSERTION=2.0 \
 	    clock_slew:clock-path:CLOCK_EXTRA_SDC=tests/cases/clock_slew_limit.sdc; do \
 	  name=$${entry%%:*}; rest=$${entry#*:}; item=$${rest%%:*}; setting=$${rest#*:}; \
-	  if $(MAKE) --no-print-directory -o $(FLOW)/route/route.def clock-report CLOCK_CORNERS=slow \
+	  if $(MAKE) --no-print-directory -o $(FINAL)/eco.def clock-report CLOCK_CORNERS=slow CLOCK_MODES=func \
 	      CLOCK_REPORT=$(HANDOFF)/cases/$$name $$setting > /dev/null 2>&1; then \
 	    echo "case $$name: the clock report passed"; exit 1; fi; \
-	  grep -q "^FAIL  $$item" $(HANDOFF)/cases/$$name/clock_slow.rpt || { echo "case $$name: the report did not catch it"; exit 1; }; \
-	  echo "case $$name: caught, $$(grep "^FAIL  $$item" $(HANDOFF)/cases/$$name/clock_slow.rpt | cut -c1-160)"; \
+	  grep -q "^FAIL  $$item" $(HANDOFF)/cases/$$name/clock_slow_func.rpt || { echo "case $$name: the report did not catch it"; exit 1; }; \
+	  echo "case $$name: caught, $$(grep "^FAIL  $$item" $(HANDOFF)/cases/$$name/clock_slow_func.rpt | cut -c1-160)"; \
 	done
+
+# Worst paths by group on the final layout: setup at the slow corner with max RC, hold at the
+# fast corner with min RC, each corner in a session of its own
+.PHONY: path-groups path-groups-case
+PATH_GROUPS ?= $(FLOW)/path_groups
+PATH_GROUPS_DATABASE ?= $(FINAL)/eco.odb
+path-groups: $(FINAL)/eco.def $(VIEWS)/csl_slow.spef $(VIEWS)/csl_fast.spef
+	@for corner in slow fast; do \
+	  $(call layout,$(PATH_GROUPS),flow/path_groups.tcl,CORNER=$$corner DATABASE=$(abspath $(PATH_GROUPS_DATABASE)) \
+	    SPEF=$(abspath $(VIEWS))/csl_$$corner.spef) || exit 1; \
+	  sed -n '1p;/^Worst path of each timing path group/,/^$$/p' $(PATH_GROUPS)/path_groups_$$corner.rpt; \
+	done
+
+# The table must fail when the SRAM inputs are left untimed, since that group must hold paths
+path-groups-case: $(FINAL)/eco.def $(VIEWS)/csl_slow.spef
+	@case_out=$(PATH_GROUPS)/cases/sram_untimed; \
+	if ( $(call layout,$$case_out,flow/path_groups.tcl,CORNER=slow DATABASE=$(abspath $(PATH_GROUPS_DATABASE)) \
+	    SPEF=$(abspath $(VIEWS))/csl_slow.spef EXTRA_SDC=$(abspath tests/cases/path_groups_sram_untimed.sdc)) ) > /dev/null; then \
+	  echo "case sram_untimed: the path-group table passed"; exit 1; fi; \
+	grep -A1 '^into the SRAMs' $$case_out/path_groups_slow.rpt | grep -q MISSING \
+	  || { echo "case sram_untimed: the table did not report the group missing"; exit 1; }; \
+	echo "case sram_untimed: caught, $$(grep -h 'path groups: no path' $$case_out/path_groups.log | cut -c1-160)"
+
+# Supply current density against the PDK's limits, on the currents and layout of the sign-off run
+.PHONY: current-density current-density-case
+CURRENT_DENSITY ?= $(FLOW)/current_density
+current-density:
+	$(PYTHON) scripts/current_density.py $(SIGNOFF_OUT)/ir $(SIGNOFF_OUT)/layout/final.def $(CURRENT_DENSITY)/current_density.rpt
+
+# The check must fail on the same currents scaled until the worst piece is 1.5 times its limit
+current-density-case:
+	$(PYTHON) tests/cases/current_density_scaled.py $(SIGNOFF_OUT)/ir $(SIGNOFF_OUT)/layout/final.def $(CURRENT_DENSITY)/cases/scaled
+
+# Pin table of the committed abstract for the integration notes (doc/pins.rst, committed)
+.PHONY: pin-table
+pin-table: doc/pins.rst
+doc/pins.rst: views/csl.lef scripts/pin_table.tcl
+	tclsh scripts/pin_table.tcl views/csl.lef $@
 
 # Hand-off views of the routed block, in $(VIEWS): LEF abstract with the reserved tracks open,
 # a timing model and a SPEF for each corner, the constraints of each mode, netlist and GDS.
@@ -236,30 +313,30 @@ VIEW_FILES := $(VIEWS)/csl.lef $(VIEWS)/csl.v $(VIEWS)/csl.gds $(VIEWS)/csl_func
 views: $(VIEW_FILES)
 	@cd $(VIEWS) && sha256sum $(notdir $(VIEW_FILES)) > SHA256SUMS && ls -l $(notdir $(VIEW_FILES))
 
-$(VIEWS)/csl.lef: $(FLOW)/route/route.def flow/abstract.tcl
-	$(call layout,$(VIEWS)/abstract,flow/abstract.tcl,DATABASE=$(abspath $(FLOW)/route/route.odb) RESERVED_TRACKS=$(abspath $(RESERVED_TRACKS)))
+$(VIEWS)/csl.lef: $(FINAL)/eco.def flow/abstract.tcl
+	$(call layout,$(VIEWS)/abstract,flow/abstract.tcl,DATABASE=$(abspath $(FINAL)/eco.odb) RESERVED_TRACKS=$(abspath $(RESERVED_TRACKS)))
 	sed '/generated-by: /d' $(VIEWS)/abstract/csl.lef > $@
 	@grep -h '^abstract:' $(VIEWS)/abstract/abstract.log
 
-$(VIEWS)/csl.v: $(FLOW)/route/route.def flow/write_netlist.tcl
-	$(call layout,$(VIEWS)/netlist,flow/write_netlist.tcl,DATABASE=$(abspath $(FLOW)/route/route.odb) NETLIST_NAME=csl.v)
+$(VIEWS)/csl.v: $(FINAL)/eco.def flow/write_netlist.tcl
+	$(call layout,$(VIEWS)/netlist,flow/write_netlist.tcl,DATABASE=$(abspath $(FINAL)/eco.odb) NETLIST_NAME=csl.v)
 	cp $(VIEWS)/netlist/csl.v $@
 
 $(VIEWS)/csl.gds: $(FLOW)/final/csl.gds
 	mkdir -p $(VIEWS) && cp $< $@
 
-$(VIEWS)/csl_%.spef: $(FLOW)/route/route.def scripts/scale_spef.py
+$(VIEWS)/csl_%.spef: $(FINAL)/eco.def
 	mkdir -p $(VIEWS)
-	$(PYTHON) scripts/scale_spef.py $(FLOW)/route/route.spef $(SPEF_SCALE_$*) $@
+	cp $(FINAL)/eco_$*.spef $@
 
 $(VIEWS)/csl_%.lib: $(VIEWS)/csl_%.spef flow/views.tcl $(SDC_FILES)
-	$(call layout,$(VIEWS)/liberty_$*,flow/views.tcl,VIEW=liberty CORNER=$* DATABASE=$(abspath $(FLOW)/route/route.odb) \
+	$(call layout,$(VIEWS)/liberty_$*,flow/views.tcl,VIEW=liberty CORNER=$* DATABASE=$(abspath $(FINAL)/eco.odb) \
 	    SPEF=$(abspath $<))
 	{ echo '/* Timing model of csl at the $* corner, functional mode: generated by flow/views.tcl (make views) */'; \
 	  sed '/generated-by: /d' $(VIEWS)/liberty_$*/csl_$*.lib; } > $@
 
-$(VIEWS)/csl_%.sdc: $(FLOW)/route/route.def flow/views.tcl $(SDC_FILES)
-	$(call layout,$(VIEWS)/sdc_$*,flow/views.tcl,VIEW=sdc CORNER=slow DATABASE=$(abspath $(FLOW)/route/route.odb) \
+$(VIEWS)/csl_%.sdc: $(FINAL)/eco.def flow/views.tcl $(SDC_FILES)
+	$(call layout,$(VIEWS)/sdc_$*,flow/views.tcl,VIEW=sdc CORNER=slow DATABASE=$(abspath $(FINAL)/eco.odb) \
 	    SDC=$(abspath constraints/$*.sdc))
 	{ echo '# Constraints of csl in the $* mode on the routed block: generated by flow/views.tcl (make views)'; \
 	  sed '/generated-by: /d' $(VIEWS)/sdc_$*/csl_$*.sdc; } > $@
@@ -272,10 +349,11 @@ $(VIEWS)/csl_%.sdc: $(FLOW)/route/route.def flow/views.tcl $(SDC_FILES)
 SIGNOFF_OUT ?= build/signoff/csl
 SIGNOFF_JOBS ?= 8
 signoff:
-	$(MAKE) all route gds views
+	$(MAKE) all route eco gds views
 	@mkdir -p $(dir $(SIGNOFF_OUT)); status=0; \
 	signoff run signoff/csl.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -1 $(SIGNOFF_OUT).log; grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || status=1; \
-	for target in route-check handoff-report clock-report equiv scan-shift xprop handoff-cases; do \
+	for target in route-check handoff-report clock-report equiv scan-shift xprop handoff-cases \
+	    path-groups path-groups-case current-density current-density-case; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
 	done; exit $$status

@@ -1,0 +1,190 @@
+# ECO on the routed block at the sign-off's corners
+# Setup, slew and capacitance are judged at the slow corner with max RC and hold at the fast
+# corner with min RC, on the routed wires' extraction. Only what fails there is sized or
+# buffered. An optional change list (ECO_CHANGES, a Tcl file of sizing and buffer commands)
+# goes first, so that a later functional or timing change runs through the same stage.
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set out $::env(STAGE_OUT)
+source $::env(RULES)
+source [file dirname [info script]]/libraries.tcl
+
+define_corners slow fast
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+foreach corner {slow fast} {
+  read_liberty -corner $corner [dict get $cell_libraries $corner]
+  read_liberty -corner $corner [dict get $sram_libraries $corner]
+}
+read_db $::env(ROUTE)/route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_corner_wire_values $platform/setRC.tcl {slow fast}
+set_thread_count $::env(THREADS)
+
+set_dont_use {sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_lgcp_1 sg13g2_dlh* sg13g2_dll*}
+set_placement_padding -masters $padding_masters -left $padding_sites -right $padding_sites
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Routed parasitics at each corner
+# The nominal extraction's capacitance is scaled as the sign-off scales it, by the SPEF's unit.
+proc read_corner_spef {nominal} {
+  global corner_capacitance out
+  foreach corner {slow fast} {
+    set scaled $out/[file rootname [file tail $nominal]]_$corner.spef
+    set reader [open $nominal]
+    set writer [open $scaled w]
+    set found 0
+    while {[gets $reader line] >= 0} {
+      if {!$found && [regexp {^\*C_UNIT\s+1\s+PF} $line]} {
+        set line "*C_UNIT [dict get $corner_capacitance $corner] PF"
+        set found 1
+      }
+      puts $writer $line
+    }
+    close $reader
+    close $writer
+    if {!$found} {
+      error "eco: no '*C_UNIT 1 PF' line in $nominal"
+    }
+    read_spef -corner $corner $scaled
+  }
+}
+read_corner_spef $::env(SPEF)
+
+set report $out/eco.rpt
+proc report_state {title} {
+  global report
+  set slow_setup [sta::worst_slack -max]
+  set fast_hold [sta::worst_slack -min]
+  set handle [open $report a]
+  puts $handle [format "%-28s setup %+.3f ns (TNS %.3f), hold %+.3f ns (TNS %.3f)" $title \
+    $slow_setup [sta::total_negative_slack -max] $fast_hold [sta::total_negative_slack -min]]
+  close $handle
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}
+file delete $report
+report_state "Routed block"
+report_checks -corner slow -path_delay max -group_path_count 3 -format end > $out/before.rpt
+report_checks -corner fast -path_delay min -group_path_count 3 -format end >> $out/before.rpt
+
+# Cells and places before any change
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+if {$::env(ECO_CHANGES) ne ""} {
+  source $::env(ECO_CHANGES)
+}
+
+# Repairs where the corners fail
+# Slew and capacitance count on constant nets too, as the sign-off counts them, so the test
+# controls are left free and buffers behind tie cells go first.
+source [file dirname [info script]]/tie_trees.tcl
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Only new and resized cells move in legalization
+set resized {}
+set added {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      lappend added $inst
+    }
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Nets whose cells changed or moved are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+detailed_route -output_drc $out/drc.rpt -verbose 1
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+write_db $out/eco.odb
+write_def $out/eco.def
+
+# Change list of this run
+set removed {}
+dict for {name entry} $before {
+  if {[$block findInst $name] eq "NULL" && ![string match sg13g2_fill_* [lindex $entry 0]]} {
+    lappend removed $name
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set handle [open $out/changes.rpt w]
+puts $handle "added [llength $added], resized [llength $resized], removed [llength $removed], nets routed again [dict size $touched]"
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  puts $handle [format "add     %-40s %-18s at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+foreach inst $resized {
+  puts $handle [format "resize  %-40s %s -> %s" [$inst getName] [lindex [dict get $before [$inst getName]] 0] \
+    [[$inst getMaster] getName]]
+}
+foreach name $removed {
+  puts $handle "remove  $name"
+}
+close $handle
+
+set violations 0
+if {[file exists $out/drc.rpt]} {
+  set handle [open $out/drc.rpt]
+  while {[gets $handle line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $handle
+}
+set handle [open $report a]
+puts $handle "\nChanges: [llength $added] added, [llength $resized] resized, [llength $removed] removed,\
+  [dict size $touched] nets routed again, $violations router violations"
+close $handle
+puts "eco: [llength $added] added, [llength $resized] resized, [llength $removed] removed, $violations router violations"
