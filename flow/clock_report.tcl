@@ -1,21 +1,20 @@
-# Core clock insertion delay and skew on the routed block, one corner per session
+# Core clock insertion delay and skew, and the slew on every clock tree pin, on the routed block,
+# one corner and mode per session
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set out $::env(STAGE_OUT)
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set max_insertion $::env(CLOCK_MAX_INSERTION)
 set max_skew $::env(CLOCK_MAX_SKEW)
 
-set libraries [dict create \
-  slow {sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib} \
-  fast {sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib}]
+source [file dirname [info script]]/libraries.tcl
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-foreach library [dict get $libraries $corner] {
-  read_liberty $kit/$library
-}
+read_liberty [dict get $cell_libraries $corner]
+read_liberty [dict get $sram_libraries $corner]
 read_db $::env(DATABASE)
 
 # Constraints
@@ -84,11 +83,16 @@ verdict "skew" [expr {$skew <= $max_skew && $derated_skew <= $max_skew}] \
 # Clock-path slew
 # Every pin of the tree from the clock port down to the sinks, buffers and clock gates included
 set sink_names [dict create]
-foreach pin $sinks {
+foreach pin [all_registers -clock_pins -edge_triggered] {
   dict set sink_names [get_full_name $pin] 1
 }
 set tree_pins [dict create]
-set pending [get_nets -of_objects [get_ports core_clk]]
+set pending {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend pending [get_nets -of_objects $source]
+  }
+}
 set visited [dict create]
 while {[llength $pending] > 0} {
   set net [lindex $pending end]
@@ -135,8 +139,8 @@ if {[llength $clock_slew_limits] == 0} {
     [format "%.3f ns worst (limit %.3f) at %s, %d of %d tree pins over" $worst $slew_limit $worst_pin [llength $over] [llength $slews]]
 }
 
-set handle [open $out/clock_$corner.rpt w]
-puts $handle "core_clk at the $corner corner, [file tail $::env(DATABASE)] with [file tail $::env(SPEF)]"
+set handle [open $out/clock_${corner}_$mode.rpt w]
+puts $handle "core_clk at the $corner corner in the $mode mode, [file tail $::env(DATABASE)] with [file tail $::env(SPEF)]"
 puts $handle [join $lines \n]
 if {[llength $over] > 0} {
   puts $handle "\nTree pins over the slew limit (ns, pin), worst first"
@@ -146,8 +150,8 @@ if {[llength $over] > 0} {
 }
 puts $handle ""
 close $handle
-report_clock_latency -clock core_clk -digits 3 >> $out/clock_$corner.rpt
+report_clock_latency -clock core_clk -digits 3 >> $out/clock_${corner}_$mode.rpt
 puts [join $lines \n]
 if {[llength $failed] > 0} {
-  error "clock: [join $failed {, }] over the limit at the $corner corner; see $out/clock_$corner.rpt"
+  error "clock: [join $failed {, }] over the limit at the $corner corner in the $mode mode; see $out/clock_${corner}_$mode.rpt"
 }
