@@ -26,3 +26,10 @@ proc repair_extracted_routes {rounds setup_margin hold_margin rules drc_file des
     -extract_args [list -ext_model_file $rules] -design_args $design_args \
     -route_args [list -output_drc $drc_file -verbose 1]
 }
+
+# Evens out the routed clock trees by skew alone: each round reroutes and extracts the changed
+# clock nets, and a round that does not lower the skew is taken back.
+proc even_routed_clock_tree {max_skew rounds rules drc_file} {
+  repair_clock_tree -max_skew $max_skew -no_timing -rounds $rounds -more_rounds \
+    -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $drc_file]
+}
