@@ -77,7 +77,7 @@ proc build_tree {root sinks prefix} {
     foreach group [split_sinks $sinks $fanout] {
       set name "${prefix}_${level}_$index"
       set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_out]
       set xs [lmap sink $group {lindex $sink 1}]
       set ys [lmap sink $group {lindex $sink 2}]
       set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
@@ -104,7 +104,7 @@ proc build_tree {root sinks prefix} {
   # The last cells hang on one root cell next to the driver, so the long wires are driven strongly
   set master [[ord::get_db] findMaster [lindex $reset_tree_levels end]]
   set buffer [odb::dbInst_create $block $master ${prefix}_root]
-  set net [odb::dbNet_create $block ${prefix}_root]
+  set net [odb::dbNet_create $block ${prefix}_root_out]
   set driver [lindex [lmap iterm [$root getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
   $buffer setLocation {*}[$driver getLocation]
   $buffer setPlacementStatus PLACED

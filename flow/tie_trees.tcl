@@ -95,7 +95,7 @@ foreach value {0 1} {
   }
   foreach group [split_sinks $pins 8] {
     set tie [odb::dbInst_create $block [dict get $tie_masters $value] "tie_group_$index"]
-    set net [odb::dbNet_create $block "tie_group_$index"]
+    set net [odb::dbNet_create $block "tie_group_${index}_out"]
     set xs [lmap pin $group {lindex $pin 1}]
     set ys [lmap pin $group {lindex $pin 2}]
     $tie setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
