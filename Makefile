@@ -97,14 +97,17 @@ extract = env DEF=$(abspath $(1)) SPEF=$(abspath $(2)) openroad -exit -no_splash
 # ECO on the routed block: repairs at the sign-off's corners, an optional change list, and the
 # final layout's timing at each corner on its own extraction
 FINAL := $(FLOW)/eco
-ECO_INPUTS := $(FLOW)/route.stamp flow/eco.tcl flow/tie_trees.tcl flow/location_groups.tcl flow/extract.tcl flow/libraries.tcl flow/final_timing.tcl \
+ECO_INPUTS := $(FLOW)/route.stamp flow/eco.tcl flow/eco_clock.tcl tools/layout_hooks.tcl flow/tie_trees.tcl flow/location_groups.tcl flow/extract.tcl flow/libraries.tcl flow/final_timing.tcl \
 	scripts/scale_spef.py $(ECO_CHANGES)
 $(FLOW)/eco.stamp: FORCE $(FLOW)/route.stamp
 	$(call stamp,$(ECO_INPUTS),$(ECO_SETTINGS) $(ROUTE_SETTINGS) THREADS=$(THREADS))
 $(FINAL)/eco.def: $(FLOW)/eco.stamp $(FLOW)/route/route.def
 	mkdir -p $(FINAL)
 	$(call extract,$(FLOW)/route/route.def,$(FINAL)/route.spef)
-	$(call layout,$(FINAL),flow/eco.tcl,ROUTE=$(abspath $(FLOW)/route) SPEF=$(abspath $(FINAL)/route.spef) \
+	$(call layout,$(FINAL),flow/eco_clock.tcl,DATABASE=$(abspath $(FLOW)/route/route.odb) SPEF=$(abspath $(FINAL)/route.spef) \
+	    THREADS=$(THREADS) $(ECO_SETTINGS) $(ROUTE_SETTINGS))
+	$(call extract,$(FINAL)/eco_clock.def,$(FINAL)/eco_clock.spef)
+	$(call layout,$(FINAL),flow/eco.tcl,DATABASE=$(abspath $(FINAL)/eco_clock.odb) SPEF=$(abspath $(FINAL)/eco_clock.spef) \
 	    THREADS=$(THREADS) $(ECO_SETTINGS) $(ROUTE_SETTINGS) ECO_CHANGES=$(if $(ECO_CHANGES),$(abspath $(ECO_CHANGES))))
 	$(call extract,$(FINAL)/eco.def,$(FINAL)/eco.spef)
 	@for entry in $(foreach corner,$(VIEW_CORNERS),$(corner):$(SPEF_SCALE_$(corner))); do \
@@ -139,11 +142,6 @@ check-cases: $(FLOW)/place/place.odb
 clean:
 	rm -rf $(FLOW)
 
-# Small picture of the placed block for the README (doc/placed.png, committed)
-doc/placed.png: $(FLOW)/report/timing.rpt
-	env QT_QPA_PLATFORM=offscreen DEF=$(abspath $(FLOW)/place/place.def) IMAGE_WIDTH=800 \
-	    IMAGE=$(abspath $@) openroad -exit -no_splash flow/picture.tcl > $(FLOW)/report/readme_picture.log 2>&1
-picture: doc/placed.png
 
 # Pictures of the routed block (doc/routed.png and doc/congestion.png, committed): cells by unit
 # on the final layout, and the global router's demand over the free tracks
@@ -342,16 +340,16 @@ $(VIEWS)/csl_%.sdc: $(FINAL)/eco.def flow/views.tcl $(SDC_FILES)
 	  sed '/generated-by: /d' $(VIEWS)/sdc_$*/csl_$*.sdc; } > $@
 
 # Whole sign-off: rebuild to GDS and the hand-off views (which the sign-off holds to the committed
-# ones), the sign-off command on every check, then the project's own scripts and their broken
-# cases. Fails where any of them fails; only a SIGNOFF PASS passes, so a run whose misses are all
-# listed as pending (SIGNOFF OPEN) fails here too.
+# ones), the sign-off command on every check with the release bars (its figures held to
+# runs/signoff.csv, which a run with --record writes), then the project's own scripts and their
+# broken cases. Fails where any of them fails; only a SIGNOFF PASS passes.
 .PHONY: signoff
 SIGNOFF_OUT ?= build/signoff/csl
 SIGNOFF_JOBS ?= 8
 signoff:
 	$(MAKE) all route eco gds views
 	@mkdir -p $(dir $(SIGNOFF_OUT)); status=0; \
-	signoff run signoff/csl.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	signoff run signoff/csl.toml --release --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -1 $(SIGNOFF_OUT).log; grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || status=1; \
 	for target in route-check handoff-report clock-report equiv scan-shift xprop handoff-cases \
 	    path-groups path-groups-case current-density current-density-case; do \

@@ -1,6 +1,7 @@
 # ECO on the routed block at the sign-off's corners
 # Setup, slew and capacitance are judged at the slow corner with max RC and hold at the fast
-# corner with min RC, on the routed wires' extraction. Only what fails there is sized or
+# corner with min RC, on the routed wires' extraction, after flow/eco_clock.tcl has evened out
+# the clock tree. Only what fails there is sized or
 # buffered. An optional change list (ECO_CHANGES, a Tcl file of sizing and buffer commands)
 # goes first, so that a later functional or timing change runs through the same stage.
 
@@ -8,6 +9,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set out $::env(STAGE_OUT)
 source $::env(RULES)
+source $::env(LAYOUT_HOOKS)
 source [file dirname [info script]]/libraries.tcl
 
 define_corners slow fast
@@ -18,7 +20,7 @@ foreach corner {slow fast} {
   read_liberty -corner $corner [dict get $cell_libraries $corner]
   read_liberty -corner $corner [dict get $sram_libraries $corner]
 }
-read_db $::env(ROUTE)/route.odb
+read_db $::env(DATABASE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
