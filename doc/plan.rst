@@ -97,7 +97,7 @@ Fit
 The fit places the center of the circle through the beam line that passes through the segment
 with the segment's direction. With radial position r and tangent angle a to the radial direction,
 the radius is r/(2 sin a) and the center lies at azimuth phi + pi/2 - a. A negative angle gives a
-negative radius, which we fold into the azimuth by adding half a turn.
+negative radius, which is folded into the azimuth by adding half a turn.
 
 Two tables are used. Both are generated from the formulas below (the RTL's by a script, the
 reference model's by its own code).
@@ -452,9 +452,40 @@ Timing budgets
    engine arithmetic                      about 6.5 ns a stage
    ====================================== ==============================================
 
-Port drivers and loads are not given by the limits, so we state them here: every input is driven
+Port drivers and loads are not given by the limits, so they are stated here: every input is driven
 by an sg13g2_buf_4 and every output drives 10 fF. In the shift mode, ``scan_in`` and ``scan_out``
 have 10 ns of input and output delay against their chain's clock.
+
+Transition limits
+-----------------
+
+Data nets are held to 1.0 ns of transition and clock nets to 0.5 ns, in both modes. At a period
+of 7.861 ns, 1.0 ns is 13% of the cycle, and it stays below the standard cells' third table point
+(1.26 ns), so no delay is read from the last segment of the tables, which end at 2.5 ns. The SRAM
+inputs keep their own 0.6 ns limit. The clock limit keeps every tree pin in the tables' first two
+segments. The longest trunk nets on Metal4 and Metal5 reach about 0.40 ns at the slow corner
+with max RC. The flow repairs to both limits, and the sign-off holds the data limit
+(``max_slew_ns``). ``make clock-report`` reads the slew at every pin of both clock trees at each
+corner and in both modes and fails where one is over 0.5 ns.
+
+Core reset distribution
+-----------------------
+
+The released core reset reaches about 2,550 registers spread over the whole die. A buffer tree
+is built for it by ``flow/reset_tree.tcl`` after placement. The script finds the net behind the
+synchroniser's test-mode select by query, removes the buffers that placement had put on it, and
+splits the registers into groups of at most eight (the cells' fanout limit) by halving along the
+longer side of their bounding box. Each group gets a buffer at its center, and the buffers are
+grouped the same way until one root buffer next to the select drives the top level. The result
+is four levels of buffers, whose cells and nets are kept from later repairs. The recovery budget is one core period less the synchroniser's
+clock-to-output and the select, about 6.8 ns at the slow corner, and a tree of four levels
+reaches every register in about 2.3 ns of that.
+
+The registers without a reset take a constant on their reset pin. Timing repair once buffered
+that constant net like a signal, with weak buffers over long wires, and the sign-off judges slew
+on constant nets too. ``flow/tie_trees.tcl`` therefore removes any buffers behind a tie cell and
+ties the pins in groups of at most eight nearby pins, each group to a tie cell at its center, after
+placement and again in the ECO stage.
 
 Floorplan
 =========
@@ -539,6 +570,6 @@ at every engine count.
    5         99,537                  14,800        111,646
    ========= ======================= ============= ==========================
 
-We chose ``ENGINES`` = 5. It comes nearest to the 114,000 placed instances (111,646 after
+``ENGINES`` = 5 was chosen. It comes nearest to the 114,000 placed instances (111,646 after
 placement, before the clock tree and hold repair add their buffers), the die of 6.12 mm2 stays
 under the 7 mm2 cap, and the fifth engine widens the drain's margin on back-to-back windows.

@@ -3,7 +3,7 @@ f01: mutants that survived the bench
 ====================================
 
 The first mutant run caught 24 of 30 mutants in the draw over all modules (the bar is 26) and
-passed the control draw. We read each survivor and improved the bench, not the RTL.
+passed the control draw. Each survivor was read, and the bench was improved, not the RTL.
 
 .. list-table::
    :header-rows: 1

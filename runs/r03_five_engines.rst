@@ -3,8 +3,8 @@ r03: placement at five engines
 ===============================
 
 With an engine at about 9,800 cells, four engines place 101,341 instances (r02), against the
-114,000 planned. Five engines synthesize to 99,537 cells and place 111,646 instances, so we set
-``ENGINES`` = 5. The outline grows to a 6.12 mm2 die, under the 7 mm2 cap.
+114,000 planned. Five engines synthesize to 99,537 cells and place 111,646 instances, so
+``ENGINES`` was set to 5. The outline grows to a 6.12 mm2 die, under the 7 mm2 cap.
 
 .. code-block:: text
 

@@ -7,8 +7,8 @@ merge with the committed scripts at eight threads (about 1.75 minutes for the tr
 routing and 35 seconds for the merge).
 
 The tree builder clocked all fourteen SRAMs 0.35 to 0.43 ns ahead of their capture flops. Since
-the read path has only about 0.4 ns left at the slow corner, we put up to six buf_2 in front of each
-SRAM clock pin (55 in all) until every SRAM lands within 0.05 ns of its flops' mean. That costs
+the read path has only about 0.4 ns left at the slow corner, up to six buf_2 were put in front of
+each SRAM clock pin (55 in all) until every SRAM landed within 0.05 ns of its flops' mean. That costs
 hold buffers on the SRAM inputs, which then no longer get early clocks.
 
 .. code-block:: text

@@ -1,6 +1,6 @@
-=================================================
+==================================================
 r05: frozen RTL through routing, GDS and the views
-=================================================
+==================================================
 
 Commit 2f66c03 (RTL frozen at 4a78f36), ``make THREADS=8 all route gds views`` from a clean build
 folder. Synthesis about 20 s, floorplan 30 s, placement 2 minutes, clock tree 1.2 minutes, routing
