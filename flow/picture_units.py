@@ -238,12 +238,12 @@ UNITS = [
     ("registers, crossings", (230, 180, 0), ("u_ahb_regs", "u_cdc_cfg", "u_cdc_stat", "u_core_reset_sync")),
 ]
 CLOCK_TREE = ("clock tree", (50, 50, 50))
-REPAIR = ("repair and ports", (165, 165, 165))
+REPAIR = ("added by the flow", (165, 165, 165))
 NO_UNIT = ("no unit found", (120, 200, 255))
 
 # Names the flow gives to the cells it adds
 CLOCK_NAMES = re.compile(r"^(clkbuf_|clkinv_|sram_clock_balance\d+$)")
-REPAIR_NAMES = re.compile(r"^((rebuffer|hold|load_slew|fanout|max_cap|max_length|input|output)\d+|ANTENNA_\d+)$")
+REPAIR_NAMES = re.compile(r"^((rebuffer|hold|load_slew|fanout|max_cap|max_length|input|output)\d+|ANTENNA_\d+|reset_tree_\w+|tie_group_\d+)$")
 # Synthesis and restructuring names carry no hierarchy
 ANONYMOUS_NAMES = re.compile(r"^(_\d+_|remap\d+)$")
 FILL_MASTERS = re.compile(r"^sg13g2_(fill|decap)_")
