@@ -22,7 +22,6 @@ foreach corner {slow fast} {
 }
 read_db $::env(DATABASE)
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_corner_wire_values $platform/setRC.tcl {slow fast}
 set_thread_count $::env(THREADS)
@@ -59,6 +58,9 @@ proc read_corner_spef {nominal} {
   }
 }
 read_corner_spef $::env(SPEF)
+# The constraints come after the parasitics, as in the sign-off, since the port budgets take
+# their reference register from the clock arrivals (at_mean_arrival)
+read_sdc $::env(SDC)
 
 set report $out/eco.rpt
 proc report_state {title} {
@@ -93,10 +95,20 @@ if {$::env(ECO_CHANGES) ne ""} {
 # Repairs where the corners fail
 # Slew and capacitance count on constant nets too, as the sign-off counts them, so the test
 # controls are left free and buffers behind tie cells go first.
+# The core reset tree's nets are freed for this repair alone, so that it can buffer those that
+# switching neighbours could pull far enough to reset registers. They meet the slew and
+# capacitance limits as built, so nothing else is done to them.
 source [file dirname [info script]]/tie_trees.tcl
+set reset_nets [get_nets -quiet {reset_tree_*_out reset_tree_inverted}]
+if {[llength $reset_nets] == 0} {
+  error "eco: no core reset tree nets by name"
+}
+set reset_root_net [get_nets -of_objects [get_pins reset_tree_root/A]]
+unset_dont_touch [concat $reset_nets $reset_root_net]
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_dont_touch [concat [get_nets -quiet {reset_tree_*_out reset_tree_inverted}] $reset_root_net]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 

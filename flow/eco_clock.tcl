@@ -21,7 +21,6 @@ foreach corner {slow fast} {
 }
 read_db $::env(DATABASE)
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_corner_wire_values $platform/setRC.tcl {slow fast}
 set_thread_count $::env(THREADS)
@@ -58,6 +57,9 @@ proc read_corner_spef {nominal} {
   }
 }
 read_corner_spef $::env(SPEF)
+# The constraints come after the parasitics, as in the sign-off, since the port budgets take
+# their reference register from the clock arrivals (at_mean_arrival)
+read_sdc $::env(SDC)
 
 set report $out/eco_clock.rpt
 proc report_state {title} {

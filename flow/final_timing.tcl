@@ -14,9 +14,11 @@ read_liberty [dict get $cell_libraries $corner]
 read_liberty [dict get $sram_libraries $corner]
 read_db $::env(DATABASE)
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
 source $platform/setRC.tcl
 read_spef $::env(SPEF)
+# The constraints come after the parasitics, as in the sign-off, since the port budgets take
+# their reference register from the clock arrivals (at_mean_arrival)
+read_sdc $::env(SDC)
 
 set report $out/timing_$corner.rpt
 set handle [open $report w]
@@ -44,7 +46,8 @@ while {[llength $pending] > 0} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match reset_tree_* [$inst getName]]} {
+    # The tree's own cells, and buffers that the repair put on its nets
+    if {[string match reset_tree_* [$inst getName]] || [regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {
           lappend pending [list [$output getNet] [expr {$level + 1}]]

@@ -18,17 +18,19 @@ read_db $::env(DATABASE)
 
 # Constraints and parasitics
 set ::clock_tree_built 1
+source $platform/setRC.tcl
+if {[file mtime $::env(SPEF)] < [file mtime $::env(DATABASE)]} {
+  error "path groups: $::env(SPEF) is older than $::env(DATABASE)"
+}
+read_spef $::env(SPEF)
+# The constraints come after the parasitics, as in the sign-off, since the port budgets take
+# their reference register from the clock arrivals (at_mean_arrival)
 read_sdc $::env(SDC)
 if {[info exists ::env(EXTRA_SDC)]} {
   foreach file $::env(EXTRA_SDC) {
     read_sdc $file
   }
 }
-source $platform/setRC.tcl
-if {[file mtime $::env(SPEF)] < [file mtime $::env(DATABASE)]} {
-  error "path groups: $::env(SPEF) is older than $::env(DATABASE)"
-}
-read_spef $::env(SPEF)
 
 set start_time [clock milliseconds]
 # Setup is read at the slow corner and hold at the fast one

@@ -6,6 +6,12 @@
 # drives each group from its center, and the buffers are grouped the same way, level by level,
 # until at most that many are left, which one cell next to the driver drives. The tree's cells and
 # nets are kept from later repairs.
+#
+# A reset net lies quiet for hours beside switching wires, and coupling can pull a long one far
+# enough to reset registers. The repairs of the placement, tree and routing stages would cure such
+# a net by buffering it, but they also buffer for slew and fanout, which once left the tree 17
+# cells deep. So the nets stay kept until the ECO stage, which frees them on the routed wires and
+# lets the repair cure only the nets that switching neighbours could flip (flow/eco.tcl).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -157,17 +163,20 @@ foreach leaf $reset_leaves {
 set sink_count [llength $reset_leaves]
 set reset_tree_depth [build_tree $root $direct reset_tree]
 
-# Loads that took the reset through an odd number of inverters get one inverter of their own
+# Loads that took the reset through an odd number of inverters get one inverter of their own,
+# next to the driver like the root cell, so that the driver's net stays short. At the loads'
+# center it had left a 1,063 um net on the select's mux2_2, which switching neighbours could
+# pull by 0.71 of the supply (run r06).
 if {[llength $inverted] > 0} {
   set master [[ord::get_db] findMaster sg13g2_inv_4]
   set inverter [odb::dbInst_create $block $master reset_tree_inverter]
   set net [odb::dbNet_create $block reset_tree_inverted]
-  set xs [lmap sink $inverted {lindex $sink 1}]
-  set ys [lmap sink $inverted {lindex $sink 2}]
-  $inverter setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set driver [lindex [lmap iterm [$root getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  $inverter setLocation {*}[$driver getLocation]
   $inverter setPlacementStatus PLACED
   [$inverter findITerm A] connect $root
   [$inverter findITerm Y] connect $net
+  lappend reset_tree_buffers $inverter
   lappend reset_tree_nets $net
   build_tree $net $inverted reset_tree_inverted
 }
@@ -181,5 +190,6 @@ foreach buffer $reset_tree_buffers {
   set_dont_touch [get_cells [$buffer getName]]
 }
 set_dont_touch [get_nets [$root getName]]
+
 puts "reset tree: [$root getName] drives $sink_count sinks through $reset_tree_depth levels of\
   [llength $reset_tree_buffers] cells"

@@ -45,13 +45,17 @@ switch $::env(VIEW) {
     if {$dropped == 0} {
       error "views: no set_driving_cell line found to drop"
     }
-    read_sdc $sdc_dir/[file tail $::env(SDC)]
+    # Parasitics first, as in the sign-off, since the port budgets take their reference register
+    # from the clock arrivals
     read_spef $::env(SPEF)
+    read_sdc $sdc_dir/[file tail $::env(SDC)]
     report_checks -path_delay min_max -digits 3 > $out/csl_$corner.paths.rpt
     write_timing_model -library_name csl_$corner -cell_name csl $out/csl_$corner.lib
     puts "views: csl_$corner.lib written from [file tail $::env(SPEF)]"
   }
   sdc {
+    # The port budgets' reference registers are picked on the slow corner's parasitics
+    read_spef $::env(SPEF)
     read_sdc $::env(SDC)
     set mode [file rootname [file tail $::env(SDC)]]
     write_sdc -digits 4 $out/csl_$mode.sdc
