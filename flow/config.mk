@@ -66,9 +66,13 @@ ECO_HOLD_MARGIN ?= 0.03
 # Skew aimed at when the routed clock tree is evened out (ns), and the most rounds
 ECO_CLOCK_MAX_SKEW ?= 0.2
 ECO_CLOCK_ROUNDS ?= 4
+# Clock pins that land more than this (ns) after the earliest one at the slow corner get their
+# branch sped up (flow/eco.tcl). With the 5% early and late derates at about 2.1 ns of insertion,
+# 0.35 keeps the early-to-late skew near 0.55 ns of the 0.6 ns limit.
+ECO_CLOCK_LATE_BOUND ?= 0.35
 # Optional Tcl file of sizing and buffer commands, applied before the repairs
 ECO_CHANGES ?=
 
 ECO_SETTINGS := ECO_LIMIT_MARGIN=$(ECO_LIMIT_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_MAX_SKEW=$(ECO_CLOCK_MAX_SKEW) ECO_CLOCK_ROUNDS=$(ECO_CLOCK_ROUNDS) \
-	ECO_CHANGES=$(ECO_CHANGES)
+	ECO_CLOCK_LATE_BOUND=$(ECO_CLOCK_LATE_BOUND) 	ECO_CHANGES=$(ECO_CHANGES)

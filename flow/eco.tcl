@@ -92,6 +92,68 @@ if {$::env(ECO_CHANGES) ne ""} {
   source $::env(ECO_CHANGES)
 }
 
+# Late clock branches
+# The tree tool evens out each clock gate's subtree on its own, so a gated subtree can end late
+# against the rest: on the routed tree of run r07 the 128 flops behind two clock gates of
+# u_cand_accum's slice 3, and that slice's SRAM clock pin, landed 0.35 to 0.40 ns after the
+# earliest clock pin at the slow corner, which took the early-to-late skew to 0.602 ns. Every clock
+# pin later than ECO_CLOCK_LATE_BOUND after the earliest gets its branch one drive size up, from
+# the pin back to the nearest clock gate (at most three buffers); an SRAM pin loses the balance
+# buffer next to it instead, which also gives its read path that time.
+proc clock_pin_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+    lappend arrivals [list $pin [get_property $pin arrival_max_rise]]
+  }
+  return [lsort -real -index 1 $arrivals]
+}
+set arrivals [clock_pin_arrivals]
+set earliest [lindex $arrivals 0 1]
+set upsize [dict create]
+set unbalanced {}
+foreach entry $arrivals {
+  lassign $entry pin time
+  if {$time <= $earliest + $::env(ECO_CLOCK_LATE_BOUND)} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+  for {set level 0} {$level < 3} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_buf_(\d+)$} [[$driver getMaster] getName] -> size]} {
+      break
+    }
+    if {[string match sram_clock_balance* [$driver getName]]} {
+      if {[$inst isBlock] && $level == 0} {
+        lappend unbalanced [$inst getName] [$driver getName]
+      }
+      break
+    }
+    if {$size < 16} {
+      dict set upsize [$driver getName] sg13g2_buf_[expr {$size * 2}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set handle [open $report a]
+puts $handle [format "Clock pins later than %.3f ns (earliest %.3f + %.3f): %d buffers one size up, %d SRAM balance buffers removed" \
+  [expr {$earliest + $::env(ECO_CLOCK_LATE_BOUND)}] $earliest $::env(ECO_CLOCK_LATE_BOUND) [dict size $upsize] \
+  [expr {[llength $unbalanced] / 2}]]
+close $handle
+dict for {name master} $upsize {
+  unset_dont_touch [get_cells $name]
+  replace_cell [get_cells $name] $master
+}
+foreach {macro buffer} $unbalanced {
+  unset_dont_touch [get_cells $buffer]
+  remove_buffers [get_cells $buffer]
+}
+
 # Repairs where the corners fail
 # Slew and capacitance count on constant nets too, as the sign-off counts them, so the test
 # controls are left free and buffers behind tie cells go first.
@@ -136,6 +198,10 @@ foreach inst [$block getInsts] {
 
 # Nets whose cells changed or moved are routed again
 set touched [dict create]
+foreach {macro buffer} $unbalanced {
+  set net [[[$block findInst $macro] findITerm A_CLK] getNet]
+  dict set touched [$net getName] $net
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
