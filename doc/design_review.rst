@@ -7,6 +7,10 @@ it. Each row gives the failing case they showed, its severity, the fix that the 
 carries (or the reason for none) and the test or run that covers it. Rows R and m come from the
 first review, rows S from the second.
 
+Every bench run named below passed in the whole sign-off run s06, on the RTL and, through the
+sign-off's gate-level simulation, on the synthesized and the routed netlists from four start
+states each. The figures in brackets are the bench's own counts from that run.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -20,52 +24,52 @@ first review, rows S from the second.
      - Back-to-back windows of 512 single-segment candidates: the table frees about 12 clocks after the window after next needs it, so 6 to 8 segments are lost when binding at the input
      - serious
      - Table bound at the accumulate stage, drain starts the clock after the last write and reads ahead into one holding register per engine
-     - bench run workload (three back-to-back all-singleton windows, throughput 100%), bench run backpressure (whole window dropped)
+     - bench run workload (seven back-to-back windows, three of them all singletons, 1,622 of 1,622 tracks delivered, throughput 100%), bench run backpressure (4 windows dropped busy while the stream was stopped)
    * - R2
      - A free fit of one or two segments is singular, and an innermost-superlayer curler stays rank 2
      - serious
      - Fit through the beam line using position and tangent (nine sums, 2x2 solve); a radial segment is sent with radius 0 and counted
-     - bench run candidates (one- and two-segment candidates, innermost curler, radial segments)
+     - bench run candidates (one- and two-segment candidates, innermost curler, radial segments, 7 windows checked)
    * - R3
      - In a window with tag 0, zeroed bins (candidate 0, occupancy 0, tag 0) with the flag set read as live
      - serious
      - A live bin also needs nonzero occupancy
-     - bench run tag0
+     - bench run tag0 (530 windows checked)
    * - R4
      - A configuration change with two windows in flight splits a window between old and new values
      - serious
      - Each window captures the configuration at its first segment and carries it down the pipeline
-     - bench run config (writes at each cycle offset around a window boundary)
+     - bench run config (writes landing from eight fabric cycles before to eight after a window boundary, 35 windows checked, 5 of them on the newer configuration)
    * - R5
      - A reset of one domain during a crossing lets the receiver take default or mixed data
      - serious
      - Crossing data registers have no reset; the receiver acts only on a completed handshake and ignores a request while the sender's synchronised reset is asserted
-     - bench run resets (each reset in each cycle of both transfers)
+     - bench run resets (each reset alone and both together in mid-traffic, and in each cycle of a configuration transfer and of a counter snapshot, 150 windows checked)
    * - R6
      - A counter read in its wait states when the fabric reset asserts could end OKAY
      - serious
      - fabric_rst_n is the shared bus reset, so the bridge is reset too; no address phase is sampled in reset
-     - bench run resets (fabric reset mid-transfer, access in the first cycle after release)
+     - bench run resets (fabric reset mid-transfer, access in the first cycle after release), bench run ahb (counter read during a core reset)
    * - R7
      - A window without tracks, or a dropped window, leaves the receiver's window count behind
      - serious
      - Every window ends with a marker word carrying the window number, tracks sent and drop reason
-     - bench runs limits (window with no track, only candidate 0 passing) and backpressure (dropped window)
+     - bench runs limits (window with no track, only candidate 0 passing, 27 windows checked) and backpressure (dropped windows)
    * - R8
      - Every fourth Metal1 rail lies on a reserved Metal5 track and the rest next to one, so via stacks to Metal5 break the reserved tracks
      - serious
      - Rails join vertical Metal4 stripes under the TopMetal1 straps, rising to TopMetal1 only midway between reserved tracks
-     - hand-off report (no shape on a reserved track), sign-off grid and DRC; not yet run, the block is not routed
+     - hand-off report on the final layout of run r07 (0 of 86,688 Metal5 shapes, grid shapes included, on the 1,207 reserved tracks), sign-off run s06 (both supplies fed with no pin or shape cut off, 0 DRC markers under the main rules, static IR drop 0.142%)
    * - R9
      - About 76,000 engine instances in a 1,013 um east zone start at 72% density and reach 84% after the tree and repair
      - serious
      - Zone widths from the trial synthesis at about 60% starting density; engines may use the channels' east ends
-     - per-zone density of the first placement in runs/
+     - run r03 (per-zone density after placement at ENGINES 5: east zone 0.486, every zone and channel below 0.60); run r07 routed the frozen netlist with no global-route edge over its real capacity (106 edges over the adjusted capacity, each with free tracks) and 0 router violations. Per-zone density of the frozen netlist's placement is not recorded
    * - m1
      - A candidate of 512 segments wraps a 9-bit count to 0
      - minor
      - Count saturates at 1,023 in the table and 511 in the track word
-     - bench run limits (512 segments on one candidate)
+     - bench run limits (520 segments on one candidate, then 1,030 to saturate the count)
    * - m2
      - A dropped last segment loses the window boundary
      - minor
@@ -75,22 +79,22 @@ first review, rows S from the second.
      - Flags cleared when a new window enters would kill bins of old-window segments still in the fit
      - minor
      - Flags clear when the new window's first token reaches the map read
-     - bench run hazards (window boundaries with both windows in flight)
+     - bench run hazards (window boundaries with both windows in flight, 12 windows checked)
    * - m4
      - Two sums straddle channels, so their carries cross a macro pair
      - minor
      - Each straddling sum is added in one register stage and its path is reported by name
-     - placed timing report in runs/
+     - run r02 (at placement, S3 carry +1.544 ns, S7 carry +2.339 ns, reported by name). On the routed block the carries are not reported by name; the path-group table of run r07 bounds every register-to-register path within a unit at +0.497 ns or more and between units at +0.293 ns, and sign-off run s06's worst setup slack is +0.2755 ns, on an SRAM read path
    * - m5
      - SRAM inputs need 0.85 to 1.05 ns of hold at the slow corner
      - minor
-     - Hold cells or early SRAM clocks, chosen from the first clock tree
-     - hold at slow and fast after the tree; not yet run
+     - Chosen at the first clock tree (run r04): the SRAM clock pins are delayed by buffers to land with their capture flops, and the SRAM inputs get hold cells
+     - sign-off run s06 (hold at slow +0.193 ns and at fast +0.0835 ns, both on SRAM address inputs, in both modes)
    * - S1
      - A window shorter than 1,024 clocks brings the window after it forward while the table is still being drained, so that window is dropped without any back-pressure
      - serious
      - No change to the buffering (a third table would need five more SRAMs). The specification now states that a drop can follow a short window, not only back-pressure, and the bench accepts a drop only in those two cases
-     - bench runs limits (short windows) and backpressure
+     - bench runs limits (twelve short windows back to back, with 3 windows dropped busy and each drop accepted by the bench) and backpressure
    * - S2
      - Centers outside the map, and quads at its edges, were undefined; a truncated index merges a stiff track into an unrelated curler
      - serious
@@ -100,12 +104,12 @@ first review, rows S from the second.
      - The bus reset released through a two-flop synchroniser lets the bridge's first address phase after reset go unsampled while the bus sees OKAY
      - serious
      - fabric_rst_n is specified as released synchronously to fabric_clk and resets the fabric domain directly, with recovery and removal timed
-     - bench run resets (access in the first cycle after fabric reset)
+     - bench run resets (access in the first cycle after each fabric reset)
    * - S4
      - After a core reset, a partial window is processed with an unloaded configuration and reported as complete
      - serious
      - The first window after a core reset, and any window that starts before a configuration has loaded, is discarded and reported with drop reason resync; the shadow registers have reset values and are reloaded after every core reset
-     - bench run resets
+     - bench run resets (40 windows dropped for resync over 150 windows checked)
    * - S5
      - A late write of the old window sets its word's flag after the flags were cleared, so old bins can come back to life eight windows later
      - serious

@@ -2,10 +2,81 @@
 Moonbow-CSL integration notes
 =================================
 
-These notes are for the chip team that places ``csl`` on the trigger ASIC. Ports, streams and
-registers are in the interface document (Moonbow-CSL interface, all sections); the floorplan and
-clocking are in the block specification (Moonbow-CSL curler segment linker, "Floorplan" and
-"Clocks, resets and crossings"). Figures name the run that gave them (``runs/``).
+``csl`` is the whole curler segment linker, hardened as one rectangular block of 3,019.68 x
+2,026.08 um on IHP SG13G2. It takes segments from the segment receiver on its west edge, sends
+tracks to the serializer on its east edge and has its AHB-Lite port, both clocks and both resets
+on its south edge. What the ports do is in the interface document (Moonbow-CSL interface, "Ports"
+and "Reset"), and the floorplan and clocking are in the block specification (Moonbow-CSL curler
+segment linker, "Floorplan" and "Clocks, resets and crossings"). Figures name the run that gave
+them, so they can be updated with a later run.
+
+Outline
+=======
+
+The abstract's origin is the lower left corner of the die, with ``FOREIGN csl 0 0`` and class
+``BLOCK``. Every coordinate below is in um from that corner, with the block in its drawn
+orientation (north up).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die (``SIZE`` of the abstract)
+     - 3,019.68 x 2,026.08 um, 6.118 mm2
+   * - core
+     - 15.36 to 3,004.32 um in x, 15.12 to 2,010.96 um in y (2,988.96 x 1,995.84 um)
+   * - signal layers used
+     - Metal1 to Metal5
+   * - supply straps
+     - TopMetal1
+   * - TopMetal2 and TopVia2
+     - none, they belong to the chip
+
+Pins
+====
+
+There are 238 signal pins, each a single rectangle on the die edge, and every switching port has a
+buffer next to its pin, so each input presents one cell's pin and each output one cell's drive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - span along the edge (um)
+   * - west
+     - ``seg_data[39:0]``, ``seg_valid``
+     - Metal3
+     - y = 62.58 to 1,963.50
+   * - east
+     - ``trk_data[63:0]``, ``trk_ready``, ``trk_valid``
+     - Metal3
+     - y = 44.94 to 1,981.14
+   * - south, under the west zone
+     - ``fabric_clk``, ``fabric_rst_n`` and the AHB-Lite port
+     - Metal2
+     - x = 18.72 to 326.40
+   * - south, center gap
+     - ``core_rst_n``, ``core_clk``
+     - Metal4
+     - x = 1,127.52 and 1,140.96
+   * - north
+     - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - Metal2
+     - x = 100.80 to 2,918.88
+
+The core clock and reset enter at the 40 um gap between the two macro columns, where the clock
+trunk starts, and sit on Metal4, one of the trunk's two layers. Every pin with its exact
+rectangle, and every supply shape, is listed edge by edge in the pin table (Moonbow-CSL pins). That
+table is generated from the committed abstract and must be regenerated whenever the abstract
+changes::
+
+   tclsh scripts/pin_table.tcl views/csl.lef doc/pins.rst
+
+(``make pin-table`` runs the same command.) The generator stops with an error, and writes nothing,
+on a line of a pin that it cannot read or on a signal pin that is not on exactly one edge.
 
 Views
 =====
@@ -18,85 +89,288 @@ the timing models and the SDC files to the copies committed in ``views/``.
    :header-rows: 1
 
    * - file
-     - what it is
+     - contents
    * - ``csl.gds``
-     - the merged layout: the block's routing and the kit's cell and SRAM layouts
+     - the merged layout, with the block's routing and the kit's cell and SRAM layouts
    * - ``csl.lef``
-     - abstract: pins with their antenna figures, and obstructions on Metal1 to TopMetal1 over
-       the whole block, cut open on Metal5 along each reserved track and on TopMetal1 over the
-       supply pins (see below)
+     - abstract with the pins and their antenna figures, and obstructions on Metal1 to TopMetal1
+       over the whole block, cut open on Metal5 along each reserved track and on TopMetal1 over the
+       supply pins
    * - ``csl_slow.lib``, ``csl_typ.lib``, ``csl_fast.lib``
      - timing models of the functional mode at the slow (1.08 V, 125 C), typical (1.2 V, 25 C)
-       and fast (1.32 V, -40 C; SRAM -55 C) corners, each written in a session with only that
+       and fast (1.32 V, -40 C, SRAM -55 C) corners, each written in a session with only that
        corner's libraries and parasitics loaded, from the constraints without their input driving
        cell, so that no arc counts the block's own input driver
    * - ``csl_slow.spef``, ``csl_typ.spef``, ``csl_fast.spef``
-     - parasitics of the routed block: the nominal extraction, and its capacitance times 1.12
-       (max) and 0.88 (min), as the sign-off corners take them; resistance is nominal in all three
+     - parasitics of the routed block, as the nominal extraction and its capacitance times 1.12
+       (max) and 0.88 (min), which is how the sign-off corners take them (resistance is nominal in
+       all three)
    * - ``csl_func.sdc``, ``csl_shift.sdc``
      - the block's constraints for each mode as the timer reads them on the routed block, with the
        port budgets resolved to numbers and the clocks propagated
    * - ``csl.v``
      - the routed netlist, with scan, port buffers, the clock tree and the repair cells
 
-The timing-model writer leaves out exceptions that are given with ``-through`` or ``-to``, so a
-model can be tighter than the block on the paths those exceptions cover. In ``csl`` those are the
-crossing bounds and the core reset bound, all of them inside the block or on ``core_rst_n`` and
-``fabric_rst_n``.
-
-Outline and pins
-================
-
-The die is 3,020.16 x 2,026.08 um with the core 15.36 um inside it on the west and east sides and 15.12 um on the south and north (see the block
-specification, "Floorplan"). Signal pins sit on Metal2 and Metal3 along the edges given in the
-interface document's port table: the segment inputs west, the track stream east, the AHB-Lite
-port, both clocks and both resets south, and the scan ports north. Every switching port has a
-buffer next to its pin, so each input presents one cell's pin and each output one cell's drive.
-
-The block uses Metal1 to Metal5 for signals and TopMetal1 for its supply straps. It has no shape on
-TopMetal2 or TopVia2, which belong to the chip.
-
-Reserved Metal5 tracks
-======================
-
-One Metal5 track in four is kept free for the chip's own east-west wiring over the block: 1,207
-horizontal tracks at y = 0.00 + k x 1.68 um, from 0.00 to 2,026.08 um. No block shape comes within
-0.31 um of a reserved track's center (half the layer's least width plus its spacing), which the
-hand-off report checks on the routed block. The abstract's Metal5 obstruction is cut open by the
-same 0.31 um on each side of each reserved track, and the file's first lines list them.
-
-Power
-=====
-
-The block's supply pins are vertical TopMetal1 straps, VDD and VSS alternating about 98 um apart
-(34 VDD and 31 VSS pin shapes, some of them split where a strap crosses an SRAM). The chip joins
-them from its own TopMetal2 grid.
-
-The IR-drop run assumes this chip grid, which the chip's power plan must match or better:
-
-- horizontal TopMetal2 straps, one VDD and one VSS strap in every 200 um of the block's height;
-- VDD straps at y = 50 + k x 200 um and VSS straps at y = 150 + k x 200 um, in the block's
-  coordinates;
-- each strap joins every TopMetal1 pin of its own net that it crosses, through a TopVia2 array
-  that is taken as ideal, and the straps themselves as ideal supplies.
-
-That gives 307 VDD and 310 VSS feed points, which ``scripts/power_sources.py`` writes into the
-sign-off configuration from the routed DEF. The static drop under this assumption is in the
-targets table of the README with its run.
-
 Clocks
 ======
 
-``core_clk`` (127.2 MHz) enters at the south edge under the center gap; its tree runs on Metal4
-and Metal5 above the leaf level. ``fabric_clk`` (50 MHz) enters at the south edge near the AHB
-pins. The timing models carry each clock's insertion delay in their arcs. The core clock's
-insertion delay and skew over every register and SRAM clock pin are in the README's targets table,
-from ``make clock-report``, each corner with its own parasitics.
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - functional
+     - shift
+   * - ``core_clk``
+     - the trigger system clock
+     - 127.2 MHz (7.861 ns)
+     - 25 MHz from the tester
+   * - ``fabric_clk``
+     - the AHB fabric clock, asynchronous to ``core_clk``
+     - 50 MHz (20 ns)
+     - 25 MHz from the tester
+
+Inside the block, the ``core_clk`` tree runs on Metal4 and Metal5 above the leaf level and reaches
+14,595 register and SRAM clock pins. The port budgets of the block are taken against the mean
+clock arrival at its own registers, so the chip's tree must balance the neighbours' registers
+(segment receiver, serializer and AHB bridge) against the insertion delay below. The timing models
+carry the same insertion as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
+``core_clk`` and ``fabric_clk`` pins, as a function of the input transition.
+
+.. list-table:: Insertion delay inside the block, from the clock pin (ns), run r07
+   :header-rows: 1
+
+   * - clock and corner
+     - latest
+     - earliest
+     - skew over late arrivals
+     - earliest early to latest late
+     - mean late arrival
+   * - ``core_clk``, slow, max RC
+     - 2.484
+     - 1.931
+     - 0.350
+     - 0.553
+     - 2.289
+   * - ``core_clk``, fast, min RC
+     - 1.210
+     - 0.814
+     - 0.310
+     - 0.396
+     - 1.008
+   * - ``fabric_clk``, slow, max RC
+     - 0.761
+     - 0.661
+     - 0.031
+     - 0.100
+     - 0.744
+   * - ``fabric_clk``, fast, min RC
+     - 0.319
+     - 0.275
+     - 0.015
+     - 0.044
+     - 0.310
+
+The ``core_clk`` rows are those of ``make clock-report`` on the final layout (run r07), each
+corner with its own SPEF, over all 14,595 register and SRAM clock pins ("earliest" is the earliest
+early arrival, with the 5% early derate). That report covers ``core_clk`` only, so the
+``fabric_clk`` rows and the last column were read on the same layout and SPEF files by the same
+method (late and early arrival at every edge-triggered register clock pin of the clock, 219 for
+``fabric_clk``). The port budgets refer to a register whose arrival is nearest the mean (the
+constraints' ``at_mean_arrival``), which is why the chip's tree must balance the neighbours'
+registers against the last column.
+
+Resets
+======
+
+Both resets are active low. Each must be held low for at least four cycles of each clock, which
+is 80 ns at the nominal clocks. While a reset is low, no port of its domain accepts a transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - assertion
+     - release
+     - timing at the pin
+   * - ``core_rst_n``
+     - asynchronous, at any time
+     - at any time, and the core leaves reset on the second ``core_clk`` edge after the release,
+       through a two-flop synchronizer
+     - wire delay into the block bounded to 7.861 ns, no removal check
+   * - ``fabric_rst_n``
+     - asynchronous, at any time (it is the AHB bus reset, shared with the bridge)
+     - synchronously to ``fabric_clk``, like the other bus inputs
+     - 9 ns input budget against ``fabric_clk``, recovery and removal timed
+
+The fabric domain uses ``fabric_rst_n`` directly, without a release synchronizer, because the
+bridge must not start a transfer one or two clocks before the slave leaves reset. The chip must
+therefore release it from a register on ``fabric_clk`` within the 9 ns budget. ``core_rst_n`` can
+come from any source. After a core reset the first window is always reported as dropped (drop
+reason resync), and after a fabric reset software must write the configuration again. In test
+mode ``core_rst_n`` bypasses its synchronizer and reaches the core registers directly, so the
+tester must hold it steady around the shift edges.
+
+Inside the block the released core reset reaches its 2,548 registers through a buffer tree of
+four levels with buffers added against crosstalk (plan, "Core reset distribution"). On the final
+layout (run r07) it arrives at most 6.170 ns after the ``core_clk`` edge at the slow corner with
+max RC (2.647 ns at fast), with +3.395 ns of recovery and +0.438 ns of removal margin at the worst
+corners. In test mode the same tree carries ``core_rst_n`` from its pin.
 
 Test
 ====
 
-Sixteen scan chains: chains 0 to 14 shift on ``core_clk`` and chain 15 on ``fabric_clk``, each
-from ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`` high and ``test_mode`` high. In functional
-operation both are held low. ``test_mode`` also hands ``core_rst_n`` straight to the core registers
-and forces the clock gates on.
+Every flip-flop is a scan flop, and the chains are stitched by location after placement. Chain
+``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
+
+.. list-table:: Scan chains (run r07)
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+   * - 0 to 13
+     - ``core_clk``
+     - 972
+   * - 14
+     - ``core_clk``
+     - 973
+   * - 15
+     - ``fabric_clk``
+     - 219
+
+That is 14,800 flops, so one load takes 973 shift cycles (38.9 us at 25 MHz). The shift order of
+every chain is written by the placement stage to ``scan_chains.txt`` in its build folder, and the
+scan shift simulation checks the routed netlist against it (run r07, all 16 chains in order).
+
+In the shift mode ``scan_en`` and ``test_mode`` are both held high and both clocks run at 25 MHz.
+``scan_en`` or ``test_mode`` forces every clock gate open, and ``test_mode`` also hands
+``core_rst_n`` straight to the core registers. The ``scan_in`` and ``scan_out`` pins have 10 ns of
+input and output budget against their chain's clock in each 40 ns cycle. In functional operation
+``scan_en`` and ``test_mode`` must be held low. Note that only the shift is timed. The capture
+cycle (``scan_en`` low, ``test_mode`` high) has no constraint mode of its own.
+
+Power
+=====
+
+The supply pins are vertical TopMetal1 straps, 6.56 um wide and 14.90 to 2,011.18 um high. VDD and
+VSS alternate every 49.2 um (98.4 um between straps of one net), starting with VSS at x = 36.68 um.
+There are 31 straps of each net. One VDD strap (x = 1,129.96 um, in the center gap) is split into
+four pieces where the SRAM rows are, so the abstract holds 34 VDD and 31 VSS shapes. The chip joins
+them from its own TopMetal2 grid.
+
+The IR-drop run assumes the following chip grid, which the chip's power plan must match or
+improve on:
+
+- horizontal TopMetal2 straps, one VDD and one VSS strap in every 200 um of the block's height;
+- VDD straps at y = 50 + k x 200 um and VSS straps at y = 150 + k x 200 um, in the block's
+  coordinates;
+- each strap joins every TopMetal1 pin of its own net that it crosses, through a TopVia2 array that
+  is taken as ideal, and the straps themselves are taken as ideal supplies.
+
+That gives 307 VDD and 310 VSS feed points. With them the static drop is 0.142% (1.71 mV) on VDD and 0.132% (1.59 mV) on VSS in run s06,
+on the workload's power, against the specification's limit of 3%. The chip's own drop down to the feed points adds to this, so the 3% is shared between the
+chip grid and the block.
+
+If the chip's TopMetal2 grid is sparser or offset, the feed points are written again for the real
+grid and the sign-off's IR check is repeated. The three numbers are the strap pitch and the VDD
+and VSS offsets in um::
+
+   python3 scripts/power_sources.py build/flow/route/route.def signoff/csl_common.toml 400 50 250
+   signoff run signoff/csl.toml --only ir
+
+The example is a grid at twice the assumed pitch.
+
+The same run gives the current in every piece of the block's grid. ``make current-density``
+holds each metal segment and via array of both supplies to the kit's DC current-density limits
+(SG13G2 Process Specification, Rev. 1.2, section 2.15, "Maximum Current Densities"), and fails on
+any excess. Those limits are given for 105 C and carry no figure for 125 C, so they are applied
+unchanged at the block's 125 C corner, where the true limits are lower. On the final layout the
+most loaded piece carries 0.195 of its limit (run s06). A sparser chip grid concentrates the
+current in fewer straps, so the check is repeated after the IR check above::
+
+   make current-density SIGNOFF_OUT=build/signoff/NAME
+
+Reserved Metal5 tracks
+======================
+
+One Metal5 track in four is kept free for the chip's own east-west wiring over the block. These
+are 1,207 horizontal tracks at y = k x 1.68 um, from 0 to 2,026.08 um. No block shape comes within
+0.31 um of a reserved track's center (half the layer's least width plus its spacing), so a chip
+wire on such a track must be of the least width and centered on it. The abstract's Metal5
+obstruction is cut open by the same 0.31 um on each side of every reserved track, and the
+abstract's first lines list them.
+
+Hand-off report
+===============
+
+Two reports judge the final layout for the hand-off. They read the ECO stage's database in
+``build/flow/eco/`` and write into ``build/flow/handoff/``::
+
+   make handoff-report
+   make clock-report
+
+``make handoff-report`` checks that no clock trunk segment lies below Metal4 (other than the short
+ways into pins), that every cell that needs padding has a free site on each side, that no block
+shape lies on a reserved Metal5 track, and that the block has no TopMetal2 or TopVia2 shape. It
+prints one PASS or FAIL line per rule. ``make clock-report`` gives the ``core_clk`` insertion delay
+and skew against 3.0 ns and 0.6 ns, and the slew on every clock tree pin against 0.5 ns, at the
+slow, typical and fast corners in both modes. Both passed on the final layout (run r07), and
+``make handoff-cases`` shows that each rule fails on a copy of the block with that fault planted.
+
+Left to the chip
+================
+
+- Metal fill and the density rules. The block carries no fill shapes on any layer and its
+  density was not checked, so the chip's fill and density run must cover the block's area.
+- The kit's extra DRC rules. The block's sign-off runs the main rules only (0 markers in run s06).
+  The kit's full deck, extra rules included, was run once on the final layout as run d01; its
+  result and the reason for each kind of marker are in the run records (``runs/index.rst``).
+- The chip's TopMetal2 straps over the block, which must keep the kit's TopMetal2 spacing for wide
+  lines (5 um between lines over 5 um wide that run side by side for over 50 um).
+- The inside of the SRAMs, which DRC and LVS of the block treat as the kit's black boxes.
+
+Timing model limits
+===================
+
+The timing models cover the functional mode only. For the shift mode the chip has the block's
+shift constraints but no model.
+
+The model writer leaves out every exception given with ``-through`` or ``-to``. In the block's
+shared constraints those are the five bounds between the two clocks below. The two core reset
+exceptions name only the port (``-from``), so they are not of this kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - exception left out
+     - where it acts
+     - what the chip's timing must add
+   * - ``set_max_delay 7.861`` from ``fabric_clk`` to ``core_clk``
+     - inside the block only (configuration data and synchronizers)
+     - nothing, since the model has no arc for these paths
+   * - ``set_false_path -hold`` from ``fabric_clk`` to ``core_clk``
+     - inside the block, and ``fabric_rst_n`` into the core's reset status synchronizer
+     - the model keeps a hold check of ``fabric_rst_n`` against ``core_clk``, which the chip must
+       cut
+   * - ``set_max_delay 16.861`` from ``fabric_rst_n`` to ``core_clk``
+     - ``fabric_rst_n`` into the core's reset status synchronizer
+     - the model keeps a setup check of ``fabric_rst_n`` against ``core_clk``, which the chip must
+       replace by a bound of 16.861 ns with clock latency ignored (the 9 ns outside budget plus
+       one core period), launched at the bridge's reset register
+   * - ``set_max_delay 20.0`` from ``core_clk`` to ``fabric_clk``
+     - inside the block only (acknowledges, core reset status, counter snapshot)
+     - nothing
+   * - ``set_false_path -hold`` from ``core_clk`` to ``fabric_clk``
+     - inside the block only
+     - nothing
+
+Without those additions the chip's timer would check ``fabric_rst_n`` against ``core_clk`` as if
+the two clocks were related, which is tighter than the block and has no meaning for unrelated
+clocks.
+
+The models also keep one setup arc of ``core_rst_n`` against ``core_clk``. In the functional mode
+the pin reaches only the reset pins of the two synchronizer flops, so the arc is their recovery
+check. The synchronizer is there to absorb a release close to a clock edge, so the chip can cut
+that arc and bound only the wire to the pin, as the block bounds its own part to 7.861 ns.

@@ -70,6 +70,26 @@ placement, in tracks over the adjusted capacity (every such edge still had free 
      - 0
      - 116,833 instances besides fill, die 6.118 mm2
      - `r05 <r05_frozen_route.rst>`_
+   * - r06
+     - cc70d63
+     - reset tree, ECO stage, detailed route, GDS and views
+     - +0.286 (sign-off corners)
+     - 0
+     - +0.078 (fast, min RC)
+     - none over real capacity
+     - 0
+     - 117,474 instances besides fill
+     - `r06 and r07 <r07_closure.rst>`_
+   * - r07
+     - d107d5c
+     - final layout: reset tree kept clear of crosstalk, late clock branches sped up in the ECO
+     - +0.276 (sign-off corners)
+     - 0
+     - +0.084 (fast, min RC)
+     - 106 gcell edges over the adjusted capacity, none over real capacity
+     - 0
+     - 117,093 instances besides fill, die 6.118 mm2
+     - `r06 and r07 <r07_closure.rst>`_, `path groups <r07_path_groups.rst>`_
 
 Whole sign-off runs, every check in both modes at the slow, typical and fast corners:
 
@@ -104,6 +124,18 @@ Whole sign-off runs, every check in both modes at the slow, typical and fast cor
      - nothing (31 checks passed, record among them: the figures equal s03's); ``make signoff`` from a
        clean checkout, which also ran every own script and broken case, all passing, in 69 minutes
      - `s02 and s03 <s03_signoff.rst>`_
+   * - s05
+     - cc70d63
+     - SIGNOFF PASS
+     - nothing (30 checks passed), setup +0.2863 ns, hold +0.0775 ns; the layout was replaced for
+       the crosstalk warnings on the reset tree
+     - `s05 and s06 <s06_signoff.rst>`_
+   * - s06
+     - d107d5c
+     - SIGNOFF PASS
+     - nothing (30 checks passed, die-area goal met), setup +0.2755 ns, hold +0.0835 ns; wrote
+       ``runs/signoff.csv``
+     - `s05 and s06 <s06_signoff.rst>`_
 
 The first whole sign-off run (s01, commit dd26ecb, stopped before its DRC deck finished) passed
 lock, design, size, bench, placement, coverage, grid, antenna, macros, gatesim, parasitics, slack,

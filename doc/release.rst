@@ -1,0 +1,113 @@
+====================================
+Moonbow-CSL release 1.0
+====================================
+
+Release 1.0 of ``csl``, the curler segment linker, is commit RELEASE_COMMIT on main. It is the
+block of the final layout (run r07, layout commit d107d5c) with its records; the later commits of
+the release only add records and documents, and leave the RTL, constraints, flow, configuration
+and views as they are.
+
+What the release holds
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - part
+     - where
+   * - RTL, frozen at 4a78f36
+     - ``rtl/``, ``design.json`` (top ``csl``, ``ENGINES`` = 5)
+   * - reference model and testbench
+     - ``model/``, ``tb/``
+   * - constraints, modes ``func`` and ``shift``
+     - ``constraints/``
+   * - flow, synthesis to GDS, with the ECO stage
+     - ``Makefile``, ``flow/``, ``tools/``
+   * - sign-off configuration
+     - ``signoff/csl.toml`` (release bars), ``signoff/csl_full_drc.toml`` (the kit's extra DRC
+       rules), ``signoff/csl_common.toml`` (shared), ``signoff/pending`` (empty of open rows)
+   * - hand-off views, committed
+     - ``views/``: LEF abstract, timing models at slow, typical and fast, SDC of ``func`` and
+       ``shift``
+   * - hand-off views, rebuilt by ``make views``
+     - GDS, routed netlist, SPEF at the three extraction corners, and the committed files again
+   * - specification, interface, integration notes, pin table, review table
+     - ``doc/plan.rst``, ``doc/interface.rst``, ``doc/integration.rst``, ``doc/pins.rst``,
+       ``doc/design_review.rst``
+   * - run records and sign-off figures
+     - ``runs/``, ``runs/signoff.csv``
+
+Figures
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - figure
+     - value
+     - run
+   * - verdict of the whole sign-off with the release bars
+     - RELEASE_VERDICT
+     - RELEASE_RUN
+   * - setup slack, slow corner, max RC, 5% OCV
+     - S06_SETUP
+     - s06
+   * - hold slack, every corner and mode
+     - S06_HOLD
+     - s06
+   * - die
+     - 3,019.68 x 2,026.08 um, S06_DIE
+     - s06
+   * - instances, routed, besides fill
+     - 117,093 (14 SRAMs among them)
+     - r07
+   * - power on the workload, typical corner
+     - S06_POWER
+     - s06
+   * - core clock insertion and skew, slow, max RC
+     - 2.484 ns, 0.350 ns (0.553 ns early to late)
+     - r07
+   * - core reset recovery and removal
+     - +3.395 ns at slow, +0.438 ns at fast
+     - r07
+   * - static IR drop, assumed chip grid
+     - S06_IR
+     - s06
+   * - supply current density against the kit's limits
+     - S06_CD
+     - s06
+   * - DRC with the kit's extra rules
+     - DRC_FULL_ROW
+     - DRC_FULL_RUN
+
+Left out or open
+================
+
+- Metal fill and the density rules are left to the chip (integration notes, "Left to the chip").
+- The IR drop and the current density stand on an assumed chip TopMetal2 grid; a sparser grid
+  needs both checks again (integration notes, "Power").
+- The current-density limits are the kit's figures at 105 C, applied unchanged at 125 C.
+- The RTL comparison of the sign-off is not a full proof in the refit engines' multipliers; the
+  project's equivalence check proves the synthesized and routed netlists equal to the RTL.
+- Four mutants survive, each read and found not observable at the ports (run record f01).
+- The timing models leave out the exceptions given with ``-through`` or ``-to``; the integration
+  notes ("Timing model limits") say what the chip's timing must add. The shift mode has
+  constraints but no timing model.
+- Power leaves out glitches; crosstalk is judged only by the router's repair.
+- The flow's copy of the standard-cell libraries is the one the sign-off reads; the kit's own copy
+  reads the worst path about 0.20 ns slower, and the block was not signed off against it.
+
+How to rebuild
+==============
+
+From a clean checkout of the release commit, with the sign-off command, the tools of
+``tools/README.rst`` and the IHP SG13G2 PDK in ``$PDK_ROOT``::
+
+   make signoff
+
+It rebuilds synthesis, floorplan, placement, the reset tree, the clock tree, routing, the ECO
+stage, GDS and the views at eight threads, runs ``signoff run signoff/csl.toml --release`` (which
+holds the committed views and ``runs/signoff.csv`` to the rebuilt ones), then every own script and
+broken case. RELEASE_TIMING
