@@ -2,10 +2,10 @@
 Moonbow-CSL release 1.0
 ====================================
 
-Release 1.0 of ``csl``, the curler segment linker, is commit RELEASE_COMMIT on main. It is the
-block of the final layout (run r07, layout commit d107d5c) with its records; the later commits of
-the release only add records and documents, and leave the RTL, constraints, flow, configuration
-and views as they are.
+Release 1.0 of ``csl``, the curler segment linker, is the commit that the README names ("Release
+1.0, commit ..."). It holds the block of the final layout (run r07, layout commit d107d5c) with its
+records. Commits after it on main only add records and documents, and leave the RTL, constraints,
+flow, configuration and views as they are.
 
 What the release holds
 ======================
@@ -48,23 +48,20 @@ Figures
    * - figure
      - value
      - run
-   * - verdict of the whole sign-off with the release bars
-     - RELEASE_VERDICT
-     - RELEASE_RUN
    * - setup slack, slow corner, max RC, 5% OCV
-     - S06_SETUP
+     - +0.2755 ns
      - s06
    * - hold slack, every corner and mode
-     - S06_HOLD
+     - +0.0835 ns
      - s06
    * - die
-     - 3,019.68 x 2,026.08 um, S06_DIE
+     - 3,019.68 x 2,026.08 um, 6.118 mm2 (goal 6,118,114 um2 met)
      - s06
    * - instances, routed, besides fill
      - 117,093 (14 SRAMs among them)
      - r07
    * - power on the workload, typical corner
-     - S06_POWER
+     - 155.3 mW
      - s06
    * - core clock insertion and skew, slow, max RC
      - 2.484 ns, 0.350 ns (0.553 ns early to late)
@@ -73,14 +70,14 @@ Figures
      - +3.395 ns at slow, +0.438 ns at fast
      - r07
    * - static IR drop, assumed chip grid
-     - S06_IR
+     - 0.142% (VDD), 0.132% (VSS)
      - s06
    * - supply current density against the kit's limits
-     - S06_CD
+     - 0.195 of the limit at worst
      - s06
    * - DRC with the kit's extra rules
-     - DRC_FULL_ROW
-     - DRC_FULL_RUN
+     - recorded in ``runs/index.rst``
+     - d01
 
 Left out or open
 ================
@@ -110,4 +107,4 @@ From a clean checkout of the release commit, with the sign-off command, the tool
 It rebuilds synthesis, floorplan, placement, the reset tree, the clock tree, routing, the ECO
 stage, GDS and the views at eight threads, runs ``signoff run signoff/csl.toml --release`` (which
 holds the committed views and ``runs/signoff.csv`` to the rebuilt ones), then every own script and
-broken case. RELEASE_TIMING
+broken case. Its wall time and result on a clean checkout are in ``runs/index.rst``.
