@@ -2,8 +2,7 @@
 Moonbow-CSL release 1.0
 ====================================
 
-Release 1.0 of ``csl``, the curler segment linker, is the commit that the README names ("Release
-1.0, commit ..."). It holds the block of the final layout (run r07, layout commit d107d5c) with its
+Release 1.0 of ``csl``, the curler segment linker, is commit 2180599 on main. It holds the block of the final layout (run r07, layout commit d107d5c) with its
 records. Commits after it on main only add records and documents, and leave the RTL, constraints,
 flow, configuration and views as they are.
 
@@ -48,6 +47,9 @@ Figures
    * - figure
      - value
      - run
+   * - verdict of the whole sign-off with the release bars, clean checkout of 2180599
+     - SIGNOFF PASS, 31 checks (the 14 recorded figures and both goals matched)
+     - s07
    * - setup slack, slow corner, max RC, 5% OCV
      - +0.2755 ns
      - s06
@@ -107,4 +109,8 @@ From a clean checkout of the release commit, with the sign-off command, the tool
 It rebuilds synthesis, floorplan, placement, the reset tree, the clock tree, routing, the ECO
 stage, GDS and the views at eight threads, runs ``signoff run signoff/csl.toml --release`` (which
 holds the committed views and ``runs/signoff.csv`` to the rebuilt ones), then every own script and
-broken case. Its wall time and result on a clean checkout are in ``runs/index.rst``.
+broken case. On a clean checkout of 2180599 (run s07) it took 39.5 minutes of wall time on
+15 cores, beside a DRC run on three of them: the flow about 9 minutes, the sign-off 26.5 minutes at 8 jobs and the own scripts the
+rest. The rebuilt layout was byte-identical to that of run r07, the sign-off said SIGNOFF PASS
+with the release bars and every figure equal to ``runs/signoff.csv``, and every own script and
+broken case passed.

@@ -129,13 +129,20 @@ Whole sign-off runs, every check in both modes at the slow, typical and fast cor
      - SIGNOFF PASS
      - nothing (30 checks passed), setup +0.2863 ns, hold +0.0775 ns; the layout was replaced for
        the crosstalk warnings on the reset tree
-     - `s05 and s06 <s06_signoff.rst>`_
+     - `s05 to s07 <s06_signoff.rst>`_
    * - s06
      - d107d5c
      - SIGNOFF PASS
      - nothing (30 checks passed, die-area goal met), setup +0.2755 ns, hold +0.0835 ns; wrote
        ``runs/signoff.csv``
-     - `s05 and s06 <s06_signoff.rst>`_
+     - `s05 to s07 <s06_signoff.rst>`_
+   * - s07
+     - 2180599
+     - SIGNOFF PASS (release bars)
+     - nothing (31 checks passed, record among them: the figures equal s06's); ``make signoff`` from
+       a clean checkout, the release run of release 1.0, which also ran every own script and broken
+       case, all passing, in 39.5 minutes
+     - `s05 to s07 <s06_signoff.rst>`_
 
 The first whole sign-off run (s01, commit dd26ecb, stopped before its DRC deck finished) passed
 lock, design, size, bench, placement, coverage, grid, antenna, macros, gatesim, parasitics, slack,

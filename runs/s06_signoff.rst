@@ -1,6 +1,6 @@
-=====================================
-s05 and s06: whole sign-off runs
-=====================================
+=============================================
+s05, s06 and s07: whole sign-off runs
+=============================================
 
 Both ran ``signoff run signoff/csl.toml --record -j 10`` on a build from a clean build folder,
 every check in both modes (``func`` and ``shift``) at the slow, typical and fast corners, about 25
@@ -111,3 +111,15 @@ the kit's DC limits (SG13G2 Process Specification, Rev. 1.2, section 2.15, at 10
 
 ``make current-density-case`` scales the same currents until the worst piece is 1.5 times its
 limit (by 7.684) and is caught (FAIL, Metal1 ratio 1.500).
+
+s07 (commit 2180599, release 1.0)
+=================================
+
+``make signoff`` on a clean clone of commit 2180599 in an empty build folder: the flow rebuilt the
+final layout byte for byte (``eco.def`` identical to run r07's), then ``signoff run
+signoff/csl.toml --release`` said SIGNOFF PASS with 31 checks passed (record: 16 of 16 items, the
+14 figures of s06 and both goals) and frozen, levels and faults not applicable; it ran the main DRC
+rules as the release bars ask for a block of over 10,000 cells. The own scripts followed, each
+passing: route check, hand-off report, clock report in six sessions, equivalence of both
+netlists, scan shift, four-state reset simulation, the hand-off cases, path groups and its case,
+current density (worst 0.1952) and its case. Wall time 39.5 minutes.
