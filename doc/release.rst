@@ -78,7 +78,7 @@ Figures
      - 0.195 of the limit at worst
      - s06
    * - DRC with the kit's extra rules
-     - recorded in ``runs/index.rst``
+     - 0 markers of 862 rules (SRAM insides not checked, density not run)
      - d01
 
 Left out or open

@@ -151,6 +151,20 @@ structure (scan_out[0] driven twice), equiv and rtl (registers on the same misna
 table B's SRAM enables), crossings (two data crossings unlisted) and electrical (54 inputs without a
 port buffer). Runs s02 and s03 re-ran them after the fixes.
 
+Full DRC deck, the kit's extra rules included (``signoff/csl_full_drc.toml``, ``--only drc``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - result
+     - record
+   * - d01
+     - d107d5c (layout r07)
+     - 862 rules, 0 markers, 74 minutes at three jobs
+     - `r06 and r07 <r07_closure.rst>`_
+
 Function checks by the sign-off command:
 
 .. list-table::

@@ -309,8 +309,23 @@ detailed router left 0 violations.
 Full DRC deck
 =============
 
-The kit's full deck, extra rules included, ran once on this layout as run d01, with a
-configuration of its own (``signoff/csl_full_drc.toml``); its result is in ``runs/index.rst``.
+Run d01: ``signoff run signoff/csl_full_drc.toml --only drc --out build/signoff/drc_full_r07 -j 3``
+on the final layout of r07, the sign-off configuration with ``extra_rules = true``, 74 minutes.
+The deck ran 862 of the kit's KLayout rules, the main ones and the extra ones (the front-end,
+back-end and well decks and six parts of extra rules, each part on one core), on the merged GDS,
+which held every shape and cell of the database.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4456 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   markers by deck part: front 0, back 0, wells 0, extra0 to extra5 0 each; 0 in all
+
+No rule has a marker, so there is nothing to fix or to list. The SRAMs' insides were not checked
+(the kit's black boxes), and the density rules were not run, since the block carries no fill.
+The release configuration keeps the main rules only. An earlier full-deck run on r05's layout was
+stopped after four of the six extra parts, each with 0 markers; it is not counted.
 
 Own checks on this layout
 =========================
