@@ -477,9 +477,16 @@ synchroniser's test-mode select by query, removes the buffers that placement had
 splits the registers into groups of at most eight (the cells' fanout limit) by halving along the
 longer side of their bounding box. Each group gets a buffer at its center, and the buffers are
 grouped the same way until one root buffer next to the select drives the top level. The result
-is four levels of buffers, whose cells and nets are kept from later repairs. The recovery budget is one core period less the synchroniser's
-clock-to-output and the select, about 6.8 ns at the slow corner, and a tree of four levels
-reaches every register in about 2.3 ns of that.
+is four levels of buffers. A register that takes the reset inverted gets an inverter of its own,
+also next to the select, so the select drives only short wires.
+
+A reset net lies quiet beside switching wires, and coupling can pull a long one far enough to
+reset registers. The tree's cells and nets are therefore kept from the repairs of the placement,
+tree and routing stages, which would also buffer them for slew and fanout, and the ECO stage
+frees the nets for its repair alone, on the routed wires, so that it buffers the nets that
+switching neighbours could flip. The recovery budget is one core period less the synchroniser's
+clock-to-output and the select, about 6.8 ns at the slow corner; the tree with the ECO's buffers
+reaches every register about 3.2 ns after the select (run r07).
 
 The registers without a reset take a constant on their reset pin. Timing repair once buffered
 that constant net like a signal, with weak buffers over long wires, and the sign-off judges slew
