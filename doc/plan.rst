@@ -486,7 +486,7 @@ tree and routing stages, which would also buffer them for slew and fanout, and t
 frees the nets for its repair alone, on the routed wires, so that it buffers the nets that
 switching neighbours could flip. The recovery budget is one core period less the synchroniser's
 clock-to-output and the select, about 6.8 ns at the slow corner; the tree with the ECO's buffers
-reaches every register about 3.2 ns after the select (run r07).
+reaches every register about 3.3 ns after the select (run r07).
 
 The registers without a reset take a constant on their reset pin. Timing repair once buffered
 that constant net like a signal, with weak buffers over long wires, and the sign-off judges slew
