@@ -355,3 +355,38 @@ signoff:
 	    path-groups path-groups-case current-density current-density-case; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
 	done; exit $$status
+
+# Timing of the release 1.0 layout (run r07) on the library revision it was closed on and on the
+# kit's revision 0.1.4, side by side: setup at the slow corner with max RC and hold at the fast
+# corner with min RC, in both modes, each in a session of its own (flow/library_impact.tcl); and
+# which cells' tables changed between the two revisions at each corner (scripts/liberty_diff.py)
+.PHONY: library-impact
+IMPACT ?= build/impact
+IMPACT_FLOW ?= build/flow_r07
+IMPACT_WINDOW ?= 0.5
+library-impact:
+	@for entry in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do for mode in func shift; do \
+	  corner=$${entry%%:*}; \
+	  $(call layout,$(IMPACT),flow/library_impact.tcl,CORNER=$$corner SDC=$(abspath constraints)/$$mode.sdc \
+	    DATABASE=$(abspath $(IMPACT_FLOW))/eco/eco.odb SPEF=$(abspath $(IMPACT_FLOW))/eco/eco_$$corner.spef \
+	    OLD_CELL_LIBRARY=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$${entry#*:}.lib \
+	    ENDPOINT_WINDOW=$(IMPACT_WINDOW)) || exit 1; \
+	  sed -n '1,7p' $(IMPACT)/impact_$${corner}_$$mode.rpt; \
+	done; done
+	@for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	  $(PYTHON) scripts/liberty_diff.py $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$corner.lib \
+	    $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$$corner.lib $(IMPACT)/liberty_$${corner%%_*}.rpt \
+	    --def $(IMPACT_FLOW)/eco/eco.def || exit 1; \
+	  sed -n '3,7p' $(IMPACT)/liberty_$${corner%%_*}.rpt; \
+	done
+
+# The comparison must stop on a library cut off halfway, not report on the half it read
+.PHONY: liberty-diff-case
+liberty-diff-case:
+	@mkdir -p $(IMPACT)/cases
+	@lib=$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib; \
+	head -c $$(( $$(wc -c < $$lib) / 2 )) $$lib > $(IMPACT)/cases/truncated.lib; \
+	if $(PYTHON) scripts/liberty_diff.py $$lib $(IMPACT)/cases/truncated.lib $(IMPACT)/cases/truncated.rpt \
+	    > $(IMPACT)/cases/truncated.log 2>&1; then \
+	  echo "case truncated: the comparison passed"; exit 1; fi; \
+	echo "case truncated: caught, $$(tail -1 $(IMPACT)/cases/truncated.log | cut -c1-160)"
