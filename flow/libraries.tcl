@@ -1,12 +1,11 @@
 # Timing libraries of the layout stages by corner
-# The cells come from the flow platform's copy of the library, which is the one that the sign-off
-# reads. The kit's own copy is a later revision that reads about 0.2 ns slower on the worst path
-# (run r06), so repairing against it would leave the flow and sign-off apart.
+# Cells and SRAM both come from the installed kit: the standard cells at revision 0.1.4, the
+# revision that synthesis maps with and the sign-off reads at every corner.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_libraries [dict create \
-  slow $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  typ $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  fast $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+  slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  typ $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 set sram_libraries [dict create \
   slow $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
   typ $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
