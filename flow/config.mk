@@ -11,6 +11,13 @@ MACRO_EDGE_CLEARANCE ?= 20
 
 # Placement
 PLACE_DENSITY ?= 0.60
+# Routability-driven global placement (1) or timing-driven alone (0), and the ratio of routing
+# demand to capacity that it aims at. With the kit's library 0.1.4 and timing-driven placement
+# alone, the first global route had 31 gcell edges over the adjusted capacity (run r08), with the
+# placer's own aim of 1.0 12 to 20 (r09, r10), and at 0.9 3 to 17 (r11, r12, r14), the placer's
+# estimate of the busiest 1% then just under the target
+PLACE_ROUTABILITY ?= 1
+PLACE_ROUTABILITY_TARGET ?= 0.9
 # Core reset tree: sinks per buffer (the cells' fanout limit), and the cell of each level from the
 # leaves up, the last one also for the root. The reset registers are spread over the whole die, so
 # a leaf cell drives about 0.4 pF.
@@ -19,6 +26,7 @@ RESET_TREE_CELLS ?= sg13g2_buf_8,sg13g2_buf_16
 
 FLOW_SETTINGS := CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) ZONE_DENSITY=$(ZONE_DENSITY) \
 	MACRO_COLUMN_GAP=$(MACRO_COLUMN_GAP) MACRO_EDGE_CLEARANCE=$(MACRO_EDGE_CLEARANCE) PLACE_DENSITY=$(PLACE_DENSITY) \
+	PLACE_ROUTABILITY=$(PLACE_ROUTABILITY) PLACE_ROUTABILITY_TARGET=$(PLACE_ROUTABILITY_TARGET) \
 	RESET_TREE_FANOUT=$(RESET_TREE_FANOUT) RESET_TREE_CELLS=$(RESET_TREE_CELLS)
 
 # Clock tree
@@ -29,6 +37,11 @@ CTS_CLUSTER_SIZE ?= 8
 # limit; at 0.3 it reads 0.356 and 0.561 ns, with 0.24 ns less insertion delay (run r05)
 CTS_MAX_SKEW ?= 0.3
 CTS_SETUP_MARGIN ?= 0.1
+# Longest wire between two cells of the tree (um); 0 leaves it to the builder. Left to itself on
+# 0.1.4 the builder drove three branch buffers from the root over 2.9 mm of trunk, whose far
+# pin read 0.83 ns of slew at the slow corner against the 0.5 ns clock-path limit (runs r08 and
+# r09); at 800 um no tree pin is over (runs r10 to r15)
+CTS_BUFFER_DISTANCE ?= 800
 # Hold margin of every repair, which the SRAM inputs need at the slow corner
 HOLD_MARGIN ?= 0.1
 
@@ -37,7 +50,7 @@ CTS_SRAM_BALANCE_CELL ?= sg13g2_buf_2
 CTS_SRAM_BALANCE_STEPS ?= 6
 CTS_SRAM_BALANCE_TOLERANCE ?= 0.05
 
-CTS_SETTINGS := CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_MAX_SKEW=$(CTS_MAX_SKEW) \
+CTS_SETTINGS := CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_BUFFER_DISTANCE=$(CTS_BUFFER_DISTANCE) \
 	CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
 	CTS_SRAM_BALANCE_CELL=$(CTS_SRAM_BALANCE_CELL) CTS_SRAM_BALANCE_STEPS=$(CTS_SRAM_BALANCE_STEPS) \
 	CTS_SRAM_BALANCE_TOLERANCE=$(CTS_SRAM_BALANCE_TOLERANCE)
@@ -59,9 +72,11 @@ ROUTE_SETTINGS := ROUTE_LAYER_ADJUSTMENT="$(ROUTE_LAYER_ADJUSTMENT)" ROUTE_SETUP
 	ROUTE_LIMIT_MARGIN=$(ROUTE_LIMIT_MARGIN)
 
 # ECO on the routed block at the sign-off's corners
-# Margins on the slew and capacitance limits (percent), and setup and hold (ns)
+# Margins on the slew and capacitance limits (percent), and setup and hold (ns). The setup margin
+# is above the +0.1 ns kept at the slow corner, which the repair at 0.05 left unguarded (run r08:
+# +0.095 ns)
 ECO_LIMIT_MARGIN ?= 5
-ECO_SETUP_MARGIN ?= 0.05
+ECO_SETUP_MARGIN ?= 0.15
 ECO_HOLD_MARGIN ?= 0.03
 # Skew aimed at when the routed clock tree is evened out (ns), and the most rounds
 ECO_CLOCK_MAX_SKEW ?= 0.2

@@ -110,7 +110,13 @@ proc report_tree {clock file} {
 # Liberty's fanout limit of 8 binds clock nets too, so no cluster may be larger. Without a skew
 # bound the builder trades skew for slack, so the bound keeps 0.1 ns of the 0.6 ns limit for routing.
 set placed [instance_names]
-clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
+# CTS_BUFFER_DISTANCE (um), when not 0, bounds the wire between two cells of the tree, so that a
+# trunk across the die gets repeaters.
+set cts_options [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)]
+if {$::env(CTS_BUFFER_DISTANCE) > 0} {
+  lappend cts_options -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)
+}
+clock_tree_synthesis {*}$cts_options
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement

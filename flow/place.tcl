@@ -23,7 +23,15 @@ set_placement_padding -masters $padding_masters -left $padding_sites -right $pad
 # Global placement at the zones' start density
 # Synthesis buffer trees are dropped first, since they were built before the cells had places.
 remove_buffers
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# With PLACE_ROUTABILITY=1 the placer also swells cells where the global routes crowd, which
+# thins the dense logic at the west segment inputs and in the SRAM channels; it aims at a ratio of
+# demand to capacity of PLACE_ROUTABILITY_TARGET.
+if {$::env(PLACE_ROUTABILITY)} {
+  global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+    -routability_target_rc_metric $::env(PLACE_ROUTABILITY_TARGET)
+} else {
+  global_placement -timing_driven -density $::env(PLACE_DENSITY)
+}
 
 # SRAM read data goes straight into a flop, which sits at the pin, outside the pin-side halo
 set block [ord::get_db_block]
@@ -35,6 +43,8 @@ foreach inst [$block getInsts] {
   }
 }
 set moved 0
+set unbuffered 0
+set left {}
 foreach macro $macros {
   set box [$macro getBBox]
   set pins_north [expr {[$macro getOrient] eq "MX"}]
@@ -54,22 +64,38 @@ foreach macro $macros {
       continue
     }
 
-    # A buffer that timing-driven placement put before a far flop goes again.
-    set first [lindex $loads 0]
-    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[$first getInst] getMaster] getName]]} {
-      set buffer [$first getInst]
-      set buffered [[$buffer findITerm X] getNet]
-      set loads {}
-      foreach load [$buffered getITerms] {
+    # Buffers, and inverters in pairs, that timing-driven placement put before a far flop go
+    # again, so that the flop can sit at the pin. Only a lone buffer went before: 40 of the 896
+    # read data pins kept their flop away from the pin in run r12 (49 in r07), one of them
+    # behind two inverters and 0.9 mm of wire, which made the worst setup path.
+    set chain {}
+    set inverters 0
+    set ahead $loads
+    while {[llength $ahead] == 1} {
+      set cell [[lindex $ahead 0] getInst]
+      if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$cell getMaster] getName] -> kind]} {
+        break
+      }
+      set output [[$cell findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+      lappend chain $cell $output
+      if {$kind eq "inv"} {
+        incr inverters
+      }
+      set ahead {}
+      foreach load [$output getITerms] {
         if {[$load isInputSignal]} {
-          lappend loads $load
+          lappend ahead $load
         }
       }
-      if {[llength $loads] == 1} {
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $buffered
-        [lindex $loads 0] connect $net
+    }
+    if {[llength $chain] > 0 && $inverters % 2 == 0 && [llength $ahead] == 1} {
+      foreach {cell output} $chain {
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output
       }
+      [lindex $ahead 0] connect $net
+      set loads $ahead
+      incr unbuffered [expr {[llength $chain] / 2}]
     }
 
     set flop [[lindex $loads 0] getInst]
@@ -77,10 +103,12 @@ foreach macro $macros {
       set pin [$iterm getBBox]
       $flop setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] $y
       incr moved
+    } else {
+      lappend left "[$macro getName]/[[$iterm getMTerm] getName]"
     }
   }
 }
-puts "place: $moved SRAM capture flops moved to their pins"
+puts "place: $moved SRAM capture flops moved to their pins, $unbuffered buffers and inverters before them removed, [llength $left] read data pins left: [lrange $left 0 9]"
 
 source [file dirname [info script]]/scan_stitch.tcl
 

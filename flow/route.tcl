@@ -46,6 +46,24 @@ proc report_slack {file title} {
   report_checks -corner fast -path_delay min -digits 3 >> $file
 }
 
+# Gcell edges over their adjusted capacity in a congestion report, and by how many tracks in all
+proc overflow_edges {file} {
+  set edges 0
+  set tracks 0
+  if {![file exists $file]} {
+    return {0 0}
+  }
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage] && $usage > $capacity} {
+      incr edges
+      incr tracks [expr {$usage - $capacity}]
+    }
+  }
+  close $handle
+  return [list $edges $tracks]
+}
+
 # Layers
 # Clock nets above the leaf level keep to the trunk layers. The reserved Metal5 tracks
 # already carry routing blockages from the grid stage.
@@ -133,6 +151,13 @@ if {$setup < $::env(ROUTE_MIN_SLACK) || $hold < $::env(ROUTE_MIN_SLACK)} {
   error "route: setup slack [format %.3f $setup] ns, hold [format %.3f $hold] ns on the global routes; see $timing"
 }
 
+# Overflow left on the global routes that detailed routing starts from, for the route report.
+# The repairs' incremental routes keep some of the overflow that they add; laying every route
+# anew after them left more, not less (runs r12 to r14, as the router counts them: 23, 38 and 42
+# gcell edges against 21, 22 and 24 after the incremental routes), so detailed routing starts
+# from these.
+set overflow [overflow_edges $congestion]
+
 # Antennas
 repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
 check_placement
@@ -185,6 +210,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 set summary [open $out/route.rpt w]
 puts $summary "router violations  $violations"
+puts $summary "global route overflow [lindex $overflow 0] edges by [lindex $overflow 1] tracks over the adjusted capacity"
 puts $summary [format "signal wire length %.0f um" [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
 close $summary
 

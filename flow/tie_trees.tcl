@@ -82,7 +82,10 @@ foreach inst $tree_cells {
 foreach net $tree_nets {
   odb::dbNet_destroy $net
 }
+# New tie cells are numbered on from those of an earlier call (placement makes the first ones,
+# the ECO stage may make more), since a taken name gives no cell.
 set index 0
+set made 0
 foreach value {0 1} {
   set pins {}
   foreach leaf $tree_leaves {
@@ -94,7 +97,13 @@ foreach value {0 1} {
     continue
   }
   foreach group [split_sinks $pins 8] {
+    while {[$block findInst "tie_group_$index"] ne "NULL" || [$block findNet "tie_group_${index}_out"] ne "NULL"} {
+      incr index
+    }
     set tie [odb::dbInst_create $block [dict get $tie_masters $value] "tie_group_$index"]
+    if {$tie eq "NULL"} {
+      error "tie trees: no new tie cell tie_group_$index"
+    }
     set net [odb::dbNet_create $block "tie_group_${index}_out"]
     set xs [lmap pin $group {lindex $pin 1}]
     set ys [lmap pin $group {lindex $pin 2}]
@@ -105,6 +114,7 @@ foreach value {0 1} {
       [lindex $pin 0] connect $net
     }
     incr index
+    incr made
   }
 }
-puts "tie trees: removed [llength $tree_cells] buffers and inverters behind [llength $tie_roots] tie cells; [llength $tree_leaves] pins on $index new tie cells"
+puts "tie trees: removed [llength $tree_cells] buffers and inverters behind [llength $tie_roots] tie cells; [llength $tree_leaves] pins on $made new tie cells"
