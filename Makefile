@@ -390,3 +390,13 @@ liberty-diff-case:
 	    > $(IMPACT)/cases/truncated.log 2>&1; then \
 	  echo "case truncated: the comparison passed"; exit 1; fi; \
 	echo "case truncated: caught, $$(tail -1 $(IMPACT)/cases/truncated.log | cut -c1-160)"
+
+# Clock arrivals at every register and SRAM clock pin of both clocks, slow corner with max RC and
+# fast with min RC, for the integration notes' insertion table (flow/clock_arrivals.tcl)
+.PHONY: clock-arrivals
+clock-arrivals: $(FINAL)/eco.def $(VIEWS)/csl_slow.spef $(VIEWS)/csl_fast.spef
+	@for corner in slow fast; do \
+	  $(call layout,$(HANDOFF),flow/clock_arrivals.tcl,CORNER=$$corner DATABASE=$(abspath $(FINAL)/eco.odb) \
+	    SPEF=$(abspath $(VIEWS))/csl_$$corner.spef) || exit 1; \
+	  cat $(HANDOFF)/clock_arrivals_$$corner.rpt; \
+	done
