@@ -85,6 +85,15 @@ Views
 ``SHA256SUMS`` file. ``make signoff`` rebuilds them before the sign-off run, which holds the LEF,
 the timing models and the SDC files to the copies committed in ``views/``.
 
+Library revision: the timing models, the layout behind them and the sign-off (from release 1.1
+on) all read the IHP SG13G2 kit's own standard-cell Liberty, ``libs.ref/sg13g2_stdcell/lib``,
+revision 0.1.4 (November 2025), and the kit's SRAM Liberty ``libs.ref/sg13g2_sram/lib`` for
+``RM_IHPSG13_1P_512x64_c2_bm_bist``, at 1.08 V 125 C, 1.2 V 25 C and 1.32 V -40 C (SRAM -55 C).
+The chip's timing should read the same revision for the cells around the block: revision 0.1.4
+gives input pins a capacitance range where 0.1.3 gave one value, and the timer takes its upper end
+on late paths, which slowed the block's deep paths by up to 0.35 ns at the slow corner (run i01).
+Release 1.0 was timed and signed off on the flow platform's copy, revision 0.1.3.
+
 .. list-table::
    :header-rows: 1
 
@@ -137,7 +146,7 @@ clock arrival at its own registers, so the chip's tree must balance the neighbou
 carry the same insertion as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
 ``core_clk`` and ``fabric_clk`` pins, as a function of the input transition.
 
-.. list-table:: Insertion delay inside the block, from the clock pin (ns), run r07
+.. list-table:: Insertion delay inside the block, from the clock pin (ns), run r15
    :header-rows: 1
 
    * - clock and corner
@@ -147,36 +156,34 @@ carry the same insertion as the ``min_clock_tree_path`` and ``max_clock_tree_pat
      - earliest early to latest late
      - mean late arrival
    * - ``core_clk``, slow, max RC
-     - 2.484
-     - 1.931
-     - 0.350
-     - 0.553
-     - 2.289
+     - 2.523
+     - 1.942
+     - 0.332
+     - 0.581
+     - 2.326
    * - ``core_clk``, fast, min RC
-     - 1.210
-     - 0.814
-     - 0.310
-     - 0.396
-     - 1.008
+     - 1.143
+     - 0.786
+     - 0.247
+     - 0.357
+     - 0.984
    * - ``fabric_clk``, slow, max RC
-     - 0.761
+     - 0.780
      - 0.661
-     - 0.031
-     - 0.100
-     - 0.744
+     - 0.021
+     - 0.120
+     - 0.770
    * - ``fabric_clk``, fast, min RC
-     - 0.319
-     - 0.275
-     - 0.015
-     - 0.044
-     - 0.310
+     - 0.333
+     - 0.270
+     - 0.016
+     - 0.063
+     - 0.325
 
-The ``core_clk`` rows are those of ``make clock-report`` on the final layout (run r07), each
-corner with its own SPEF, over all 14,595 register and SRAM clock pins ("earliest" is the earliest
-early arrival, with the 5% early derate). That report covers ``core_clk`` only, so the
-``fabric_clk`` rows and the last column were read on the same layout and SPEF files by the same
-method (late and early arrival at every edge-triggered register clock pin of the clock, 219 for
-``fabric_clk``). The port budgets refer to a register whose arrival is nearest the mean (the
+The rows are those of ``make clock-arrivals`` on the final layout (run r15), each corner with its
+own SPEF, over all 14,595 register and SRAM clock pins of ``core_clk`` and the 219 register clock
+pins of ``fabric_clk`` ("earliest" is the earliest early arrival, with the 5% early derate); its
+``core_clk`` figures equal those of ``make clock-report``, which judges ``core_clk`` alone. The port budgets refer to a register whose arrival is nearest the mean (the
 constraints' ``at_mean_arrival``), which is why the chip's tree must balance the neighbours'
 registers against the last column.
 
@@ -213,8 +220,8 @@ tester must hold it steady around the shift edges.
 
 Inside the block the released core reset reaches its 2,548 registers through a buffer tree of
 four levels with buffers added against crosstalk (plan, "Core reset distribution"). On the final
-layout (run r07) it arrives at most 6.170 ns after the ``core_clk`` edge at the slow corner with
-max RC (2.647 ns at fast), with +3.395 ns of recovery and +0.438 ns of removal margin at the worst
+layout (run r15) it arrives at most 6.669 ns after the ``core_clk`` edge at the slow corner with
+max RC (2.802 ns at fast), with +2.884 ns of recovery and +0.444 ns of removal margin at the worst
 corners. In test mode the same tree carries ``core_rst_n`` from its pin.
 
 Test
@@ -223,7 +230,7 @@ Test
 Every flip-flop is a scan flop, and the chains are stitched by location after placement. Chain
 ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
 
-.. list-table:: Scan chains (run r07)
+.. list-table:: Scan chains (run r15)
    :header-rows: 1
 
    * - chains
@@ -241,7 +248,7 @@ Every flip-flop is a scan flop, and the chains are stitched by location after pl
 
 That is 14,800 flops, so one load takes 973 shift cycles (38.9 us at 25 MHz). The shift order of
 every chain is written by the placement stage to ``scan_chains.txt`` in its build folder, and the
-scan shift simulation checks the routed netlist against it (run r07, all 16 chains in order).
+scan shift simulation checks the routed netlist against it (run s09, all 16 chains in order).
 
 In the shift mode ``scan_en`` and ``test_mode`` are both held high and both clocks run at 25 MHz.
 ``scan_en`` or ``test_mode`` forces every clock gate open, and ``test_mode`` also hands
@@ -315,7 +322,7 @@ ways into pins), that every cell that needs padding has a free site on each side
 shape lies on a reserved Metal5 track, and that the block has no TopMetal2 or TopVia2 shape. It
 prints one PASS or FAIL line per rule. ``make clock-report`` gives the ``core_clk`` insertion delay
 and skew against 3.0 ns and 0.6 ns, and the slew on every clock tree pin against 0.5 ns, at the
-slow, typical and fast corners in both modes. Both passed on the final layout (run r07), and
+slow, typical and fast corners in both modes. Both passed on the final layout (run r15), and
 ``make handoff-cases`` shows that each rule fails on a copy of the block with that fault planted.
 
 Left to the chip

@@ -207,6 +207,8 @@ Slot schedule of the map
 
 An SRAM read at the slow corner takes 6.4 to 6.6 ns, so every SRAM output goes straight into a
 flip-flop beside its pins and every SRAM input comes from a flip-flop through at most a 2:1 mux.
+The placement stage puts each of these flip-flops at its pin and removes any buffers, or
+inverters in pairs, that timing-driven placement put in front of it.
 Edges are numbered from the token's map read.
 
 .. table:: Map recurrence
@@ -463,8 +465,11 @@ Data nets are held to 1.0 ns of transition and clock nets to 0.5 ns, in both mod
 of 7.861 ns, 1.0 ns is 13% of the cycle, and it stays below the standard cells' third table point
 (1.26 ns), so no delay is read from the last segment of the tables, which end at 2.5 ns. The SRAM
 inputs keep their own 0.6 ns limit. The clock limit keeps every tree pin in the tables' first two
-segments. The longest trunk nets on Metal4 and Metal5 reach about 0.40 ns at the slow corner
-with max RC. The flow repairs to both limits, and the sign-off holds the data limit
+segments. The clock tree builder is held to 800 um of wire between two tree cells, since on the
+library revision 0.1.4 it once drove 2.9 mm of trunk from one buffer to 0.83 ns (run r08); with
+the bound the worst tree pin reads 0.341 ns at the slow corner with max RC (run r15). The flow
+repairs data nets to their limit and builds the tree within its own (no repair after routing
+touches clock nets but the ECO stage's skew steps), and the sign-off holds the data limit
 (``max_slew_ns``). ``make clock-report`` reads the slew at every pin of both clock trees at each
 corner and in both modes and fails where one is over 0.5 ns.
 
@@ -486,7 +491,8 @@ tree and routing stages, which would also buffer them for slew and fanout, and t
 frees the nets for its repair alone, on the routed wires, so that it buffers the nets that
 switching neighbours could flip. The recovery budget is one core period less the synchroniser's
 clock-to-output and the select, about 6.8 ns at the slow corner; the tree with the ECO's buffers
-reaches every register about 3.3 ns after the select (run r07).
+reaches every register at most 3.7 ns after the select (run r15; 3.3 ns in r07), through up to
+19 cells on the latest path.
 
 The registers without a reset take a constant on their reset pin. Timing repair once buffered
 that constant net like a signal, with weak buffers over long wires, and the sign-off judges slew

@@ -1,13 +1,135 @@
 ====================================
-Moonbow-CSL release 1.0
+Moonbow-CSL releases
 ====================================
+
+Release 1.1
+===========
+
+Release 1.1 of ``csl`` is the block of release 1.0 closed again and signed off on the IHP SG13G2
+kit's own standard-cell library, revision 0.1.4 (November 2025). Its release commit is named in
+the README, with its release run.
+
+What changed and why
+--------------------
+
+Release 1.0 was mapped by synthesis on the kit's Liberty, revision 0.1.4, but placed, repaired and
+signed off with the flow platform's copy, revision 0.1.3 (June 2025), which reads the worst path
+about 0.2 ns faster. A chip team times its blocks against the kit's current release, so 1.1 reads
+one revision everywhere.
+
+- Impact first (run i01): the unchanged 1.0 layout timed on 0.1.4 lost 0.212 ns of setup at the
+  slow corner (+0.2755 to +0.0636 ns) and 0.011 ns of hold (+0.0835 to +0.0727 ns); every timing
+  check of the sign-off still passed, and the own clock report missed its 0.6 ns skew bound by
+  1 ps. The cause is in the library's input pin capacitance, not its delay tables: 0.1.4 gives
+  each pin a range, and the timer takes the upper end (10% above 0.1.3's value on average) on late
+  paths and the lower end on early ones.
+- Since every stage is to read the same revision, the block was laid out again from placement,
+  with the netlist, floorplan and constraints of 1.0 (runs r08 to r16).
+- Flow changes for closure on 0.1.4, each at the cause found in the paths: every SRAM read data
+  flop at its pin again, after removing inverter pairs as well as buffers ahead of it (40 had been
+  left away from their pins, one read 0.9 mm off); clock tree wires bounded to 800 um (the root
+  trunk had reached 0.83 ns of slew against the 0.5 ns limit); routability-driven placement
+  (first global route 31 -> 17 gcell edges over the adjusted capacity); the ECO stage's setup
+  margin raised from 0.05 to 0.15 ns; tie cells of the ECO stage named past placement's.
+- The sign-off reads the kit's files by ``[[corner]]`` entries for the slow, typical and fast
+  corners and names the kit's SRAM Liberty (run s08 names no other Liberty file). The SRAM
+  tables are the same in both releases.
+
+The RTL (frozen at 4a78f36), constraints, outline, floorplan, pins, limits and targets are those of
+release 1.0. The LEF abstract keeps every pin where it was.
+
+Main figures
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - 1.0 on 0.1.3 (s06, r07)
+     - 1.0 re-timed on 0.1.4 (i01)
+     - 1.1 on 0.1.4 (s08, r15)
+   * - sign-off verdict
+     - SIGNOFF PASS, 30 checks
+     - timing group only: 8 of 8 pass
+     - SIGNOFF PASS, 30 checks
+   * - setup slack, slow, max RC
+     - +0.2755 ns
+     - +0.0636 ns
+     - +0.1601 ns
+   * - hold slack, every corner and mode
+     - +0.0835 ns
+     - +0.0727 ns
+     - +0.0801 ns
+   * - worst data slew, slow (limit 1.0 ns)
+     - 0.833 ns
+     - 0.909 ns
+     - 0.947 ns
+   * - core reset recovery, slow / removal, fast (sign-off)
+     - +3.394 / +0.118 ns
+     - +3.315 / +0.100 ns
+     - +2.885 / +0.108 ns
+   * - core clock insertion, slow, max RC (own clock report)
+     - 2.484 ns
+     - 2.512 ns
+     - 2.523 ns
+   * - core clock skew over late / early to late (limit 0.6 ns)
+     - 0.350 / 0.553 ns
+     - 0.359 / 0.601 ns
+     - 0.332 / 0.581 ns
+   * - worst clock-path slew, slow (limit 0.5 ns)
+     - 0.360 ns
+     - 0.365 ns
+     - 0.341 ns
+   * - instances, routed, besides fill
+     - 117,093
+     - 117,093
+     - 121,434
+   * - power on the workload, typical
+     - 155.3 mW
+     - not run
+     - 158.1 mW
+   * - static IR drop VDD / VSS, assumed chip grid
+     - 0.142% / 0.132%
+     - not run
+     - 0.140% / 0.154%
+   * - current density, worst ratio
+     - 0.195
+     - not run
+     - 0.141
+   * - coverage, mutants
+     - 99.6% / 99.5%; 28 of 30, 18 of 20
+     - not run
+     - 99.6% / 99.5%; 28 of 30, 18 of 20
+
+What stays open in 1.1
+----------------------
+
+Everything listed as open for 1.0 below stays open, but for the library revision, which is now
+one throughout. Beside it:
+
+- Detailed routing started from global routes 24 gcell edges over the adjusted capacity, by one
+  or two tracks each, all with free tracks, and routed to 0 violations.
+- The SRAM read group limits setup at +0.16 ns; more would need skew on purpose at the SRAM
+  clocks, against the 0.6 ns skew bound (0.581 ns used).
+- The full DRC deck with the extra rules is run on its own; see the README for its run on the
+  1.1 layout.
+
+How to rebuild 1.1
+------------------
+
+From a clean checkout of the release commit, as for 1.0 below: ``make signoff``. Its run and wall
+time are in the README and in the record of runs s08 and s09.
+
+Release 1.0
+===========
 
 Release 1.0 of ``csl``, the curler segment linker, is commit 2180599 on main. It holds the block of the final layout (run r07, layout commit d107d5c) with its
 records. Commits after it on main only add records and documents, and leave the RTL, constraints,
 flow, configuration and views as they are.
 
 What the release holds
-======================
+----------------------
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +160,7 @@ What the release holds
      - ``runs/``, ``runs/signoff.csv``
 
 Figures
-=======
+-------
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +204,7 @@ Figures
      - d01
 
 Left out or open
-================
+----------------
 
 - Metal fill and the density rules are left to the chip (integration notes, "Left to the chip").
 - The IR drop and the current density stand on an assumed chip TopMetal2 grid; a sparser grid
@@ -95,11 +217,12 @@ Left out or open
   notes ("Timing model limits") say what the chip's timing must add. The shift mode has
   constraints but no timing model.
 - Power leaves out glitches; crosstalk is judged only by the router's repair.
-- The flow's copy of the standard-cell libraries is the one the sign-off reads; the kit's own copy
-  reads the worst path about 0.20 ns slower, and the block was not signed off against it.
+- The flow's copy of the standard-cell libraries (revision 0.1.3) is the one that release 1.0's
+  layout and sign-off read; the kit's own copy (0.1.4) reads its worst path 0.212 ns slower (run
+  i01), which release 1.1 closes.
 
 How to rebuild
-==============
+--------------
 
 From a clean checkout of the release commit, with the sign-off command, the tools of
 ``tools/README.rst`` and the IHP SG13G2 PDK in ``$PDK_ROOT``::

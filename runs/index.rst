@@ -90,6 +90,115 @@ placement, in tracks over the adjusted capacity (every such edge still had free 
      - 0
      - 117,093 instances besides fill, die 6.118 mm2
      - `r06 and r07 <r07_closure.rst>`_, `path groups <r07_path_groups.rst>`_
+   * - r08
+     - 9fd09b6
+     - library 0.1.4 in every stage, layout otherwise as r07
+     - +0.095 (sign-off corners)
+     - 0
+     - +0.072 (fast, min RC)
+     - 31 / 40 gcell edges (first / before detailed routing); clock-path slew 0.83 ns over the 0.5 ns limit, skew 0.619 ns
+     - 0
+     -
+     - `r08 to r16 <r15_closure.rst>`_
+   * - r09
+     - 9fd09b6 and settings not yet committed
+     - routability-driven placement, aim 1.0
+     - +0.118 (sign-off corners)
+     - 0
+     - +0.078 (fast, min RC)
+     - 20 / 20 gcell edges (first / before detailed routing); the same clock-path slew
+     - 0
+     -
+     - `r08 to r16 <r15_closure.rst>`_
+   * - r10
+     - 9fd09b6 and settings not yet committed
+     - tree wires at most 800 um, ECO setup margin 0.15 ns
+     - +0.083 (sign-off corners)
+     - 0
+     - +0.078 (fast, min RC)
+     - 12 / 18 gcell edges (first / before detailed routing); SRAM read, clock 0.68 ns apart
+     - 0
+     -
+     - `r08 to r16 <r15_closure.rst>`_
+   * - r11
+     - 9fd09b6 and settings not yet committed
+     - placer's aim 0.9 (six threads)
+     - +0.131 (sign-off corners)
+     - 0
+     - +0.080 (fast, min RC)
+     - 3 / 21 gcell edges (first / before detailed routing); SRAM read through two inverters, flop 0.9 mm off its pin
+     - 0
+     -
+     - `r08 to r16 <r15_closure.rst>`_
+   * - r12
+     - 9fd09b6 and settings not yet committed
+     - global routes laid anew after the repairs
+     - +0.118 (sign-off corners)
+     - 0
+     - +0.065 (fast, min RC)
+     - 3 / 23 gcell edges (first / before detailed routing); laying anew adds overflow
+     - 0
+     -
+     - `r08 to r16 <r15_closure.rst>`_
+   * - r13
+     - 9fd09b6 and settings not yet committed
+     - r12, tree wires unbounded (six threads)
+     - +0.109 (sign-off corners)
+     - 0
+     - +0.088 (fast, min RC)
+     - 24 / 38 gcell edges (first / before detailed routing); laying anew adds overflow
+     - 0
+     -
+     - `r08 to r16 <r15_closure.rst>`_
+   * - r14
+     - 9fd09b6 and settings not yet committed
+     - every SRAM capture flop at its pin
+     - not reached
+     - 0
+     - not reached
+     - 17 / 42 gcell edges (first / before detailed routing); ECO stage stopped on a tie-cell name
+     - not reached
+     -
+     - `r08 to r16 <r15_closure.rst>`_
+   * - r15
+     - 063d013
+     - final layout of release 1.1: tie names fixed, routes not laid anew
+     - +0.158 (sign-off corners)
+     - 0
+     - +0.080 (fast, min RC)
+     - 17 / 24 gcell edges (first / before detailed routing); SRAM read group, no cell on the path
+     - 0
+     - 121,434 instances besides fill, die 6.118 mm2
+     - `r08 to r16 <r15_closure.rst>`_, `path groups <r15_path_groups.rst>`_
+   * - r16
+     - 063d013 and one setting
+     - r15, tree wires unbounded (six threads)
+     - +0.125 (sign-off corners)
+     - 0
+     - +0.081 (fast, min RC)
+     - 60 / 65 gcell edges (first / before detailed routing); kept the bound
+     - 0
+     -
+     - `r08 to r16 <r15_closure.rst>`_
+
+Impact of the kit's library revision 0.1.4 on the release 1.0 layout, before any change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - what ran
+     - result
+     - record
+   * - i01
+     - 9fd09b6 (layout r07)
+     - the sign-off's timing group with the kit's Liberty at every corner, ``make
+       library-impact``, the clock report
+     - all 8 timing checks pass; setup +0.2755 -> +0.0636 ns, hold +0.0835 -> +0.0727 ns; the own
+       clock report fails by 1 ps on early-to-late skew (0.601 ns); pin capacitance ranges, not
+       delay tables, made the change; decided: lay the block out again on 0.1.4
+     - `i01 <i01_library_impact.rst>`_
 
 Whole sign-off runs, every check in both modes at the slow, typical and fast corners:
 
@@ -143,6 +252,12 @@ Whole sign-off runs, every check in both modes at the slow, typical and fast cor
        a clean checkout, the release run of release 1.0, which also ran every own script and broken
        case, all passing, in 39.5 minutes
      - `s05 to s07 <s06_signoff.rst>`_
+   * - s08
+     - 226fcf8 (layout r15)
+     - SIGNOFF PASS
+     - nothing (30 checks passed, die-area goal met), on the kit's library 0.1.4 at every corner,
+       setup +0.1601 ns, hold +0.0801 ns; wrote ``runs/signoff.csv``
+     - `s08 and s09 <s08_signoff.rst>`_
 
 The first whole sign-off run (s01, commit dd26ecb, stopped before its DRC deck finished) passed
 lock, design, size, bench, placement, coverage, grid, antenna, macros, gatesim, parasitics, slack,
