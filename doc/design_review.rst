@@ -7,9 +7,9 @@ it. Each row gives the failing case they showed, its severity, the fix that the 
 carries (or the reason for none) and the test or run that covers it. Rows R and m come from the
 first review, rows S from the second.
 
-Every bench run named below passed in the whole sign-off run s06, on the RTL and, through the
+Every bench run named below passed in the whole sign-off runs s06 and s08, on the RTL and, through the
 sign-off's gate-level simulation, on the synthesized and the routed netlists from four start
-states each. The figures in brackets are the bench's own counts from that run.
+states each. The figures in brackets are the bench's own counts from run s06.
 
 .. list-table::
    :header-rows: 1
@@ -59,12 +59,12 @@ states each. The figures in brackets are the bench's own counts from that run.
      - Every fourth Metal1 rail lies on a reserved Metal5 track and the rest next to one, so via stacks to Metal5 break the reserved tracks
      - serious
      - Rails join vertical Metal4 stripes under the TopMetal1 straps, rising to TopMetal1 only midway between reserved tracks
-     - hand-off report on the final layout of run r07 (0 of 86,688 Metal5 shapes, grid shapes included, on the 1,207 reserved tracks), sign-off run s06 (both supplies fed with no pin or shape cut off, 0 DRC markers under the main rules, static IR drop 0.142%)
+     - hand-off report on the final layout of run r15 (0 of 87,900 Metal5 shapes, grid shapes included, on the 1,207 reserved tracks), sign-off run s08 (both supplies fed with no pin or shape cut off, 0 DRC markers under the main rules, static IR drop 0.154% at most); the same on release 1.0's layout (r07, s06)
    * - R9
      - About 76,000 engine instances in a 1,013 um east zone start at 72% density and reach 84% after the tree and repair
      - serious
      - Zone widths from the trial synthesis at about 60% starting density; engines may use the channels' east ends
-     - run r03 (per-zone density after placement at ENGINES 5: east zone 0.486, every zone and channel below 0.60); run r07 routed the frozen netlist with no global-route edge over its real capacity (106 edges over the adjusted capacity, each with free tracks) and 0 router violations. Per-zone density of the frozen netlist's placement is not recorded
+     - run r03 (per-zone density after placement at ENGINES 5: east zone 0.486, every zone and channel below 0.60); run r15 routed the frozen netlist with no global-route edge over its real capacity (24 edges over the adjusted capacity before detailed routing, each with free tracks) and 0 router violations. Per-zone density of the frozen netlist's placement is not recorded
    * - m1
      - A candidate of 512 segments wraps a 9-bit count to 0
      - minor
@@ -84,12 +84,12 @@ states each. The figures in brackets are the bench's own counts from that run.
      - Two sums straddle channels, so their carries cross a macro pair
      - minor
      - Each straddling sum is added in one register stage and its path is reported by name
-     - run r02 (at placement, S3 carry +1.544 ns, S7 carry +2.339 ns, reported by name). On the routed block the carries are not reported by name; the path-group table of run r07 bounds every register-to-register path within a unit at +0.497 ns or more and between units at +0.293 ns, and sign-off run s06's worst setup slack is +0.2755 ns, on an SRAM read path
+     - run r02 (at placement, S3 carry +1.544 ns, S7 carry +2.339 ns, reported by name). On the routed block the carries are not reported by name; the path-group table of run r15 bounds every register-to-register path within a unit at +0.368 ns or more and between units at +0.384 ns, and sign-off run s08's worst setup slack is +0.1601 ns, on an SRAM read path
    * - m5
      - SRAM inputs need 0.85 to 1.05 ns of hold at the slow corner
      - minor
      - Chosen at the first clock tree (run r04): the SRAM clock pins are delayed by buffers to land with their capture flops, and the SRAM inputs get hold cells
-     - sign-off run s06 (hold at slow +0.193 ns and at fast +0.0835 ns, both on SRAM address inputs, in both modes)
+     - path-group table of run r15 (hold into the SRAMs +0.083 ns at fast with min RC); sign-off run s08's worst hold is +0.0801 ns, on a scan data input (release 1.0, s06: +0.0835 ns on an SRAM address input)
    * - S1
      - A window shorter than 1,024 clocks brings the window after it forward while the table is still being drained, so that window is dropped without any back-pressure
      - serious

@@ -6,8 +6,8 @@ Release 1.1
 ===========
 
 Release 1.1 of ``csl`` is the block of release 1.0 closed again and signed off on the IHP SG13G2
-kit's own standard-cell library, revision 0.1.4 (November 2025). Its release commit is named in
-the README, with its release run.
+kit's own standard-cell library, revision 0.1.4 (November 2025). It is commit 352d59a on main;
+commits after it on main only add records and documents.
 
 What changed and why
 --------------------
@@ -50,9 +50,9 @@ Main figures
      - 1.0 re-timed on 0.1.4 (i01)
      - 1.1 on 0.1.4 (s08, r15)
    * - sign-off verdict
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks; release run s07 31 checks
      - timing group only: 8 of 8 pass
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks; release run s09 30 checks (lock not applicable there)
    * - setup slack, slow, max RC
      - +0.2755 ns
      - +0.0636 ns
@@ -118,8 +118,11 @@ one throughout. Beside it:
 How to rebuild 1.1
 ------------------
 
-From a clean checkout of the release commit, as for 1.0 below: ``make signoff``. Its run and wall
-time are in the README and in the record of runs s08 and s09.
+From a clean checkout of 352d59a, with the sign-off command, the tools of ``tools/README.rst`` and
+the IHP SG13G2 PDK in ``$PDK_ROOT``: ``make signoff``. On a clean checkout (run s09) it took 38.9
+minutes of wall time on 15 cores, beside a DRC run on three of them; the rebuilt layout was
+byte-identical to run r15's, the sign-off said SIGNOFF PASS with the release bars and every
+figure equal to ``runs/signoff.csv``, and every own script and broken case passed.
 
 Release 1.0
 ===========

@@ -258,6 +258,13 @@ Whole sign-off runs, every check in both modes at the slow, typical and fast cor
      - nothing (30 checks passed, die-area goal met), on the kit's library 0.1.4 at every corner,
        setup +0.1601 ns, hold +0.0801 ns; wrote ``runs/signoff.csv``
      - `s08 and s09 <s08_signoff.rst>`_
+   * - s09
+     - 352d59a
+     - SIGNOFF PASS (release bars)
+     - nothing (30 checks passed, record among them: the figures equal s08's; lock not applicable in
+       a clone with no lock beside it); ``make signoff`` from a clean checkout, the release run of
+       release 1.1, which also ran every own script and broken case, all passing, in 38.9 minutes
+     - `s08 and s09 <s08_signoff.rst>`_
 
 The first whole sign-off run (s01, commit dd26ecb, stopped before its DRC deck finished) passed
 lock, design, size, bench, placement, coverage, grid, antenna, macros, gatesim, parasitics, slack,

@@ -152,3 +152,22 @@ unchanged):
 
 ``make current-density-case`` scales the same currents until the worst piece is 1.5 times its
 limit (by 10.623) and is caught (FAIL, Metal1 ratio 1.500).
+
+s09 (commit 352d59a, release 1.1)
+=================================
+
+``make signoff`` on a clean clone of commit 352d59a in an empty build folder, 38.9 minutes of wall
+time on 15 cores, beside the full-deck DRC run d02 on three of them:
+
+- the flow rebuilt the final layout byte for byte (``eco.def`` identical to run r15's; the GDS
+  differs only in its header's date) and the views equal to the committed ones;
+- ``signoff run signoff/csl.toml --release``: SIGNOFF PASS, 30 checks passed, record among them
+  (16 of 16 items: the 14 figures of s08 and both goals), frozen, levels and faults not
+  applicable, and lock not applicable, since the clone lay where no lock folder is beside it (s08
+  compared the lock: PASS). It read the same Liberty files as s08;
+- the own scripts, each passing: route check (0 router violations, setup +0.336 ns, hold
+  +0.100 ns on the first extraction), hand-off report (four rules), clock report in six sessions,
+  equivalence of the synthesized and the routed netlists with the RTL, scan shift (16 chains,
+  14,800 flops in order), four-state reset simulation, the hand-off and clock report cases (each
+  caught), path groups and its case (caught), current density (worst 0.1412) and its case
+  (caught).
