@@ -275,7 +275,7 @@ improve on:
 - each strap joins every TopMetal1 pin of its own net that it crosses, through a TopVia2 array that
   is taken as ideal, and the straps themselves are taken as ideal supplies.
 
-That gives 307 VDD and 310 VSS feed points. With them the static drop is 0.142% (1.71 mV) on VDD and 0.132% (1.59 mV) on VSS in run s06,
+That gives 307 VDD and 310 VSS feed points. With them the static drop is 0.140% (1.68 mV) on VDD and 0.154% (1.85 mV) on VSS in run s08,
 on the workload's power, against the specification's limit of 3%. The chip's own drop down to the feed points adds to this, so the 3% is shared between the
 chip grid and the block.
 
@@ -293,7 +293,7 @@ holds each metal segment and via array of both supplies to the kit's DC current-
 (SG13G2 Process Specification, Rev. 1.2, section 2.15, "Maximum Current Densities"), and fails on
 any excess. Those limits are given for 105 C and carry no figure for 125 C, so they are applied
 unchanged at the block's 125 C corner, where the true limits are lower. On the final layout the
-most loaded piece carries 0.195 of its limit (run s06). A sparser chip grid concentrates the
+most loaded piece carries 0.141 of its limit (run s08). A sparser chip grid concentrates the
 current in fewer straps, so the check is repeated after the IR check above::
 
    make current-density SIGNOFF_OUT=build/signoff/NAME
@@ -331,8 +331,8 @@ Left to the chip
 - Metal fill and the density rules. The block carries no fill shapes on any layer and its
   density was not checked, so the chip's fill and density run must cover the block's area.
 - Nothing of the kit's extra DRC rules: the block's sign-off runs the main rules (0 markers in
-  run s06), and the kit's full deck, extra rules included (862 rules), was run once on the final
-  layout with 0 markers (run d01). Density was not checked in either run.
+  run s08), and the kit's full deck, extra rules included (862 rules), was run on the final
+  layout with 0 markers (run d02; d01 on release 1.0's). Density was not checked in either run.
 - The chip's TopMetal2 straps over the block, which must keep the kit's TopMetal2 spacing for wide
   lines (5 um between lines over 5 um wide that run side by side for over 50 um).
 - The inside of the SRAMs, which DRC and LVS of the block treat as the kit's black boxes.

@@ -112,8 +112,9 @@ one throughout. Beside it:
   or two tracks each, all with free tracks, and routed to 0 violations.
 - The SRAM read group limits setup at +0.16 ns; more would need skew on purpose at the SRAM
   clocks, against the 0.6 ns skew bound (0.581 ns used).
-- The full DRC deck with the extra rules is run on its own; see the README for its run on the
-  1.1 layout.
+- The full DRC deck with the extra rules is run on its own: 862 rules, 0 markers on the 1.1
+  layout (run d02, 74 minutes at three jobs), the SRAMs' insides not checked and density not
+  run.
 
 How to rebuild 1.1
 ------------------

@@ -286,6 +286,10 @@ Full DRC deck, the kit's extra rules included (``signoff/csl_full_drc.toml``, ``
      - d107d5c (layout r07)
      - 862 rules, 0 markers, 74 minutes at three jobs
      - `r06 and r07 <r07_closure.rst>`_
+   * - d02
+     - 226fcf8 (layout r15)
+     - 862 rules, 0 markers, 74 minutes at three jobs
+     - `r08 to r16 <r15_closure.rst>`_
 
 Function checks by the sign-off command:
 

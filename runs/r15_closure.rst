@@ -177,3 +177,11 @@ capture flops by design (``CTS_SRAM_BALANCE_*``); the write side into the SRAMs 
 setup, so an earlier SRAM clock would move slack from write to read, but it would widen the
 core clock skew that the specification bounds at 0.6 ns over every register and SRAM pin, of
 which r15 uses 0.581 ns.
+
+Full DRC deck (run d02)
+=======================
+
+``signoff run signoff/csl_full_drc.toml --only drc -j 3 --out build/signoff/d02`` on the r15
+layout, beside the release run s09: the kit's full deck, extra rules included, 862 KLayout rules,
+0 markers, 4,453 s. The GDS held every shape and cell of the database. The SRAMs' insides are the
+kit's black boxes and density was not checked, as in d01.
