@@ -1,6 +1,6 @@
-====================================================================
+=====================================================================
 i01: the release 1.0 layout timed on the kit's library revision 0.1.4
-====================================================================
+=====================================================================
 
 Release 1.0 (commit 2180599, layout r07) was placed, repaired and signed off with the flow
 platform's copy of the SG13G2 standard-cell Liberty, revision 0.1.3 (June 2025), while synthesis

@@ -169,7 +169,7 @@ placement, in tracks over the adjusted capacity (every such edge still had free 
      - 17 / 24 gcell edges (first / before detailed routing); SRAM read group, no cell on the path
      - 0
      - 121,434 instances besides fill, die 6.118 mm2
-     - `r08 to r16 <r15_closure.rst>`_, `path groups <r15_path_groups.rst>`_
+     - `r08 to r16 <r15_closure.rst>`_, `r15 path groups <r15_path_groups.rst>`_
    * - r16
      - 063d013 and one setting
      - r15, tree wires unbounded (six threads)
