@@ -328,9 +328,19 @@ foreach {chain domain} $chains {
     fail "chain $chain: scan_out\[$chain\] is not driven by its last flop"
   }
 }
+# Spare flip-flops are on no chain by plan (doc/plan.rst, "Spare cells"): their scan pins are
+# tied off with the rest of their inputs, and they hold a constant until a change uses them.
 set flops 0
+set spare_flops 0
 foreach {name entry} $components {
   if {[lindex $entry 0] ni $scan_masters} {
+    continue
+  }
+  if {[regexp {^spare_c\d+_dff_\d+$} $name]} {
+    incr spare_flops
+    if {[dict exists $on_chain $name]} {
+      fail "spare flip-flop $name is on a chain"
+    }
     continue
   }
   incr flops
@@ -348,7 +358,7 @@ foreach {name entry} $components {
     fail "flip-flop $name has no scan twin"
   }
 }
-puts "scan: $flops scan flops on [expr {[llength $chains] / 2}] chains"
+puts "scan: $flops scan flops on [expr {[llength $chains] / 2}] chains, $spare_flops spare flip-flops on none"
 
 # Routing layers: signals on Metal1 to Metal5, one blockage on every reserved Metal5 track
 if {$signal_layers ne {Metal1 Metal5}} {

@@ -239,11 +239,14 @@ UNITS = [
 ]
 CLOCK_TREE = ("clock tree", (50, 50, 50))
 REPAIR = ("added by the flow", (165, 165, 165))
+SPARE = ("spare clusters", (0, 0, 0))
 NO_UNIT = ("no unit found", (120, 200, 255))
 
 # Names the flow gives to the cells it adds
 CLOCK_NAMES = re.compile(r"^(clkbuf_|clkinv_|sram_clock_balance\d+$)")
 REPAIR_NAMES = re.compile(r"^((rebuffer|hold|load_slew|fanout|max_cap|max_length|input|output)\d+|ANTENNA_\d+|reset_tree_\w+|tie_group_\d+)$")
+# Spare cells and their tie cells (flow/spares.tcl): spare_<cluster>_<kind>_<n>
+SPARE_NAMES = re.compile(r"^spare_(c\d+)_[a-z0-9]+_\d+$")
 # Synthesis and restructuring names carry no hierarchy
 ANONYMOUS_NAMES = re.compile(r"^(_\d+_|remap\d+)$")
 FILL_MASTERS = re.compile(r"^sg13g2_(fill|decap)_")
@@ -259,7 +262,7 @@ def classify(components):
     repair = clock + 1
     classes = []
     for name, master, _, _, _ in components:
-        if master == SRAM_MASTER or FILL_MASTERS.match(master):
+        if master == SRAM_MASTER or FILL_MASTERS.match(master) or SPARE_NAMES.match(name):
             classes.append(None)
         elif "." in name:
             prefix = name.split(".", 1)[0]
@@ -417,6 +420,21 @@ def main():
         label_text = short_macro_name(name)
         canvas.text((left_px + right_px) // 2, (top_px + bottom_px) // 2 + 6, label_text, 2, anchor="centre")
 
+    # Spare-cell clusters, too small to see at this scale, as a marker at each cluster's centre
+    clusters = {}
+    for name, master, x, y, orient in components:
+        match = SPARE_NAMES.match(name)
+        if match:
+            x0, y0, x1, y1 = placed_box(sizes, master, x, y, orient)
+            clusters.setdefault(match.group(1), []).append(((x0 + x1) / 2, (y0 + y1) / 2))
+    for places in clusters.values():
+        cx = sum(p[0] for p in places) / len(places)
+        cy = sum(p[1] for p in places) / len(places)
+        px = margin + int(round((cx - die_x0) * scale))
+        py = margin + die_rows - int(round((cy - die_y0) * scale))
+        canvas.fill(px - 4, py - 4, px + 5, py + 5, (255, 255, 255))
+        canvas.fill(px - 3, py - 3, px + 4, py + 4, SPARE[1])
+
     scale_bar(canvas, margin, height - 8, scale, 500)
 
     # Legend
@@ -435,6 +453,10 @@ def main():
     canvas.fill(legend_x, row_y - 12, legend_x + 16, row_y + 2, MACRO_FILL)
     canvas.frame(legend_x, row_y - 12, legend_x + 16, row_y + 2, MACRO_EDGE)
     canvas.text(legend_x + 24, row_y, "SRAM 512x64", 1)
+    if clusters:
+        row_y += 22
+        canvas.fill(legend_x + 4, row_y - 9, legend_x + 11, row_y - 2, SPARE[1])
+        canvas.text(legend_x + 24, row_y, "%s (%d)" % (SPARE[0], len(clusters)), 1)
     row_y += 30
     canvas.text(legend_x, row_y, "paler: lower density", 0)
     row_y += 18
@@ -446,6 +468,7 @@ def main():
     write_png(png_path, canvas.pixels, comment)
 
     spread = sum(1 for index, value in enumerate(classes) if value == -1 and label[index] >= 0)
+    print("spare-cell clusters %d, spare and tie cells %d" % (len(clusters), sum(len(p) for p in clusters.values())))
     print("cells drawn %d, unit by name %d, unit by connection %d, clock tree %d, repair and ports %d, no unit %d"
           % ((final >= 0).sum(), sum(1 for v in classes if v is not None and 0 <= v < clock), spread,
              counts[clock], counts[repair], counts[no_unit]))

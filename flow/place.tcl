@@ -33,6 +33,23 @@ if {$::env(PLACE_ROUTABILITY)} {
   global_placement -timing_driven -density $::env(PLACE_DENSITY)
 }
 
+# Spare-cell clusters (flow/spares.tcl), at the places of their table and fixed there; with
+# SPARE_INCREMENTAL_PLACE=1 placement then goes on from the present places with the clusters in
+# them, so that the routability-driven placer makes room around them. Set down after the global
+# placement alone, the clusters pushed the cells round them aside and the first global route
+# overflowed 35 to 48 gcell edges against 17 without spares (runs r17 to r19).
+source [file dirname [info script]]/spares.tcl
+spares_make
+spares_fix
+if {$::env(SPARE_INCREMENTAL_PLACE)} {
+  if {$::env(PLACE_ROUTABILITY)} {
+    global_placement -incremental -routability_driven -density $::env(PLACE_DENSITY) \
+      -routability_target_rc_metric $::env(PLACE_ROUTABILITY_TARGET)
+  } else {
+    global_placement -incremental -density $::env(PLACE_DENSITY)
+  }
+}
+
 # SRAM read data goes straight into a flop, which sits at the pin, outside the pin-side halo
 set block [ord::get_db_block]
 set row [expr {round($row_height * [$block getDbUnitsPerMicron])}]

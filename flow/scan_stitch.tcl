@@ -12,7 +12,8 @@ foreach cell [all_registers -clock fabric_clk -cells] {
 set core_flops {}
 set fabric_list {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $scan_masters} {
+  # Spare flip-flops stay off the chains (doc/plan.rst, "Spare cells")
+  if {[[$inst getMaster] getName] ni $scan_masters || [string match spare_* [$inst getName]]} {
     continue
   }
   lassign [$inst getLocation] x y
