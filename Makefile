@@ -57,7 +57,8 @@ $(FLOW)/floorplan/floorplan.odb: $(FLOW)/floorplan.stamp $(FLOW)/synth/csl.v $(F
 floorplan: $(FLOW)/floorplan/floorplan.odb
 
 # Placement: global placement, scan stitch, detailed placement
-PLACE_INPUTS := $(FLOW)/floorplan.stamp flow/place.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/tie_trees.tcl flow/location_groups.tcl flow/libraries.tcl
+PLACE_INPUTS := $(FLOW)/floorplan.stamp flow/place.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/tie_trees.tcl flow/location_groups.tcl flow/libraries.tcl \
+	flow/spares.tcl flow/spare_kinds.tsv flow/spare_clusters.tsv
 $(FLOW)/place.stamp: FORCE $(FLOW)/floorplan.stamp
 	$(call stamp,$(PLACE_INPUTS),$(FLOW_SETTINGS) THREADS=$(THREADS))
 $(FLOW)/place/place.odb: $(FLOW)/place.stamp $(FLOW)/floorplan/floorplan.odb
@@ -197,6 +198,58 @@ scan-shift-case:
 	tclsh tests/cases/scan_order_swapped.tcl $(SCAN_CHAINS) $(CHECKS)/cases/scan
 xprop-case:
 	tclsh tests/cases/xprop_reset_removed.tcl $(CHECKS)/cases/xprop
+
+# Spare-cell clusters: the table of places, generated from a placed layout (that of release 1.1,
+# run r15, for the committed table); the reach of every kind on the final layout against the
+# plan's bounds; and the broken case, the final layout with one cluster taken out
+.PHONY: spare-plan spare-reach spare-reach-case
+SPARE_PLAN_FLOW ?= build/flow_r15
+SPARE_PLAN_SOURCE ?= of release 1.1 (run r15, commit 352d59a)
+SPARES ?= $(FLOW)/spares
+spare-plan:
+	$(PYTHON) scripts/spare_plan.py $(SPARE_PLAN_FLOW)/place/place.def $(SPARE_PLAN_FLOW)/floorplan/floorplan_settings.tcl \
+	    flow/spare_clusters.tsv --source "$(SPARE_PLAN_SOURCE)"
+spare-reach: $(FINAL)/eco.def
+	$(PYTHON) scripts/spare_reach.py $(FINAL)/eco.def flow/spare_kinds.tsv flow/spare_clusters.tsv $(SPARES)/spare_reach.rpt \
+	    --bound $(SPARE_REACH) --channel-bound $(SPARE_REACH_CHANNEL)
+spare-reach-case: $(FINAL)/eco.def
+	$(PYTHON) tests/cases/spare_cluster_removed.py $(FINAL)/eco.def flow/spare_kinds.tsv flow/spare_clusters.tsv \
+	    $(SPARES)/cases $(SPARE_CASE_CLUSTER) --bound $(SPARE_REACH) --channel-bound $(SPARE_REACH_CHANNEL)
+
+# Metal-only change on the released routed block (flow/metal_eco.tcl; doc/integration.rst,
+# "Spare cells and metal-only changes"): a change list of net and connect commands, applied to
+# the released database as make rebuilds it, routed on the signal layers, with its own extraction,
+# timing at each corner, GDS and netlist in $(METAL_ECO). The trial change list and its sign-off
+# configuration are flow/metal_eco_trial.changes and signoff/csl_metal_eco.toml.
+.PHONY: metal-eco metal-eco-case
+METAL_ECO ?= build/metal_eco
+METAL_ECO_START ?= $(FINAL)/eco.odb
+METAL_ECO_CHANGES ?= flow/metal_eco_trial.changes
+metal-eco: $(FINAL)/eco.def
+	rm -rf $(METAL_ECO) && mkdir -p $(METAL_ECO)/eco $(METAL_ECO)/final
+	$(call layout,$(METAL_ECO)/eco,flow/metal_eco.tcl,DATABASE=$(abspath $(METAL_ECO_START)) \
+	    CHANGES=$(abspath $(METAL_ECO_CHANGES)) THREADS=$(THREADS) $(ROUTE_SETTINGS))
+	@head -1 $(METAL_ECO)/eco/changes.rpt
+	$(call extract,$(METAL_ECO)/eco/eco.def,$(METAL_ECO)/eco/eco.spef)
+	@for entry in $(foreach corner,$(VIEW_CORNERS),$(corner):$(SPEF_SCALE_$(corner))); do \
+	  corner=$${entry%%:*}; \
+	  $(PYTHON) scripts/scale_spef.py $(METAL_ECO)/eco/eco.spef $${entry#*:} $(METAL_ECO)/eco/eco_$$corner.spef || exit 1; \
+	  $(call layout,$(METAL_ECO)/eco,flow/final_timing.tcl,CORNER=$$corner DATABASE=$(abspath $(METAL_ECO))/eco/eco.odb \
+	    SPEF=$(abspath $(METAL_ECO))/eco/eco_$$corner.spef) || exit 1; \
+	  head -3 $(METAL_ECO)/eco/timing_$$corner.rpt; \
+	done
+	$(PYTHON) flow/gds.py $(METAL_ECO)/eco/eco.def $(METAL_ECO)/final/csl.gds > $(METAL_ECO)/final/gds.log 2>&1 \
+	    || { tail -20 $(METAL_ECO)/final/gds.log; exit 1; }
+	$(call layout,$(METAL_ECO)/netlist,flow/write_netlist.tcl,DATABASE=$(abspath $(METAL_ECO))/eco/eco.odb NETLIST_NAME=csl.v)
+
+# The stage must refuse a change list that would resize a cell, before it reads the database
+metal-eco-case:
+	@mkdir -p $(METAL_ECO)/cases
+	@if ( $(call layout,$(METAL_ECO)/cases,flow/metal_eco.tcl,CHANGES=$(abspath tests/cases/metal_eco_resize.changes) CHECK_ONLY=1) ) \
+	    > /dev/null 2>&1; then echo "case metal_eco_resize: the stage took the list"; exit 1; fi
+	@grep -q "metal eco: refused, line .* would resize a cell" $(METAL_ECO)/cases/metal_eco.log \
+	    || { echo "case metal_eco_resize: no refusal message"; exit 1; }
+	@echo "case metal_eco_resize: caught, $$(grep -o 'metal eco: refused.*' $(METAL_ECO)/cases/metal_eco.log | head -1 | cut -c1-160)"
 
 # Routed block against CI's bars (router violations, slack on the extracted routes)
 route-check: $(FLOW)/route/route.def
@@ -352,7 +405,7 @@ signoff:
 	signoff run signoff/csl.toml --release --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -1 $(SIGNOFF_OUT).log; grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || status=1; \
 	for target in route-check handoff-report clock-report equiv scan-shift xprop handoff-cases \
-	    path-groups path-groups-case current-density current-density-case; do \
+	    path-groups path-groups-case current-density current-density-case spare-reach spare-reach-case; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
 	done; exit $$status
 

@@ -24,10 +24,14 @@ PLACE_ROUTABILITY_TARGET ?= 0.9
 RESET_TREE_FANOUT ?= 8
 RESET_TREE_CELLS ?= sg13g2_buf_8,sg13g2_buf_16
 
+# Spare cells: placement goes on from the cells' places with the spare clusters fixed in them (1),
+# or the clusters are only legalized in (0)
+SPARE_INCREMENTAL_PLACE ?= 1
+
 FLOW_SETTINGS := CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) ZONE_DENSITY=$(ZONE_DENSITY) \
 	MACRO_COLUMN_GAP=$(MACRO_COLUMN_GAP) MACRO_EDGE_CLEARANCE=$(MACRO_EDGE_CLEARANCE) PLACE_DENSITY=$(PLACE_DENSITY) \
 	PLACE_ROUTABILITY=$(PLACE_ROUTABILITY) PLACE_ROUTABILITY_TARGET=$(PLACE_ROUTABILITY_TARGET) \
-	RESET_TREE_FANOUT=$(RESET_TREE_FANOUT) RESET_TREE_CELLS=$(RESET_TREE_CELLS)
+	RESET_TREE_FANOUT=$(RESET_TREE_FANOUT) RESET_TREE_CELLS=$(RESET_TREE_CELLS) SPARE_INCREMENTAL_PLACE=$(SPARE_INCREMENTAL_PLACE)
 
 # Clock tree
 # The cell fanout limit of 8 holds on clock nets too
@@ -35,7 +39,9 @@ CTS_CLUSTER_SIZE ?= 8
 # Skew bound for the builder. At 0.5 the routed tree read 0.391 ns of skew at the slow corner
 # with max RC, and 0.610 ns from the earliest early to the latest late arrival, over the 0.6 ns
 # limit; at 0.3 it reads 0.356 and 0.561 ns, with 0.24 ns less insertion delay (run r05)
-CTS_MAX_SKEW ?= 0.3
+# With the spare clusters (release 1.2) the routed tree at 0.3 read 0.625 to 0.652 ns early to late
+# after the ECO stage (runs r21 to r25); at 0.25 it reads 0.563 ns with 0.1 ns less insertion (r26)
+CTS_MAX_SKEW ?= 0.25
 CTS_SETUP_MARGIN ?= 0.1
 # Longest wire between two cells of the tree (um); 0 leaves it to the builder. Left to itself on
 # 0.1.4 the builder drove three branch buffers from the root over 2.9 mm of trunk, whose far
@@ -67,9 +73,12 @@ ROUTE_LIMIT_MARGIN ?= 15
 # Antenna repair keeps this many percent below the allowed ratios
 ANTENNA_MARGIN ?= 10
 
+# Incremental routes with no change after the repairs, while they lower the overflow left (at most)
+ROUTE_CLEANUP_PASSES ?= 3
+
 ROUTE_SETTINGS := ROUTE_LAYER_ADJUSTMENT="$(ROUTE_LAYER_ADJUSTMENT)" ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) \
 	HOLD_MARGIN=$(HOLD_MARGIN) ANTENNA_MARGIN=$(ANTENNA_MARGIN) ROUTE_MIN_SLACK=$(ROUTE_MIN_SLACK) \
-	ROUTE_LIMIT_MARGIN=$(ROUTE_LIMIT_MARGIN)
+	ROUTE_LIMIT_MARGIN=$(ROUTE_LIMIT_MARGIN) ROUTE_CLEANUP_PASSES=$(ROUTE_CLEANUP_PASSES)
 
 # ECO on the routed block at the sign-off's corners
 # Margins on the slew and capacitance limits (percent), and setup and hold (ns). The setup margin
@@ -83,11 +92,20 @@ ECO_CLOCK_MAX_SKEW ?= 0.2
 ECO_CLOCK_ROUNDS ?= 4
 # Clock pins that land more than this (ns) after the earliest one at the slow corner get their
 # branch sped up (flow/eco.tcl). With the 5% early and late derates at about 2.1 ns of insertion,
-# 0.35 keeps the early-to-late skew near 0.55 ns of the 0.6 ns limit.
-ECO_CLOCK_LATE_BOUND ?= 0.35
+# 0.35 kept the early-to-late skew near 0.55 ns of the 0.6 ns limit; with the spare clusters a
+# flop of the drain in C2 and the slice 4 capture flops in C4 stayed late at 0.35, and the skew
+# read 0.652 ns (run r21)
+ECO_CLOCK_LATE_BOUND ?= 0.30
 # Optional Tcl file of sizing and buffer commands, applied before the repairs
 ECO_CHANGES ?=
 
 ECO_SETTINGS := ECO_LIMIT_MARGIN=$(ECO_LIMIT_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_MAX_SKEW=$(ECO_CLOCK_MAX_SKEW) ECO_CLOCK_ROUNDS=$(ECO_CLOCK_ROUNDS) \
 	ECO_CLOCK_LATE_BOUND=$(ECO_CLOCK_LATE_BOUND) 	ECO_CHANGES=$(ECO_CHANGES)
+
+# Spare cells (doc/plan.rst, "Spare cells"): the plan's bounds on the distance from any standard
+# cell to the nearest spare of each kind, outside and inside the channels between the SRAM rows
+# (um, Manhattan); and the cluster that the reach check's broken case takes out
+SPARE_REACH ?= 300
+SPARE_REACH_CHANNEL ?= 700
+SPARE_CASE_CLUSTER ?= c000

@@ -98,8 +98,9 @@ if {$::env(ECO_CHANGES) ne ""} {
 # u_cand_accum's slice 3, and that slice's SRAM clock pin, landed 0.35 to 0.40 ns after the
 # earliest clock pin at the slow corner, which took the early-to-late skew to 0.602 ns. Every clock
 # pin later than ECO_CLOCK_LATE_BOUND after the earliest gets its branch one drive size up, from
-# the pin back to the nearest clock gate (at most three buffers); an SRAM pin loses the balance
-# buffer next to it instead, which also gives its read path that time.
+# the pin back to the nearest clock gate (at most three buffers or inverters; the tree of release
+# 1.2 drives its leaves with inverters, run r23); an SRAM pin loses the balance buffer next to it
+# instead, which also gives its read path that time.
 proc clock_pin_arrivals {} {
   set arrivals {}
   foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
@@ -125,7 +126,7 @@ foreach entry $arrivals {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^sg13g2_buf_(\d+)$} [[$driver getMaster] getName] -> size]} {
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$driver getMaster] getName] -> kind size]} {
       break
     }
     if {[string match sram_clock_balance* [$driver getName]]} {
@@ -135,7 +136,7 @@ foreach entry $arrivals {
       break
     }
     if {$size < 16} {
-      dict set upsize [$driver getName] sg13g2_buf_[expr {$size * 2}]
+      dict set upsize [$driver getName] sg13g2_${kind}_[expr {$size * 2}]
     }
     set net [[$driver findITerm A] getNet]
   }

@@ -94,6 +94,9 @@ if {[catch {global_route -guide_file $out/route.guide -congestion_report_file $c
   write_db $out/global_failed.odb
   error "route: global routing left overflow ($message); see $congestion"
 }
+# The first global route's overflow, kept apart since later routings rewrite the report
+file copy -force $congestion $out/congestion_first.rpt
+set overflow_first [overflow_edges $congestion]
 
 # Timing on the global routes
 set timing $out/timing.rpt
@@ -157,6 +160,22 @@ if {$setup < $::env(ROUTE_MIN_SLACK) || $hold < $::env(ROUTE_MIN_SLACK)} {
 # gcell edges against 21, 22 and 24 after the incremental routes), so detailed routing starts
 # from these.
 set overflow [overflow_edges $congestion]
+# The repairs' last incremental route stops after its passes round the congestion with overflow
+# left: with the spare clusters in place, 88 gcell edges against 23 after the first route (run
+# r20), most of them clock trunk nets of the table slices' gated trees in the column gap. Further
+# incremental routes, with no net changed, take up those passes again while they lower it.
+for {set pass 1} {$pass <= $::env(ROUTE_CLEANUP_PASSES) && [lindex $overflow 0] > [lindex $overflow_first 0]} {incr pass} {
+  global_route -start_incremental
+  global_route -end_incremental -congestion_report_file $out/congestion_pass.rpt
+  set after [overflow_edges $out/congestion_pass.rpt]
+  puts "route: clean-up pass $pass, [lindex $overflow 0] -> [lindex $after 0] gcell edges over the adjusted capacity"
+  if {[lindex $after 0] >= [lindex $overflow 0]} {
+    break
+  }
+  file copy -force $out/congestion_pass.rpt $congestion
+  set overflow $after
+}
+file copy -force $congestion $out/congestion_detailed.rpt
 
 # Antennas
 repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
@@ -210,6 +229,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 set summary [open $out/route.rpt w]
 puts $summary "router violations  $violations"
+puts $summary "first global route overflow [lindex $overflow_first 0] edges by [lindex $overflow_first 1] tracks over the adjusted capacity"
 puts $summary "global route overflow [lindex $overflow 0] edges by [lindex $overflow 1] tracks over the adjusted capacity"
 puts $summary [format "signal wire length %.0f um" [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
 close $summary
