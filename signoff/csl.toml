@@ -2,6 +2,28 @@
 # signoff/csl_common.toml.
 include = "signoff/csl_common.toml"
 
+# The flow's build folder; signoff run ... -D flow=build/other judges another run's layout
+[vars]
+flow = "build/flow"
+
+[files]
+synth = "$flow/synth/csl.v"
+def = "$flow/eco/eco.def"
+gds = "$flow/final/csl.gds"
+
+# Hand-off views committed in views/ equal the ones that make views builds from the routed block.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "$flow/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "$flow/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "$flow/views/*.sdc"
+
 # The kit's extra DRC rules are left out, as a release run leaves them out for any block of over
 # 10,000 cells; the main rules all run. signoff/csl_full_drc.toml runs them once.
 [decks]

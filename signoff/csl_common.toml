@@ -2,14 +2,9 @@
 include = "signoff/csl.limits.toml"
 design = "design.json"
 
-# The flow's build folder; signoff run ... -D flow=build/other judges another run's layout
-[vars]
-flow = "build/flow"
-
-[files]
-synth = "$flow/synth/csl.v"
-def = "$flow/eco/eco.def"
-gds = "$flow/final/csl.gds"
+# Each configuration that includes this file names its own [files]: the released layout
+# (signoff/csl.toml, signoff/csl_full_drc.toml) or a metal-only change on it
+# (signoff/csl_metal_eco.toml).
 
 [[mode]]
 name = "func"
@@ -164,16 +159,3 @@ workload = "test=workload"
 sources.VDD = [["TopMetal1", 89.160, 50.000], ["TopMetal1", 187.560, 50.000], ["TopMetal1", 285.960, 50.000], ["TopMetal1", 384.360, 50.000], ["TopMetal1", 482.760, 50.000], ["TopMetal1", 581.160, 50.000], ["TopMetal1", 679.560, 50.000], ["TopMetal1", 777.960, 50.000], ["TopMetal1", 876.360, 50.000], ["TopMetal1", 974.760, 50.000], ["TopMetal1", 1073.160, 50.000], ["TopMetal1", 1133.240, 50.000], ["TopMetal1", 1171.560, 50.000], ["TopMetal1", 1269.960, 50.000], ["TopMetal1", 1368.360, 50.000], ["TopMetal1", 1466.760, 50.000], ["TopMetal1", 1565.160, 50.000], ["TopMetal1", 1663.560, 50.000], ["TopMetal1", 1761.960, 50.000], ["TopMetal1", 1860.360, 50.000], ["TopMetal1", 1958.760, 50.000], ["TopMetal1", 2057.160, 50.000], ["TopMetal1", 2155.560, 50.000], ["TopMetal1", 2253.960, 50.000], ["TopMetal1", 2352.360, 50.000], ["TopMetal1", 2450.760, 50.000], ["TopMetal1", 2549.160, 50.000], ["TopMetal1", 2647.560, 50.000], ["TopMetal1", 2745.960, 50.000], ["TopMetal1", 2844.360, 50.000], ["TopMetal1", 2942.760, 50.000], ["TopMetal1", 89.160, 250.000], ["TopMetal1", 187.560, 250.000], ["TopMetal1", 285.960, 250.000], ["TopMetal1", 384.360, 250.000], ["TopMetal1", 482.760, 250.000], ["TopMetal1", 581.160, 250.000], ["TopMetal1", 679.560, 250.000], ["TopMetal1", 777.960, 250.000], ["TopMetal1", 876.360, 250.000], ["TopMetal1", 974.760, 250.000], ["TopMetal1", 1073.160, 250.000], ["TopMetal1", 1171.560, 250.000], ["TopMetal1", 1269.960, 250.000], ["TopMetal1", 1368.360, 250.000], ["TopMetal1", 1466.760, 250.000], ["TopMetal1", 1565.160, 250.000], ["TopMetal1", 1663.560, 250.000], ["TopMetal1", 1761.960, 250.000], ["TopMetal1", 1860.360, 250.000], ["TopMetal1", 1958.760, 250.000], ["TopMetal1", 2057.160, 250.000], ["TopMetal1", 2155.560, 250.000], ["TopMetal1", 2253.960, 250.000], ["TopMetal1", 2352.360, 250.000], ["TopMetal1", 2450.760, 250.000], ["TopMetal1", 2549.160, 250.000], ["TopMetal1", 2647.560, 250.000], ["TopMetal1", 2745.960, 250.000], ["TopMetal1", 2844.360, 250.000], ["TopMetal1", 2942.760, 250.000], ["TopMetal1", 89.160, 450.000], ["TopMetal1", 187.560, 450.000], ["TopMetal1", 285.960, 450.000], ["TopMetal1", 384.360, 450.000], ["TopMetal1", 482.760, 450.000], ["TopMetal1", 581.160, 450.000], ["TopMetal1", 679.560, 450.000], ["TopMetal1", 777.960, 450.000], ["TopMetal1", 876.360, 450.000], ["TopMetal1", 974.760, 450.000], ["TopMetal1", 1073.160, 450.000], ["TopMetal1", 1171.560, 450.000], ["TopMetal1", 1269.960, 450.000], ["TopMetal1", 1368.360, 450.000], ["TopMetal1", 1466.760, 450.000], ["TopMetal1", 1565.160, 450.000], ["TopMetal1", 1663.560, 450.000], ["TopMetal1", 1761.960, 450.000], ["TopMetal1", 1860.360, 450.000], ["TopMetal1", 1958.760, 450.000], ["TopMetal1", 2057.160, 450.000], ["TopMetal1", 2155.560, 450.000], ["TopMetal1", 2253.960, 450.000], ["TopMetal1", 2352.360, 450.000], ["TopMetal1", 2450.760, 450.000], ["TopMetal1", 2549.160, 450.000], ["TopMetal1", 2647.560, 450.000], ["TopMetal1", 2745.960, 450.000], ["TopMetal1", 2844.360, 450.000], ["TopMetal1", 2942.760, 450.000], ["TopMetal1", 89.160, 650.000], ["TopMetal1", 187.560, 650.000], ["TopMetal1", 285.960, 650.000], ["TopMetal1", 384.360, 650.000], ["TopMetal1", 482.760, 650.000], ["TopMetal1", 581.160, 650.000], ["TopMetal1", 679.560, 650.000], ["TopMetal1", 777.960, 650.000], ["TopMetal1", 876.360, 650.000], ["TopMetal1", 974.760, 650.000], ["TopMetal1", 1073.160, 650.000], ["TopMetal1", 1133.240, 650.000], ["TopMetal1", 1171.560, 650.000], ["TopMetal1", 1269.960, 650.000], ["TopMetal1", 1368.360, 650.000], ["TopMetal1", 1466.760, 650.000], ["TopMetal1", 1565.160, 650.000], ["TopMetal1", 1663.560, 650.000], ["TopMetal1", 1761.960, 650.000], ["TopMetal1", 1860.360, 650.000], ["TopMetal1", 1958.760, 650.000], ["TopMetal1", 2057.160, 650.000], ["TopMetal1", 2155.560, 650.000], ["TopMetal1", 2253.960, 650.000], ["TopMetal1", 2352.360, 650.000], ["TopMetal1", 2450.760, 650.000], ["TopMetal1", 2549.160, 650.000], ["TopMetal1", 2647.560, 650.000], ["TopMetal1", 2745.960, 650.000], ["TopMetal1", 2844.360, 650.000], ["TopMetal1", 2942.760, 650.000], ["TopMetal1", 89.160, 850.000], ["TopMetal1", 187.560, 850.000], ["TopMetal1", 285.960, 850.000], ["TopMetal1", 384.360, 850.000], ["TopMetal1", 482.760, 850.000], ["TopMetal1", 581.160, 850.000], ["TopMetal1", 679.560, 850.000], ["TopMetal1", 777.960, 850.000], ["TopMetal1", 876.360, 850.000], ["TopMetal1", 974.760, 850.000], ["TopMetal1", 1073.160, 850.000], ["TopMetal1", 1133.240, 850.000], ["TopMetal1", 1171.560, 850.000], ["TopMetal1", 1269.960, 850.000], ["TopMetal1", 1368.360, 850.000], ["TopMetal1", 1466.760, 850.000], ["TopMetal1", 1565.160, 850.000], ["TopMetal1", 1663.560, 850.000], ["TopMetal1", 1761.960, 850.000], ["TopMetal1", 1860.360, 850.000], ["TopMetal1", 1958.760, 850.000], ["TopMetal1", 2057.160, 850.000], ["TopMetal1", 2155.560, 850.000], ["TopMetal1", 2253.960, 850.000], ["TopMetal1", 2352.360, 850.000], ["TopMetal1", 2450.760, 850.000], ["TopMetal1", 2549.160, 850.000], ["TopMetal1", 2647.560, 850.000], ["TopMetal1", 2745.960, 850.000], ["TopMetal1", 2844.360, 850.000], ["TopMetal1", 2942.760, 850.000], ["TopMetal1", 89.160, 1050.000], ["TopMetal1", 187.560, 1050.000], ["TopMetal1", 285.960, 1050.000], ["TopMetal1", 384.360, 1050.000], ["TopMetal1", 482.760, 1050.000], ["TopMetal1", 581.160, 1050.000], ["TopMetal1", 679.560, 1050.000], ["TopMetal1", 777.960, 1050.000], ["TopMetal1", 876.360, 1050.000], ["TopMetal1", 974.760, 1050.000], ["TopMetal1", 1073.160, 1050.000], ["TopMetal1", 1133.240, 1050.000], ["TopMetal1", 1171.560, 1050.000], ["TopMetal1", 1269.960, 1050.000], ["TopMetal1", 1368.360, 1050.000], ["TopMetal1", 1466.760, 1050.000], ["TopMetal1", 1565.160, 1050.000], ["TopMetal1", 1663.560, 1050.000], ["TopMetal1", 1761.960, 1050.000], ["TopMetal1", 1860.360, 1050.000], ["TopMetal1", 1958.760, 1050.000], ["TopMetal1", 2057.160, 1050.000], ["TopMetal1", 2155.560, 1050.000], ["TopMetal1", 2253.960, 1050.000], ["TopMetal1", 2352.360, 1050.000], ["TopMetal1", 2450.760, 1050.000], ["TopMetal1", 2549.160, 1050.000], ["TopMetal1", 2647.560, 1050.000], ["TopMetal1", 2745.960, 1050.000], ["TopMetal1", 2844.360, 1050.000], ["TopMetal1", 2942.760, 1050.000], ["TopMetal1", 89.160, 1250.000], ["TopMetal1", 187.560, 1250.000], ["TopMetal1", 285.960, 1250.000], ["TopMetal1", 384.360, 1250.000], ["TopMetal1", 482.760, 1250.000], ["TopMetal1", 581.160, 1250.000], ["TopMetal1", 679.560, 1250.000], ["TopMetal1", 777.960, 1250.000], ["TopMetal1", 876.360, 1250.000], ["TopMetal1", 974.760, 1250.000], ["TopMetal1", 1073.160, 1250.000], ["TopMetal1", 1133.240, 1250.000], ["TopMetal1", 1171.560, 1250.000], ["TopMetal1", 1269.960, 1250.000], ["TopMetal1", 1368.360, 1250.000], ["TopMetal1", 1466.760, 1250.000], ["TopMetal1", 1565.160, 1250.000], ["TopMetal1", 1663.560, 1250.000], ["TopMetal1", 1761.960, 1250.000], ["TopMetal1", 1860.360, 1250.000], ["TopMetal1", 1958.760, 1250.000], ["TopMetal1", 2057.160, 1250.000], ["TopMetal1", 2155.560, 1250.000], ["TopMetal1", 2253.960, 1250.000], ["TopMetal1", 2352.360, 1250.000], ["TopMetal1", 2450.760, 1250.000], ["TopMetal1", 2549.160, 1250.000], ["TopMetal1", 2647.560, 1250.000], ["TopMetal1", 2745.960, 1250.000], ["TopMetal1", 2844.360, 1250.000], ["TopMetal1", 2942.760, 1250.000], ["TopMetal1", 89.160, 1450.000], ["TopMetal1", 187.560, 1450.000], ["TopMetal1", 285.960, 1450.000], ["TopMetal1", 384.360, 1450.000], ["TopMetal1", 482.760, 1450.000], ["TopMetal1", 581.160, 1450.000], ["TopMetal1", 679.560, 1450.000], ["TopMetal1", 777.960, 1450.000], ["TopMetal1", 876.360, 1450.000], ["TopMetal1", 974.760, 1450.000], ["TopMetal1", 1073.160, 1450.000], ["TopMetal1", 1171.560, 1450.000], ["TopMetal1", 1269.960, 1450.000], ["TopMetal1", 1368.360, 1450.000], ["TopMetal1", 1466.760, 1450.000], ["TopMetal1", 1565.160, 1450.000], ["TopMetal1", 1663.560, 1450.000], ["TopMetal1", 1761.960, 1450.000], ["TopMetal1", 1860.360, 1450.000], ["TopMetal1", 1958.760, 1450.000], ["TopMetal1", 2057.160, 1450.000], ["TopMetal1", 2155.560, 1450.000], ["TopMetal1", 2253.960, 1450.000], ["TopMetal1", 2352.360, 1450.000], ["TopMetal1", 2450.760, 1450.000], ["TopMetal1", 2549.160, 1450.000], ["TopMetal1", 2647.560, 1450.000], ["TopMetal1", 2745.960, 1450.000], ["TopMetal1", 2844.360, 1450.000], ["TopMetal1", 2942.760, 1450.000], ["TopMetal1", 89.160, 1650.000], ["TopMetal1", 187.560, 1650.000], ["TopMetal1", 285.960, 1650.000], ["TopMetal1", 384.360, 1650.000], ["TopMetal1", 482.760, 1650.000], ["TopMetal1", 581.160, 1650.000], ["TopMetal1", 679.560, 1650.000], ["TopMetal1", 777.960, 1650.000], ["TopMetal1", 876.360, 1650.000], ["TopMetal1", 974.760, 1650.000], ["TopMetal1", 1073.160, 1650.000], ["TopMetal1", 1133.240, 1650.000], ["TopMetal1", 1171.560, 1650.000], ["TopMetal1", 1269.960, 1650.000], ["TopMetal1", 1368.360, 1650.000], ["TopMetal1", 1466.760, 1650.000], ["TopMetal1", 1565.160, 1650.000], ["TopMetal1", 1663.560, 1650.000], ["TopMetal1", 1761.960, 1650.000], ["TopMetal1", 1860.360, 1650.000], ["TopMetal1", 1958.760, 1650.000], ["TopMetal1", 2057.160, 1650.000], ["TopMetal1", 2155.560, 1650.000], ["TopMetal1", 2253.960, 1650.000], ["TopMetal1", 2352.360, 1650.000], ["TopMetal1", 2450.760, 1650.000], ["TopMetal1", 2549.160, 1650.000], ["TopMetal1", 2647.560, 1650.000], ["TopMetal1", 2745.960, 1650.000], ["TopMetal1", 2844.360, 1650.000], ["TopMetal1", 2942.760, 1650.000], ["TopMetal1", 89.160, 1850.000], ["TopMetal1", 187.560, 1850.000], ["TopMetal1", 285.960, 1850.000], ["TopMetal1", 384.360, 1850.000], ["TopMetal1", 482.760, 1850.000], ["TopMetal1", 581.160, 1850.000], ["TopMetal1", 679.560, 1850.000], ["TopMetal1", 777.960, 1850.000], ["TopMetal1", 876.360, 1850.000], ["TopMetal1", 974.760, 1850.000], ["TopMetal1", 1073.160, 1850.000], ["TopMetal1", 1133.240, 1850.000], ["TopMetal1", 1171.560, 1850.000], ["TopMetal1", 1269.960, 1850.000], ["TopMetal1", 1368.360, 1850.000], ["TopMetal1", 1466.760, 1850.000], ["TopMetal1", 1565.160, 1850.000], ["TopMetal1", 1663.560, 1850.000], ["TopMetal1", 1761.960, 1850.000], ["TopMetal1", 1860.360, 1850.000], ["TopMetal1", 1958.760, 1850.000], ["TopMetal1", 2057.160, 1850.000], ["TopMetal1", 2155.560, 1850.000], ["TopMetal1", 2253.960, 1850.000], ["TopMetal1", 2352.360, 1850.000], ["TopMetal1", 2450.760, 1850.000], ["TopMetal1", 2549.160, 1850.000], ["TopMetal1", 2647.560, 1850.000], ["TopMetal1", 2745.960, 1850.000], ["TopMetal1", 2844.360, 1850.000], ["TopMetal1", 2942.760, 1850.000]]
 sources.VSS = [["TopMetal1", 39.960, 150.000], ["TopMetal1", 138.360, 150.000], ["TopMetal1", 236.760, 150.000], ["TopMetal1", 335.160, 150.000], ["TopMetal1", 433.560, 150.000], ["TopMetal1", 531.960, 150.000], ["TopMetal1", 630.360, 150.000], ["TopMetal1", 728.760, 150.000], ["TopMetal1", 827.160, 150.000], ["TopMetal1", 925.560, 150.000], ["TopMetal1", 1023.960, 150.000], ["TopMetal1", 1122.360, 150.000], ["TopMetal1", 1220.760, 150.000], ["TopMetal1", 1319.160, 150.000], ["TopMetal1", 1417.560, 150.000], ["TopMetal1", 1515.960, 150.000], ["TopMetal1", 1614.360, 150.000], ["TopMetal1", 1712.760, 150.000], ["TopMetal1", 1811.160, 150.000], ["TopMetal1", 1909.560, 150.000], ["TopMetal1", 2007.960, 150.000], ["TopMetal1", 2106.360, 150.000], ["TopMetal1", 2204.760, 150.000], ["TopMetal1", 2303.160, 150.000], ["TopMetal1", 2401.560, 150.000], ["TopMetal1", 2499.960, 150.000], ["TopMetal1", 2598.360, 150.000], ["TopMetal1", 2696.760, 150.000], ["TopMetal1", 2795.160, 150.000], ["TopMetal1", 2893.560, 150.000], ["TopMetal1", 2991.960, 150.000], ["TopMetal1", 39.960, 350.000], ["TopMetal1", 138.360, 350.000], ["TopMetal1", 236.760, 350.000], ["TopMetal1", 335.160, 350.000], ["TopMetal1", 433.560, 350.000], ["TopMetal1", 531.960, 350.000], ["TopMetal1", 630.360, 350.000], ["TopMetal1", 728.760, 350.000], ["TopMetal1", 827.160, 350.000], ["TopMetal1", 925.560, 350.000], ["TopMetal1", 1023.960, 350.000], ["TopMetal1", 1122.360, 350.000], ["TopMetal1", 1220.760, 350.000], ["TopMetal1", 1319.160, 350.000], ["TopMetal1", 1417.560, 350.000], ["TopMetal1", 1515.960, 350.000], ["TopMetal1", 1614.360, 350.000], ["TopMetal1", 1712.760, 350.000], ["TopMetal1", 1811.160, 350.000], ["TopMetal1", 1909.560, 350.000], ["TopMetal1", 2007.960, 350.000], ["TopMetal1", 2106.360, 350.000], ["TopMetal1", 2204.760, 350.000], ["TopMetal1", 2303.160, 350.000], ["TopMetal1", 2401.560, 350.000], ["TopMetal1", 2499.960, 350.000], ["TopMetal1", 2598.360, 350.000], ["TopMetal1", 2696.760, 350.000], ["TopMetal1", 2795.160, 350.000], ["TopMetal1", 2893.560, 350.000], ["TopMetal1", 2991.960, 350.000], ["TopMetal1", 39.960, 550.000], ["TopMetal1", 138.360, 550.000], ["TopMetal1", 236.760, 550.000], ["TopMetal1", 335.160, 550.000], ["TopMetal1", 433.560, 550.000], ["TopMetal1", 531.960, 550.000], ["TopMetal1", 630.360, 550.000], ["TopMetal1", 728.760, 550.000], ["TopMetal1", 827.160, 550.000], ["TopMetal1", 925.560, 550.000], ["TopMetal1", 1023.960, 550.000], ["TopMetal1", 1122.360, 550.000], ["TopMetal1", 1220.760, 550.000], ["TopMetal1", 1319.160, 550.000], ["TopMetal1", 1417.560, 550.000], ["TopMetal1", 1515.960, 550.000], ["TopMetal1", 1614.360, 550.000], ["TopMetal1", 1712.760, 550.000], ["TopMetal1", 1811.160, 550.000], ["TopMetal1", 1909.560, 550.000], ["TopMetal1", 2007.960, 550.000], ["TopMetal1", 2106.360, 550.000], ["TopMetal1", 2204.760, 550.000], ["TopMetal1", 2303.160, 550.000], ["TopMetal1", 2401.560, 550.000], ["TopMetal1", 2499.960, 550.000], ["TopMetal1", 2598.360, 550.000], ["TopMetal1", 2696.760, 550.000], ["TopMetal1", 2795.160, 550.000], ["TopMetal1", 2893.560, 550.000], ["TopMetal1", 2991.960, 550.000], ["TopMetal1", 39.960, 750.000], ["TopMetal1", 138.360, 750.000], ["TopMetal1", 236.760, 750.000], ["TopMetal1", 335.160, 750.000], ["TopMetal1", 433.560, 750.000], ["TopMetal1", 531.960, 750.000], ["TopMetal1", 630.360, 750.000], ["TopMetal1", 728.760, 750.000], ["TopMetal1", 827.160, 750.000], ["TopMetal1", 925.560, 750.000], ["TopMetal1", 1023.960, 750.000], ["TopMetal1", 1122.360, 750.000], ["TopMetal1", 1220.760, 750.000], ["TopMetal1", 1319.160, 750.000], ["TopMetal1", 1417.560, 750.000], ["TopMetal1", 1515.960, 750.000], ["TopMetal1", 1614.360, 750.000], ["TopMetal1", 1712.760, 750.000], ["TopMetal1", 1811.160, 750.000], ["TopMetal1", 1909.560, 750.000], ["TopMetal1", 2007.960, 750.000], ["TopMetal1", 2106.360, 750.000], ["TopMetal1", 2204.760, 750.000], ["TopMetal1", 2303.160, 750.000], ["TopMetal1", 2401.560, 750.000], ["TopMetal1", 2499.960, 750.000], ["TopMetal1", 2598.360, 750.000], ["TopMetal1", 2696.760, 750.000], ["TopMetal1", 2795.160, 750.000], ["TopMetal1", 2893.560, 750.000], ["TopMetal1", 2991.960, 750.000], ["TopMetal1", 39.960, 950.000], ["TopMetal1", 138.360, 950.000], ["TopMetal1", 236.760, 950.000], ["TopMetal1", 335.160, 950.000], ["TopMetal1", 433.560, 950.000], ["TopMetal1", 531.960, 950.000], ["TopMetal1", 630.360, 950.000], ["TopMetal1", 728.760, 950.000], ["TopMetal1", 827.160, 950.000], ["TopMetal1", 925.560, 950.000], ["TopMetal1", 1023.960, 950.000], ["TopMetal1", 1122.360, 950.000], ["TopMetal1", 1220.760, 950.000], ["TopMetal1", 1319.160, 950.000], ["TopMetal1", 1417.560, 950.000], ["TopMetal1", 1515.960, 950.000], ["TopMetal1", 1614.360, 950.000], ["TopMetal1", 1712.760, 950.000], ["TopMetal1", 1811.160, 950.000], ["TopMetal1", 1909.560, 950.000], ["TopMetal1", 2007.960, 950.000], ["TopMetal1", 2106.360, 950.000], ["TopMetal1", 2204.760, 950.000], ["TopMetal1", 2303.160, 950.000], ["TopMetal1", 2401.560, 950.000], ["TopMetal1", 2499.960, 950.000], ["TopMetal1", 2598.360, 950.000], ["TopMetal1", 2696.760, 950.000], ["TopMetal1", 2795.160, 950.000], ["TopMetal1", 2893.560, 950.000], ["TopMetal1", 2991.960, 950.000], ["TopMetal1", 39.960, 1150.000], ["TopMetal1", 138.360, 1150.000], ["TopMetal1", 236.760, 1150.000], ["TopMetal1", 335.160, 1150.000], ["TopMetal1", 433.560, 1150.000], ["TopMetal1", 531.960, 1150.000], ["TopMetal1", 630.360, 1150.000], ["TopMetal1", 728.760, 1150.000], ["TopMetal1", 827.160, 1150.000], ["TopMetal1", 925.560, 1150.000], ["TopMetal1", 1023.960, 1150.000], ["TopMetal1", 1122.360, 1150.000], ["TopMetal1", 1220.760, 1150.000], ["TopMetal1", 1319.160, 1150.000], ["TopMetal1", 1417.560, 1150.000], ["TopMetal1", 1515.960, 1150.000], ["TopMetal1", 1614.360, 1150.000], ["TopMetal1", 1712.760, 1150.000], ["TopMetal1", 1811.160, 1150.000], ["TopMetal1", 1909.560, 1150.000], ["TopMetal1", 2007.960, 1150.000], ["TopMetal1", 2106.360, 1150.000], ["TopMetal1", 2204.760, 1150.000], ["TopMetal1", 2303.160, 1150.000], ["TopMetal1", 2401.560, 1150.000], ["TopMetal1", 2499.960, 1150.000], ["TopMetal1", 2598.360, 1150.000], ["TopMetal1", 2696.760, 1150.000], ["TopMetal1", 2795.160, 1150.000], ["TopMetal1", 2893.560, 1150.000], ["TopMetal1", 2991.960, 1150.000], ["TopMetal1", 39.960, 1350.000], ["TopMetal1", 138.360, 1350.000], ["TopMetal1", 236.760, 1350.000], ["TopMetal1", 335.160, 1350.000], ["TopMetal1", 433.560, 1350.000], ["TopMetal1", 531.960, 1350.000], ["TopMetal1", 630.360, 1350.000], ["TopMetal1", 728.760, 1350.000], ["TopMetal1", 827.160, 1350.000], ["TopMetal1", 925.560, 1350.000], ["TopMetal1", 1023.960, 1350.000], ["TopMetal1", 1122.360, 1350.000], ["TopMetal1", 1220.760, 1350.000], ["TopMetal1", 1319.160, 1350.000], ["TopMetal1", 1417.560, 1350.000], ["TopMetal1", 1515.960, 1350.000], ["TopMetal1", 1614.360, 1350.000], ["TopMetal1", 1712.760, 1350.000], ["TopMetal1", 1811.160, 1350.000], ["TopMetal1", 1909.560, 1350.000], ["TopMetal1", 2007.960, 1350.000], ["TopMetal1", 2106.360, 1350.000], ["TopMetal1", 2204.760, 1350.000], ["TopMetal1", 2303.160, 1350.000], ["TopMetal1", 2401.560, 1350.000], ["TopMetal1", 2499.960, 1350.000], ["TopMetal1", 2598.360, 1350.000], ["TopMetal1", 2696.760, 1350.000], ["TopMetal1", 2795.160, 1350.000], ["TopMetal1", 2893.560, 1350.000], ["TopMetal1", 2991.960, 1350.000], ["TopMetal1", 39.960, 1550.000], ["TopMetal1", 138.360, 1550.000], ["TopMetal1", 236.760, 1550.000], ["TopMetal1", 335.160, 1550.000], ["TopMetal1", 433.560, 1550.000], ["TopMetal1", 531.960, 1550.000], ["TopMetal1", 630.360, 1550.000], ["TopMetal1", 728.760, 1550.000], ["TopMetal1", 827.160, 1550.000], ["TopMetal1", 925.560, 1550.000], ["TopMetal1", 1023.960, 1550.000], ["TopMetal1", 1122.360, 1550.000], ["TopMetal1", 1220.760, 1550.000], ["TopMetal1", 1319.160, 1550.000], ["TopMetal1", 1417.560, 1550.000], ["TopMetal1", 1515.960, 1550.000], ["TopMetal1", 1614.360, 1550.000], ["TopMetal1", 1712.760, 1550.000], ["TopMetal1", 1811.160, 1550.000], ["TopMetal1", 1909.560, 1550.000], ["TopMetal1", 2007.960, 1550.000], ["TopMetal1", 2106.360, 1550.000], ["TopMetal1", 2204.760, 1550.000], ["TopMetal1", 2303.160, 1550.000], ["TopMetal1", 2401.560, 1550.000], ["TopMetal1", 2499.960, 1550.000], ["TopMetal1", 2598.360, 1550.000], ["TopMetal1", 2696.760, 1550.000], ["TopMetal1", 2795.160, 1550.000], ["TopMetal1", 2893.560, 1550.000], ["TopMetal1", 2991.960, 1550.000], ["TopMetal1", 39.960, 1750.000], ["TopMetal1", 138.360, 1750.000], ["TopMetal1", 236.760, 1750.000], ["TopMetal1", 335.160, 1750.000], ["TopMetal1", 433.560, 1750.000], ["TopMetal1", 531.960, 1750.000], ["TopMetal1", 630.360, 1750.000], ["TopMetal1", 728.760, 1750.000], ["TopMetal1", 827.160, 1750.000], ["TopMetal1", 925.560, 1750.000], ["TopMetal1", 1023.960, 1750.000], ["TopMetal1", 1122.360, 1750.000], ["TopMetal1", 1220.760, 1750.000], ["TopMetal1", 1319.160, 1750.000], ["TopMetal1", 1417.560, 1750.000], ["TopMetal1", 1515.960, 1750.000], ["TopMetal1", 1614.360, 1750.000], ["TopMetal1", 1712.760, 1750.000], ["TopMetal1", 1811.160, 1750.000], ["TopMetal1", 1909.560, 1750.000], ["TopMetal1", 2007.960, 1750.000], ["TopMetal1", 2106.360, 1750.000], ["TopMetal1", 2204.760, 1750.000], ["TopMetal1", 2303.160, 1750.000], ["TopMetal1", 2401.560, 1750.000], ["TopMetal1", 2499.960, 1750.000], ["TopMetal1", 2598.360, 1750.000], ["TopMetal1", 2696.760, 1750.000], ["TopMetal1", 2795.160, 1750.000], ["TopMetal1", 2893.560, 1750.000], ["TopMetal1", 2991.960, 1750.000], ["TopMetal1", 39.960, 1950.000], ["TopMetal1", 138.360, 1950.000], ["TopMetal1", 236.760, 1950.000], ["TopMetal1", 335.160, 1950.000], ["TopMetal1", 433.560, 1950.000], ["TopMetal1", 531.960, 1950.000], ["TopMetal1", 630.360, 1950.000], ["TopMetal1", 728.760, 1950.000], ["TopMetal1", 827.160, 1950.000], ["TopMetal1", 925.560, 1950.000], ["TopMetal1", 1023.960, 1950.000], ["TopMetal1", 1122.360, 1950.000], ["TopMetal1", 1220.760, 1950.000], ["TopMetal1", 1319.160, 1950.000], ["TopMetal1", 1417.560, 1950.000], ["TopMetal1", 1515.960, 1950.000], ["TopMetal1", 1614.360, 1950.000], ["TopMetal1", 1712.760, 1950.000], ["TopMetal1", 1811.160, 1950.000], ["TopMetal1", 1909.560, 1950.000], ["TopMetal1", 2007.960, 1950.000], ["TopMetal1", 2106.360, 1950.000], ["TopMetal1", 2204.760, 1950.000], ["TopMetal1", 2303.160, 1950.000], ["TopMetal1", 2401.560, 1950.000], ["TopMetal1", 2499.960, 1950.000], ["TopMetal1", 2598.360, 1950.000], ["TopMetal1", 2696.760, 1950.000], ["TopMetal1", 2795.160, 1950.000], ["TopMetal1", 2893.560, 1950.000], ["TopMetal1", 2991.960, 1950.000]]
 # end generated by scripts/power_sources.py
-
-# Hand-off views committed in views/ equal the ones that make views builds from the routed block.
-[[rebuilt]]
-committed = "views/*.lef"
-built = "$flow/views/*.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built = "$flow/views/*.lib"
-
-[[rebuilt]]
-committed = "views/*.sdc"
-built = "$flow/views/*.sdc"
