@@ -225,7 +225,10 @@ spare-reach-case: $(FINAL)/eco.def
 METAL_ECO ?= build/metal_eco
 METAL_ECO_START ?= $(FINAL)/eco.odb
 METAL_ECO_CHANGES ?= flow/metal_eco_trial.changes
-metal-eco: $(FINAL)/eco.def
+# The released layout is taken as it stands, never rebuilt from here, so that another thread count
+# or setting on this call can't redo the release's stages.
+metal-eco:
+	@test -f $(METAL_ECO_START) || { echo "metal-eco: no released database $(METAL_ECO_START); make eco first"; exit 1; }
 	rm -rf $(METAL_ECO) && mkdir -p $(METAL_ECO)/eco $(METAL_ECO)/final
 	$(call layout,$(METAL_ECO)/eco,flow/metal_eco.tcl,DATABASE=$(abspath $(METAL_ECO_START)) \
 	    CHANGES=$(abspath $(METAL_ECO_CHANGES)) THREADS=$(THREADS) $(ROUTE_SETTINGS))
@@ -241,6 +244,14 @@ metal-eco: $(FINAL)/eco.def
 	$(PYTHON) flow/gds.py $(METAL_ECO)/eco/eco.def $(METAL_ECO)/final/csl.gds > $(METAL_ECO)/final/gds.log 2>&1 \
 	    || { tail -20 $(METAL_ECO)/final/gds.log; exit 1; }
 	$(call layout,$(METAL_ECO)/netlist,flow/write_netlist.tcl,DATABASE=$(abspath $(METAL_ECO))/eco/eco.odb NETLIST_NAME=csl.v)
+	@for corner in slow fast; do for entry in released:$(abspath $(METAL_ECO_START)):$(abspath $(FINAL))/eco_$$corner.spef \
+	    changed:$(abspath $(METAL_ECO))/eco/eco.odb:$(abspath $(METAL_ECO))/eco/eco_$$corner.spef; do \
+	  label=$${entry%%:*}; rest=$${entry#*:}; \
+	  $(call layout,$(METAL_ECO)/paths,flow/metal_eco_paths.tcl,CORNER=$$corner LABEL=$$label DATABASE=$${rest%%:*} \
+	    SPEF=$${rest#*:} NETS=$(abspath $(METAL_ECO))/eco/changes.rpt) || exit 1; \
+	done; done
+	@cd $(METAL_ECO)/paths && for corner in slow fast; do \
+	  echo "== $$corner, released"; cat paths_released_$$corner.rpt; echo "== $$corner, changed"; cat paths_changed_$$corner.rpt; done
 
 # The stage must refuse a change list that would resize a cell, before it reads the database
 metal-eco-case:
