@@ -75,10 +75,11 @@ set sram_names [dict create]
 foreach cell $srams {
   dict set sram_names [get_full_name $cell] 1
 }
+# The spare flip-flops hold tied inputs and open outputs, so no path starts or ends at them
 set flops [dict create]
 foreach cell [all_registers -edge_triggered -cells] {
   set name [get_full_name $cell]
-  if {![dict exists $sram_names $name]} {
+  if {![dict exists $sram_names $name] && ![string match spare_* $name]} {
     dict lappend flops [unit_of $name] $cell
   }
 }
@@ -98,7 +99,7 @@ foreach pin [all_registers -edge_triggered -data_pins] {
   set cell [file dirname $name]
   if {[dict exists $sram_names $cell]} {
     lappend sram_data $pin
-  } else {
+  } elseif {![string match spare_* $cell]} {
     dict lappend flop_data [unit_of $cell] $pin
   }
 }

@@ -94,7 +94,8 @@ switch -- $fault {
       foreach cell [lsort -integer -index 0 $cells] {
         lassign $cell x0 x1 inst
         set master [$inst getMaster]
-        if {$neighbour ne "" && [dict exists $padded [$master getName]]} {
+        # FIRM cells (the spare clusters) can't be moved; a placed one is taken
+        if {$neighbour ne "" && [dict exists $padded [$master getName]] && [$inst getPlacementStatus] eq "PLACED"} {
           lassign $neighbour u0 u1
           $inst setLocation $u1 [lindex [$inst getLocation] 1]
           set moved $inst
