@@ -253,6 +253,18 @@ metal-eco:
 	@cd $(METAL_ECO)/paths && for corner in slow fast; do \
 	  echo "== $$corner, released"; cat paths_released_$$corner.rpt; echo "== $$corner, changed"; cat paths_changed_$$corner.rpt; done
 
+# Which GDS layers a metal-only change touched, against the released GDS: only Metal1 to Metal5
+# and Via1 to Via4 may differ; the check must fail on the changed GDS with a shape added on Activ
+METAL_ECO_LAYERS := 8/0,19/0,10/0,29/0,30/0,49/0,50/0,66/0,67/0
+.PHONY: metal-eco-layers metal-eco-layers-case
+metal-eco-layers:
+	$(PYTHON) scripts/gds_layer_diff.py $(FLOW)/final/csl.gds $(METAL_ECO)/final/csl.gds $(METAL_ECO)/layers.rpt \
+	    --allowed $(METAL_ECO_LAYERS)
+	@cat $(METAL_ECO)/layers.rpt
+metal-eco-layers-case:
+	$(PYTHON) tests/cases/gds_activ_added.py $(FLOW)/final/csl.gds $(METAL_ECO)/final/csl.gds $(METAL_ECO)/cases \
+	    --allowed $(METAL_ECO_LAYERS)
+
 # The stage must refuse a change list that would resize a cell, before it reads the database
 metal-eco-case:
 	@mkdir -p $(METAL_ECO)/cases

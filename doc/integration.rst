@@ -227,7 +227,8 @@ corners. In test mode the same tree carries ``core_rst_n`` from its pin.
 Test
 ====
 
-Every flip-flop is a scan flop, and the chains are stitched by location after placement. Chain
+Every flip-flop of the logic is a scan flop, and the chains are stitched by location after
+placement. The spare flip-flops (see "Spare cells and metal-only changes") are on no chain. Chain
 ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
 
 .. list-table:: Scan chains (run r15)
@@ -324,6 +325,86 @@ prints one PASS or FAIL line per rule. ``make clock-report`` gives the ``core_cl
 and skew against 3.0 ns and 0.6 ns, and the slew on every clock tree pin against 0.5 ns, at the
 slow, typical and fast corners in both modes. Both passed on the final layout (run r15), and
 ``make handoff-cases`` shows that each rule fails on a copy of the block with that fault planted.
+
+Spare cells and metal-only changes
+==================================
+
+Where the clusters are
+----------------------
+
+The block's base layers hold 127 clusters of spare cells (``doc/routed.png`` marks them), made by
+the placement stage from two committed tables: ``flow/spare_kinds.tsv`` (the kinds of a cluster)
+and ``flow/spare_clusters.tsv`` (the place of each cluster, in um from the die's lower left
+corner). The plan and its reasons are in the block specification (Moonbow-CSL curler segment
+linker, "Spare cells"). Every cluster holds, in three neighbouring rows:
+
+- two ``sg13g2_inv_2``, two ``sg13g2_nand2_1``, one each of ``sg13g2_nor2_1``,
+  ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
+  ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``, ``sg13g2_buf_8`` and ``sg13g2_buf_2``, and two
+  ``sg13g2_sdfrbpq_1``: 15 spare cells;
+- five ``sg13g2_tielo`` and two ``sg13g2_tiehi``, which tie every spare input (eight at most
+  each, in the same row).
+
+A spare is named ``spare_<cluster>_<kind>_<n>`` (``spare_c042_nand2_1``), and its tie cells
+``spare_<cluster>_tielo_<n>`` and ``spare_<cluster>_tiehi_<n>``, with output nets named after
+them with ``_out``. The outputs of the spares are open. The clusters keep out of the channels C2
+and C3 between the SRAM rows; every standard cell outside them has a spare of each kind within
+300 um, and every cell in them within 700 um, at the channels' ends (``make spare-reach``).
+
+The spare flip-flops are clock sinks of the core clock tree, each on the branch of the registers
+around it, so using one needs no clock wire; their reset pins are tied high (no reset), their
+data and scan pins tied low, and they are on no scan chain. They count in the clock figures above.
+
+Test: the spares' faults are untestable, since every input is tied, and the test program must
+count them so. A spare flip-flop that a change uses is not scanned unless the change also threads
+it into a chain, which changes that chain's length and its patterns.
+
+How to run a change
+-------------------
+
+A change is a text file of commands, one a line (``#`` starts a comment):
+
+``net NAME``
+    a new net.
+
+``connect INST PIN NET``
+    puts the pin on the net. An input of any cell leaves the net it was on (a spare's input leaves
+    its tie cell); an output only of a spare whose output is open.
+
+To use a spare gate, connect its inputs (those left on the tie keep their constant) and its
+output to a new net, then move the loads over. Anything else (adding, removing, resizing, moving
+or swapping a cell) is refused before the database is read, with the line and the reason, since
+a change of metal and via masks can't do it.
+
+``make metal-eco METAL_ECO_CHANGES=FILE`` takes the released routed database as ``make`` rebuilds
+it, applies the list, checks that every changed net has one driver and a load (a tie net may be
+left without one), that no cell's master, place, orientation or status changed and that none was
+added or removed (fill included), routes again only the changed nets on Metal1 to Metal5, and
+writes ``build/metal_eco/eco/eco.def`` (and ``.odb``), the extraction with timing at each corner,
+``build/metal_eco/final/csl.gds`` and ``build/metal_eco/netlist/csl.v``.
+``signoff run signoff/csl_metal_eco.toml`` then judges the changed layout with every check of the
+block and the frozen check against the released database: base layers (every cell and fill cell
+in its place), placement, ports, pins, pin order, outline and clock tree kept, shapes changed only
+on Metal1 to Metal5 and Via1 to Via4. A change that uses a spare flip-flop on another clock, or
+that changes a clock net, lists clock_tree under ``except`` there, with its reason.
+
+Masks changed: Metal1 to Metal5 and Via1 to Via4. Contacts (Cont), the front-end layers,
+TopVia1, TopMetal1 and everything above stay as released.
+
+What the trial showed
+---------------------
+
+A trial on a scratch build of the release layout (run t01, ``flow/metal_eco_trial.changes``):
+a NOR2 in the map and link logic cloned onto the spare NOR2 of the nearest cluster (30 um away),
+which takes the same two inputs and drives three of its six loads; and the spare buffer of a
+cluster 129 um away put into the scan link with the least hold slack outside C2 and C3. The stage
+took 1.5 minutes at four threads, from reading the database to GDS and netlist, and routed 8
+nets again (the two new nets, the gate's three nets, the scan link and two tie nets) with 0 router
+violations. Against the released GDS only Metal1 to Metal5 and Via1 to Via4 differ
+(``make metal-eco-layers``). Hold at the buffered scan input went from +0.086 to +0.172 ns at the
+fast corner; the paths through the cloned gate lost setup, the clone being a single-drive NOR2
+30 um away (worst through its inputs +0.359 to +0.265 ns), and the block's worst setup and hold
+stayed at +0.150 and +0.066 ns. Its sign-off by ``signoff/csl_metal_eco.toml`` is run t02.
 
 Left to the chip
 ================

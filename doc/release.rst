@@ -2,6 +2,119 @@
 Moonbow-CSL releases
 ====================================
 
+Release 1.2
+===========
+
+Release 1.2 of ``csl`` is release 1.1's block with spare cells in its base layers, closed again
+and signed off, and with a stage that makes a later fix a metal-only change. It is the commit on main that
+brings this section; commits after it on main only add records and documents.
+
+What changed and why
+--------------------
+
+Release 1.1 held no spare cells, so any change after the base masks would have needed a new set of
+all masks. A block that goes into a chip tape-out carries spare cells, so that a late fix changes
+only metal and via masks.
+
+- Spare cells by a plan (the block specification, "Spare cells"): 127 clusters on a grid of about
+  200 um tiles, denser where the logic is dense, none in the channels C2 and C3 between the SRAM
+  rows; each with two inverters, two NAND2, a NOR2, an AOI21, an AOI22, an OAI21, a MUX2, an XOR2,
+  an XNOR2, a strong buffer (``buf_8``), a ``buf_2`` and two scan flip-flops with reset, and
+  seven tie cells; 2,794 cells, 2.4% of the placed instances. Every input tied, outputs open,
+  dont_touch and FIRM; the spare flip-flops are sinks of the core clock tree on their neighbours'
+  branch, with reset tied inactive, and on no scan chain.
+- The placement stage makes them after global placement from committed tables, fixes them, and
+  lets placement go on round them. ``make spare-reach`` holds every unit to the plan's bound on
+  the distance to the nearest spare of each kind.
+- Closure with the spares (runs r17 to r26): spare flip-flops on the nearest register's clock net
+  (on the port's net they made the tree 0.3 ns later), clusters clear of the SRAM keep-outs'
+  corners, tie cells in the rows of their inputs, placement round the fixed clusters, clean-up
+  incremental routes after the repairs, inverters sized in the ECO stage's late-branch step, and
+  the tree's skew bound from 0.3 to 0.25 ns.
+- A metal-only change stage (``make metal-eco``) with a change-list format, its sign-off
+  configuration with the frozen check (``signoff/csl_metal_eco.toml``), and a trial change on the
+  release's layout (integration notes, "Spare cells and metal-only changes").
+
+The RTL (frozen at 4a78f36), netlist, constraints, outline, floorplan, pins and their order,
+limits, targets and library revision are release 1.1's. The LEF abstract keeps every pin where it
+was.
+
+Main figures
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 1.1 (s08, r15)
+     - 1.2 (s10, r26)
+   * - sign-off verdict
+     - SIGNOFF PASS, 30 checks; release run s09
+     - SIGNOFF PASS, 30 checks; release run s11
+   * - placed instances, with / without the spare clusters
+     - 112,308 / no spares
+     - 115,431 / 112,637
+   * - instances routed, besides fill, with / without the spare clusters
+     - 121,434 / no spares
+     - 125,082 / 122,288
+   * - starting utilization, padding counted, frozen netlist / with spares
+     - 66.0% / no spares
+     - 66.0% / 66.7%
+   * - setup slack, slow, max RC
+     - +0.1601 ns (SRAM read)
+     - +0.1545 ns (drain to engine 0, between units)
+   * - hold slack, every corner and mode
+     - +0.0801 ns
+     - +0.0658 ns
+   * - core clock insertion, slow, max RC (own clock report)
+     - 2.523 ns
+     - 2.350 ns
+   * - core clock skew over late / early to late (limit 0.6 ns)
+     - 0.332 / 0.581 ns
+     - 0.304 / 0.563 ns (the 254 spare flip-flops counted)
+   * - worst clock-path slew, slow (limit 0.5 ns)
+     - 0.341 ns
+     - 0.364 ns
+   * - power on the workload, typical
+     - 158.1 mW
+     - 158.7 mW
+   * - static IR drop VDD / VSS, assumed chip grid
+     - 0.140% / 0.154%
+     - 0.126% / 0.152%
+   * - current density, worst ratio
+     - 0.141
+     - 0.141
+   * - overflow, first global route / before detailed routing (gcell edges)
+     - 17 / 24
+     - 16 / 38
+   * - router violations, DRC, LVS
+     - 0, 0 markers, clean
+     - 0, 0 markers, clean
+
+What stays open in 1.2
+----------------------
+
+Everything listed as open for 1.1 below stays open. Beside it:
+
+- Detailed routing starts from global routes 38 gcell edges over the adjusted capacity (1.1: 24),
+  by one or two tracks each, all with free tracks: 31 of them in the column gap, where the clock
+  trunk nets of the table slices' and the drain's gated trees cross between C2 and C3, and 6 at
+  the corner below bank 2; none in a cluster's own gcells (record of runs r17 to r26). The first
+  global route has 16 edges against 1.1's 17. It routed to 0 violations.
+- Hold at the fast corner is +0.066 ns against 1.1's +0.080 ns, at a scan link in C2; setup
+  +0.154 ns against +0.160 ns. Both keep the margins asked for (+0.05 and +0.1 ns).
+- Cells in C2 and C3 have their nearest spares at the channels' ends, up to 676 um away; a fix
+  there needs a long wire through a congested channel.
+- The spare flip-flops are on no scan chain, and a change that uses one leaves it unscanned
+  unless the change threads it in; their faults, like those of every spare, are untestable.
+
+How to rebuild 1.2
+------------------
+
+From a clean checkout of the release commit, with the sign-off command, the tools of ``tools/README.rst``
+and the IHP SG13G2 PDK in ``$PDK_ROOT``: ``make signoff``.
+
 Release 1.1
 ===========
 

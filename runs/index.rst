@@ -180,6 +180,86 @@ placement, in tracks over the adjusted capacity (every such edge still had free 
      - 0
      -
      - `r08 to r16 <r15_closure.rst>`_
+   * - r17
+     - working tree before eda9c8c
+     - spare clusters legalized in after the placement repairs, spare flip-flops on the clock port's net
+     - +0.115 (sign-off corners)
+     - 0
+     - +0.078 (fast, min RC)
+     - 28 / 30 gcell edges (first / before detailed routing); clock-path slew 0.513 ns, tree 0.3 ns later with the spare flip-flops
+     - 0
+     -
+     - `r17 to r26 <r26_closure.rst>`_
+   * - r18
+     - working tree before eda9c8c
+     - spare flip-flops on the nearest register's clock net, clusters 50 um from the keep-outs
+     - not reached
+     -
+     - not reached
+     - 36 / 33 gcell edges; 7 at a cluster by bank 2's keep-out corner; stopped by a second run in the same folder
+     -
+     -
+     - `r17 to r26 <r26_closure.rst>`_
+   * - r19
+     - working tree before eda9c8c
+     - clusters 130 um from keep-out corners (127), tie cells in their rows
+     - +0.160 (sign-off corners)
+     - 0
+     - +0.087 (fast, min RC)
+     - 48 / 50 gcell edges; whole sign-off on it (t19, not a release): SIGNOFF PASS, 31 checks
+     - 0
+     -
+     - `r17 to r26 <r26_closure.rst>`_
+   * - r20
+     - working tree before eda9c8c
+     - placement goes on from the cells' places with the clusters fixed
+     - +0.121 (sign-off corners)
+     - 0
+     - +0.090 (fast, min RC)
+     - 23 / 88 gcell edges; skew 0.567 ns early to late
+     - 0
+     -
+     - `r17 to r26 <r26_closure.rst>`_
+   * - r21
+     - working tree before eda9c8c
+     - clean-up incremental routes after the repairs
+     - +0.173 (sign-off corners)
+     - 0
+     - +0.088 (fast, min RC)
+     - 23 / 29 gcell edges; skew 0.652 ns early to late, over the limit
+     - 0
+     -
+     - `r17 to r26 <r26_closure.rst>`_
+   * - r22
+     - working tree before eda9c8c, database of r15
+     - control: release 1.1's clock tree database routed by the route stage of r21
+     - not run
+     -
+     - not run
+     - 17 / 24 gcell edges
+     -
+     -
+     - `r17 to r26 <r26_closure.rst>`_
+   * - r23 to r25
+     - working tree before eda9c8c
+     - r21 with the ECO stage's late clock bound 0.30 ns, inverters sized, bound 0.35 ns with inverters
+     - +0.173 (sign-off corners)
+     - 0
+     - +0.077 to +0.088 (fast, min RC)
+     - skew 0.634, 0.651 and 0.625 ns early to late, over the limit
+     - 0
+     -
+     - `r17 to r26 <r26_closure.rst>`_
+   * - **r26**
+     - 72b6fcf
+     - final layout of release 1.2: tree skew bound 0.25 ns
+     - **+0.150** (sign-off corners)
+     - 0
+     - **+0.066** (fast, min RC)
+     - 16 / 38 gcell edges; skew 0.563 ns early to late, insertion 2.350 ns; between units limits setup
+     - 0
+     - 125,082 instances besides fill (2,794 spare and tie cells), die 6.118 mm2
+     - `r17 to r26 <r26_closure.rst>`_, `r26 path groups <r26_path_groups.rst>`_
 
 Impact of the kit's library revision 0.1.4 on the release 1.0 layout, before any change:
 
@@ -265,6 +345,18 @@ Whole sign-off runs, every check in both modes at the slow, typical and fast cor
        a clone with no lock beside it); ``make signoff`` from a clean checkout, the release run of
        release 1.1, which also ran every own script and broken case, all passing, in 38.9 minutes
      - `s08 and s09 <s08_signoff.rst>`_
+   * - t19
+     - working tree before eda9c8c (layout r19, views not rebuilt)
+     - SIGNOFF PASS
+     - nothing (31 checks passed, record among them against release 1.1's figures): the first
+       layout with spare clusters; not a release
+     - `r17 to r26 <r26_closure.rst>`_
+   * - s10
+     - 416fe14 (layout r26)
+     - SIGNOFF PASS
+     - nothing (30 checks passed, die-area goal met), release 1.2's layout with 127 spare clusters,
+       setup +0.1545 ns, hold +0.0658 ns; wrote ``runs/signoff.csv``
+     - `s10 and s11 <s10_signoff.rst>`_
 
 The first whole sign-off run (s01, commit dd26ecb, stopped before its DRC deck finished) passed
 lock, design, size, bench, placement, coverage, grid, antenna, macros, gatesim, parasitics, slack,
