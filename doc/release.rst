@@ -6,8 +6,8 @@ Release 1.2
 ===========
 
 Release 1.2 of ``csl`` is release 1.1's block with spare cells in its base layers, closed again
-and signed off, and with a stage that makes a later fix a metal-only change. It is the commit on main that
-brings this section; commits after it on main only add records and documents.
+and signed off, and with a stage that makes a later fix a metal-only change. It is commit df361bb
+on main; commits after it on main only add records and documents.
 
 What changed and why
 --------------------
@@ -108,12 +108,19 @@ Everything listed as open for 1.1 below stays open. Beside it:
   there needs a long wire through a congested channel.
 - The spare flip-flops are on no scan chain, and a change that uses one leaves it unscanned
   unless the change threads it in; their faults, like those of every spare, are untestable.
+- The full DRC deck with the extra rules is run on its own: 862 rules, 0 markers on the 1.2
+  layout (run d03, 84 minutes at three jobs), the SRAMs' insides not checked and density not run.
 
 How to rebuild 1.2
 ------------------
 
-From a clean checkout of the release commit, with the sign-off command, the tools of ``tools/README.rst``
-and the IHP SG13G2 PDK in ``$PDK_ROOT``: ``make signoff``.
+From a clean checkout of df361bb, with the sign-off command, the tools of ``tools/README.rst``
+and the IHP SG13G2 PDK in ``$PDK_ROOT``: ``make signoff``. On a clean checkout (run s11) it took
+47.5 minutes of wall time on 15 cores, beside the full DRC deck on three of them; the rebuilt
+layout was the same as run r26's (every DEF byte for byte, the GDS equal but for its date
+stamps), the sign-off said SIGNOFF PASS with the release bars and every figure equal to
+``runs/signoff.csv``, and every own script and broken case passed, the spare reach check and its
+case among them.
 
 Release 1.1
 ===========

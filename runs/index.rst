@@ -357,6 +357,13 @@ Whole sign-off runs, every check in both modes at the slow, typical and fast cor
      - nothing (30 checks passed, die-area goal met), release 1.2's layout with 127 spare clusters,
        setup +0.1545 ns, hold +0.0658 ns; wrote ``runs/signoff.csv``
      - `s10 and s11 <s10_signoff.rst>`_
+   * - s11
+     - df361bb
+     - SIGNOFF PASS (release bars)
+     - nothing (30 checks passed, record among them: the figures equal s10's; lock not applicable in
+       a clone with no lock beside it); ``make signoff`` from a clean checkout, the release run of
+       release 1.2, which also ran every own script and broken case, all passing, in 47.5 minutes
+     - `s10 and s11 <s10_signoff.rst>`_
 
 The first whole sign-off run (s01, commit dd26ecb, stopped before its DRC deck finished) passed
 lock, design, size, bench, placement, coverage, grid, antenna, macros, gatesim, parasitics, slack,
@@ -382,6 +389,10 @@ Full DRC deck, the kit's extra rules included (``signoff/csl_full_drc.toml``, ``
      - 226fcf8 (layout r15)
      - 862 rules, 0 markers, 74 minutes at three jobs
      - `r08 to r16 <r15_closure.rst>`_
+   * - d03
+     - 416fe14 (layout r26)
+     - 862 rules, 0 markers, 84 minutes at three jobs
+     - `s10 and s11 <s10_signoff.rst>`_
 
 Function checks by the sign-off command:
 

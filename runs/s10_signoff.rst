@@ -112,3 +112,27 @@ Flow against sign-off: setup +0.150 against +0.1545 ns, hold +0.066 against +0.0
 Current density on s10's currents (``make current-density SIGNOFF_OUT=build/signoff/s10``):
 worst piece at 0.141 of its limit (VDD, Metal1 pin); its broken case (the same currents scaled until
 the worst piece is 1.5 times its limit) caught.
+
+s11 (commit df361bb, the release run)
+=====================================
+
+``make signoff`` on a clean checkout of df361bb, in a folder with no lock beside it, at eight
+threads: 47 minutes 34 seconds of wall time on 15 cores, beside the full DRC deck (run d03) on
+three of them. It rebuilt synthesis through GDS and the views: the placed, routed and final DEF
+files byte-identical to r26's, the GDS equal to r26's but for its date stamps (the BGNLIB and
+BGNSTR records), and the committed views equal to the rebuilt ones. ``signoff run
+signoff/csl.toml --release``: SIGNOFF PASS, 30 checks passed, record among them (16 of 16: every
+figure equal to s10's), lock not applicable (no lock folder beside the clone), and the die-area goal
+met. Then every own script and broken case passed: route check, hand-off report, clock report at
+every corner and mode, equivalence of the synthesized and routed netlists with the RTL (both
+EQUIVALENT), scan shift through 16 chains and 14,800 flops in order, four-state reset, the
+hand-off and clock cases, path groups and their case, current density (0.141) and its case, the
+spare reach check and its case.
+
+Full DRC deck (run d03)
+=======================
+
+``signoff run signoff/csl_full_drc.toml --only drc -j 3 --out build/signoff/d03`` on the r26
+layout: the kit's full deck, extra rules included, 862 KLayout rules, 0 markers, 5,051 s. The GDS
+held every shape and cell of the database. The SRAMs' insides are the kit's black boxes and density
+was not checked, as in d01 and d02.
