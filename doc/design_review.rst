@@ -7,7 +7,7 @@ it. Each row gives the failing case they showed, its severity, the fix that the 
 carries (or the reason for none) and the test or run that covers it. Rows R and m come from the
 first review, rows S from the second.
 
-Every bench run named below passed in the whole sign-off runs s06 and s08, on the RTL and, through the
+Every bench run named below passed in the whole sign-off runs s06, s08 and s10, on the RTL and, through the
 sign-off's gate-level simulation, on the synthesized and the routed netlists from four start
 states each. The figures in brackets are the bench's own counts from run s06.
 
@@ -59,12 +59,12 @@ states each. The figures in brackets are the bench's own counts from run s06.
      - Every fourth Metal1 rail lies on a reserved Metal5 track and the rest next to one, so via stacks to Metal5 break the reserved tracks
      - serious
      - Rails join vertical Metal4 stripes under the TopMetal1 straps, rising to TopMetal1 only midway between reserved tracks
-     - hand-off report on the final layout of run r15 (0 of 87,900 Metal5 shapes, grid shapes included, on the 1,207 reserved tracks), sign-off run s08 (both supplies fed with no pin or shape cut off, 0 DRC markers under the main rules, static IR drop 0.154% at most); the same on release 1.0's layout (r07, s06)
+     - hand-off report on the final layout of run r26 (0 of 88,497 Metal5 shapes, grid shapes included, on the 1,207 reserved tracks), sign-off run s10 (both supplies fed with no pin or shape cut off, 0 DRC markers under the main rules, static IR drop 0.152% at most); the same on the layouts of releases 1.1 and 1.0 (r15, s08; r07, s06)
    * - R9
      - About 76,000 engine instances in a 1,013 um east zone start at 72% density and reach 84% after the tree and repair
      - serious
      - Zone widths from the trial synthesis at about 60% starting density; engines may use the channels' east ends
-     - run r03 (per-zone density after placement at ENGINES 5: east zone 0.486, every zone and channel below 0.60); run r15 routed the frozen netlist with no global-route edge over its real capacity (24 edges over the adjusted capacity before detailed routing, each with free tracks) and 0 router violations. Per-zone density of the frozen netlist's placement is not recorded
+     - run r03 (per-zone density after placement at ENGINES 5: east zone 0.486, every zone and channel below 0.60); run r26 (release 1.2, with the spare clusters) routed the frozen netlist with no global-route edge over its real capacity (38 edges over the adjusted capacity before detailed routing, each with free tracks; r15: 24) and 0 router violations. Per-zone density of the frozen netlist's placement is not recorded
    * - m1
      - A candidate of 512 segments wraps a 9-bit count to 0
      - minor
@@ -89,7 +89,7 @@ states each. The figures in brackets are the bench's own counts from run s06.
      - SRAM inputs need 0.85 to 1.05 ns of hold at the slow corner
      - minor
      - Chosen at the first clock tree (run r04): the SRAM clock pins are delayed by buffers to land with their capture flops, and the SRAM inputs get hold cells
-     - path-group table of run r15 (hold into the SRAMs +0.083 ns at fast with min RC); sign-off run s08's worst hold is +0.0801 ns, on a scan data input (release 1.0, s06: +0.0835 ns on an SRAM address input)
+     - path-group table of run r26 (hold into the SRAMs +0.086 ns at fast with min RC); sign-off run s10's worst hold is +0.0658 ns, on a scan data input (release 1.1, s08: +0.0801 ns; release 1.0, s06: +0.0835 ns on an SRAM address input)
    * - S1
      - A window shorter than 1,024 clocks brings the window after it forward while the table is still being drained, so that window is dropped without any back-pressure
      - serious

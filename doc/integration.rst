@@ -140,13 +140,13 @@ Clocks
      - 25 MHz from the tester
 
 Inside the block, the ``core_clk`` tree runs on Metal4 and Metal5 above the leaf level and reaches
-14,595 register and SRAM clock pins. The port budgets of the block are taken against the mean
+14,849 register and SRAM clock pins, the 254 spare flip-flops among them. The port budgets of the block are taken against the mean
 clock arrival at its own registers, so the chip's tree must balance the neighbours' registers
 (segment receiver, serializer and AHB bridge) against the insertion delay below. The timing models
 carry the same insertion as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
 ``core_clk`` and ``fabric_clk`` pins, as a function of the input transition.
 
-.. list-table:: Insertion delay inside the block, from the clock pin (ns), run r15
+.. list-table:: Insertion delay inside the block, from the clock pin (ns), run r26
    :header-rows: 1
 
    * - clock and corner
@@ -156,32 +156,32 @@ carry the same insertion as the ``min_clock_tree_path`` and ``max_clock_tree_pat
      - earliest early to latest late
      - mean late arrival
    * - ``core_clk``, slow, max RC
-     - 2.523
-     - 1.942
-     - 0.332
-     - 0.581
-     - 2.326
+     - 2.350
+     - 1.788
+     - 0.304
+     - 0.563
+     - 2.167
    * - ``core_clk``, fast, min RC
-     - 1.143
-     - 0.786
+     - 1.107
+     - 0.738
      - 0.247
-     - 0.357
-     - 0.984
+     - 0.369
+     - 0.965
    * - ``fabric_clk``, slow, max RC
-     - 0.780
-     - 0.661
-     - 0.021
-     - 0.120
-     - 0.770
+     - 0.733
+     - 0.628
+     - 0.015
+     - 0.104
+     - 0.725
    * - ``fabric_clk``, fast, min RC
-     - 0.333
-     - 0.270
-     - 0.016
-     - 0.063
-     - 0.325
+     - 0.310
+     - 0.254
+     - 0.013
+     - 0.056
+     - 0.302
 
-The rows are those of ``make clock-arrivals`` on the final layout (run r15), each corner with its
-own SPEF, over all 14,595 register and SRAM clock pins of ``core_clk`` and the 219 register clock
+The rows are those of ``make clock-arrivals`` on the final layout (run r26), each corner with its
+own SPEF, over all 14,849 register and SRAM clock pins of ``core_clk`` and the 219 register clock
 pins of ``fabric_clk`` ("earliest" is the earliest early arrival, with the 5% early derate); its
 ``core_clk`` figures equal those of ``make clock-report``, which judges ``core_clk`` alone. The port budgets refer to a register whose arrival is nearest the mean (the
 constraints' ``at_mean_arrival``), which is why the chip's tree must balance the neighbours'
@@ -220,8 +220,8 @@ tester must hold it steady around the shift edges.
 
 Inside the block the released core reset reaches its 2,548 registers through a buffer tree of
 four levels with buffers added against crosstalk (plan, "Core reset distribution"). On the final
-layout (run r15) it arrives at most 6.669 ns after the ``core_clk`` edge at the slow corner with
-max RC (2.802 ns at fast), with +2.884 ns of recovery and +0.444 ns of removal margin at the worst
+layout (run r26) it arrives at most 5.922 ns after the ``core_clk`` edge at the slow corner with
+max RC (2.491 ns at fast), with +3.511 ns of recovery and +0.457 ns of removal margin at the worst
 corners. In test mode the same tree carries ``core_rst_n`` from its pin.
 
 Test
@@ -231,7 +231,7 @@ Every flip-flop of the logic is a scan flop, and the chains are stitched by loca
 placement. The spare flip-flops (see "Spare cells and metal-only changes") are on no chain. Chain
 ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
 
-.. list-table:: Scan chains (run r15)
+.. list-table:: Scan chains (run r26)
    :header-rows: 1
 
    * - chains
@@ -249,7 +249,8 @@ placement. The spare flip-flops (see "Spare cells and metal-only changes") are o
 
 That is 14,800 flops, so one load takes 973 shift cycles (38.9 us at 25 MHz). The shift order of
 every chain is written by the placement stage to ``scan_chains.txt`` in its build folder, and the
-scan shift simulation checks the routed netlist against it (run s09, all 16 chains in order).
+scan shift simulation checks the routed netlist against it (run s11, all 16 chains and 14,800
+flops in order).
 
 In the shift mode ``scan_en`` and ``test_mode`` are both held high and both clocks run at 25 MHz.
 ``scan_en`` or ``test_mode`` forces every clock gate open, and ``test_mode`` also hands
@@ -276,7 +277,7 @@ improve on:
 - each strap joins every TopMetal1 pin of its own net that it crosses, through a TopVia2 array that
   is taken as ideal, and the straps themselves are taken as ideal supplies.
 
-That gives 307 VDD and 310 VSS feed points. With them the static drop is 0.140% (1.68 mV) on VDD and 0.154% (1.85 mV) on VSS in run s08,
+That gives 307 VDD and 310 VSS feed points. With them the static drop is 0.126% (1.51 mV) on VDD and 0.152% (1.83 mV) on VSS in run s10,
 on the workload's power, against the specification's limit of 3%. The chip's own drop down to the feed points adds to this, so the 3% is shared between the
 chip grid and the block.
 
@@ -294,7 +295,7 @@ holds each metal segment and via array of both supplies to the kit's DC current-
 (SG13G2 Process Specification, Rev. 1.2, section 2.15, "Maximum Current Densities"), and fails on
 any excess. Those limits are given for 105 C and carry no figure for 125 C, so they are applied
 unchanged at the block's 125 C corner, where the true limits are lower. On the final layout the
-most loaded piece carries 0.141 of its limit (run s08). A sparser chip grid concentrates the
+most loaded piece carries 0.141 of its limit (run s10). A sparser chip grid concentrates the
 current in fewer straps, so the check is repeated after the IR check above::
 
    make current-density SIGNOFF_OUT=build/signoff/NAME
@@ -323,7 +324,7 @@ ways into pins), that every cell that needs padding has a free site on each side
 shape lies on a reserved Metal5 track, and that the block has no TopMetal2 or TopVia2 shape. It
 prints one PASS or FAIL line per rule. ``make clock-report`` gives the ``core_clk`` insertion delay
 and skew against 3.0 ns and 0.6 ns, and the slew on every clock tree pin against 0.5 ns, at the
-slow, typical and fast corners in both modes. Both passed on the final layout (run r15), and
+slow, typical and fast corners in both modes. Both passed on the final layout (run r26), and
 ``make handoff-cases`` shows that each rule fails on a copy of the block with that fault planted.
 
 Spare cells and metal-only changes
@@ -412,8 +413,9 @@ Left to the chip
 - Metal fill and the density rules. The block carries no fill shapes on any layer and its
   density was not checked, so the chip's fill and density run must cover the block's area.
 - Nothing of the kit's extra DRC rules: the block's sign-off runs the main rules (0 markers in
-  run s08), and the kit's full deck, extra rules included (862 rules), was run on the final
-  layout with 0 markers (run d02; d01 on release 1.0's). Density was not checked in either run.
+  run s10), and the kit's full deck, extra rules included (862 rules), was run on the final
+  layout with 0 markers (run d03; d02 and d01 on the layouts of releases 1.1 and 1.0). Density
+  was not checked in any of them.
 - The chip's TopMetal2 straps over the block, which must keep the kit's TopMetal2 spacing for wide
   lines (5 um between lines over 5 um wide that run side by side for over 50 um).
 - The inside of the SRAMs, which DRC and LVS of the block treat as the kit's black boxes.
