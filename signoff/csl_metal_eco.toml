@@ -12,12 +12,14 @@ gds = "build/metal_eco/final/csl.gds"
 # The change connects spare cells and nets on the signal layers alone: the base layers (every
 # cell, fill included, in its place), the pins, their order, the outline and the clock tree stay as
 # released. A change that uses a spare flip-flop on another clock net lists clock_tree under
-# except, with its reason.
+# except, with its reason. The check holds the layers that it names unchanged (with Metal1 to
+# Metal5 and their vias named, it failed on exactly the changed wires, run t02), so it names the
+# wiring layers that such a change must not touch; Metal1 to Metal5 and Via1 to Via4 are left free.
 [frozen]
 start = "build/flow/eco/eco.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-reason = "a metal-only change on the released base layers: spare cells connected, nets rerouted on Metal1 to Metal5"
+layers = ["Cont", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only change on the released base layers: spare cells connected, nets rerouted on Metal1 to Metal5 and Via1 to Via4 only"
 
 # As for the release: the kit's extra DRC rules are left out on a block of this size.
 [decks]
