@@ -385,8 +385,10 @@ writes ``build/metal_eco/eco/eco.def`` (and ``.odb``), the extraction with timin
 ``build/metal_eco/final/csl.gds`` and ``build/metal_eco/netlist/csl.v``.
 ``signoff run signoff/csl_metal_eco.toml`` then judges the changed layout with every check of the
 block and the frozen check against the released database: base layers (every cell and fill cell
-in its place), placement, ports, pins, pin order, outline and clock tree kept, shapes changed only
-on Metal1 to Metal5 and Via1 to Via4. A change that uses a spare flip-flop on another clock, or
+in its place), placement, ports, pins, pin order, outline and clock tree kept, and no shape changed
+on the wiring layers it names (Cont, TopVia1, TopMetal1, TopVia2, TopMetal2), so that only Metal1
+to Metal5 and Via1 to Via4 may change. ``make metal-eco-layers`` compares the two GDS files layer
+by layer as well. A change that uses a spare flip-flop on another clock, or
 that changes a clock net, lists clock_tree under ``except`` there, with its reason.
 
 Masks changed: Metal1 to Metal5 and Via1 to Via4. Contacts (Cont), the front-end layers,
@@ -405,7 +407,12 @@ violations. Against the released GDS only Metal1 to Metal5 and Via1 to Via4 diff
 (``make metal-eco-layers``). Hold at the buffered scan input went from +0.086 to +0.172 ns at the
 fast corner; the paths through the cloned gate lost setup, the clone being a single-drive NOR2
 30 um away (worst through its inputs +0.359 to +0.265 ns), and the block's worst setup and hold
-stayed at +0.150 and +0.066 ns. Its sign-off by ``signoff/csl_metal_eco.toml`` is run t02.
+stayed at +0.150 and +0.066 ns. ``signoff run signoff/csl_metal_eco.toml --record`` on it said
+SIGNOFF PASS, 30 checks (run t03): the frozen check found 0 cells added, removed, resized or
+moved, 8 nets rerouted, and no change on the base layers, pins, outline, clock tree or the named
+wiring layers; the equivalence with the synthesized netlist and with the RTL passed. Its figures
+are the rows ``csl_metal_eco`` of ``runs/signoff.csv``. The trial's change list and configuration
+stay committed, so the next change starts from a proven stage (record of runs t01 to t03).
 
 Left to the chip
 ================

@@ -394,6 +394,37 @@ Full DRC deck, the kit's extra rules included (``signoff/csl_full_drc.toml``, ``
      - 862 rules, 0 markers, 84 minutes at three jobs
      - `s10 and s11 <s10_signoff.rst>`_
 
+Metal-only change trial on release 1.2's layout (scratch build, not a release):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - what ran
+     - result
+     - record
+   * - t01
+     - 8157ce0 (layout r26)
+     - ``make metal-eco`` with ``flow/metal_eco_trial.changes``: a NOR2 cloned onto a spare, a spare
+       buffer on a scan link
+     - 8 nets routed again, 0 cells added, removed, resized or moved, 0 router violations, 1.5
+       minutes; only Metal1 to Metal5 and Via1 to Via4 differ in the GDS; hold at the link
+       +0.086 -> +0.172 ns
+     - `t01 to t03 <t01_metal_eco.rst>`_
+   * - t02
+     - 1102c93
+     - ``signoff run signoff/csl_metal_eco.toml``
+     - SIGNOFF FAIL on record alone (no row for the configuration yet); frozen 12 of 12, 0 cells
+       added, removed, resized or moved, 8 nets rerouted; 30 checks passed
+     - `t01 to t03 <t01_metal_eco.rst>`_
+   * - t03
+     - 1102c93
+     - ``signoff run signoff/csl_metal_eco.toml --record``
+     - SIGNOFF PASS, 30 checks (record not applicable; wrote the configuration's rows of
+       ``runs/signoff.csv``); frozen 12 of 12, 0 cells changed, 8 nets rerouted
+     - `t01 to t03 <t01_metal_eco.rst>`_
+
 Function checks by the sign-off command:
 
 .. list-table::
