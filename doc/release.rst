@@ -7,7 +7,9 @@ Release 1.2
 
 Release 1.2 of ``csl`` is release 1.1's block with spare cells in its base layers, closed again
 and signed off, and with a stage that makes a later fix a metal-only change. It is commit df361bb
-on main; commits after it on main only add records and documents.
+on main; commits after it on main add records and documents, and correct the layers named by the
+metal-only sign-off configuration (commit 1102c93), which the release's own sign-off does not
+read.
 
 What changed and why
 --------------------
