@@ -57,6 +57,23 @@ While ``trk_valid`` is high and ``trk_ready`` low, ``trk_data`` holds and ``trk_
 marker word (segment count 0), and windows follow in window order. A window's tracks can start
 before the next window's segments have ended, since the drain runs while the other table fills.
 
+.. table:: Marker word
+
+   ========= =====================================================================
+   bits      field
+   ========= =====================================================================
+   [63:56]   window number
+   [55:46]   tracks sent in the window
+   [45:44]   drop reason: 0 none, 1 busy (no free table), 2 resync; never 3
+   [43]      table full (release 1.3 on): 1 when the window's table reached 512
+             candidates, so later segments of the window that needed a new
+             candidate were dropped; always 0 for a window dropped whole
+   [42:0]    zero
+   ========= =====================================================================
+
+A receiver should mark the tracks of a window with bit 43 set as possibly incomplete. Releases up to
+1.2 send bit 43 as 0, and software tells the revisions apart by the ID register.
+
 The first window after a core reset is always reported as dropped with reason resync, because the
 block cannot know whether it saw the window's start.
 
@@ -71,7 +88,8 @@ writes.
    ======= ================ ======= ============ ==============================================
    offset  name             access  reset        fields
    ======= ================ ======= ============ ==============================================
-   0x000   ID               RO      0x43534C31
+   0x000   ID               RO      0x43534C32   [31:8] "CSL" in ASCII, [7:0] revision: 0x32 from release
+                                                 1.3 (table-full flag in the marker word), 0x31 before
    0x004   WEIGHT_LO        RW      0x11111111   weight of superlayer k in bits [4k+3:4k], k = 0 to 7
    0x008   WEIGHT_HI        RW      0x00000001   [3:0] weight of superlayer 8
    0x00C   MIN_COUNT        RW      0x00000002   [8:0] minimum segment count of a track

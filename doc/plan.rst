@@ -347,10 +347,26 @@ track comes one marker word, whose count field is 0:
    [63:56]   window number
    [55:46]   tracks sent in the window
    [45:44]   drop reason: 0 none, 1 busy (no free table), 2 resync
-   [43:0]    zero
+   [43]      table full: the window's table reached 512 candidates
+   [42:0]    zero
    ========= =========================================================
 
 A dropped window sends only its marker, so the receiver sees every window.
+
+Bit 43 came in with release 1.3. A segment that is dropped for a full table is only counted
+(TABLE_FULL), so before 1.3 the receiver could not tell which window had lost segments. With the
+flag it can mark that window's tracks as possibly incomplete. The flag is 1 when the window's table
+reached 512 candidates, so that any later segment of the window that needed a new candidate was
+dropped. A window that reaches exactly 512 and then drops nothing is flagged too, because the block
+only knows that the table was full. A window dropped whole always has the flag at 0, and every
+other field keeps its place and meaning. The unused drop-reason code 3 was not an option for this,
+since the drain and any receiver read a non-zero reason as a window dropped whole. Releases up to
+1.2 send bit 43 as 0 and read 0x43534C31 from ID; release 1.3 reads 0x43534C32.
+
+The flag needs no new state in the drain. A bound window's record carries its candidate count,
+which is at most 512, and a dropped window's record carries 0, so bit 9 of the count at the head
+of the drain's queue is the flag. It goes with the marker record into the track stream's
+four-entry marker queue, one flag bit per entry, and is put into bit 43 when the marker is sent.
 
 Limits and overload
 ===================
