@@ -161,6 +161,7 @@ SYNTH_NETLIST ?= $(FLOW)/synth/csl.v
 SYNTH_STAGES ?= $(FLOW)/synth/stages
 SCAN_CHAINS ?= $(FLOW)/place/scan_chains.txt
 XPROP_RTL ?= $(abspath $(RTL_FILES))
+XPROP_TB ?= tests/xprop_tb.sv
 CELL_MODELS := $(addprefix $(KIT)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v) \
 	$(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v)
 .PHONY: equiv equiv-synth equiv-layout scan-shift xprop equiv-case scan-shift-case xprop-case
@@ -188,7 +189,7 @@ scan-shift: $(CHECKS)/netlist/csl.v
 # No unknown control output after both resets, on the RTL
 xprop:
 	mkdir -p $(CHECKS)/xprop
-	printf '%s\n' $(addprefix -D,$(RTL_DEFINES)) $(CELL_MODELS) $(XPROP_RTL) $(abspath tests/xprop_tb.sv) > $(CHECKS)/xprop/files.f
+	printf '%s\n' $(addprefix -D,$(RTL_DEFINES)) $(CELL_MODELS) $(XPROP_RTL) $(abspath $(XPROP_TB)) > $(CHECKS)/xprop/files.f
 	$(call simulate,$(CHECKS)/xprop/files.f,xprop_tb,$(CHECKS)/xprop/xprop.log,XPROP PASS)
 
 # Each check must fail on its broken input
@@ -396,7 +397,8 @@ $(VIEWS)/csl.v: $(FINAL)/eco.def flow/write_netlist.tcl
 	$(call layout,$(VIEWS)/netlist,flow/write_netlist.tcl,DATABASE=$(abspath $(FINAL)/eco.odb) NETLIST_NAME=csl.v)
 	cp $(VIEWS)/netlist/csl.v $@
 
-$(VIEWS)/csl.gds: $(FLOW)/final/csl.gds
+VIEWS_GDS ?= $(FLOW)/final/csl.gds
+$(VIEWS)/csl.gds: $(VIEWS_GDS)
 	mkdir -p $(VIEWS) && cp $< $@
 
 $(VIEWS)/csl_%.spef: $(FINAL)/eco.def
@@ -476,3 +478,75 @@ clock-arrivals: $(FINAL)/eco.def $(VIEWS)/csl_slow.spef $(VIEWS)/csl_fast.spef
 	    SPEF=$(abspath $(VIEWS))/csl_$$corner.spef) || exit 1; \
 	  cat $(HANDOFF)/clock_arrivals_$$corner.rpt; \
 	done
+
+# Release 1.3: the table-full flag and the ID revision as a metal-only change on release 1.2's base
+# layers (doc/release.rst, "Release 1.3"). The frozen RTL, model and bench stay as they are; the
+# change is the patches in eco/, applied to a copy in $(ECO_SOURCE) with its own design.json. The
+# copy is synthesized as the change's reference netlist, and eco/table_full.changes is applied to
+# release 1.2's routed database by the metal-only stage.
+.PHONY: eco-source eco-synth
+ECO ?= build/eco
+ECO_SOURCE := $(ECO)/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_MAKE = $(MAKE) --no-print-directory DESIGN=$(ECO_SOURCE)/design.json FLOW=$(ECO)/flow CHECKS=$(ECO)/checks
+eco-source:
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r rtl model tb tests design.json $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SOURCE) -p1 -s --fuzz=0 --no-backup-if-mismatch < $$patch || { echo "eco-source: $$patch does not apply"; exit 1; }; \
+	  echo "eco-source: applied $$patch"; \
+	done
+	sed -i -e 's#"\(rtl\|model\|tb\)/#"$(ECO_SOURCE)/\1/#g' $(ECO_SOURCE)/design.json
+
+# Reference netlist of the change: the copy through the block's synthesis script
+eco-synth: eco-source
+	$(ECO_MAKE) synth
+
+# The change list and the scan chains after it, generated from release 1.2's routed layout and
+# committed; the layout of release 1.3 is that change on release 1.2's routed database
+.PHONY: eco-changes eco-layout eco-layers eco-views
+TABLE_FULL_CHANGES := eco/table_full.changes
+TABLE_FULL_SCAN_CHAINS := eco/table_full_scan_chains.txt
+ECO_LAYOUT := $(ECO)/layout
+eco-changes: $(FINAL)/eco.def
+	$(PYTHON) scripts/table_full_changes.py $(FINAL)/eco.def flow/spare_clusters.tsv $(SCAN_CHAINS) \
+	    $(TABLE_FULL_CHANGES) $(TABLE_FULL_SCAN_CHAINS) --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+eco-layout:
+	$(MAKE) --no-print-directory metal-eco METAL_ECO=$(ECO_LAYOUT) METAL_ECO_CHANGES=$(TABLE_FULL_CHANGES)
+eco-layers:
+	$(MAKE) --no-print-directory metal-eco-layers METAL_ECO=$(ECO_LAYOUT)
+
+# Equivalence with the patched RTL: the reference netlist, then the changed layout's netlist
+.PHONY: equiv-netlist eco-equiv eco-scan-shift eco-xprop eco-handoff-report eco-clock-report
+EQUIV_NETLIST ?= $(CHECKS)/netlist/csl.v
+equiv-netlist:
+	$(call equivalence,$(CHECKS)/equiv/netlist,$(EQUIV_NETLIST),$(SYNTH_STAGES))
+eco-equiv:
+	$(ECO_MAKE) equiv-synth
+	$(ECO_MAKE) equiv-netlist EQUIV_NETLIST=$(ECO_LAYOUT)/netlist/csl.v
+
+# Own checks on the changed layout: shift through the chains with the flag registers threaded in,
+# four-state reset on the patched RTL, hand-off and clock reports. The released layout is taken as
+# it stands (-o), so that no setting of this call can redo its stages.
+ECO_CHECK_MAKE = $(MAKE) --no-print-directory -o $(FINAL)/eco.def
+eco-scan-shift:
+	$(ECO_CHECK_MAKE) scan-shift CHECKS=$(ECO)/checks SCAN_CHAINS=$(TABLE_FULL_SCAN_CHAINS) NETLIST_DATABASE=$(ECO_LAYOUT)/eco/eco.odb
+eco-xprop:
+	$(ECO_MAKE) xprop XPROP_TB=$(ECO_SOURCE)/tests/xprop_tb.sv
+eco-handoff-report:
+	$(ECO_CHECK_MAKE) handoff-report HANDOFF=$(ECO)/handoff HANDOFF_DATABASE=$(ECO_LAYOUT)/eco/eco.odb
+eco-clock-report:
+	$(ECO_CHECK_MAKE) clock-report CLOCK_REPORT=$(ECO)/handoff CLOCK_DATABASE=$(ECO_LAYOUT)/eco/eco.odb CLOCK_SPEF_DIR=$(ECO)/views
+
+# The stage's antenna check must report a changed net whose wire is replaced by a long stub from
+# its gate
+.PHONY: eco-antenna-case
+eco-antenna-case:
+	$(call layout,$(ECO)/cases/antenna_stub,tests/cases/antenna_stub.tcl,DATABASE=$(abspath $(ECO_LAYOUT))/eco/eco.odb NET=eco_flag_high)
+	@echo "case antenna_stub: caught, $$(grep -h '^antenna case' $(ECO)/cases/antenna_stub/antenna_stub.log), \
+	    $$(grep -m1 'VIOLATED' $(ECO)/cases/antenna_stub/antenna.rpt | tr -s ' ')"
+
+# Hand-off views of release 1.3, from the changed database, its extraction and GDS
+eco-views:
+	$(MAKE) --no-print-directory -o $(ECO_LAYOUT)/eco/eco.def views FINAL=$(ECO_LAYOUT)/eco VIEWS=$(ECO)/views \
+	    VIEWS_GDS=$(ECO_LAYOUT)/final/csl.gds

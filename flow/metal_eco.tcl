@@ -3,8 +3,9 @@
 #
 # Reads the released database (DATABASE) and a change list (CHANGES), connects spare cells and
 # reconnects nets as the list says, routes again only the nets whose pins changed, on the signal
-# layers, and writes the new database and DEF. No cell is added, removed, resized or moved, fill
-# included: the base layers stay as released, and only metal and via shapes change.
+# layers, checks their antennas, and writes the new database and DEF. No cell is added, removed,
+# resized or moved, fill included: the base layers stay as released, and only metal and via shapes
+# change.
 #
 # Change list, one command a line, '#' to the end of a line is a comment:
 #   net NAME                a new net
@@ -231,6 +232,11 @@ dict for {name state} $before {
   }
 }
 
+# Antennas on the changed nets: a metal-only change can't add a diode, so the change list must
+# cure a violation itself (a spare buffer along the net, or another layer), and the stage stops
+source [file dirname [info script]]/changed_antennas.tcl
+set antenna_nets [changed_antennas [dict keys $touched] $out/antenna.rpt]
+
 write_db $out/eco.odb
 write_def $out/eco.def
 
@@ -251,7 +257,7 @@ foreach net [dict values $touched] {
   }
 }
 set handle [open $out/changes.rpt w]
-puts $handle "metal eco: [llength $commands] commands, [dict size $touched] nets routed again, 0 cells added, removed, resized or moved, $violations router violations, [llength $unrouted] changed nets without wires"
+puts $handle "metal eco: [llength $commands] commands, [dict size $touched] nets routed again, 0 cells added, removed, resized or moved, $violations router violations, [llength $unrouted] changed nets without wires, [llength $antenna_nets] changed nets with antenna violations"
 puts $handle "database [file tail $::env(DATABASE)], change list [file tail $::env(CHANGES)]"
 foreach line $log {
   puts $handle $line
@@ -261,7 +267,7 @@ foreach name [lsort [dict keys $touched]] {
   puts $handle "  $name  [net_pins [dict get $touched $name]]"
 }
 close $handle
-puts "metal eco: [dict size $touched] nets routed again, $violations router violations"
-if {$violations > 0 || [llength $unrouted] > 0} {
-  error "metal eco: $violations router violations, changed nets without wires: $unrouted"
+puts "metal eco: [dict size $touched] nets routed again, $violations router violations, [llength $antenna_nets] antenna violations"
+if {$violations > 0 || [llength $unrouted] > 0 || [llength $antenna_nets] > 0} {
+  error "metal eco: $violations router violations, changed nets without wires: $unrouted, changed nets with antenna violations: $antenna_nets"
 }
