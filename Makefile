@@ -498,8 +498,10 @@ eco-source:
 	done
 	sed -i -e 's#"\(rtl\|model\|tb\)/#"$(ECO_SOURCE)/\1/#g' $(ECO_SOURCE)/design.json
 
-# Reference netlist of the change: the copy through the block's synthesis script
-eco-synth: eco-source
+# Reference netlist of the change: the copy through the block's synthesis script. The copy is
+# made by eco-source alone, since a sign-off run may be reading it.
+eco-synth:
+	@test -f $(ECO_SOURCE)/design.json || { echo "eco-synth: no patched copy in $(ECO_SOURCE); make eco-source first"; exit 1; }
 	$(ECO_MAKE) synth
 
 # The change list and the scan chains after it, generated from release 1.2's routed layout and

@@ -16,6 +16,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import picture_units as units  # noqa: E402  (DEF reader)
 
 MAX_FANOUT = 8
+FAR_UM = 150
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "L_HI", "L_LO", "GCLK"}
 BUFFERS = {"sg13g2_buf_1", "sg13g2_buf_2", "sg13g2_buf_4", "sg13g2_buf_8", "sg13g2_buf_16"}
 INVERTERS = {"sg13g2_inv_1", "sg13g2_inv_2", "sg13g2_inv_4", "sg13g2_inv_8", "sg13g2_inv_16"}
@@ -100,12 +101,12 @@ class Layout:
         return found
 
     def clock_source(self, net):
-        """The port at the root of a clock net, through buffers and inverters only, or None where a
-        clock gate or other cell stands in between."""
+        """The port at the root of a clock net through buffers and inverters only, else the first
+        other cell on the way (a clock gate)."""
         while net in self.driver:
             cell = self.driver_cell(net)
             if self.master(cell) not in BUFFERS | INVERTERS:
-                return None
+                return cell
             net = self.net(cell, "A")
         return net
 
@@ -344,11 +345,14 @@ def main():
     # Spare flip-flops on the ungated core clock, nearest to the marker queue first. The marker
     # queue's own flops are on it, and the spares on the engines' gated clocks would miss writes.
     free_flops = []
+    candidates = []
     for cluster, place in spares.clusters.items():
         for index in range(2):
             flop = f"spare_{cluster}_dff_{index}"
             clock = layout.net(flop, "CLK")
-            if layout.clock_source(clock) == "core_clk":
+            source = layout.clock_source(clock)
+            candidates.append((distance(place, queue_place), flop, clock, source))
+            if source == "core_clk":
                 free_flops.append((distance(place, queue_place), cluster, flop, clock))
     free_flops.sort()
     if len(free_flops) < 4:
@@ -368,7 +372,11 @@ def main():
         f"  source word bit 43 {source_43}, into {output_gate} and {skid_gate}\n"
         f"  spare flip-flops on the ungated core clock, nearest first: "
         + ", ".join(f"{flop} ({clock}, {round(d)} um)" for d, _, flop, clock in flops)
-        + f"\n  the marker queue's own flops are on {queue_clock}")
+        + f"\n  the marker queue's own flops are on {queue_clock}, which core_clk drives through buffers alone\n"
+        "Spare flip-flops within 400 um of the marker queue, by distance: clock net, its source\n"
+        + "\n".join(f"  {flop:20} {round(d):4} um  {clock:28} "
+                    + ("core_clk, ungated" if source == "core_clk" else f"gated by {source}")
+                    for d, flop, clock, source in sorted(candidates) if d <= 400))
 
     # Full flag toward the queue
     buffer = spares.take("buf2", drain_place)
@@ -444,14 +452,33 @@ def main():
     join_inverter = spares.take("inv", source_place)
     select = [layout.tap(selects[entry], False,
                          layout.place(low_nand if entry < 2 else high_nand)) for entry in range(4)]
+
     changes.comment(
         "3. Bit 43 of the source word: the head entry's flag while its marker is due, else the track's\n"
         "   bit 43 (which is 0 while a marker is due). Entries 0 and 1 are selected in "
         f"{first_cluster}, entries 2 and 3 in {second_cluster}:\n"
         f"   low = ~(f0 s0 + f1 s1) by {low_nand}, {low_inverter}, {low_aoi}\n"
         f"   high = ~(f2 s2 + f3 s3) by {high_nand}, {high_inverter}, {high_aoi}\n"
-        f"   flag = ~(low high) by {join_nand}; bit 43 = ~~(old + flag) by {join_nor} and {join_inverter}\n"
+        f"   flag = ~(low high) by {join_nand}; bit 43 = old + flag by {join_nor} and {join_inverter}\n"
         f"   selects s0 to s3 taken from {', '.join(select)}")
+    # A select that goes far is buffered near its driver, since the gates that drive the selects
+    # are small and their other loads are beside them
+    select_buffers = []
+    for entry in range(4):
+        source = layout.place(layout.driver_cell(select[entry]))
+        target = layout.place(low_nand if entry < 2 else high_nand)
+        if distance(source, target) > FAR_UM:
+            kind = "buf2" if "buf2" not in " ".join(select_buffers) else "buf8"
+            buffer = spares.take(kind, source)
+            select_buffers.append(buffer)
+            changes.comment(
+                f"3.{len(select_buffers)} Select s{entry} ({select[entry]}) goes {round(distance(source, target))} um, so {buffer}\n"
+                f"   drives it from {round(distance(source, layout.place(buffer)))} um beside its driver")
+            changes.net(f"eco_select_{entry}")
+            changes.connect(buffer, "A", select[entry])
+            changes.connect(buffer, "X", f"eco_select_{entry}")
+            select[entry] = f"eco_select_{entry}"
+    changes.comment(f"3.{len(select_buffers) + 1} The select gates and the join into bit 43")
     for label, nand, inverter, aoi, first, second in (
             ("low", low_nand, low_inverter, low_aoi, 0, 1), ("high", high_nand, high_inverter, high_aoi, 2, 3)):
         changes.net(f"eco_flag_{label}_nand")

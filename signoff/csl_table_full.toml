@@ -5,10 +5,15 @@
 include = ["signoff/csl.limits.toml", "signoff/csl_checks.toml"]
 design = "build/eco/source/design.json"
 
+# The changed layout's folder; -D layout=build/flow judges release 1.2's layout against the change
+# (its bench and gate-level runs must then fail)
+[vars]
+layout = "build/eco/layout"
+
 [files]
 synth = "build/eco/flow/synth/csl.v"
-def = "build/eco/layout/eco/eco.def"
-gds = "build/eco/layout/final/csl.gds"
+def = "$layout/eco/eco.def"
+gds = "$layout/final/csl.gds"
 
 # Every cell of release 1.2, fill included, in its place, with the pins, their order, the outline and
 # the clock tree as released; only Metal1 to Metal5 and Via1 to Via4 may change.
