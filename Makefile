@@ -548,7 +548,9 @@ eco-antenna-case:
 	@echo "case antenna_stub: caught, $$(grep -h '^antenna case' $(ECO)/cases/antenna_stub/antenna_stub.log), \
 	    $$(grep -m1 'VIOLATED' $(ECO)/cases/antenna_stub/antenna.rpt | tr -s ' ')"
 
-# Hand-off views of release 1.3, from the changed database, its extraction and GDS
+# Hand-off views of release 1.3, from the changed database, its extraction and GDS. The released
+# stages that the ECO stage's rule names are held old (-o), so that the changed layout is never
+# remade from here, while the views still follow its date.
 eco-views:
-	$(MAKE) --no-print-directory -o $(ECO_LAYOUT)/eco/eco.def views FINAL=$(ECO_LAYOUT)/eco VIEWS=$(ECO)/views \
-	    VIEWS_GDS=$(ECO_LAYOUT)/final/csl.gds
+	$(MAKE) --no-print-directory -o $(FLOW)/eco.stamp -o $(FLOW)/route/route.def views FINAL=$(ECO_LAYOUT)/eco \
+	    VIEWS=$(ECO)/views VIEWS_GDS=$(ECO_LAYOUT)/final/csl.gds
