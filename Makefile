@@ -420,17 +420,34 @@ $(VIEWS)/csl_%.sdc: $(FINAL)/eco.def $(VIEWS)/csl_slow.spef flow/views.tcl $(SDC
 # Whole sign-off: rebuild to GDS and the hand-off views (which the sign-off holds to the committed
 # ones), the sign-off command on every check with the release bars (its figures held to
 # runs/signoff.csv, which a run with --record writes), then the project's own scripts and their
-# broken cases. Fails where any of them fails; only a SIGNOFF PASS passes.
-.PHONY: signoff
+# broken cases; then the same for release 1.3, the change made again on the rebuilt layout. Fails
+# where any of them fails; only a SIGNOFF PASS of both configurations passes.
+.PHONY: signoff signoff-base signoff-change
 SIGNOFF_OUT ?= build/signoff/csl
+SIGNOFF_CHANGE_OUT ?= build/signoff/csl_table_full
 SIGNOFF_JOBS ?= 8
 signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-change || status=1; \
+	exit $$status
+signoff-base:
 	$(MAKE) all route eco gds views
 	@mkdir -p $(dir $(SIGNOFF_OUT)); status=0; \
 	signoff run signoff/csl.toml --release --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -1 $(SIGNOFF_OUT).log; grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || status=1; \
 	for target in route-check handoff-report clock-report equiv scan-shift xprop handoff-cases \
 	    path-groups path-groups-case current-density current-density-case spare-reach spare-reach-case; do \
+	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
+	done; exit $$status
+signoff-change:
+	$(MAKE) eco-source
+	$(MAKE) eco-synth eco-layout eco-views
+	@mkdir -p $(dir $(SIGNOFF_CHANGE_OUT)); status=0; \
+	signoff run signoff/csl_table_full.toml --release --out $(SIGNOFF_CHANGE_OUT) -j $(SIGNOFF_JOBS) \
+	    > $(SIGNOFF_CHANGE_OUT).log 2>&1 || status=1; \
+	tail -1 $(SIGNOFF_CHANGE_OUT).log; grep -q '^SIGNOFF PASS' $(SIGNOFF_CHANGE_OUT).log || status=1; \
+	for target in eco-equiv eco-scan-shift eco-xprop eco-handoff-report eco-clock-report eco-layers eco-antenna-case; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
 	done; exit $$status
 

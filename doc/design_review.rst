@@ -120,3 +120,50 @@ The review also found sound: one-deep forwarding in both recurrences, the map ar
 of each quad in each bank, parity kept across the azimuth wrap because 128 is even), the 320-bit
 entry layout, the one-entry input skid, the SRAM read budget, the port budgets, the estimated
 clock insertion delay and the pin counts per edge.
+
+Release 1.3 change
+==================
+
+The table-full flag and the ID revision of release 1.3 are a functional change made on the metal
+and via layers alone (``doc/release.rst``, "Release 1.3"). Its own hazards were worked through
+case by case before the change list was fixed; rows T give them in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The drop-reason field's unused code 3 as the flag: the drain (which takes any non-zero reason as a window dropped whole and sends no tracks) and any receiver would drop a filled window's tracks
+     - serious
+     - The flag is bit 43, a field of its own; the reason keeps its codes and a window dropped whole always has the flag at 0
+     - bench run table_full (windows dropped busy and for resync, one of each that would have filled its table, flag 0) and every run (each marker's bits [42:9] zero and bit 43 against the model)
+   * - T2
+     - Under back-pressure two filled windows' records wait in the drain's queue and the track stream's four-entry marker queue; a flag held once for the block would give the second window's flag to the first
+     - serious
+     - The flag is taken from the head record of the drain's queue (its count bit 9) when the record is handed over, and kept as one bit in each marker queue entry, read with the entry
+     - bench run table_full (two filled windows with ``trk_ready`` low, then eight windows with flags 0, 0, 1, 1, 0, 0, 0, 1 queued behind the stopped stream), run backpressure
+   * - T3
+     - A core reset while a filled window's marker waits: the flag bits have no reset, so a stale 1 could appear in the resync window's marker or the next clean one
+     - moderate
+     - Each flag bit is written with its entry on every push, and the queue's pointers and count are reset, so no entry is read after a reset before it is written
+     - bench run table_full (reset with a filled window's marker held at the port, then the resync window, a clean window in the slot that last held a flag of 1, and a filled one), run resets
+   * - T4
+     - The spare flip-flops nearest the marker queue (clusters c072, c063, c073 and others within 370 um) are on the engines' gated clocks, so a flag register there would miss writes
+     - serious
+     - Only spares on the ungated core clock are used (c061 at 95 um, c050 at 379 um), with the entry's write enable put into their data path by a spare MUX2 or AOI22; no clock pin is moved
+     - sign-off run s12 (frozen clock_tree unchanged, equiv and rtl, gatesim of the changed netlist); clock report of run m02 (skew 0.563 ns)
+   * - T5
+     - Nets of the change run up to 380 um between clusters, and a metal-only change can't add a diode, so a long wire on a spare's input can break the antenna rule
+     - moderate
+     - The metal-only stage checks antennas on every net it routes and stops on a violation; the change list would cure one with a spare buffer along the net
+     - run m02 (0 violations on 66 changed nets), broken case antenna_stub, the sign-off's antenna check in run s12
+   * - T6
+     - Small gates of the marker logic driving the selects 355 um to cluster c050 gave 1.14 ns transitions against the 1.0 ns limit (found in run m01)
+     - moderate
+     - The two far selects are driven by spare buffers beside their drivers
+     - sign-off runs s12 and the partial run of m02 (electrical check)

@@ -228,8 +228,9 @@ Test
 ====
 
 Every flip-flop of the logic is a scan flop, and the chains are stitched by location after
-placement. The spare flip-flops (see "Spare cells and metal-only changes") are on no chain. Chain
-``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
+placement. The spare flip-flops (see "Spare cells and metal-only changes") are on no chain, except
+the four that release 1.3 uses, which its change threads in (below). Chain ``i`` runs from
+``scan_in[i]`` to ``scan_out[i]``.
 
 .. list-table:: Scan chains (run r26)
    :header-rows: 1
@@ -251,6 +252,39 @@ That is 14,800 flops, so one load takes 973 shift cycles (38.9 us at 25 MHz). Th
 every chain is written by the placement stage to ``scan_chains.txt`` in its build folder, and the
 scan shift simulation checks the routed netlist against it (run s11, all 16 chains and 14,800
 flops in order).
+
+Release 1.3 threads its four table-full flag flip-flops (spare flip-flops of clusters c061 and
+c050) into three chains, each ahead of the chain flop nearest to it, so three chains are longer
+and the test patterns of release 1.2 do not fit 1.3:
+
+.. list-table:: Scan chains of release 1.3 (``eco/table_full_scan_chains.txt``)
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+   * - 0 to 4, 8 to 13
+     - ``core_clk``
+     - 972
+   * - 5
+     - ``core_clk``
+     - 974 (``spare_c050_dff_1`` ahead of ``gen_engine[0].u_engine.solve_product[25]``,
+       ``spare_c050_dff_0`` ahead of ``solve_product[29]``)
+   * - 6
+     - ``core_clk``
+     - 973 (``spare_c061_dff_0`` ahead of ``u_trk_out.marker_head[1]``)
+   * - 7
+     - ``core_clk``
+     - 973 (``spare_c061_dff_1`` ahead of ``u_trk_out.markers[0][4]``)
+   * - 14
+     - ``core_clk``
+     - 973
+   * - 15
+     - ``fabric_clk``
+     - 219
+
+That is 14,804 flops, and the longest chain, 974 flops, takes 974 shift cycles (39.0 us at
+25 MHz). The scan shift simulation checks release 1.3's routed netlist against this order.
 
 In the shift mode ``scan_en`` and ``test_mode`` are both held high and both clocks run at 25 MHz.
 ``scan_en`` or ``test_mode`` forces every clock gate open, and ``test_mode`` also hands
@@ -413,6 +447,31 @@ moved, 8 nets rerouted, and no change on the base layers, pins, outline, clock t
 wiring layers; the equivalence with the synthesized netlist and with the RTL passed. Its figures
 are the rows ``csl_metal_eco`` of ``runs/signoff.csv``. The trial's change list and configuration
 stay committed, so the next change starts from a proven stage (record of runs t01 to t03).
+
+Release 1.3, the first change
+-----------------------------
+
+Release 1.3 is release 1.2's block with one functional change made this way, on spare cells and
+the signal layers alone (``doc/release.rst``, "Release 1.3"). What a neighbour sees:
+
+- Bit 43 of the marker word is the table-full flag: 1 when the window's table reached 512
+  candidates, so later segments of the window that needed a new candidate were dropped, and
+  always 0 for a window dropped whole. Every other field keeps its place and meaning (interface
+  document, "Track stream"). A receiver built for 1.2 that ignores bits [43:0] of a marker needs
+  no change.
+- The ID register reads 0x43534C32 in place of 0x43534C31, so software can tell the revisions
+  apart (interface document, "Registers").
+- Three scan chains are longer (chain 5 by two flops, chains 6 and 7 by one, see "Test"), so
+  release 1.2's test patterns must be regenerated for 1.3.
+- Pins, their order, the outline, the LEF abstract, the clock tree and every cell's place are
+  release 1.2's. The timing models and SDC files of 1.3 are in ``views/release_1.3/``; they differ
+  from 1.2's in the Liberty tables' last digits and in the register that each port budget refers
+  to, and ``make eco-views`` writes them with the GDS, netlist and SPEF files of 1.3.
+
+Masks: a chip that carries release 1.2 needs new masks for Metal1, Via1, Metal2, Via2, Metal3,
+Via3, Metal4, Via4 and Metal5 (GDS layers 8, 19, 10, 29, 30, 49, 50, 66 and 67, datatype 0) to
+take release 1.3. Activ, GatPoly, Cont, TopVia1, TopMetal1 and every other layer are release
+1.2's (``make eco-layers``, run m02).
 
 Left to the chip
 ================

@@ -2,6 +2,204 @@
 Moonbow-CSL releases
 ====================================
 
+Release 1.3
+===========
+
+Release 1.3 of ``csl`` is release 1.2's block with one functional change, made on the metal and
+via layers alone: bit 43 of the marker word flags a window whose table filled, and the ID register
+reads 0x43534C32. Every cell of release 1.2, fill included, stays where it was, and only Metal1
+to Metal5 and Via1 to Via4 differ. The README names the release commit.
+
+The change and its reason
+-------------------------
+
+A segment dropped for a full table was only counted (TABLE_FULL), so the receiver of the track
+stream could not tell which window had lost it, and could not mark that window's tracks as
+possibly incomplete. Bit 43 of a window's marker word is now 1 when the window's table reached 512
+candidates, and 0 otherwise and for a window dropped whole; every other field keeps its place and
+meaning (block specification, "Track stream"). The drop reason's unused code 3 would have been
+read as a window dropped whole by the drain and by any receiver, so the flag has a bit of its own.
+The ID register reads 0x43534C32 in place of 0x43534C31, so that software tells the two metal
+revisions apart (interface document, "Registers").
+
+How the change is kept
+----------------------
+
+The frozen design stays as it was released: ``rtl/``, ``model/``, ``tb/``, ``design.json`` and
+``signoff/csl.toml`` are release 1.2's, and ``make`` still rebuilds release 1.2's routed database.
+The change is four patches and a change list:
+
+- ``eco/table_full_rtl.patch``: the drain hands bit 9 of its head window's candidate count to the
+  track stream with the marker record (a bound window's count is at most 512, a dropped window's
+  0), the track stream keeps one flag bit with each of its four marker queue entries and puts the
+  head entry's bit into bit 43, and ID's low byte is 0x32. Four new registers, no other.
+- ``eco/table_full_bench.patch``: the model's marker word and ID, the bench's check of bit 43 on
+  every marker of every run, and a twelfth run, ``table_full``, with the directed cases.
+- ``eco/table_full_tests.patch``: the ID that the four-state reset simulation expects.
+- ``eco/table_full.changes``, generated from release 1.2's layout by
+  ``scripts/table_full_changes.py`` (``make eco-changes``), with ``eco/table_full_scan_chains.txt``.
+
+``make eco-source`` applies the patches to a copy in ``build/eco/source``, ``make eco-synth``
+synthesizes it with the block's script (the change's reference netlist), ``make eco-layout``
+applies the change list to release 1.2's routed database, and ``make eco-views`` writes the
+hand-off views of the changed layout. ``signoff/csl_table_full.toml`` signs it off: the patched
+copy's RTL, bench and model, the reference netlist, the changed layout, the frozen check against
+release 1.2's routed database (base layers, placement, ports, pins, pin order, outline and clock
+tree kept; Cont, TopVia1, TopMetal1, TopVia2 and TopMetal2 unchanged), goals of 0 cells added,
+removed, resized and moved, and faults planted on the changed RTL lines.
+
+Spare cells used
+----------------
+
+The four flag registers must be written with their queue entries, whose registers are on the
+ungated core clock. Of the spare flip-flops within 400 um of the marker queue only those of
+clusters c061 (95 um) and c050 (379 um) are on that clock; the nearer ones of c072, c063, c073,
+c071, c060, c062 and c074 are behind the engines' clock gates and would miss writes. The change
+takes those four, puts each entry's write enable into its data path with a spare MUX2 or AOI22,
+threads each into the scan chain of its nearest chain flop, and moves no clock, reset or scan
+enable pin onto another net. 28 spare cells in five clusters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - cells used
+     - what for
+   * - c046 (beside the drain)
+     - ``buf_2``
+     - the drain's full flag toward the marker queue
+   * - c061 (95 um from the marker queue)
+     - both flip-flops, ``mux2``, ``a22oi``, both ``inv``, both ``nand2``, ``a21oi``, ``buf_2``,
+       ``buf_8``
+     - flag registers 0 and 1 with their enables, the select of entries 0 and 1, the join, the
+       buffers of the selects of entries 2 and 3
+   * - c050 (379 um)
+     - both flip-flops, ``mux2``, ``a22oi``, both ``inv``, one ``nand2``, ``a21oi``
+     - flag registers 2 and 3 with their enables, the select of entries 2 and 3
+   * - c072 (113 um)
+     - ``nor2``, one ``inv``
+     - bit 43 of the track word: the track's bit or the head entry's flag
+   * - c000 (beside the AHB read data pins)
+     - ``nor2``, both ``nand2``, both ``inv``, ``a21oi``
+     - the ID word's decode and read data bits 0 and 1
+
+Left afterwards, block-wide: 247 ``inv``, 249 ``nand2``, 125 ``nor2``, 124 ``a21oi``, 125
+``a22oi``, 127 ``o21ai``, 125 ``mux2``, 127 ``xor2``, 127 ``xnor2``, 126 ``buf_8``, 125
+``buf_2`` and 250 flip-flops. Within 300 um of the marker queue (clusters c060 to c063, c071 to
+c074): 13 ``inv``, 14 ``nand2``, 7 each of ``nor2``, ``a21oi``, ``a22oi``, ``mux2``, ``buf_8`` and
+``buf_2``, 8 each of ``o21ai``, ``xor2`` and ``xnor2``, and 14 flip-flops, none of them on the
+ungated core clock. Within 300 um of the drain's head logic (c015, c016, c033 to c035, c045 to
+c048): 18 each of ``inv``, ``nand2`` and flip-flops, 9 of every other kind but ``buf_2``, of
+which 8 are left. Beside the AHB registers (c000): one each of
+``a22oi``, ``o21ai``, ``mux2``, ``xor2``, ``xnor2``, ``buf_8`` and ``buf_2``, and two
+flip-flops.
+
+Touched paths
+-------------
+
+Worst slack through each changed net's driver, on release 1.2's database and on 1.3's, each with
+its own extraction (run m02; the full table is in its record). No path missed, so no spare
+buffer was needed for timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - setup, slow, max RC: 1.2 / 1.3
+     - hold, fast, min RC: 1.2 / 1.3
+   * - track word bit 43 into the output and skid registers
+     - +2.282 / +1.767 ns
+     - +0.361 / +0.355 ns
+   * - the drain's head count bit 9, its own worst path
+     - +0.462 / +0.473 ns
+     - +0.514 / +0.507 ns
+   * - full flag into the flag registers, worst of four
+     - new / +1.399 ns
+     - new / +0.265 ns
+   * - write enables of marker entries 2 and 3
+     - +1.601 / +1.110, +1.795 / +1.465 ns
+     - +0.394 / +0.480, +0.415 / +0.516 ns
+   * - AHB read data bits 0 and 1
+     - +8.001 / +7.828, +7.830 / +7.655 ns
+     - +0.261 / +0.308, +0.241 / +0.298 ns
+   * - scan links around the flag registers, least
+     - not reported / +6.637 ns
+     - +0.178 / +0.131 ns
+
+Main figures
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 1.2 (s10, r26)
+     - 1.3 (s12, m02)
+   * - sign-off verdict
+     - SIGNOFF PASS, 30 checks; release run s11
+     - SIGNOFF PASS, 31 checks (frozen among them); release run s13
+   * - frozen check against 1.2's routed database
+     - not applicable
+     - 12 of 12: 0 cells added, removed, resized or moved; 71 nets rerouted
+   * - masks changed
+     - all (first release with spares)
+     - Metal1 to Metal5, Via1 to Via4
+   * - registers, scan chains
+     - 14,800; chains of 972, 973 and 219
+     - 14,804; chains 5, 6 and 7 of 974, 973 and 973
+   * - setup slack, slow, max RC
+     - +0.1545 ns
+     - +0.1551 ns (the same path, drain to engine 0)
+   * - hold slack, every corner and mode
+     - +0.0658 ns
+     - +0.0658 ns (the same scan link in C2)
+   * - core clock insertion and skew, slow, max RC (own clock report)
+     - 2.350 ns, 0.304 / 0.563 ns
+     - 2.350 ns, 0.304 / 0.563 ns
+   * - power on the workload, typical
+     - 158.7 mW
+     - 158.7 mW
+   * - static IR drop VDD / VSS, assumed chip grid
+     - 0.126% / 0.152%
+     - 0.126% / 0.152%
+   * - coverage of lines / branches, mutants all / control
+     - 99.6% / 99.5%, 28 of 30 / 18 of 20
+     - 99.6% / 99.5%, 28 of 30 / 18 of 20
+   * - bench runs, on the RTL and by gate-level simulation on both netlists
+     - 11
+     - 12 (``table_full`` added)
+   * - router violations, antennas, DRC (main rules), LVS
+     - 0, clean, 0 markers, clean
+     - 0, clean, 0 markers, clean
+
+What stays open in 1.3
+----------------------
+
+Everything listed as open for 1.2 stays open, since it belongs to the base layers, which a
+metal-only revision can't change: detailed routing of release 1.2 starts from global routes 38
+gcell edges over the adjusted capacity against 1.1's 24. Beside it:
+
+- No mutant of the sign-off's draw falls on the lines that the RTL patch changed, so the changed
+  lines are covered by the bench failing on release 1.2's RTL (run f05) and by five faults
+  planted on them, each failing the bench (``[[fault]]`` in ``signoff/csl_table_full.toml``).
+- The bench sees only the ports: in the directed cases of queued and waiting markers, which of
+  the drain's and the track stream's queues holds a record is inferred from the queue depths, and
+  only the word held at the port is checked.
+- The marker queue has no spare flip-flop on the ungated core clock left within 400 um, so a later
+  change that needs a core-clock register near the track stream would need a longer wire or a
+  clock pin moved.
+- Three scan chains are longer, so release 1.2's test patterns do not fit release 1.3.
+
+How to rebuild 1.3
+------------------
+
+From a clean checkout of the release commit, with the sign-off command, the tools of
+``tools/README.rst`` and the IHP SG13G2 PDK in ``$PDK_ROOT``: ``make signoff``. It rebuilds
+release 1.2 and signs it off with ``signoff/csl.toml``, then applies the patches and the change
+list to the rebuilt layout and signs off release 1.3 with ``signoff/csl_table_full.toml``, both
+with the release bars, and runs every own script of both.
+
 Release 1.2
 ===========
 

@@ -425,6 +425,59 @@ Metal-only change trial on release 1.2's layout (scratch build, not a release):
        ``runs/signoff.csv``); frozen 12 of 12, 0 cells changed, 8 nets rerouted
      - `t01 to t03 <t01_metal_eco.rst>`_
 
+Release 1.3, the table-full flag as a metal-only change on release 1.2's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - what ran
+     - result
+     - record
+   * - m01
+     - 1f518ce
+     - ``make eco-layout``, first change list; partial sign-off of the logic, layout and timing
+       checks
+     - 64 nets routed, 0 router and antenna violations; setup +0.151, hold +0.066 ns; electrical
+       failed: 12 pins at 1.144 ns slew against 1.0 (two selects driven 355 um by NOR2 gates)
+     - `m01 to s13 <m01_table_full.rst>`_
+   * - m02
+     - bc4cc12
+     - ``make eco-layout``, the change list of release 1.3, and the own checks on it
+     - 123 commands, 28 spares, 66 nets routed, 0 router and antenna violations; setup +0.151,
+       hold +0.066 ns; only Metal1 to Metal5 and Via1 to Via4 changed; equivalence with the
+       patched RTL, scan shift (14,804 flops), four-state reset, hand-off and clock reports pass
+     - `m01 to s13 <m01_table_full.rst>`_
+   * - f05
+     - 95263b2 (bench patch)
+     - the patched bench on release 1.2's RTL
+     - fails as it must: 4 of 12 runs, "window 1: marker wn=1 tracks=512 reason=0 full=0,
+       expected table-full flag 1"
+     - `m01 to s13 <m01_table_full.rst>`_
+   * - f06, f07
+     - 95263b2 (bench patch)
+     - design, bench; coverage, mutants on the patched copy
+     - 12 runs pass; coverage 99.6% / 99.5%; mutants 28 of 30, 18 of 20
+     - `m01 to s13 <m01_table_full.rst>`_
+   * - s12
+     - 95263b2 (layout m02)
+     - ``signoff run signoff/csl_table_full.toml --record``
+     - SIGNOFF PASS, 31 checks; frozen 12 of 12 (0 cells added, removed, resized or moved, 71
+       nets rerouted); setup +0.1551, hold +0.0658 ns; wrote the rows ``csl_table_full`` of
+       ``runs/signoff.csv``
+     - `m01 to s13 <m01_table_full.rst>`_
+   * - g01
+     - 95263b2
+     - gatesim of the patched bench on release 1.2's routed netlist
+     - fails as it must: 20 of 24, the final netlist in runs workload, limits, ahb, table_full
+     - `m01 to s13 <m01_table_full.rst>`_
+   * - f08
+     - the release commit
+     - faults planted on the changed RTL lines
+     - 5 of 5 caught by the bench
+     - `m01 to s13 <m01_table_full.rst>`_
+
 Function checks by the sign-off command:
 
 .. list-table::

@@ -27,3 +27,17 @@ csl_metal_eco,setup_slack_ns,0.15449
 csl_metal_eco,synth_cells,99606
 csl_metal_eco,timed_endpoints,66959
 csl_metal_eco,wire_length_um,6.28889e+06
+csl_table_full,bench_throughput_pct,100
+csl_table_full,cell_area_um2,1.9542e+06
+csl_table_full,core_area_um2,5.96549e+06
+csl_table_full,die_area_um2,6.11811e+06
+csl_table_full,excepted_endpoints,5506
+csl_table_full,exceptions,11
+csl_table_full,hold_slack_ns,0.065815
+csl_table_full,max_delays_ns,44.722
+csl_table_full,period_ns,7.861
+csl_table_full,power_mw,158.738
+csl_table_full,setup_slack_ns,0.155091
+csl_table_full,synth_cells,99779
+csl_table_full,timed_endpoints,66975
+csl_table_full,wire_length_um,6.29324e+06

@@ -39,6 +39,33 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# Faults on the lines that the RTL patch changed, each planted in the patched copy: the bench must
+# fail on every one. No mutant of the sign-off's own draw falls on these lines.
+[[fault]]
+name = "flag_written_at_head"
+build = "sed -i 's/markers_full\\[marker_tail\\] <= marker_full;/markers_full[marker_head] <= marker_full;/' build/eco/source/rtl/trk_out.sv && grep -q 'markers_full\\[marker_head\\] <= marker_full;' build/eco/source/rtl/trk_out.sv"
+fails = "bench"
+
+[[fault]]
+name = "flag_not_queued"
+build = "sed -i 's/head.drop, markers_full\\[marker_head\\], 43/head.drop, marker_full, 43/' build/eco/source/rtl/trk_out.sv && grep -q 'head.drop, marker_full, 43' build/eco/source/rtl/trk_out.sv"
+fails = "bench"
+
+[[fault]]
+name = "flag_sticky"
+build = "sed -i 's/markers_full\\[marker_tail\\] <= marker_full;/markers_full[marker_tail] <= marker_full | markers_full[marker_tail];/' build/eco/source/rtl/trk_out.sv && grep -q 'marker_full | markers_full' build/eco/source/rtl/trk_out.sv"
+fails = "bench"
+
+[[fault]]
+name = "flag_at_511"
+build = "sed -i 's/assign marker_full = head.record.cand_count\\[9\\];/assign marker_full = head.record.cand_count >= 10'\\''d511;/' build/eco/source/rtl/refit_drain.sv && grep -q 'cand_count >= 10' build/eco/source/rtl/refit_drain.sv"
+fails = "bench"
+
+[[fault]]
+name = "id_of_release_1_2"
+build = "sed -i \"s/ID_VALUE = 32'h4353_4C32/ID_VALUE = 32'h4353_4C31/\" build/eco/source/rtl/ahb_regs.sv && grep -q \"32'h4353_4C31\" build/eco/source/rtl/ahb_regs.sv"
+fails = "bench"
+
 # Hand-off views of release 1.3 committed in views/release_1.3/ equal the ones that make eco-views
 # builds from the changed block. views/ itself holds release 1.2's, which signoff/csl.toml holds to
 # the rebuilt base.
