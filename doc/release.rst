@@ -8,7 +8,8 @@ Release 1.3
 Release 1.3 of ``csl`` is release 1.2's block with one functional change, made on the metal and
 via layers alone: bit 43 of the marker word flags a window whose table filled, and the ID register
 reads 0x43534C32. Every cell of release 1.2, fill included, stays where it was, and only Metal1
-to Metal5 and Via1 to Via4 differ. The README names the release commit.
+to Metal5 and Via1 to Via4 differ. It is commit b8772b9 on main; commits after it on main add
+records and documents.
 
 The change and its reason
 -------------------------
@@ -138,7 +139,7 @@ Main figures
      - 1.3 (s12, m02)
    * - sign-off verdict
      - SIGNOFF PASS, 30 checks; release run s11
-     - SIGNOFF PASS, 31 checks (frozen among them); release run s13
+     - SIGNOFF PASS, 31 checks (frozen among them); release run s13, 33 checks
    * - frozen check against 1.2's routed database
      - not applicable
      - 12 of 12: 0 cells added, removed, resized or moved; 71 nets rerouted
@@ -194,11 +195,15 @@ gcell edges over the adjusted capacity against 1.1's 24. Beside it:
 How to rebuild 1.3
 ------------------
 
-From a clean checkout of the release commit, with the sign-off command, the tools of
-``tools/README.rst`` and the IHP SG13G2 PDK in ``$PDK_ROOT``: ``make signoff``. It rebuilds
-release 1.2 and signs it off with ``signoff/csl.toml``, then applies the patches and the change
-list to the rebuilt layout and signs off release 1.3 with ``signoff/csl_table_full.toml``, both
-with the release bars, and runs every own script of both.
+From a clean checkout of b8772b9, with the sign-off command, the tools of ``tools/README.rst``
+and the IHP SG13G2 PDK in ``$PDK_ROOT``: ``make signoff``. It rebuilds release 1.2 and signs it
+off with ``signoff/csl.toml``, then applies the patches and the change list to the rebuilt layout
+and signs off release 1.3 with ``signoff/csl_table_full.toml``, both with the release bars, and
+runs every own script of both. On a clean checkout (run s13) it took 79.1 minutes of wall time on
+15 cores, the first 22 of them beside a CI run: release 1.2's DEF files came out byte for byte as
+run r26's and the changed DEF as run m02's (the GDS files equal but for their date stamps), both
+sign-offs said SIGNOFF PASS with the release bars (31 and 33 checks, every recorded figure
+matched), and every own script and broken case passed.
 
 Release 1.2
 ===========

@@ -473,9 +473,16 @@ Release 1.3, the table-full flag as a metal-only change on release 1.2's layout:
      - fails as it must: 20 of 24, the final netlist in runs workload, limits, ahb, table_full
      - `m01 to s13 <m01_table_full.rst>`_
    * - f08
-     - the release commit
+     - b8772b9
      - faults planted on the changed RTL lines
      - 5 of 5 caught by the bench
+     - `m01 to s13 <m01_table_full.rst>`_
+   * - s13
+     - b8772b9 (clean checkout)
+     - ``make signoff``: release 1.2 rebuilt and signed off, release 1.3 made again and signed off,
+       both with ``--release``, and the own scripts of both
+     - exit 0, 79.1 minutes; csl SIGNOFF PASS 31 checks, csl_table_full SIGNOFF PASS 33 checks,
+       record 16 of 16 each; DEF files byte for byte as r26's and m02's
      - `m01 to s13 <m01_table_full.rst>`_
 
 Function checks by the sign-off command:

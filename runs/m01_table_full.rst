@@ -239,6 +239,27 @@ each planted in a copy of the patched RTL.
    * - ID of release 1.2
      - run ahb: "read of 000:  OKAY 43534c31, expected OKAY 43534c32"
 
+s13: the release run
+====================
+
+``make THREADS=8 signoff`` on a clean clone of b8772b9 (build folder empty, beside the lock), 79.1
+minutes of wall time, the first 22 minutes beside a CI run of the same commit (28 of 28 steps
+passed, 21.8 minutes), exit 0:
+
+- Release 1.2 rebuilt from the committed files: ``place.def``, ``route.def`` and ``eco.def``
+  byte for byte as run r26's. ``signoff run signoff/csl.toml --release``: **SIGNOFF PASS**, 31
+  checks (lock among them), frozen, levels and faults not applicable, record 16 of 16. Its own
+  scripts and cases all passed (route check, hand-off and clock reports, equivalence, scan shift
+  of 14,800 flops, four-state reset, hand-off cases, path groups and case, current density and
+  case, spare reach and case).
+- Release 1.3 made again on it: the changed ``eco.def`` byte for byte as m02's, the GDS equal
+  but for its date stamps, the views equal to ``views/release_1.3``. ``signoff run
+  signoff/csl_table_full.toml --release``: **SIGNOFF PASS**, 33 checks (lock, frozen 12 of 12,
+  faults 5 of 5 and record 16 of 16 among them), levels not applicable. Its own scripts all
+  passed: equivalence of both netlists with the patched RTL, scan shift of 14,804 flops,
+  four-state reset, hand-off and clock reports, the GDS layers (9 changed, none outside Metal1 to
+  Metal5 and Via1 to Via4), and the antenna case.
+
 Not run or weak
 ===============
 
