@@ -447,7 +447,8 @@ signoff-change:
 	signoff run signoff/csl_table_full.toml --release --out $(SIGNOFF_CHANGE_OUT) -j $(SIGNOFF_JOBS) \
 	    > $(SIGNOFF_CHANGE_OUT).log 2>&1 || status=1; \
 	tail -1 $(SIGNOFF_CHANGE_OUT).log; grep -q '^SIGNOFF PASS' $(SIGNOFF_CHANGE_OUT).log || status=1; \
-	for target in eco-equiv eco-scan-shift eco-xprop eco-handoff-report eco-clock-report eco-layers eco-antenna-case; do \
+	for target in eco-diff eco-diff-case eco-equiv eco-scan-shift eco-xprop eco-handoff-report eco-clock-report \
+	    eco-layers eco-antenna-case; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
 	done; exit $$status
 
@@ -571,3 +572,12 @@ eco-antenna-case:
 eco-views:
 	$(MAKE) --no-print-directory -o $(FLOW)/eco.stamp -o $(FLOW)/route/route.def views FINAL=$(ECO_LAYOUT)/eco \
 	    VIEWS=$(ECO)/views VIEWS_GDS=$(ECO_LAYOUT)/final/csl.gds
+
+# Registers, SRAM pins and ports whose logic the release 1.3 change alters, held to eco/table_full_diff.txt
+.PHONY: eco-diff eco-diff-case
+eco-diff:
+	$(PYTHON) scripts/netlist_diff.py $(FLOW)/synth/csl.v $(ECO)/flow/synth/csl.v eco/table_full_diff.txt $(ECO)/diff/netlist_diff.rpt
+
+# The comparison must name the one register behind a gate changed in an unrelated unit
+eco-diff-case:
+	$(PYTHON) tests/cases/netlist_diff_extra_change.py $(FLOW)/synth/csl.v $(ECO)/flow/synth/csl.v eco/table_full_diff.txt $(ECO)/diff/cases

@@ -41,7 +41,11 @@ The change is four patches and a change list:
   ``scripts/table_full_changes.py`` (``make eco-changes``), with ``eco/table_full_scan_chains.txt``.
 
 ``make eco-source`` applies the patches to a copy in ``build/eco/source``, ``make eco-synth``
-synthesizes it with the block's script (the change's reference netlist), ``make eco-layout``
+synthesizes it with the block's script (the change's reference netlist), ``make eco-diff``
+compares that netlist cone by cone with release 1.2's and holds the registers and outputs that
+differ to ``eco/table_full_diff.txt`` (the four flag registers added, ``trk_data[43]``,
+``skid_data[43]``, ``ahb_hrdata[0]`` and ``ahb_hrdata[1]`` changed, nothing else; run n01),
+``make eco-layout``
 applies the change list to release 1.2's routed database, and ``make eco-views`` writes the
 hand-off views of the changed layout. ``signoff/csl_table_full.toml`` signs it off: the patched
 copy's RTL, bench and model, the reference netlist, the changed layout, the frozen check against

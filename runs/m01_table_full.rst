@@ -23,6 +23,31 @@ and the rest are behind the engines' clock gates (``u_out_gate``, ``u_radius_gat
 ``u_scale_gate``, ``u_solve_gate``, ``u_hold_gate``), whose enables have nothing to do with the
 marker queue. So the change takes both flip-flops of c061 and of c050, and moves no clock pin.
 
+n01: the reference netlist against release 1.2's
+================================================
+
+``make eco-diff`` (``scripts/netlist_diff.py``, commit after 3dc3fc5): the patched copy's
+synthesized netlist (99,793 cells, 14,804 registers) against release 1.2's (99,620 cells, 14,800
+registers), endpoint by endpoint (register data, reset and clock pins, SRAM and clock-gate inputs,
+output ports), in terms of register outputs by name, input ports and SRAM outputs. The synthesis
+mapped unrelated logic differently (173 cells more), so cones are compared by function: 41,424
+endpoints equal in structure, 7,249 equal by proof, 4 different, 0 undecided, 4 registers added,
+52 seconds on 15 cores.
+
+.. code-block:: text
+
+   ahb_hrdata[0]            output  cells 34 -> 37, inputs 21 -> 21
+   ahb_hrdata[1]            output  cells 38 -> 37, inputs 19 -> 19
+   u_trk_out.skid_data[43]  D       cells 107 -> 115, inputs 72 -> 76, new: u_trk_out.markers_full[3:0]
+   u_trk_out.trk_data[43]   D       cells 113 -> 121, inputs 73 -> 77, new: u_trk_out.markers_full[3:0]
+   added: u_trk_out.markers_full[0] to [3], D cones of 131 to 133 cells on the drain's queue entries'
+          count bits, its head pointer and the marker queue's tail pointer; no reset
+
+That is exactly the expectation ``eco/table_full_diff.txt``, so the change list has four
+registers to make and four cones to cut. Its case (``make eco-diff-case``: the changed netlist
+with one NAND2 in the segment fit turned into an AND2) fails as it must:
+"u_seg_fit.s1_tangent_sin[1] differs with gate _108690_ turned from NAND2 into AND2".
+
 m01: first change list
 ======================
 
@@ -267,5 +292,5 @@ Not run or weak
   depths which queue holds a record.
 - The kit's extra DRC rules were not run on the changed layout (the main deck was, in s12); release
   1.2's full deck (run d03) does not cover the new wires.
-- The netlist comparison of the change's reference with release 1.2's netlist, asked for in
-  planning, is not in this set of runs.
+- The netlist comparison (run n01) is combinational: registers are matched by name, so a
+  difference that shows only in unreachable states would be reported as one.
