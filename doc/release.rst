@@ -8,8 +8,10 @@ Release 1.3
 Release 1.3 of ``csl`` is release 1.2's block with one functional change, made on the metal and
 via layers alone: bit 43 of the marker word flags a window whose table filled, and the ID register
 reads 0x43534C32. Every cell of release 1.2, fill included, stays where it was, and only Metal1
-to Metal5 and Via1 to Via4 differ. It is commit b8772b9 on main; commits after it on main add
-records and documents.
+to Metal5 and Via1 to Via4 differ. It is commit b8772b9 on main. Commits after it on main add
+records and documents, and the comparison of the change's reference netlist with release 1.2's
+(``make eco-diff``, run n01, commit 40d102e), which ``make signoff`` and CI run from then on; the
+release run s13 did not include it.
 
 The change and its reason
 -------------------------

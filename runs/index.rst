@@ -436,7 +436,7 @@ Release 1.3, the table-full flag as a metal-only change on release 1.2's layout:
      - result
      - record
    * - n01
-     - after 3dc3fc5
+     - 40d102e
      - ``make eco-diff``: the change's reference netlist against release 1.2's, cone by cone
      - 4 endpoints differ (``trk_data[43]``, ``skid_data[43]``, ``ahb_hrdata[0]`` and ``[1]``), 4
        registers added, 48,677 endpoints decided, 0 undecided, as expected; its case caught

@@ -26,7 +26,7 @@ marker queue. So the change takes both flip-flops of c061 and of c050, and moves
 n01: the reference netlist against release 1.2's
 ================================================
 
-``make eco-diff`` (``scripts/netlist_diff.py``, commit after 3dc3fc5): the patched copy's
+``make eco-diff`` (``scripts/netlist_diff.py``, commit 40d102e): the patched copy's
 synthesized netlist (99,793 cells, 14,804 registers) against release 1.2's (99,620 cells, 14,800
 registers), endpoint by endpoint (register data, reset and clock pins, SRAM and clock-gate inputs,
 output ports), in terms of register outputs by name, input ports and SRAM outputs. The synthesis
