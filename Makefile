@@ -275,6 +275,14 @@ metal-eco-case:
 	    || { echo "case metal_eco_resize: no refusal message"; exit 1; }
 	@echo "case metal_eco_resize: caught, $$(grep -o 'metal eco: refused.*' $(METAL_ECO)/cases/metal_eco.log | head -1 | cut -c1-160)"
 
+# The stage's antenna check must report a changed net whose wire is replaced by a long stub from
+# its gate, on the trial change's layout
+.PHONY: metal-eco-antenna-case
+metal-eco-antenna-case:
+	$(call layout,$(METAL_ECO)/cases/antenna_stub,tests/cases/antenna_stub.tcl,DATABASE=$(abspath $(METAL_ECO))/eco/eco.odb NET=eco_clone_nor2)
+	@echo "case antenna_stub: caught, $$(grep -h '^antenna case' $(METAL_ECO)/cases/antenna_stub/antenna_stub.log), \
+	    $$(grep -m1 'VIOLATED' $(METAL_ECO)/cases/antenna_stub/antenna.rpt | tr -s ' ')"
+
 # Routed block against CI's bars (router violations, slack on the extracted routes)
 route-check: $(FLOW)/route/route.def
 	tclsh scripts/check_route.tcl $(FLOW)/route/route.rpt $(FLOW)/route/timing.rpt signoff/pending
@@ -420,35 +428,17 @@ $(VIEWS)/csl_%.sdc: $(FINAL)/eco.def $(VIEWS)/csl_slow.spef flow/views.tcl $(SDC
 # Whole sign-off: rebuild to GDS and the hand-off views (which the sign-off holds to the committed
 # ones), the sign-off command on every check with the release bars (its figures held to
 # runs/signoff.csv, which a run with --record writes), then the project's own scripts and their
-# broken cases; then the same for release 1.3, the change made again on the rebuilt layout. Fails
-# where any of them fails; only a SIGNOFF PASS of both configurations passes.
-.PHONY: signoff signoff-base signoff-change
+# broken cases. Fails where any of them fails; only SIGNOFF PASS passes.
+.PHONY: signoff
 SIGNOFF_OUT ?= build/signoff/csl
-SIGNOFF_CHANGE_OUT ?= build/signoff/csl_table_full
 SIGNOFF_JOBS ?= 8
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-change || status=1; \
-	exit $$status
-signoff-base:
 	$(MAKE) all route eco gds views
 	@mkdir -p $(dir $(SIGNOFF_OUT)); status=0; \
 	signoff run signoff/csl.toml --release --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
 	tail -1 $(SIGNOFF_OUT).log; grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || status=1; \
 	for target in route-check handoff-report clock-report equiv scan-shift xprop handoff-cases \
 	    path-groups path-groups-case current-density current-density-case spare-reach spare-reach-case; do \
-	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
-	done; exit $$status
-signoff-change:
-	$(MAKE) eco-source
-	$(MAKE) eco-synth eco-layout eco-views
-	@mkdir -p $(dir $(SIGNOFF_CHANGE_OUT)); status=0; \
-	signoff run signoff/csl_table_full.toml --release --out $(SIGNOFF_CHANGE_OUT) -j $(SIGNOFF_JOBS) \
-	    > $(SIGNOFF_CHANGE_OUT).log 2>&1 || status=1; \
-	tail -1 $(SIGNOFF_CHANGE_OUT).log; grep -q '^SIGNOFF PASS' $(SIGNOFF_CHANGE_OUT).log || status=1; \
-	for target in eco-diff eco-diff-case eco-equiv eco-scan-shift eco-xprop eco-handoff-report eco-clock-report \
-	    eco-layers eco-antenna-case; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
 	done; exit $$status
 
@@ -496,88 +486,3 @@ clock-arrivals: $(FINAL)/eco.def $(VIEWS)/csl_slow.spef $(VIEWS)/csl_fast.spef
 	    SPEF=$(abspath $(VIEWS))/csl_$$corner.spef) || exit 1; \
 	  cat $(HANDOFF)/clock_arrivals_$$corner.rpt; \
 	done
-
-# Release 1.3: the table-full flag and the ID revision as a metal-only change on release 1.2's base
-# layers (doc/release.rst, "Release 1.3"). The frozen RTL, model and bench stay as they are; the
-# change is the patches in eco/, applied to a copy in $(ECO_SOURCE) with its own design.json. The
-# copy is synthesized as the change's reference netlist, and eco/table_full.changes is applied to
-# release 1.2's routed database by the metal-only stage.
-.PHONY: eco-source eco-synth
-ECO ?= build/eco
-ECO_SOURCE := $(ECO)/source
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_MAKE = $(MAKE) --no-print-directory DESIGN=$(ECO_SOURCE)/design.json FLOW=$(ECO)/flow CHECKS=$(ECO)/checks
-eco-source:
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp -r rtl model tb tests design.json $(ECO_SOURCE)/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SOURCE) -p1 -s --fuzz=0 --no-backup-if-mismatch < $$patch || { echo "eco-source: $$patch does not apply"; exit 1; }; \
-	  echo "eco-source: applied $$patch"; \
-	done
-	sed -i -e 's#"\(rtl\|model\|tb\)/#"$(ECO_SOURCE)/\1/#g' $(ECO_SOURCE)/design.json
-
-# Reference netlist of the change: the copy through the block's synthesis script. The copy is
-# made by eco-source alone, since a sign-off run may be reading it.
-eco-synth:
-	@test -f $(ECO_SOURCE)/design.json || { echo "eco-synth: no patched copy in $(ECO_SOURCE); make eco-source first"; exit 1; }
-	$(ECO_MAKE) synth
-
-# The change list and the scan chains after it, generated from release 1.2's routed layout and
-# committed; the layout of release 1.3 is that change on release 1.2's routed database
-.PHONY: eco-changes eco-layout eco-layers eco-views
-TABLE_FULL_CHANGES := eco/table_full.changes
-TABLE_FULL_SCAN_CHAINS := eco/table_full_scan_chains.txt
-ECO_LAYOUT := $(ECO)/layout
-eco-changes: $(FINAL)/eco.def
-	$(PYTHON) scripts/table_full_changes.py $(FINAL)/eco.def flow/spare_clusters.tsv $(SCAN_CHAINS) \
-	    $(TABLE_FULL_CHANGES) $(TABLE_FULL_SCAN_CHAINS) --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-eco-layout:
-	$(MAKE) --no-print-directory metal-eco METAL_ECO=$(ECO_LAYOUT) METAL_ECO_CHANGES=$(TABLE_FULL_CHANGES)
-eco-layers:
-	$(MAKE) --no-print-directory metal-eco-layers METAL_ECO=$(ECO_LAYOUT)
-
-# Equivalence with the patched RTL: the reference netlist, then the changed layout's netlist
-.PHONY: equiv-netlist eco-equiv eco-scan-shift eco-xprop eco-handoff-report eco-clock-report
-EQUIV_NETLIST ?= $(CHECKS)/netlist/csl.v
-equiv-netlist:
-	$(call equivalence,$(CHECKS)/equiv/netlist,$(EQUIV_NETLIST),$(SYNTH_STAGES))
-eco-equiv:
-	$(ECO_MAKE) equiv-synth
-	$(ECO_MAKE) equiv-netlist EQUIV_NETLIST=$(ECO_LAYOUT)/netlist/csl.v
-
-# Own checks on the changed layout: shift through the chains with the flag registers threaded in,
-# four-state reset on the patched RTL, hand-off and clock reports. The released layout is taken as
-# it stands (-o), so that no setting of this call can redo its stages.
-ECO_CHECK_MAKE = $(MAKE) --no-print-directory -o $(FINAL)/eco.def
-eco-scan-shift:
-	$(ECO_CHECK_MAKE) scan-shift CHECKS=$(ECO)/checks SCAN_CHAINS=$(TABLE_FULL_SCAN_CHAINS) NETLIST_DATABASE=$(ECO_LAYOUT)/eco/eco.odb
-eco-xprop:
-	$(ECO_MAKE) xprop XPROP_TB=$(ECO_SOURCE)/tests/xprop_tb.sv
-eco-handoff-report:
-	$(ECO_CHECK_MAKE) handoff-report HANDOFF=$(ECO)/handoff HANDOFF_DATABASE=$(ECO_LAYOUT)/eco/eco.odb
-eco-clock-report:
-	$(ECO_CHECK_MAKE) clock-report CLOCK_REPORT=$(ECO)/handoff CLOCK_DATABASE=$(ECO_LAYOUT)/eco/eco.odb CLOCK_SPEF_DIR=$(ECO)/views
-
-# The stage's antenna check must report a changed net whose wire is replaced by a long stub from
-# its gate
-.PHONY: eco-antenna-case
-eco-antenna-case:
-	$(call layout,$(ECO)/cases/antenna_stub,tests/cases/antenna_stub.tcl,DATABASE=$(abspath $(ECO_LAYOUT))/eco/eco.odb NET=eco_flag_high)
-	@echo "case antenna_stub: caught, $$(grep -h '^antenna case' $(ECO)/cases/antenna_stub/antenna_stub.log), \
-	    $$(grep -m1 'VIOLATED' $(ECO)/cases/antenna_stub/antenna.rpt | tr -s ' ')"
-
-# Hand-off views of release 1.3, from the changed database, its extraction and GDS. The released
-# stages that the ECO stage's rule names are held old (-o), so that the changed layout is never
-# remade from here, while the views still follow its date.
-eco-views:
-	$(MAKE) --no-print-directory -o $(FLOW)/eco.stamp -o $(FLOW)/route/route.def views FINAL=$(ECO_LAYOUT)/eco \
-	    VIEWS=$(ECO)/views VIEWS_GDS=$(ECO_LAYOUT)/final/csl.gds
-
-# Registers, SRAM pins and ports whose logic the release 1.3 change alters, held to eco/table_full_diff.txt
-.PHONY: eco-diff eco-diff-case
-eco-diff:
-	$(PYTHON) scripts/netlist_diff.py $(FLOW)/synth/csl.v $(ECO)/flow/synth/csl.v eco/table_full_diff.txt $(ECO)/diff/netlist_diff.rpt
-
-# The comparison must name the one register behind a gate changed in an unrelated unit
-eco-diff-case:
-	$(PYTHON) tests/cases/netlist_diff_extra_change.py $(FLOW)/synth/csl.v $(ECO)/flow/synth/csl.v eco/table_full_diff.txt $(ECO)/diff/cases

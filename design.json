@@ -44,6 +44,7 @@
       "+test=config",
       "+test=ahb",
       "+test=resets",
+      "+test=table_full",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

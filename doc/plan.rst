@@ -570,17 +570,31 @@ by the number of macros that face it (C4 counts as four, since A4 and B4 lie sid
    ======================= ==============================
 
 The outline is smaller than the plan's first estimate of 3.12 x 2.08 mm, because the synthesised
-cell area came out below the estimate. It is fixed from the frozen netlist (see "RTL freeze"
-below); the trial netlist of run r03 gave a core 0.48 um wider.
+cell area came out below the estimate. It is fixed from the frozen netlist (see "RTL freeze and change
+history" below); the trial netlist of run r03 gave a core 0.48 um wider.
 
-RTL freeze
-==========
+RTL freeze and change history
+=============================
 
-The RTL is frozen at commit 4a78f36. The last change before it packed the per-slice table
-strobes of ``cand_accum`` into vectors, so that bit i is slice i under every tool's naming: the
-sign-off's RTL reader had numbered the elements of those one-bit arrays in reverse, and its
-comparison with the netlist failed on them (run s01). Later RTL changes need a reason from a
-report, a review finding or a failing test, and each one is listed here.
+The RTL of releases 1.0 to 1.2 was frozen at commit 4a78f36. The last change before it packed the
+per-slice table strobes of ``cand_accum`` into vectors, so that bit i is slice i under every
+tool's naming: the sign-off's RTL reader had numbered the elements of those one-bit arrays in
+reverse, and its comparison with the netlist failed on them (run s01). Release 1.3 kept that RTL
+and made its one change as a patch applied to a copy (the table-full flag, see "Track stream").
+
+The freeze of the 1.x releases ends with release 2.0, a new set of base layers. Every RTL change
+from then on names its reason, in the power breakdown (see "Power") or in a failing test, and is
+listed here.
+
+.. table:: RTL changes after the freeze
+
+   ======= ============================================================ =========================
+   release change                                                       reason
+   ======= ============================================================ =========================
+   2.0     release 1.3's table-full flag (marker bit 43), its four      release 1.3's function,
+           flag registers in the marker queue and the ID 0x43534C32     now in the RTL itself
+           folded into the RTL, model and bench as they are
+   ======= ============================================================ =========================
 
 Sizing
 ======

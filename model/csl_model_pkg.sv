@@ -312,12 +312,13 @@ package csl_model_pkg;
     return word;
   endfunction
 
-  function automatic logic [63:0] make_marker(int wn, int tracks, int reason);
+  function automatic logic [63:0] make_marker(int wn, int tracks, int reason, bit table_full = 0);
     logic [63:0] word;
     word = '0;
     word[63:56] = wn[7:0];
     word[55:46] = tracks[9:0];
     word[45:44] = reason[1:0];
+    word[43] = table_full;
     return word;
   endfunction
 
@@ -344,6 +345,10 @@ package csl_model_pkg;
       bad = 0;
       singular = 0;
       tracks = 0;
+    endfunction
+
+    function bit table_filled();
+      return next_cand >= TABLE_SIZE;
     endfunction
 
     function bit live(int x, int y);
@@ -442,7 +447,7 @@ package csl_model_pkg;
         tracks++;
         if (is_singular) singular++;
       end
-      words.push_back(make_marker(wn, tracks, REASON_NONE));
+      words.push_back(make_marker(wn, tracks, REASON_NONE, table_filled()));
     endfunction
   endclass
 

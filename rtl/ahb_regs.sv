@@ -40,7 +40,7 @@ module ahb_regs
   input  logic [31:0] stat_data
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4353_4C31;
+  localparam logic [31:0] ID_VALUE = 32'h4353_4C32;
   localparam logic [35:0] WEIGHTS_RESET = 36'h1_1111_1111;
   localparam logic [8:0] MIN_COUNT_RESET = 9'd2;
   localparam logic [15:0] DET_MIN_RESET = 16'h0010;

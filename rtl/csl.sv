@@ -149,6 +149,7 @@ module csl
   logic [7:0]             marker_window;
   logic [9:0]             marker_tracks;
   drop_reason_t           marker_drop;
+  logic                   marker_full;
 
   refit_drain #(
     .ENGINES(ENGINES)
@@ -171,7 +172,8 @@ module csl
     .marker_valid(marker_valid),
     .marker_window(marker_window),
     .marker_tracks(marker_tracks),
-    .marker_drop(marker_drop)
+    .marker_drop(marker_drop),
+    .marker_full(marker_full)
   );
 
   // Engines
@@ -208,6 +210,7 @@ module csl
     .marker_window(marker_window),
     .marker_tracks(marker_tracks),
     .marker_drop(marker_drop),
+    .marker_full(marker_full),
     .marker_ready(marker_ready),
     .trk_ready(trk_ready),
     .trk_valid(trk_valid),

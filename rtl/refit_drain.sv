@@ -29,7 +29,8 @@ module refit_drain
   output logic                   marker_valid,
   output logic [7:0]             marker_window,
   output logic [9:0]             marker_tracks,
-  output drop_reason_t           marker_drop
+  output drop_reason_t           marker_drop,
+  output logic                   marker_full
 );
 
   // A bound window and at most one run of dropped windows around each of the two tables
@@ -272,6 +273,9 @@ module refit_drain
   assign marker_window = head.record.window + repeat_index[7:0];
   assign marker_tracks = head_dropped ? 10'd0 : tracks;
   assign marker_drop = head.record.drop;
+  // A table holds at most 512 candidates, and a dropped window's count is 0, so bit 9 alone
+  // tells a bound window whose table filled.
+  assign marker_full = head.record.cand_count[9];
   assign pops = marker_valid && marker_ready && !(head_dropped && repeat_index + 16'd1 != head.repeats)
                 && !(merges && queue_last == queue_head);
 

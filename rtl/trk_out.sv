@@ -17,6 +17,7 @@ module trk_out
   input  logic [7:0]            marker_window,
   input  logic [9:0]            marker_tracks,
   input  drop_reason_t          marker_drop,
+  input  logic                  marker_full,
   output logic                  marker_ready,
   input  logic                  trk_ready,
   output logic                  trk_valid,
@@ -37,6 +38,7 @@ module trk_out
 
   // Marker queue
   marker_t                         markers [MARKER_DEPTH];
+  logic [MARKER_DEPTH-1:0]         markers_full;
   logic [$clog2(MARKER_DEPTH):0]   marker_count;
   logic [$clog2(MARKER_DEPTH)-1:0] marker_head;
   logic [$clog2(MARKER_DEPTH)-1:0] marker_tail;
@@ -71,6 +73,7 @@ module trk_out
       markers[marker_tail].window <= marker_window;
       markers[marker_tail].tracks <= marker_tracks;
       markers[marker_tail].drop <= marker_drop;
+      markers_full[marker_tail] <= marker_full;
     end
   end
 
@@ -104,7 +107,7 @@ module trk_out
   end
 
   assign source_valid = marker_due || rotation_valid;
-  assign source_data = marker_due ? {head.window, head.tracks, head.drop, 44'd0} : rotation_track;
+  assign source_data = marker_due ? {head.window, head.tracks, head.drop, markers_full[marker_head], 43'd0} : rotation_track;
   assign takes = source_valid && pipe_ready;
   assign takes_track = takes && !marker_due;
   assign marker_pops = takes && marker_due;
