@@ -19,6 +19,7 @@ RTL_DEFINES := $(shell tclsh flow/design.tcl $(DESIGN) defines)
 include flow/config.mk
 include tools/flow.mk
 include tools/equiv.mk
+include tools/power.mk
 
 .PHONY: all rules synth floorplan place report check check-cases cts route eco gds clean tool-versions FORCE
 all: report check
@@ -486,3 +487,17 @@ clock-arrivals: $(FINAL)/eco.def $(VIEWS)/csl_slow.spef $(VIEWS)/csl_fast.spef
 	    SPEF=$(abspath $(VIEWS))/csl_$$corner.spef) || exit 1; \
 	  cat $(HANDOFF)/clock_arrivals_$$corner.rpt; \
 	done
+
+# Power of a sign-off run by unit and kind (scripts/power_breakdown.py): the run's own instance
+# power, register clock pins and the clock tree from a session of our own on the run's inputs,
+# and the SRAM accesses counted on the workload (tools/power.mk)
+.PHONY: power-breakdown power-breakdown-case
+POWER_RUN ?= build/signoff/s12
+POWER_THREADS ?= 4
+power-breakdown: $(SRAM_ACCESSES)
+	$(PYTHON) scripts/power_breakdown.py $(POWER_RUN) --accesses $(SRAM_ACCESSES) --out $(POWER)/$(notdir $(POWER_RUN)) \
+	    --threads $(POWER_THREADS)
+
+# The breakdown must stop on a copy of the run with a damaged input, before it reads the layout
+power-breakdown-case: $(SRAM_ACCESSES)
+	$(PYTHON) tests/cases/power_inputs_broken.py $(POWER_RUN) $(SRAM_ACCESSES) $(POWER)/cases
