@@ -722,3 +722,88 @@ keep their members and order, and the tester sees no spare. A spare flip-flop th
 is not scanned unless the same change also threads it into a chain (scan enable to ``scan_en``,
 scan data from a chain link, its output on to the next), which changes that chain's length and the
 test patterns. The spares' own faults are untestable, since every input is tied.
+
+Power
+=====
+
+Release 1.3 draws 158.74 mW on the bench's workload at the typical corner (sign-off run s12).
+Release 2.0 must draw at most 142.8 mW, 10% less, on the same workload, corner, period,
+extraction and activity source. The figure is the sign-off's ``power_mw``, and the goal stands in
+``signoff/csl.toml`` as a target of this release. Glitches are not in that figure (the activity
+is zero-delay), so no measure is credited for them.
+
+Where the power goes
+--------------------
+
+The breakdown of run s12 (run p01, ``make power-breakdown``) puts 65.9 mW in the SRAMs, 39.4 mW
+on register clock pins, 27.7 mW in combinational cells, 15.3 mW in the clock tree and 10.4 mW in
+register data. Of the clock-pin power, 31.1 mW is on registers with an ungated clock, and 24.3 mW
+of that (4,818 flops) is on registers clocked every cycle whose output changes in under a fifth
+of the cycles. ``u_map_link`` has no clock gate: its 2,048 flags alone take 10.5 mW and change in
+0.02% of the cycles. The pipeline registers of the fit, the map and the accumulate stages hold
+their value unless a token is in the stage, which is at most every other clock.
+
+The SRAM figure is taken from independent pin duties, so it is read beside a count of real
+accesses. Each map bank is read once per segment (3,584 reads, against 3,585 cycles with ``seg_valid``
+high), each table written once per segment of the windows it holds, and table reads serve the accumulate and the drain. No access was
+found whose data goes unused, so no SRAM measure is planned, and no measure changes the level of
+an SRAM input while the macro is disabled.
+
+Measures
+--------
+
+The measures are made in this order. The savings are predicted from run p01.
+
+.. table:: Power measures of release 2.0
+
+   === ============================== ==================== =========== ===========================
+   #   measure                        units                predicted   cost
+   === ============================== ==================== =========== ===========================
+   1   clock gates on registers that  ``u_map_link``,      18 to 22 mW about 100 gate cells; one
+       load on an enable but are      ``u_seg_fit``,                   more level on their
+       clocked every cycle            ``u_seg_in``,                    branches; an assertion and
+                                      ``u_cand_accum``,                a proof per gate
+                                      ``u_refit_drain``,
+                                      ``u_trk_out``
+   2   spare flip-flops on the        spare clusters       0.3 mW      ungated spares only at
+       ungated clock only near                                         fixed points per unit
+       ungated registers
+   3   wider gap between the SRAM     floorplan            none        40 um of the east zone
+       columns (80 um)                                                 (its start density 0.60
+                                                                       to 0.62)
+   4   unit regions along the data    floorplan            2 to 4 mW   placement freedom; taken
+       flow, sizing recovery                               (wires)     only if 1 to 3 fall short
+   === ============================== ==================== =========== ===========================
+
+Measure 1 keeps the function exactly. Every register keeps its release 1.3 next-state logic,
+including its own enable, and only its clock changes to a gated clock whose enable is true in
+every cycle in which that logic could change the register. The gate is the block's own wrapper
+(``clock_gate``), which scan shift forces open through its test enable, as it does for the gates
+of the engines and the table slices. The prediction counts the flags at their write rate (10.4
+mW), the pipeline registers at the token rate of the workload (about half their clock-pin power,
+6 to 7 mW), the drain queue (1.6 mW) and the clock tree's leaf buffers below the new gates (2 to
+3 mW), less the gates themselves.
+
+Measure 3 is not a power measure. Release 1.2's first global routes overflowed 31 gcell edges in
+the 40 um gap between the SRAM columns, where the gated trees' trunks of the table slices and the
+drain cross from one channel to the next on Metal4. Release 2.0 gates more registers in those
+channels, so the gap is widened at its cause, and detailed routing starts only with no overflow.
+
+Clock budget
+------------
+
+The core clock may spread 0.6 ns from the earliest early to the latest late arrival, with at most
+3.0 ns of insertion. With 5% OCV on the clock path, the spread is about the tree's own skew plus
+a tenth of the insertion. Release 1.3 stands at 0.304 ns of skew and 2.350 ns of insertion, 0.563
+ns of spread. Release 2.0 keeps 0.05 ns of the limit, so with an insertion of 2.35 ns the tree's
+own skew may be at most 0.31 ns, and every 0.1 ns less insertion frees 0.01 ns.
+
+A clock gate adds one cell to its branch (``sg13g2_slgcp_1``, about 0.25 ns at slow). The
+engines, the table slices and the drain's slots already sit one gate deep, so the tree is
+already balanced round one gate level. The new gates add no level but move about 4,800 sinks
+from ungated to gated branches, so fewer ungated sinks are left to set the early arrivals. Run
+r17 found that spare flip-flops on the ungated clock far from ungated registers made the whole
+tree 0.3 ns later. In release 2.0 the spare flip-flops hang on the ungated clock only in a few
+clusters per unit next to that unit's ungated registers, and the rest on their unit's gated
+branches (see "Spare cells"). The tree builder keeps its skew bound of 0.25 ns, which leaves
+0.06 ns of the budget for routing.
