@@ -1,0 +1,183 @@
+// Segment input, slot alignment and window bookkeeping.
+// We register the segment at the pins and hand it on as a token in the second clock of a two-clock
+// slot, holding it for one clock in a skid register when it arrives in the other one. Each window
+// is numbered, marked first and last, and takes the configuration in force at its first segment.
+// After a core reset the first window is discarded, and only its last segment goes on (as a
+// discard token) so that the window is still closed downstream.
+module seg_in
+  import csl_pkg::*;
+(
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           seg_valid,
+  input  logic [39:0]    seg_data,
+  input  config_t        cfg,
+  input  logic           cfg_valid,
+  output logic           token_valid,
+  output segment_token_t token,
+  output logic           slot,
+  output logic           count_segment,
+  output logic           count_bad,
+  output logic           count_discard
+);
+
+  typedef struct packed {
+    logic        last;
+    logic [3:0]  superlayer;
+    logic [12:0] azimuth;
+    logic [9:0]  angle;
+    logic [11:0] radius;
+  } segment_t;
+
+  // input register at the pins
+  logic     in_valid;
+  segment_t in_segment;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= seg_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_segment <= seg_data;
+  end
+
+  assign count_segment = in_valid;
+
+  // slot phase and skid
+  logic     skid_valid;
+  segment_t skid_segment;
+  logic     take;
+  segment_t segment;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= 1'b0;
+    end else begin
+      slot <= ~slot;
+    end
+  end
+
+  always_comb begin
+    take = !slot && (skid_valid || in_valid);
+    if (skid_valid) begin
+      segment = skid_segment;
+    end else begin
+      segment = in_segment;
+    end
+  end
+
+  // Arrivals closer than two clocks break the input rule. The skid then holds the newest segment
+  // and the output keeps its slot phase.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else if (slot) begin
+      skid_valid <= skid_valid || in_valid;
+    end else begin
+      skid_valid <= skid_valid && in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      skid_segment <= in_segment;
+    end
+  end
+
+  // window state
+  logic       at_first;
+  logic       synced;
+  logic       window_discard;
+  logic [7:0] window;
+  config_t    window_cfg;
+
+  logic       discard;
+  config_t    use_cfg;
+  logic       emit;
+  logic       bad;
+  logic [3:0] weight;
+
+  always_comb begin
+    if (at_first) begin
+      discard = !synced || !cfg_valid;
+      use_cfg = cfg;
+    end else begin
+      discard = window_discard;
+      use_cfg = window_cfg;
+    end
+
+    emit = !discard || segment.last;
+    bad = segment.superlayer > 4'd8;
+
+    if (bad) begin
+      weight = 4'd0;
+    end else begin
+      weight = use_cfg.weights[4*segment.superlayer +: 4];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      at_first <= 1'b1;
+      synced <= 1'b0;
+      window_discard <= 1'b0;
+      window <= 8'd0;
+    end else if (take) begin
+      at_first <= segment.last;
+      if (at_first) begin
+        window_discard <= discard;
+      end
+      if (segment.last) begin
+        synced <= 1'b1;
+        window <= window + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take && at_first) begin
+      window_cfg <= cfg;
+    end
+  end
+
+  // token register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_valid <= 1'b0;
+      count_bad <= 1'b0;
+      count_discard <= 1'b0;
+    end else begin
+      token_valid <= take && emit;
+      count_bad <= take && !discard && bad;
+      count_discard <= take && discard;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      // a discard token is the only token of its window
+      token.first <= at_first || discard;
+      token.last <= segment.last;
+      token.window <= window;
+      if (discard) begin
+        token.kind <= KIND_DISCARD;
+      end else if (bad) begin
+        token.kind <= KIND_BAD;
+      end else begin
+        token.kind <= KIND_NORMAL;
+      end
+      token.superlayer <= segment.superlayer;
+      token.azimuth <= segment.azimuth;
+      token.angle <= segment.angle;
+      token.radius <= segment.radius;
+      token.weight <= weight;
+      token.min_count <= use_cfg.min_count;
+      token.det_min <= use_cfg.det_min;
+    end
+  end
+
+endmodule
