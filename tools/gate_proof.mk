@@ -28,8 +28,7 @@ gate-proof:
 
 # The proof must fail on the named unit, and on no other, when a clock gate of that unit (the
 # first, unless one is named) loses an OR term of its enable, or has it inverted where it has none.
-# refit_drain has had its gate since release 1.3, so the case runs on ungated and gated RTL alike.
-GATE_PROOF_CASE_UNIT ?= refit_drain
+GATE_PROOF_CASE_UNIT ?= seg_in
 GATE_PROOF_CASE_GATE ?=
 gate-proof-case:
 	$(PYTHON) tests/cases/gate_proof_wrong_enable.py $(GATE_PROOF_CASE_UNIT) $(GATE_PROOF_RTL) $(GATE_PROOF)/cases/wrong_enable \

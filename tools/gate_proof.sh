@@ -114,7 +114,9 @@ prove_unit() {
   # and that asks for polarity: either, which in turn asks for plain controls. golden_x stays
   # free, because dont_care needs free registers. The units have one clock and no scan ports
   # (the chains are stitched after placement). No stages go in as hints: with them seg_fit took
-  # 61 s against 16 s without.
+  # 61 s against 16 s without. Some gates also open while the unit's reset is asserted, and the
+  # control rule refuses an enable that rests on the reset input, so the rule is off; a glitch on
+  # a gated clock is then left to the timing's clock-gating checks, as in tools/equiv.sh.
   cat > job.yaml <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -125,6 +127,7 @@ liberty_files: ['$cell_lib', '$sram_lib']
 registers: paired
 polarity: either
 controls: plain
+control_rule: off
 clock_gates: as_enables
 golden_x: free
 coarse_cells: true
