@@ -215,6 +215,20 @@ scan-shift-case:
 xprop-case:
 	tclsh tests/cases/xprop_reset_removed.tcl $(CHECKS)/cases/xprop
 
+# The clock gates' hold assertions must fire in the sign-off's bench on a copy of the design whose
+# flag gates in the map miss a window's first token
+GATE_CASE ?= $(CHECKS)/cases/gate_wrong_enable
+.PHONY: gate-assertion-case
+gate-assertion-case:
+	rm -rf $(GATE_CASE) && mkdir -p $(GATE_CASE)
+	cp -r design.json rtl tb model signoff doc flow constraints $(GATE_CASE)
+	patch -d $(GATE_CASE) -p1 --quiet < tests/cases/gate_wrong_enable.patch
+	@if (cd $(GATE_CASE) && signoff run signoff/csl.toml --only bench --out build/signoff/case -j $(SIGNOFF_JOBS)) \
+	    > $(GATE_CASE).log 2>&1; then echo "case gate_wrong_enable: the bench passed"; exit 1; fi
+	@grep -q 'Assertion failed in .*flag_hold' $(GATE_CASE).log \
+	  || { tail -20 $(GATE_CASE).log; echo "case gate_wrong_enable: no flag gate assertion fired"; exit 1; }
+	@echo "case gate_wrong_enable: caught, $$(grep -o 'Assertion failed in [^;]*' $(GATE_CASE).log | head -1)"
+
 # Spare-cell clusters: the table of places, generated from a placed layout (that of release 1.1,
 # run r15, for the committed table); the reach of every kind on the final layout against the
 # plan's bounds; and the broken case, the final layout with one cluster taken out

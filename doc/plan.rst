@@ -442,6 +442,74 @@ again after a fabric reset. Each reset must be held for at least four cycles of 
 at the nominal clocks. That covers the two-flop synchroniser of the reset status into the other
 domain plus one cycle for the receiver to abandon a handshake, in the slower clock.
 
+Clock gates
+-----------
+
+A register that loads only on an enable is clocked through a clock gate (the ``clock_gate``
+wrapper around the kit's integrated gate), so that it sees no clock edge while it holds. The
+engines gate each station, the accumulation gates its capture and sum registers slice by slice,
+and the drain gates each read-ahead slot. Release 2.0 adds the 92 gates below, in front of 5,774 flip-flops that release 1.3 clocked
+every cycle. Flip-flop counts are those of the synthesized netlist.
+
+.. table:: Clock gates added in release 2.0
+
+   =========== ==================================== ======== ============================================
+   unit        register group                       flops    enable
+   =========== ==================================== ======== ============================================
+   seg_in      ``skid_segment``                     38       ``in_valid``
+   seg_in      token and window state               90       ``take``, or reset
+   seg_in      ``window_cfg``                       61       ``take`` at a window's first segment
+   seg_fit     stage 1 (token, table indices)       116      ``token_valid``
+   seg_fit     stages 3 to 8 and the output token,  1,164    that stage's bit of ``valid``
+               one gate each (7 gates)
+   map_link    stage A (token, quad addresses)      308      ``fit_valid``
+   map_link    stage C (token, flags, forward hits) 316      ``b_valid``
+   map_link    ``bank_addr``                        36       ``fit_valid`` or ``c_valid``
+   map_link    write data and forward source of     4 x 81   ``c_valid`` with a normal token whose own
+               one bank (4 gates)                            bank this is
+   map_link    flags of 32 words of one bank        64 x 32  ``c_valid`` with a window's first token or
+               (64 gates)                                    a normal token whose own word is in the
+                                                             group, or reset
+   map_link    flag window, ``next_cand``, link     41       ``c_valid``, or reset
+               output
+   cand_accum  ``read_stage``                       278      ``link_valid``
+   cand_accum  ``add_stage``, ``forward_hit``       241      ``add_stage_pending``
+   cand_accum  forward tag                          18       ``sum_load``, or reset
+   cand_accum  table address flops                  90       an access to table A or B
+   cand_accum  window close record                  46       ``add_stage_pending`` with the last token
+   refit_drain close queue                          310      ``close_valid``
+   refit_drain read, track and repeat counters      37       any of their loads, or reset
+   trk_out     marker queue                         84       a marker accepted
+   trk_out     ``trk_data``, ``skid_data``          128      ``skid_valid`` or a word at the source
+   =========== ==================================== ======== ============================================
+
+Each gated register keeps its own load condition and reset, and only its clock is changed, so the
+function is exactly that of release 1.3. A gate's enable is true in every cycle in which its
+registers can change, and it may be coarser than their load condition. The flags are the main
+case: they change only at a window's first token and at a bin write-back, so a group of 32 words is
+clocked a few times per window instead of every cycle. The write decision of the map comes late in
+its clock, so the map's gates open on the registered token (valid, kind, own bank and word address)
+instead, and a token that is then dropped for a full table still opens its group. Every enable is
+formed from registers through a few gates, since the gate's latch needs it before the rising edge.
+
+Gates in front of registers with a reset also open while the core reset is asserted. A reset that
+is low from the start has no edge in simulation, and the reset of those registers then acts at
+the clock edges, as it does in release 1.3.
+
+Left on the free-running clock are the registers that load every cycle (the input register at the
+pins, the map's SRAM capture registers, the table outputs in the fit, the valids and the SRAM
+strobes) and enable-loaded groups of fewer than 16 flip-flops (queue and buffer pointers, the
+track stream's counters, the accumulation's table binding). The map's capture registers (256
+flip-flops) hold whenever the SRAM outputs hold, but that rests on the macro's behaviour and not on
+the RTL, so they stay as they are.
+
+Beside each gate, the unit's RTL has an assertion that the group's next value, written as its load
+expression, equals its present value in every cycle in which the gate is closed, out of reset and
+with the test enable low. The assertions are enclosed in ``ifndef SYNTHESIS``, so synthesis does not
+read them, while every testbench run and the simulator evaluate them, and one that fires fails the
+run. ``make gate-assertion-case`` runs the testbench on a copy whose flag gates miss a window's
+first token and expects the flag assertion to fire.
+
 Scan and test
 =============
 
@@ -594,6 +662,9 @@ listed here.
    2.0     release 1.3's table-full flag (marker bit 43), its four      release 1.3's function,
            flag registers in the marker queue and the ID 0x43534C32     now in the RTL itself
            folded into the RTL, model and bench as they are
+   2.0     clock gates in front of the enable-loaded registers of       register clock power
+           seg_in, seg_fit, map_link, cand_accum, refit_drain and       (see "Power")
+           trk_out (see "Clock gates"), function unchanged
    ======= ============================================================ =========================
 
 Sizing
@@ -624,8 +695,9 @@ Release 1.2 carries spare cells in its base layers, so that a late fix after the
 made changes only metal and via masks (see the integration notes, "Spare cells and metal-only
 changes"). The spares are made by the placement stage after global placement
 (``flow/spares.tcl``), from two committed tables: the kinds of a cluster (``flow/spare_kinds.tsv``)
-and the places of the clusters (``flow/spare_clusters.tsv``, generated by ``scripts/spare_plan.py``
-from the placed layout of release 1.1; ``make spare-plan``).
+and the places of the clusters, each with the clock of its flip-flops and the unit it serves
+(``flow/spare_clusters.tsv``, generated by ``scripts/spare_plan.py`` from a placed layout;
+``make spare-plan``).
 
 Kinds
 -----
@@ -702,16 +774,68 @@ Flip-flops
 ----------
 
 The spare flip-flops are the block's own scan flop with reset. Their clock pins hang on the core
-clock as sinks of the tree: each takes, before the tree is built, the clock net of the core-clock
-register nearest its cluster (the clock port's net or a clock gate's output), so it is balanced
-with its neighbours. A spare flip-flop used by a change thus needs no clock wire and leaves the
-tree as it is; it runs with the gating of its neighbours, and a change that needs another clock
-reconnects its clock pin to a leaf net of that clock, which changes the tree (the sign-off's frozen
-check then lists clock_tree as an exception, with its reason). On the clock port's net alone, the
-spare flip-flops in the gated engine zone, up to 630 um from any ungated register, made the whole
-tree 0.3 ns later (run r17 against the same placement without them). Tied off instead, their clock
-pins would be unclocked register pins, which the sign-off's check of the constraints does not
-accept. The spare flip-flops count in the core clock's skew and insertion delay.
+clock as sinks of the tree, connected before the tree is built, so each is balanced with the
+registers round it. A spare flip-flop used by a change thus needs no clock wire and leaves the tree
+as it is. A change that needs another clock reconnects its clock pin to a leaf net of that clock,
+which changes the tree (the sign-off's frozen check then lists clock_tree as an exception, with its
+reason). Tied off instead, their clock pins would be unclocked register pins, which the sign-off's
+check of the constraints does not accept. The spare flip-flops count in the core clock's skew and
+insertion delay.
+
+The clock of a cluster's flip-flops is given in its row of the table:
+
+.. table:: Clock of the spare flip-flops (``flow/spare_clusters.tsv``)
+
+   ========= ==================================================================================
+   clock     clock pins on
+   ========= ==================================================================================
+   nearest   the clock net of the nearest core-clock register of the unit that the cluster
+             serves, which is a clock gate's output where that register is gated
+   ungated   the core clock port's net, the ungated root of the tree
+   ========= ==================================================================================
+
+Most clusters are ``nearest``, so their flip-flops join a gated branch of their own unit and run
+with its gating. A few per unit are ``ungated``, for a fix that needs a register on the
+always-running clock. The reason for so few is the clock budget. The specification allows 0.6 ns
+of skew and 3.0 ns of insertion delay, and release 1.3 stands at 0.563 and 2.350 ns. Release 2.0
+gates most registers of every unit, so few sinks are left on the ungated tree, and a spare
+flip-flop there far from them pulls an ungated branch out to it. In run r17, with every spare
+flip-flop on the port's net, those in the gated engine zone, up to 630 um from any ungated
+register, made the whole tree 0.3 ns later.
+
+``scripts/spare_plan.py`` marks the ungated clusters from the ungated registers of the placed
+layout (those clocked straight from the port's net, before the tree):
+
+- A unit's first mark is the cluster nearest the densest group of its ungated registers (the most
+  of them within 100 um of one another), among the clusters within 150 um of one of them.
+- A unit that its first mark leaves with a core-clock register beyond the reach bound below gets a
+  second, the cluster within 150 um of its ungated registers that brings its farthest register
+  nearest. A small unit, such as the segment input or the track output, keeps one.
+- A unit with no ungated register takes the ungated registers nearest its own.
+
+The units are those of the block's hierarchy: the segment input, the segment fit, the map and link,
+the candidate accumulation, the refit drain, each refit engine, the track output, and the AHB
+registers with the crossings and the reset synchronizer as one unit.
+
+The reach bound is 1,000 um: every core-clock register of a unit must have a spare flip-flop on
+the ungated clock within that distance. Two points per unit cannot do much better, because the
+units are long. The segment fit spans about 990 by 1,700 um of the west zone, which two points cover
+within about 920 um at best, and the registers in the middle of C2 and C3 are about 680 um from
+the nearest cluster of any kind. On a placement of release 1.3's function on the present floorplan
+the rule marks 19 clusters (38 flip-flops, against 14,585 core-clock registers), and the marked
+flip-flops alone reach every register within 934 um on the final layout (a register of the
+candidate accumulation in C2). ``nearest`` flip-flops whose nearest register is ungated count
+too, but after release 2.0's gating few of them will be.
+
+``scripts/spare_reach.py`` traces the clock pin of every spare flip-flop on the final layout
+through the tree's buffers to the port or to a clock gate, and fails where:
+
+- a flip-flop of an ``ungated`` cluster is behind a gate;
+- a flip-flop of a ``nearest`` cluster is behind a gate that clocks no register of its unit;
+- a flip-flop on the ungated clock lies more than 200 um from an ungated register (the plan's
+  150 um, with room for the moves after the clusters are made);
+- a core-clock register lies more than 1,000 um from the nearest spare flip-flop on the ungated
+  clock.
 
 Their reset pins are tied high, so they never reset and a change can use one as a plain register.
 A change that needs the core reset connects the pin to a leaf net of the core reset tree; the

@@ -143,7 +143,16 @@ module cand_accum
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(link_valid),
+    .test_enable(test_enable),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (link_valid) begin
       read_stage.update <= token_update;
       read_stage.table_sel <= token_table;
@@ -160,15 +169,41 @@ module cand_accum
     end
   end
 
+`ifndef SYNTHESIS
+  read_stage_t read_next;
+
+  assign read_next = link_valid ? {token_update, token_table, link.last, link.window, link.superlayer,
+                                   link.cand, link.open_new, link.cand_count, token_drop, link.terms,
+                                   link.min_count, link.det_min}
+                                : read_stage;
+
+  read_hold: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+      !link_valid |-> read_next === read_stage)
+    else $error("cand_accum: read_stage changes with its clock gate closed");
+`endif
+
   // Forward register tag
   logic       forward_valid;
   logic [7:0] forward_window;
   logic [8:0] forward_cand;
   logic       sum_load;
+  logic       forward_clk;
+  logic       forward_enable;
 
   assign sum_load = add_stage_valid && add_stage.update;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Open in reset as well: a reset that is low from the start has no edge in simulation, and
+  // forward_valid then takes its reset at the clock edges.
+  assign forward_enable = sum_load || !rst_n;
+
+  clock_gate u_forward_gate (
+    .clk(clk),
+    .enable(forward_enable),
+    .test_enable(test_enable),
+    .gated_clk(forward_clk)
+  );
+
+  always_ff @(posedge forward_clk or negedge rst_n) begin
     if (!rst_n) begin
       forward_valid <= 1'b0;
     end else if (sum_load) begin
@@ -176,16 +211,37 @@ module cand_accum
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge forward_clk) begin
     if (sum_load) begin
       forward_window <= add_stage.window;
       forward_cand <= add_stage.cand;
     end
   end
 
+`ifndef SYNTHESIS
+  logic [17:0] forward_present;
+  logic [17:0] forward_next;
+
+  assign forward_present = {forward_valid, forward_window, forward_cand};
+  assign forward_next = sum_load ? {1'b1, add_stage.window, add_stage.cand} : forward_present;
+
+  forward_hold: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+      !forward_enable |-> forward_next === forward_present)
+    else $error("cand_accum: forward tag changes with its clock gate closed");
+`endif
+
   // The read stage stays loaded until the next token, two clocks at the least, so the add stage
   // takes it at the capture edge and the forward compare sees the previous update's tag.
-  always_ff @(posedge clk) begin
+  logic add_clk;
+
+  clock_gate u_add_gate (
+    .clk(clk),
+    .enable(add_stage_pending),
+    .test_enable(test_enable),
+    .gated_clk(add_clk)
+  );
+
+  always_ff @(posedge add_clk) begin
     if (add_stage_pending) begin
       add_stage.update <= read_stage.update;
       add_stage.table_sel <= read_stage.table_sel;
@@ -197,6 +253,23 @@ module cand_accum
       forward_hit <= forward_valid && forward_window == read_stage.window && forward_cand == read_stage.cand;
     end
   end
+
+`ifndef SYNTHESIS
+  logic [240:0] add_present;
+  logic [240:0] add_next;
+  logic         hit_next;
+
+  assign add_present = {add_stage, forward_hit};
+  assign hit_next = forward_valid && forward_window == read_stage.window && forward_cand == read_stage.cand;
+  assign add_next = add_stage_pending ? {read_stage.update, read_stage.table_sel, read_stage.window,
+                                         read_stage.superlayer, read_stage.cand, read_stage.open_new,
+                                         read_stage.terms, hit_next}
+                                      : add_present;
+
+  add_hold: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+      !add_stage_pending |-> add_next === add_present)
+    else $error("cand_accum: add_stage changes with its clock gate closed");
+`endif
 
   // SRAM control flops, one set beside each macro
   // Tokens keep to the two-clock slot, so a read and a write of one table never fall on the same
@@ -262,7 +335,19 @@ module cand_accum
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic address_clk;
+  logic address_enable;
+
+  assign address_enable = access_a || access_b;
+
+  clock_gate u_address_gate (
+    .clk(clk),
+    .enable(address_enable),
+    .test_enable(test_enable),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     for (int slice = 0; slice < SLICES; slice++) begin
       if (access_a) begin
         address_a_q[slice] <= address_a;
@@ -272,6 +357,23 @@ module cand_accum
       end
     end
   end
+
+`ifndef SYNTHESIS
+  logic [18*SLICES-1:0] address_present;
+  logic [18*SLICES-1:0] address_next;
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      address_present[18*slice +: 18] = {address_a_q[slice], address_b_q[slice]};
+      address_next[18*slice +: 18] = {access_a ? address_a : address_a_q[slice],
+                                      access_b ? address_b : address_b_q[slice]};
+    end
+  end
+
+  address_hold: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+      !address_enable |-> address_next === address_present)
+    else $error("cand_accum: table address flops change with their clock gate closed");
+`endif
 
   // Capture enables, one clock after each read edge
   logic captures_a;
@@ -500,7 +602,19 @@ module cand_accum
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic close_clk;
+  logic close_enable;
+
+  assign close_enable = add_stage_pending && read_stage.last;
+
+  clock_gate u_close_gate (
+    .clk(clk),
+    .enable(close_enable),
+    .test_enable(test_enable),
+    .gated_clk(close_clk)
+  );
+
+  always_ff @(posedge close_clk) begin
     if (add_stage_pending && read_stage.last) begin
       close.window <= read_stage.window;
       close.table_sel <= read_stage.table_sel;
@@ -514,5 +628,18 @@ module cand_accum
       end
     end
   end
+
+`ifndef SYNTHESIS
+  window_close_t close_next;
+
+  assign close_next = close_enable ? {read_stage.window, read_stage.table_sel,
+                                      read_stage.drop == DROP_NONE ? read_stage.cand_count : 10'd0,
+                                      read_stage.drop, read_stage.min_count, read_stage.det_min}
+                                   : close;
+
+  close_hold: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+      !close_enable |-> close_next === close)
+    else $error("cand_accum: close record changes with its clock gate closed");
+`endif
 
 endmodule

@@ -82,6 +82,7 @@ module csl
   seg_in u_seg_in (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .test_enable(test_enable),
     .seg_valid(seg_valid),
     .seg_data(seg_data),
     .cfg(cfg),
@@ -99,6 +100,7 @@ module csl
   seg_fit u_seg_fit (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .test_enable(test_enable),
     .token_valid(token_valid),
     .token(token),
     .fit_valid(fit_valid),
@@ -108,6 +110,7 @@ module csl
   map_link u_map_link (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .test_enable(test_enable),
     .fit_valid(fit_valid),
     .fit(fit),
     .link_valid(link_valid),
@@ -203,6 +206,7 @@ module csl
   ) u_trk_out (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .test_enable(test_enable),
     .result_valid(result_valid),
     .result_track(result_track),
     .result_ready(result_ready),

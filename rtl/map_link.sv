@@ -9,6 +9,7 @@ module map_link
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        fit_valid,
   input  fit_token_t  fit,
   output logic        link_valid,
@@ -109,7 +110,16 @@ module map_link
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic a_clk;
+
+  clock_gate u_a_gate (
+    .clk(clk),
+    .enable(fit_valid),
+    .test_enable(test_enable),
+    .gated_clk(a_clk)
+  );
+
+  always_ff @(posedge a_clk) begin
     if (fit_valid) begin
       a_token.first <= fit.first;
       a_token.last <= fit.last;
@@ -127,6 +137,23 @@ module map_link
       end
     end
   end
+
+`ifndef SYNTHESIS
+  logic [307:0] a_present;
+  logic [307:0] a_next;
+
+  assign a_present = {a_token, a_own_bank, a_addr[0], a_addr[1], a_addr[2], a_addr[3], a_lane[0], a_lane[1],
+                      a_lane[2], a_lane[3], a_in_range[0], a_in_range[1], a_in_range[2], a_in_range[3]};
+  assign a_next = fit_valid ? {fit.first, fit.last, fit.window, fit.kind, fit.superlayer, fit.terms,
+                               fit.min_count, fit.det_min, own_bank_in, quad_addr[0], quad_addr[1],
+                               quad_addr[2], quad_addr[3], quad_lane[0], quad_lane[1], quad_lane[2],
+                               quad_lane[3], quad_valid[0], quad_valid[1], quad_valid[2], quad_valid[3]}
+                            : a_present;
+
+  a_hold: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+      !fit_valid |-> a_next === a_present)
+    else $error("map_link: stage A changes with its clock gate closed");
+`endif
 
   // bank ports
   logic        bank_enable [BANKS];
@@ -213,7 +240,16 @@ module map_link
 
   // Stage A holds for the whole slot because tokens are two clocks apart, so stage C copies it
   // here together with the read data instead of keeping a stage B copy.
-  always_ff @(posedge clk) begin
+  logic c_clk;
+
+  clock_gate u_c_gate (
+    .clk(clk),
+    .enable(b_valid),
+    .test_enable(test_enable),
+    .gated_clk(c_clk)
+  );
+
+  always_ff @(posedge c_clk) begin
     if (b_valid) begin
       c_token <= a_token;
       c_own_bank <= a_own_bank;
@@ -226,6 +262,33 @@ module map_link
       end
     end
   end
+
+`ifndef SYNTHESIS
+  logic [315:0] c_present;
+  logic [315:0] c_next;
+  logic [3:0]   c_forward_next;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      c_forward_next[b] = forward_valid[b] && forward_addr[b] == a_addr[b] && forward_window[b] == a_token.window;
+    end
+  end
+
+  assign c_present = {c_token, c_own_bank, c_addr[0], c_addr[1], c_addr[2], c_addr[3], c_lane[0], c_lane[1],
+                      c_lane[2], c_lane[3], c_in_range[0], c_in_range[1], c_in_range[2], c_in_range[3],
+                      c_flag[0], c_flag[1], c_flag[2], c_flag[3], c_forward[0], c_forward[1], c_forward[2],
+                      c_forward[3]};
+  assign c_next = b_valid ? {a_token, a_own_bank, a_addr[0], a_addr[1], a_addr[2], a_addr[3], a_lane[0],
+                             a_lane[1], a_lane[2], a_lane[3], a_in_range[0], a_in_range[1], a_in_range[2],
+                             a_in_range[3], flags[0][a_addr[0]], flags[1][a_addr[1]], flags[2][a_addr[2]],
+                             flags[3][a_addr[3]], c_forward_next[0], c_forward_next[1], c_forward_next[2],
+                             c_forward_next[3]}
+                          : c_present;
+
+  c_hold: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+      !b_valid |-> c_next === c_present)
+    else $error("map_link: stage C changes with its clock gate closed");
+`endif
 
   // The bank outputs hold between reads, so their capture flops load every clock with no enable
   // mux in front of them.
@@ -394,39 +457,172 @@ module map_link
   end
 
   // Read and write loads fall on opposite clocks of the slot, so the address flop never sees both.
-  always_ff @(posedge clk) begin
+  // The write decision comes late in the clock, so the gates open on the registered token alone.
+  logic address_clk;
+  logic address_enable;
+
+  assign address_enable = fit_valid || c_valid;
+
+  clock_gate u_address_gate (
+    .clk(clk),
+    .enable(address_enable),
+    .test_enable(test_enable),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (write_load[b]) begin
         bank_addr[b] <= c_addr[b];
-        bank_wdata[b] <= write_word[b];
-        forward_addr[b] <= c_addr[b];
-        forward_window[b] <= c_token.window;
       end else if (fit_valid) begin
         bank_addr[b] <= quad_addr[b];
       end
     end
   end
 
-  // flags
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int b = 0; b < BANKS; b++) begin
-        flags[b] <= '0;
-      end
-    end else if (c_valid) begin
-      for (int b = 0; b < BANKS; b++) begin
-        for (int i = 0; i < WORDS; i++) begin
-          if (write_load[b] && flag_set_allowed && c_addr[b] == 9'(i)) begin
-            flags[b][i] <= 1'b1;
-          end else if (c_token.first) begin
-            flags[b][i] <= 1'b0;
-          end
-        end
+`ifndef SYNTHESIS
+  logic [9*BANKS-1:0] address_present;
+  logic [9*BANKS-1:0] address_next;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      address_present[9*b +: 9] = bank_addr[b];
+      if (write_load[b]) begin
+        address_next[9*b +: 9] = c_addr[b];
+      end else if (fit_valid) begin
+        address_next[9*b +: 9] = quad_addr[b];
+      end else begin
+        address_next[9*b +: 9] = bank_addr[b];
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  address_hold: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+      !address_enable |-> address_next === address_present)
+    else $error("map_link: bank_addr changes with its clock gate closed");
+`endif
+
+  // write data and forward source, one gate per bank
+  for (genvar b = 0; b < BANKS; b++) begin : gen_bank_write
+    logic        write_clk;
+    logic        write_enable;
+    logic [63:0] wdata;
+    logic [8:0]  last_addr;
+    logic [7:0]  last_window;
+
+    assign write_enable = c_valid && is_normal && c_own_bank == 2'(b);
+
+    clock_gate u_write_gate (
+      .clk(clk),
+      .enable(write_enable),
+      .test_enable(test_enable),
+      .gated_clk(write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      if (write_load[b]) begin
+        wdata <= write_word[b];
+        last_addr <= c_addr[b];
+        last_window <= c_token.window;
+      end
+    end
+
+    assign bank_wdata[b] = wdata;
+    assign forward_addr[b] = last_addr;
+    assign forward_window[b] = last_window;
+
+`ifndef SYNTHESIS
+    logic [80:0] write_present;
+    logic [80:0] write_next;
+
+    assign write_present = {wdata, last_addr, last_window};
+    assign write_next = write_load[b] ? {write_word[b], c_addr[b], c_token.window} : write_present;
+
+    write_hold: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+        !write_enable |-> write_next === write_present)
+      else $error("map_link: write data of bank %0d changes with its clock gate closed", b);
+`endif
+  end
+
+  // Flags, gated in groups of 32 words of one bank
+  // A group's clock runs for a window's first token, which clears every flag, and for a normal
+  // token whose own word lies in the group. A token that the decision then drops for a full table
+  // still opens its group, since the decision comes too late in the clock for the gate. Gates of
+  // registers with a reset also open in reset: a simulator sees no edge of a reset that is low from
+  // the start, and the reset then acts at the clock edges.
+  localparam int GROUP_WORDS = 32;
+  localparam int GROUPS = WORDS / GROUP_WORDS;
+
+  for (genvar b = 0; b < BANKS; b++) begin : gen_flag_bank
+    for (genvar group = 0; group < GROUPS; group++) begin : gen_flag_group
+      logic                   group_clk;
+      logic                   group_enable;
+      logic [GROUP_WORDS-1:0] group_flags;
+
+      assign group_enable = !rst_n
+                            || (c_valid && (c_token.first || (is_normal && c_own_bank == 2'(b)
+                                                              && c_addr[b][8:5] == 4'(group))));
+
+      clock_gate u_group_gate (
+        .clk(clk),
+        .enable(group_enable),
+        .test_enable(test_enable),
+        .gated_clk(group_clk)
+      );
+
+      always_ff @(posedge group_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          group_flags <= '0;
+        end else if (c_valid) begin
+          for (int i = 0; i < GROUP_WORDS; i++) begin
+            if (write_load[b] && flag_set_allowed && c_addr[b] == 9'(GROUP_WORDS*group + i)) begin
+              group_flags[i] <= 1'b1;
+            end else if (c_token.first) begin
+              group_flags[i] <= 1'b0;
+            end
+          end
+        end
+      end
+
+      assign flags[b][GROUP_WORDS*group +: GROUP_WORDS] = group_flags;
+
+`ifndef SYNTHESIS
+      logic [GROUP_WORDS-1:0] group_next;
+
+      always_comb begin
+        group_next = group_flags;
+        if (c_valid) begin
+          for (int i = 0; i < GROUP_WORDS; i++) begin
+            if (write_load[b] && flag_set_allowed && c_addr[b] == 9'(GROUP_WORDS*group + i)) begin
+              group_next[i] = 1'b1;
+            end else if (c_token.first) begin
+              group_next[i] = 1'b0;
+            end
+          end
+        end
+      end
+
+      flag_hold: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+          !group_enable |-> group_next === group_flags)
+        else $error("map_link: flags of bank %0d, words %0d to %0d, change with their clock gate closed", b,
+                    GROUP_WORDS*group, GROUP_WORDS*group + GROUP_WORDS - 1);
+`endif
+    end
+  end
+
+  logic link_clk;
+  logic link_enable;
+
+  assign link_enable = c_valid || !rst_n;
+
+  clock_gate u_link_gate (
+    .clk(clk),
+    .enable(link_enable),
+    .test_enable(test_enable),
+    .gated_clk(link_clk)
+  );
+
+  always_ff @(posedge link_clk or negedge rst_n) begin
     if (!rst_n) begin
       flag_window <= 8'd0;
       next_cand <= 10'd0;
@@ -455,7 +651,7 @@ module map_link
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge link_clk) begin
     if (c_valid) begin
       if (goes_full) begin
         out_kind <= KIND_FULL;
@@ -467,6 +663,20 @@ module map_link
       out_cand_count <= cand_after;
     end
   end
+
+`ifndef SYNTHESIS
+  logic [40:0] link_present;
+  logic [40:0] link_next;
+
+  assign link_present = {flag_window, next_cand, out_kind, out_cand, out_new, out_cand_count};
+  assign link_next = c_valid ? {c_token.first ? c_token.window : flag_window, cand_after,
+                                goes_full ? KIND_FULL : c_token.kind, cand, takes_new, cand_after}
+                             : link_present;
+
+  link_hold: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+      !link_enable |-> link_next === link_present)
+    else $error("map_link: candidate count or link output changes with its clock gate closed");
+`endif
 
   // Stage C is not reloaded before the next slot, so the ride-along fields are taken from it.
   always_comb begin

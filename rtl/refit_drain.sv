@@ -123,7 +123,17 @@ module refit_drain
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Pushes and merges both come with a close record, so its valid opens the whole queue.
+  logic queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk(clk),
+    .enable(close_valid),
+    .test_enable(test_enable),
+    .gated_clk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     for (int index = 0; index < QUEUE_DEPTH; index++) begin
       if (pushes && queue_tail == QUEUE_BITS'(index)) begin
         queue[index].record <= close;
@@ -133,6 +143,30 @@ module refit_drain
       end
     end
   end
+
+`ifndef SYNTHESIS
+  localparam int QUEUE_ENTRY_BITS = $bits(queue_entry_t);
+
+  logic [QUEUE_DEPTH*QUEUE_ENTRY_BITS-1:0] queue_present;
+  logic [QUEUE_DEPTH*QUEUE_ENTRY_BITS-1:0] queue_next;
+
+  always_comb begin
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      queue_present[QUEUE_ENTRY_BITS*index +: QUEUE_ENTRY_BITS] = queue[index];
+      if (pushes && queue_tail == QUEUE_BITS'(index)) begin
+        queue_next[QUEUE_ENTRY_BITS*index +: QUEUE_ENTRY_BITS] = {close, 16'd1};
+      end else if (merges && queue_last == QUEUE_BITS'(index)) begin
+        queue_next[QUEUE_ENTRY_BITS*index +: QUEUE_ENTRY_BITS] = {queue[index].record, last_entry.repeats + 16'd1};
+      end else begin
+        queue_next[QUEUE_ENTRY_BITS*index +: QUEUE_ENTRY_BITS] = queue[index];
+      end
+    end
+  end
+
+  queue_hold: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+      !close_valid |-> queue_next === queue_present)
+    else $error("refit_drain: close queue changes with its clock gate closed");
+`endif
 
   // Reads of the head window
   localparam int RESERVED_BITS = BUFFER_BITS + 2;
@@ -279,7 +313,22 @@ module refit_drain
   assign pops = marker_valid && marker_ready && !(head_dropped && repeat_index + 16'd1 != head.repeats)
                 && !(merges && queue_last == queue_head);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate also opens in reset: a reset that is low from the start has no edge in simulation,
+  // and these registers then take their reset at the clock edges.
+  logic count_clk;
+  logic count_enable;
+
+  assign count_enable = !rst_n || pops || issues || frees || accepted
+                        || (marker_valid && marker_ready && head_dropped);
+
+  clock_gate u_count_gate (
+    .clk(clk),
+    .enable(count_enable),
+    .test_enable(test_enable),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_index <= '0;
       freed <= 1'b0;
@@ -305,5 +354,35 @@ module refit_drain
       end
     end
   end
+
+`ifndef SYNTHESIS
+  logic [36:0] count_present;
+  logic [36:0] count_next;
+
+  always_comb begin
+    count_present = {read_index, freed, tracks, repeat_index};
+    count_next = count_present;
+    if (pops) begin
+      count_next = '0;
+    end else begin
+      if (issues) begin
+        count_next[36:27] = read_index + 10'd1;
+      end
+      if (frees) begin
+        count_next[26] = 1'b1;
+      end
+      if (accepted) begin
+        count_next[25:16] = tracks + 10'd1;
+      end
+      if (marker_valid && marker_ready && head_dropped) begin
+        count_next[15:0] = repeat_index + 16'd1;
+      end
+    end
+  end
+
+  count_hold: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+      !count_enable |-> count_next === count_present)
+    else $error("refit_drain: read, track and repeat counters change with their clock gate closed");
+`endif
 
 endmodule

@@ -8,6 +8,7 @@ module seg_fit
 (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           test_enable,
   input  logic           token_valid,
   input  segment_token_t token,
   output logic           fit_valid,
@@ -74,7 +75,16 @@ module seg_fit
   logic [9:0]  s1_tangent_sin;
   logic [8:0]  s1_inv_index;
 
-  always_ff @(posedge clk) begin
+  logic s1_clk;
+
+  clock_gate u_s1_gate (
+    .clk(clk),
+    .enable(token_valid),
+    .test_enable(test_enable),
+    .gated_clk(s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
     if (token_valid) begin
       s1.first <= token.first;
       s1.last <= token.last;
@@ -94,6 +104,24 @@ module seg_fit
       s1_inv_index <= abs_angle[8:0];
     end
   end
+
+`ifndef SYNTHESIS
+  logic [115:0] s1_present;
+  logic [115:0] s1_next;
+
+  assign s1_present = {s1, s1_radius, s1_center_azimuth, s1_angle_zero, s1_position_cos, s1_position_sin,
+                       s1_tangent_cos, s1_tangent_sin, s1_inv_index};
+  assign s1_next = token_valid ? {token.first, token.last, token.window, token.kind, token.superlayer,
+                                  token.weight, token.min_count, token.det_min, token.radius,
+                                  center_azimuth[12:5], token.angle == 10'd0, token.azimuth[12:3],
+                                  token.azimuth[12:3] - 10'd256, tangent_azimuth[12:3],
+                                  tangent_azimuth[12:3] - 10'd256, abs_angle[8:0]}
+                               : s1_present;
+
+  s1_hold: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+      !token_valid |-> s1_next === s1_present)
+    else $error("seg_fit: stage 1 changes with its clock gate closed");
+`endif
 
   // tables, position in the first clock of the slot and tangent in the second
   logic [9:0]         cos_addr;
@@ -146,7 +174,16 @@ module seg_fit
   logic signed [14:0] s3_position_cos;
   logic signed [14:0] s3_position_sin;
 
-  always_ff @(posedge clk) begin
+  logic s3_clk;
+
+  clock_gate u_s3_gate (
+    .clk(clk),
+    .enable(valid[1]),
+    .test_enable(test_enable),
+    .gated_clk(s3_clk)
+  );
+
+  always_ff @(posedge s3_clk) begin
     if (valid[1]) begin
       s3.first <= s1.first;
       s3.last <= s1.last;
@@ -170,6 +207,24 @@ module seg_fit
     end
   end
 
+`ifndef SYNTHESIS
+  logic [102:0] s3_present;
+  logic [102:0] s3_next;
+  token_kind_t  s3_kind;
+
+  assign s3_kind = (s1.kind == KIND_NORMAL && (s1_angle_zero || center_product[27:22] != 6'd0)) ? KIND_OUTSIDE
+                                                                                                 : s1.kind;
+  assign s3_present = {s3, s3_bins, s3_radius, s3_position_cos, s3_position_sin};
+  assign s3_next = valid[1] ? {s1.first, s1.last, s1.window, s3_kind, s1.superlayer, s1.weight, s1.min_count,
+                               s1.det_min, s1_center_azimuth[7:1], s1_center_azimuth[0], center_product[21:16],
+                               center_product[15], s1_radius, cos_value, sin_value}
+                            : s3_present;
+
+  s3_hold: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+      !valid[1] |-> s3_next === s3_present)
+    else $error("seg_fit: stage 3 changes with its clock gate closed");
+`endif
+
   // stage 4: position and tangent
   logic signed [12:0] radius_signed;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -188,7 +243,16 @@ module seg_fit
   logic signed [7:0]  s4_tx;
   logic signed [7:0]  s4_ty;
 
-  always_ff @(posedge clk) begin
+  logic s4_clk;
+
+  clock_gate u_s4_gate (
+    .clk(clk),
+    .enable(valid[2]),
+    .test_enable(test_enable),
+    .gated_clk(s4_clk)
+  );
+
+  always_ff @(posedge s4_clk) begin
     if (valid[2]) begin
       s4_px <= px_product[26:14];
       s4_py <= py_product[26:14];
@@ -196,6 +260,19 @@ module seg_fit
       s4_ty <= sin_value[14:7];
     end
   end
+
+`ifndef SYNTHESIS
+  logic [41:0] s4_present;
+  logic [41:0] s4_next;
+
+  assign s4_present = {s4_px, s4_py, s4_tx, s4_ty};
+  assign s4_next = valid[2] ? {px_product[26:14], py_product[26:14], cos_value[14:7], sin_value[14:7]}
+                            : s4_present;
+
+  s4_hold: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+      !valid[2] |-> s4_next === s4_present)
+    else $error("seg_fit: stage 4 changes with its clock gate closed");
+`endif
 
   // stage 5: products
   logic signed [25:0] s5_pxx;
@@ -213,7 +290,16 @@ module seg_fit
   ride_t              s5;
   bins_t              s5_bins;
 
-  always_ff @(posedge clk) begin
+  logic s5_clk;
+
+  clock_gate u_s5_gate (
+    .clk(clk),
+    .enable(valid[3]),
+    .test_enable(test_enable),
+    .gated_clk(s5_clk)
+  );
+
+  always_ff @(posedge s5_clk) begin
     if (valid[3]) begin
       s5_pxx <= s4_px * s4_px;
       s5_pyy <= s4_py * s4_py;
@@ -232,16 +318,55 @@ module seg_fit
     end
   end
 
+`ifndef SYNTHESIS
+  logic [270:0] s5_present;
+  logic [270:0] s5_next;
+
+  assign s5_present = {s5_pxx, s5_pyy, s5_pxy, s5_txpx, s5_typy, s5_txx, s5_txy, s5_tyy, s5_px, s5_py, s5_tx,
+                       s5_ty, s5, s5_bins};
+  assign s5_next = valid[3] ? {26'(s4_px) * 26'(s4_px), 26'(s4_py) * 26'(s4_py), 26'(s4_px) * 26'(s4_py),
+                               21'(s4_tx) * 21'(s4_px), 21'(s4_ty) * 21'(s4_py), 16'(s4_tx) * 16'(s4_tx),
+                               16'(s4_tx) * 16'(s4_ty), 16'(s4_ty) * 16'(s4_ty), s4_px, s4_py, s4_tx, s4_ty, s3,
+                               s3_bins}
+                            : s5_present;
+
+  s5_hold: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+      !valid[3] |-> s5_next === s5_present)
+    else $error("seg_fit: stage 5 changes with its clock gate closed");
+`endif
+
   // stage 6: squared length and tangent projection
   logic signed [25:0] s6_pp;
   logic signed [21:0] s6_tp;
 
-  always_ff @(posedge clk) begin
+  logic s6_clk;
+
+  clock_gate u_s6_gate (
+    .clk(clk),
+    .enable(valid[4]),
+    .test_enable(test_enable),
+    .gated_clk(s6_clk)
+  );
+
+  always_ff @(posedge s6_clk) begin
     if (valid[4]) begin
       s6_pp <= s5_pxx + s5_pyy;
       s6_tp <= 22'(s5_txpx) + 22'(s5_typy);
     end
   end
+
+`ifndef SYNTHESIS
+  logic [47:0] s6_present;
+  logic [47:0] s6_next;
+
+  assign s6_present = {s6_pp, s6_tp};
+  assign s6_next = valid[4] ? {s5_pxx + s5_pyy, 22'(s5_txpx) + 22'(s5_typy)}
+                            : s6_present;
+
+  s6_hold: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+      !valid[4] |-> s6_next === s6_present)
+    else $error("seg_fit: stage 6 changes with its clock gate closed");
+`endif
 
   // stage 7: cubic products and the six quadratic terms
   logic signed [4:0]  weight_signed;
@@ -272,7 +397,16 @@ module seg_fit
   ride_t                        s7;
   bins_t                        s7_bins;
 
-  always_ff @(posedge clk) begin
+  logic s7_clk;
+
+  clock_gate u_s7_gate (
+    .clk(clk),
+    .enable(valid[5]),
+    .test_enable(test_enable),
+    .gated_clk(s7_clk)
+  );
+
+  always_ff @(posedge s7_clk) begin
     if (valid[5]) begin
       s7_px_pp <= s5_px * s6_pp;
       s7_py_pp <= s5_py * s6_pp;
@@ -289,16 +423,55 @@ module seg_fit
     end
   end
 
+`ifndef SYNTHESIS
+  logic [342:0] s7_present;
+  logic [342:0] s7_next;
+
+  assign s7_present = {s7_px_pp, s7_py_pp, s7_tx_tp, s7_ty_tp, s7_term[1], s7_term[2], s7_term[3], s7_term[4],
+                       s7_term[5], s7_term[6], s7, s7_bins};
+  assign s7_next = valid[5] ? {39'(s5_px) * 39'(s6_pp), 39'(s5_py) * 39'(s6_pp), 30'(s5_tx) * 30'(s6_tp),
+                               30'(s5_ty) * 30'(s6_tp), w_pxx[29:6], w_pxy[29:6], w_pyy[29:6], w_txx[20:0],
+                               3'b000, w_txy[20:0], 3'b000, w_tyy[20:0], 3'b000, s5, s5_bins}
+                            : s7_present;
+
+  s7_hold: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+      !valid[5] |-> s7_next === s7_present)
+    else $error("seg_fit: stage 7 changes with its clock gate closed");
+`endif
+
   // stage 8: cubic sums
   logic signed [41:0] s8_sum_x;
   logic signed [41:0] s8_sum_y;
 
-  always_ff @(posedge clk) begin
+  logic s8_clk;
+
+  clock_gate u_s8_gate (
+    .clk(clk),
+    .enable(valid[6]),
+    .test_enable(test_enable),
+    .gated_clk(s8_clk)
+  );
+
+  always_ff @(posedge s8_clk) begin
     if (valid[6]) begin
       s8_sum_x <= (42'(s7_px_pp) <<< 1) + (42'(s7_tx_tp) <<< 11);
       s8_sum_y <= (42'(s7_py_pp) <<< 1) + (42'(s7_ty_tp) <<< 11);
     end
   end
+
+`ifndef SYNTHESIS
+  logic [83:0] s8_present;
+  logic [83:0] s8_next;
+
+  assign s8_present = {s8_sum_x, s8_sum_y};
+  assign s8_next = valid[6] ? {(42'(s7_px_pp) <<< 1) + (42'(s7_tx_tp) <<< 11),
+                               (42'(s7_py_pp) <<< 1) + (42'(s7_ty_tp) <<< 11)}
+                            : s8_present;
+
+  s8_hold: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+      !valid[6] |-> s8_next === s8_present)
+    else $error("seg_fit: stage 8 changes with its clock gate closed");
+`endif
 
   // stage 9: weighted cubic terms and the output token
   logic signed [4:0]  weight_late;
@@ -313,7 +486,16 @@ module seg_fit
     w_sum_y = weight_late * s8_sum_y;
   end
 
-  always_ff @(posedge clk) begin
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk(clk),
+    .enable(valid[7]),
+    .test_enable(test_enable),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (valid[7]) begin
       fit.first <= s7.first;
       fit.last <= s7.last;
@@ -334,6 +516,22 @@ module seg_fit
       fit.det_min <= s7.det_min;
     end
   end
+
+`ifndef SYNTHESIS
+  logic [272:0] out_present;
+  logic [272:0] out_next;
+
+  assign out_present = fit;
+  assign out_next = valid[7] ? {s7.first, s7.last, s7.window, s7.kind, s7.superlayer, s7_bins.bin_x,
+                                s7_bins.half_x, s7_bins.bin_y, s7_bins.half_y, w_sum_y[43:20], w_sum_x[43:20],
+                                s7_term[6], s7_term[5], s7_term[4], s7_term[3], s7_term[2], s7_term[1], 20'd0,
+                                s7.weight, s7.min_count, s7.det_min}
+                             : out_present;
+
+  out_hold: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+      !valid[7] |-> out_next === out_present)
+    else $error("seg_fit: output token changes with its clock gate closed");
+`endif
 
   assign fit_valid = valid[STAGES-1];
 

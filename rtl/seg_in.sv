@@ -9,6 +9,7 @@ module seg_in
 (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           test_enable,
   input  logic           seg_valid,
   input  logic [39:0]    seg_data,
   input  config_t        cfg,
@@ -82,13 +83,32 @@ module seg_in
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic skid_clk;
+
+  clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(in_valid),
+    .test_enable(test_enable),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
     if (in_valid) begin
       skid_segment <= in_segment;
     end
   end
 
+`ifndef SYNTHESIS
+  skid_hold: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+      !in_valid |-> (in_valid ? in_segment : skid_segment) === skid_segment)
+    else $error("seg_in: skid_segment changes with its clock gate closed");
+`endif
+
   // window state
+  logic       take_clk;
+  logic       take_enable;
+  logic       first_clk;
+  logic       first_enable;
   logic       at_first;
   logic       synced;
   logic       window_discard;
@@ -120,7 +140,27 @@ module seg_in
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Window state and token load together on take. The gate also opens in reset: a simulator sees
+  // no edge of a reset that is low from the start, and the window state then takes its reset at
+  // the clock edges.
+  assign take_enable = take || !rst_n;
+  assign first_enable = take && at_first;
+
+  clock_gate u_take_gate (
+    .clk(clk),
+    .enable(take_enable),
+    .test_enable(test_enable),
+    .gated_clk(take_clk)
+  );
+
+  clock_gate u_first_gate (
+    .clk(clk),
+    .enable(first_enable),
+    .test_enable(test_enable),
+    .gated_clk(first_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge rst_n) begin
     if (!rst_n) begin
       at_first <= 1'b1;
       synced <= 1'b0;
@@ -138,11 +178,29 @@ module seg_in
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge first_clk) begin
     if (take && at_first) begin
       window_cfg <= cfg;
     end
   end
+
+`ifndef SYNTHESIS
+  logic [10:0] window_present;
+  logic [10:0] window_next;
+
+  assign window_present = {at_first, synced, window_discard, window};
+  assign window_next = take ? {segment.last, segment.last || synced, at_first ? discard : window_discard,
+                               segment.last ? window + 8'd1 : window}
+                            : window_present;
+
+  window_hold: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+      !take_enable |-> window_next === window_present)
+    else $error("seg_in: window state changes with its clock gate closed");
+
+  window_cfg_hold: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+      !first_enable |-> ((take && at_first) ? cfg : window_cfg) === window_cfg)
+    else $error("seg_in: window_cfg changes with its clock gate closed");
+`endif
 
   // token register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -157,7 +215,7 @@ module seg_in
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge take_clk) begin
     if (take) begin
       // a discard token is the only token of its window
       token.first <= at_first || discard;
@@ -179,5 +237,29 @@ module seg_in
       token.det_min <= use_cfg.det_min;
     end
   end
+
+`ifndef SYNTHESIS
+  token_kind_t    token_kind;
+  segment_token_t token_next;
+
+  always_comb begin
+    if (discard) begin
+      token_kind = KIND_DISCARD;
+    end else if (bad) begin
+      token_kind = KIND_BAD;
+    end else begin
+      token_kind = KIND_NORMAL;
+    end
+  end
+
+  assign token_next = take ? {at_first || discard, segment.last, window, token_kind, segment.superlayer,
+                              segment.azimuth, segment.angle, segment.radius, weight, use_cfg.min_count,
+                              use_cfg.det_min}
+                           : token;
+
+  token_hold: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+      !take_enable |-> token_next === token)
+    else $error("seg_in: token changes with its clock gate closed");
+`endif
 
 endmodule

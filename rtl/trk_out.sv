@@ -10,6 +10,7 @@ module trk_out
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
   input  logic [ENGINES-1:0]    result_valid,
   input  logic [ENGINES*64-1:0] result_track,
   output logic [ENGINES-1:0]    result_ready,
@@ -68,7 +69,19 @@ module trk_out
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic marker_clk;
+  logic marker_pushes;
+
+  assign marker_pushes = marker_valid && marker_ready;
+
+  clock_gate u_marker_gate (
+    .clk(clk),
+    .enable(marker_pushes),
+    .test_enable(test_enable),
+    .gated_clk(marker_clk)
+  );
+
+  always_ff @(posedge marker_clk) begin
     if (marker_valid && marker_ready) begin
       markers[marker_tail].window <= marker_window;
       markers[marker_tail].tracks <= marker_tracks;
@@ -76,6 +89,28 @@ module trk_out
       markers_full[marker_tail] <= marker_full;
     end
   end
+
+`ifndef SYNTHESIS
+  localparam int MARKER_BITS = $bits(marker_t) + 1;
+
+  logic [MARKER_DEPTH*MARKER_BITS-1:0] markers_present;
+  logic [MARKER_DEPTH*MARKER_BITS-1:0] markers_next;
+
+  always_comb begin
+    for (int index = 0; index < MARKER_DEPTH; index++) begin
+      markers_present[MARKER_BITS*index +: MARKER_BITS] = {markers[index], markers_full[index]};
+      if (marker_valid && marker_ready && marker_tail == ($clog2(MARKER_DEPTH))'(index)) begin
+        markers_next[MARKER_BITS*index +: MARKER_BITS] = {marker_window, marker_tracks, marker_drop, marker_full};
+      end else begin
+        markers_next[MARKER_BITS*index +: MARKER_BITS] = markers_present[MARKER_BITS*index +: MARKER_BITS];
+      end
+    end
+  end
+
+  marker_hold: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+      !marker_pushes |-> markers_next === markers_present)
+    else $error("trk_out: marker queue changes with its clock gate closed");
+`endif
 
   // Next word
   // The drain hands over a window's record before it sends any entry of the next window, so a
@@ -152,7 +187,20 @@ module trk_out
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Both registers hold unless a word waits in the skid or comes from the source.
+  logic data_clk;
+  logic data_enable;
+
+  assign data_enable = skid_valid || source_valid;
+
+  clock_gate u_data_gate (
+    .clk(clk),
+    .enable(data_enable),
+    .test_enable(test_enable),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (output_free) begin
       if (skid_valid) begin
         trk_data <= skid_data;
@@ -163,6 +211,29 @@ module trk_out
       skid_data <= source_data;
     end
   end
+
+`ifndef SYNTHESIS
+  logic [127:0] data_present;
+  logic [127:0] data_next;
+
+  always_comb begin
+    data_present = {trk_data, skid_data};
+    data_next = data_present;
+    if (output_free) begin
+      if (skid_valid) begin
+        data_next[127:64] = skid_data;
+      end else if (takes) begin
+        data_next[127:64] = source_data;
+      end
+    end else if (takes) begin
+      data_next[63:0] = source_data;
+    end
+  end
+
+  data_hold: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+      !data_enable |-> data_next === data_present)
+    else $error("trk_out: trk_data or skid_data changes with its clock gate closed");
+`endif
 
   // Counter pulses
   // A track word never carries count 0, so the low nine bits tell a marker.
