@@ -3,8 +3,9 @@
 # gets the kinds of the table, named spare_<cluster>_<kind>_<n>, packed into three rows at its
 # place, and tie cells of its own, spare_<cluster>_tielo_<n> and spare_<cluster>_tiehi_<n>, each
 # driving at most eight inputs (the fanout limit) of cells in its own row, beside them. Outputs stay open. Flip-flop clock pins
-# go on the core clock net of the nearest register, whose tree is built later, so they are
-# balanced sinks of their neighbours' branch. Every spare cell,
+# of an "ungated" cluster go on the core clock port's net, those of a "nearest" cluster on the
+# clock net of the nearest core-clock register of the unit it serves, so that they are balanced
+# sinks of their neighbours' branch when the tree is built. Every spare cell,
 # tie cell and tie net is dont_touch, so that no repair sizes, buffers or removes them. The cells
 # are set down at legal sites, and spares_fix makes them FIRM, so that no placement or
 # legalization moves them.
@@ -37,9 +38,10 @@ proc spares_make {} {
   set clusters [spare_read_table $spare_dir/spare_clusters.tsv]
 
   # Core-clock registers and their clock nets before the tree: the port's net or a clock gate's
-  # output. A spare flip-flop takes the net of the register nearest its cluster, so that it joins
-  # the branch of its neighbours; on the port's net alone, the spare flip-flops in the gated
-  # engine zone (up to 630 um from any ungated register) lengthened the whole tree by 0.3 ns.
+  # output. A "nearest" cluster's flip-flops take the net of its unit's register nearest the
+  # cluster, so that they join the branch of their neighbours. Only the few "ungated" clusters,
+  # planned next to ungated registers, go on the port's net. With every spare flip-flop there, those
+  # in the gated engine zone (up to 630 um from any ungated register) made the whole tree 0.3 ns later.
   set clock_term [$block findBTerm core_clk]
   if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} {
     error "spares: no core_clk port net"
@@ -55,7 +57,8 @@ proc spares_make {} {
       }
     }
   }
-  set registers {}
+  # By unit, the instance name's first level
+  set registers [dict create]
   foreach inst [$block getInsts] {
     set iterm [$inst findITerm CLK]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$inst getMaster] getType] eq "BLOCK"} {
@@ -65,11 +68,12 @@ proc spares_make {} {
       continue
     }
     if {[dict exists $core_nets [[$iterm getNet] getName]]} {
+      set unit [lindex [split [string map {\\ {}} [$inst getName]] .] 0]
       lassign [$inst getLocation] x y
-      lappend registers [list $x $y [$iterm getNet]]
+      dict lappend registers $unit [list $x $y [$iterm getNet]]
     }
   }
-  if {[llength $registers] == 0} {
+  if {[dict size $registers] == 0} {
     error "spares: no core-clock registers found"
   }
   set tie_masters [dict create 0 [$db findMaster sg13g2_tielo] 1 [$db findMaster sg13g2_tiehi]]
@@ -87,24 +91,41 @@ proc spares_make {} {
 
   set made 0
   set ties 0
+  set clocked [dict create ungated 0 root 0 gated 0]
   foreach entry $clusters {
-    if {[llength $entry] < 3} {
-      error "spares: cluster row '$entry' has no place"
+    if {[llength $entry] < 6} {
+      error "spares: cluster row '$entry' has no place, clock kind or unit"
     }
-    lassign $entry cluster x_um y_um
-    # Clock net of the nearest core-clock register
-    set best ""
-    set best_distance 0
-    set cx [expr {round($x_um * $dbu)}]
-    set cy [expr {round($y_um * $dbu)}]
-    foreach register $registers {
-      set distance [expr {abs([lindex $register 0] - $cx) + abs([lindex $register 1] - $cy)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best [lindex $register 2]
-        set best_distance $distance
+    lassign $entry cluster x_um y_um served clock_kind unit
+    if {$clock_kind eq "ungated"} {
+      set clock_net $root_net
+      dict incr clocked ungated
+    } elseif {$clock_kind eq "nearest"} {
+      # Clock net of the unit's nearest core-clock register
+      set best ""
+      set best_distance 0
+      set cx [expr {round($x_um * $dbu)}]
+      set cy [expr {round($y_um * $dbu)}]
+      foreach prefix [split $unit ,] {
+        if {![dict exists $registers $prefix]} {
+          continue
+        }
+        foreach register [dict get $registers $prefix] {
+          set distance [expr {abs([lindex $register 0] - $cx) + abs([lindex $register 1] - $cy)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best [lindex $register 2]
+            set best_distance $distance
+          }
+        }
       }
+      if {$best eq ""} {
+        error "spares: no core-clock register of $unit for cluster $cluster"
+      }
+      set clock_net $best
+      dict incr clocked [expr {$best eq $root_net ? "root" : "gated"}]
+    } else {
+      error "spares: cluster $cluster has clock kind '$clock_kind', not ungated or nearest"
     }
-    set clock_net $best
     # Cells of the cluster in table order, each with its pins to tie, parted into three rows of
     # about equal width
     set cells {}
@@ -236,6 +257,8 @@ proc spares_make {} {
     }
   }
   puts "spares: [llength $clusters] clusters, $made spare cells and $ties tie cells"
+  puts "spares: clusters on core_clk [dict get $clocked ungated] ungated and [dict get $clocked root] by the nearest\
+    register, [dict get $clocked gated] on clock gates' nets"
 }
 
 # After legalization: no later stage moves a spare

@@ -1,6 +1,6 @@
 # Spare-cell cluster places (flow/spare_clusters.tsv) from a placed layout
 # usage: python3 scripts/spare_plan.py PLACED.def FLOORPLAN_SETTINGS.tcl OUTPUT.tsv [--tile UM] [--cells N] [--least N] [--clearance UM]
-#            [--corner UM] [--source TEXT]
+#            [--corner UM] [--group UM] [--near UM] [--ungated-bound UM] [--source TEXT]
 #
 # The standard-cell area is cut into square tiles of --tile um. A tile with at least --least cells
 # gets one cluster for every --cells cells it holds, rounded up; so the clusters lie on a grid and
@@ -9,6 +9,16 @@
 # channels between the SRAM rows (the macro zone's row gaps of under 150 um, whose global routes
 # overflowed in runs r08 to r16), nor within --clearance um of them or --corner um of a keep-out's
 # corner; one that would is moved to the nearest cell of its share outside. The table is generated: do not edit it by hand.
+#
+# Each cluster serves the unit that most of its cells belong to. A few clusters per unit are marked
+# "ungated": their flip-flops go on the core clock port's net. The first mark of a unit is the free
+# cluster nearest the densest group of the unit's ungated registers (those clocked straight from
+# the port, within --group um of each other) that lies within --near um of one of them. A unit
+# that its own first mark leaves with a register beyond --ungated-bound gets a second, the free
+# cluster within --near um of an ungated register of any unit that brings its farthest register
+# nearest (the accumulation and the drain have their ungated registers at one end of long
+# channels, and the engines' ungated registers lie beside their far ends). Every other cluster is "nearest": its flip-flops take the clock net of the nearest
+# core-clock register of its unit.
 
 import argparse
 import os
@@ -18,7 +28,7 @@ import sys
 import numpy as np
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
-import picture_units as units  # noqa: E402  (DEF reader)
+import picture_units as units  # noqa: E402  (DEF reader, units by name and connection)
 
 
 def fail(message):
@@ -63,6 +73,58 @@ def inside(boxes, x, y):
     return hit
 
 
+def unit_token(unit):
+    """A unit as the table names it: its instance prefixes, joined by commas."""
+    return ",".join(units.UNITS[unit][2])
+
+
+def manhattan(points, others):
+    return np.abs(points[:, None, 0] - others[None, :, 0]) + np.abs(points[:, None, 1] - others[None, :, 1])
+
+
+def core_registers(components, nets, classes):
+    """Core-clock registers before the tree: component index and whether its clock is the port's net."""
+    root = None
+    for net in nets:
+        if ("PIN", "core_clk") in net[1:]:
+            root = net[0]
+    if root is None:
+        fail("no net on the core_clk port")
+    clock_of = {}
+    gate_outputs = {}
+    for net in nets:
+        for cell, pin in net[1:]:
+            if pin == "CLK":
+                clock_of[cell] = net[0]
+            elif pin == "GCLK":
+                gate_outputs[cell] = net[0]
+    # Clock gates on the port's net and their outputs
+    gated = {gate_outputs[cell] for cell in gate_outputs if clock_of.get(cell) == root}
+    registers = []
+    for index, (name, _, _, _, _) in enumerate(components):
+        if classes[index] is None or name in gate_outputs or name not in clock_of:
+            continue
+        if clock_of[name] == root:
+            registers.append((index, True))
+        elif clock_of[name] in gated:
+            registers.append((index, False))
+    if not any(ungated for _, ungated in registers):
+        fail("no register on the core_clk port's net")
+    return registers
+
+
+def densest_group(points, radius):
+    """Centre of the points within radius of the point that has most of them so near."""
+    best = None
+    for start in range(0, len(points), 512):
+        near = manhattan(points[start:start + 512], points) <= radius
+        counts = near.sum(axis=1)
+        top = int(np.argmax(counts))
+        if best is None or counts[top] > best[0]:
+            best = (counts[top], near[top])
+    return points[best[1]].mean(axis=0)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("placed_def")
@@ -73,23 +135,33 @@ def main():
     parser.add_argument("--least", type=int, default=20)
     parser.add_argument("--clearance", type=float, default=50.0)
     parser.add_argument("--corner", type=float, default=130.0)
+    parser.add_argument("--group", type=float, default=100.0)
+    parser.add_argument("--near", type=float, default=150.0)
+    parser.add_argument("--ungated-bound", type=float, default=1000.0)
     parser.add_argument("--source", default="", help="what the placed layout is, for the table's header")
     args = parser.parse_args()
 
-    die, components, _ = units.read_def(args.placed_def)
+    die, components, nets = units.read_def(args.placed_def, with_nets=True)
     keepouts, channels = read_regions(args.floorplan_settings)
     if len(channels) == 0:
         fail("no channels between SRAM rows found")
     sizes = units.read_macro_sizes(units.LEF_FILES)
+
+    # Standard cells and their units; spare cells of an earlier table are left out
+    classes = units.classify(components)
+    label = units.spread_units(classes, nets, [c[0] for c in components])
+    centres = np.zeros((len(components), 2))
     cells = []
-    for name, master, cx, cy, orient in components:
-        if master != units.SRAM_MASTER and not units.FILL_MASTERS.match(master):
-            x0, y0, x1, y1 = units.placed_box(sizes, master, cx, cy, orient)
-            cells.append(((x0 + x1) / 2, (y0 + y1) / 2, 0.0))
+    for index, (name, master, cx, cy, orient) in enumerate(components):
+        x0, y0, x1, y1 = units.placed_box(sizes, master, cx, cy, orient)
+        centres[index] = ((x0 + x1) / 2, (y0 + y1) / 2)
+        if classes[index] is not None:
+            cells.append(index)
     if not cells:
         fail("no standard cells in " + args.placed_def)
-    xy = np.array(cells)
-    x, y = xy[:, 0], xy[:, 1]
+    cells = np.array(cells)
+    x, y = centres[cells, 0], centres[cells, 1]
+    cell_unit = label[cells]
 
     # Clusters keep --clearance um from the keep-outs and channels, where the wires into the SRAM
     # pins and along the channels crowd. With a cluster 78 um west of the bank 2 SRAM's keep-out
@@ -124,14 +196,73 @@ def main():
             order = members[np.argsort(x[members] if spread_x >= spread_y else y[members], kind="stable")]
             for share in np.array_split(order, count):
                 cx, cy = x[share].mean(), y[share].mean()
-                if not inside(near, np.array([cx]), np.array([cy]))[0]:
-                    clusters.append((cx, cy, len(share), r, c))
-                    continue
-                free = share[allowed[share]]
-                if len(free) == 0:
-                    continue
-                pick = free[np.argmin(np.abs(x[free] - cx) + np.abs(y[free] - cy))]
-                clusters.append((x[pick], y[pick], len(share), r, c))
+                if inside(near, np.array([cx]), np.array([cy]))[0]:
+                    free = share[allowed[share]]
+                    if len(free) == 0:
+                        continue
+                    pick = free[np.argmin(np.abs(x[free] - cx) + np.abs(y[free] - cy))]
+                    cx, cy = x[pick], y[pick]
+                # The unit served: most of the share's cells, else the nearest cell with a unit
+                known = share[cell_unit[share] >= 0]
+                if len(known) == 0:
+                    known = np.nonzero(cell_unit >= 0)[0]
+                    known = known[[np.argmin(np.abs(x[known] - cx) + np.abs(y[known] - cy))]]
+                unit = int(np.bincount(cell_unit[known]).argmax())
+                clusters.append((cx, cy, len(share), unit))
+
+    # Ungated marks, unit by unit
+    places = np.array([(cx, cy) for cx, cy, _, _ in clusters])
+    registers = core_registers(components, nets, classes)
+    register_xy = centres[[index for index, _ in registers]]
+    register_unit = label[[index for index, _ in registers]]
+    register_ungated = np.array([ungated for _, ungated in registers])
+    marks = {}
+    ungated_places = {}
+    summary = []
+    for unit in range(len(units.UNITS)):
+        own = register_unit == unit
+        if not own.any():
+            continue
+        ungated = register_xy[own & register_ungated]
+        if len(ungated) == 0:
+            # A unit with no ungated register takes the ungated registers nearest its own
+            ungated = register_xy[register_ungated]
+            centre = register_xy[own].mean(axis=0)
+            anchor = ungated[np.argmin(np.abs(ungated[:, 0] - centre[0]) + np.abs(ungated[:, 1] - centre[1]))]
+        else:
+            anchor = densest_group(ungated, args.group)
+        ungated_places[unit] = ungated
+        # Clusters within --near um of an ungated register come first
+        distance = np.abs(places[:, 0] - anchor[0]) + np.abs(places[:, 1] - anchor[1])
+        far = manhattan(places, ungated).min(axis=1) > args.near
+        order = np.lexsort((distance, far))
+        first = next(int(i) for i in order if int(i) not in marks)
+        marks[first] = unit
+
+    def unit_reach(unit, chosen):
+        mine = register_xy[register_unit == unit]
+        return manhattan(mine, places[sorted(chosen)]).min(axis=1).max()
+
+    # A second mark for every unit that its own first mark does not reach within the bound, the
+    # unit farthest from the marks first, at any ungated register
+    waiting = {unit for index, unit in marks.items() if unit_reach(unit, [index]) > args.ungated_bound}
+    while waiting:
+        _, unit = max((unit_reach(unit, marks), unit) for unit in waiting)
+        waiting.remove(unit)
+        nearby = manhattan(places, register_xy[register_ungated]).min(axis=1) <= args.near
+        candidates = [int(i) for i in np.nonzero(nearby)[0] if int(i) not in marks]
+        if candidates:
+            marks[min(candidates, key=lambda i: unit_reach(unit, list(marks) + [i]))] = unit
+    # A cluster serving a unit with no core-clock register takes the unit of the nearest one
+    for index, (cx, cy, served, unit) in enumerate(clusters):
+        if unit not in ungated_places:
+            nearest = np.argmin(np.abs(register_xy[:, 0] - cx) + np.abs(register_xy[:, 1] - cy))
+            clusters[index] = (cx, cy, served, int(register_unit[nearest]))
+
+    for unit in ungated_places:
+        chosen = sorted(index for index, owner in marks.items() if owner == unit)
+        mine = register_unit == unit
+        summary.append((unit, int((mine & register_ungated).sum()), int(mine.sum()), chosen, unit_reach(unit, marks)))
 
     with open(args.output, "w") as handle:
         handle.write("# Spare-cell clusters: generated by scripts/spare_plan.py; do not edit by hand.\n")
@@ -142,11 +273,23 @@ def main():
         handle.write("# Channels between SRAM rows (no cluster):\n")
         for box in channels:
             handle.write("#   channel %.2f %.2f %.2f %.2f\n" % box)
-        handle.write("# cluster  x_um  y_um  tile_cells_served\n")
-        for index, (cx, cy, served, r, c) in enumerate(clusters):
-            handle.write("c%03d %.2f %.2f %d\n" % (index, cx, cy, served))
-    print("spare_plan: %d clusters over %d cells (%d in the SRAM channels) -> %s"
-          % (len(clusters), len(cells), int(inside(channels, x, y).sum()), args.output))
+        handle.write("# Flip-flop clocks: \"ungated\" on the core_clk port's net, \"nearest\" on the clock net of the\n"
+                     "# nearest core-clock register of the unit served. Ungated marks by unit: ungated and all core-clock\n"
+                     "# registers, the marked clusters, and the farthest register from the nearest mark (um):\n")
+        for unit, ungated, total, chosen, farthest in summary:
+            handle.write("#   %-22s %5d %5d  %-10s %5.0f%s\n"
+                         % (unit_token(unit), ungated, total, " ".join("c%03d" % i for i in chosen), farthest,
+                            "  over %.0f" % args.ungated_bound if farthest > args.ungated_bound else ""))
+        handle.write("# cluster  x_um  y_um  tile_cells_served  clock  unit\n")
+        for index, (cx, cy, served, unit) in enumerate(clusters):
+            clock = "ungated" if index in marks else "nearest"
+            handle.write("c%03d %.2f %.2f %d %s %s\n" % (index, cx, cy, served, clock, unit_token(marks.get(index, unit))))
+    print("spare_plan: %d clusters over %d cells (%d in the SRAM channels), %d ungated -> %s"
+          % (len(clusters), len(cells), int(inside(channels, x, y).sum()), len(marks), args.output))
+    for unit, ungated, total, chosen, farthest in summary:
+        if farthest > args.ungated_bound:
+            print("spare_plan: %s has a register %.0f um from the nearest ungated mark, over %.0f um"
+                  % (units.UNITS[unit][0], farthest, args.ungated_bound))
 
 
 if __name__ == "__main__":

@@ -1,6 +1,6 @@
 # Broken input for the spare reach check: the layout with one cluster taken out
 # usage: python3 tests/cases/spare_cluster_removed.py LAYOUT.def SPARE_KINDS.tsv SPARE_CLUSTERS.tsv OUT_DIR CLUSTER
-#            --bound UM --channel-bound UM
+#            --bound UM --channel-bound UM --ungated-bound UM [--ungated-near UM]
 #
 # Writes the layout without the cluster's cells and their connections, then runs the check twice:
 # with the table as it is, where it must name the cluster as missing, and with the cluster taken
@@ -30,6 +30,8 @@ def main():
     parser.add_argument("cluster")
     parser.add_argument("--bound", required=True)
     parser.add_argument("--channel-bound", required=True)
+    parser.add_argument("--ungated-bound", required=True)
+    parser.add_argument("--ungated-near", default="200")
     args = parser.parse_args()
     os.makedirs(args.out_dir, exist_ok=True)
 
@@ -74,7 +76,8 @@ def main():
             if line.split()[:1] != [args.cluster]:
                 writer.write(line)
 
-    bounds = ["--bound", args.bound, "--channel-bound", args.channel_bound]
+    bounds = ["--bound", args.bound, "--channel-bound", args.channel_bound,
+              "--ungated-bound", args.ungated_bound, "--ungated-near", args.ungated_near]
     runs = [
         ("table as it is", args.clusters, "cluster %s holds 0" % args.cluster),
         ("cluster out of the table too", table, "from the nearest spare"),
