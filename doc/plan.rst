@@ -590,7 +590,8 @@ Floorplan
 Metal5 is horizontal and the SRAMs block Metal1 to Metal4, so no signal crosses a macro from south
 to north. The macros therefore sit in horizontal rows with channels between them. The block has a
 west zone (``seg_in``, ``seg_fit``, and ``ahb_regs`` with the crossings at its south end), a macro
-zone of two macro columns with a 40 um gap for the clock trunk, and an east zone for the drain, the
+zone of two macro columns with a gap for the clock trunk (40 um up to release 1.3, 80 um from
+release 2.0), and an east zone for the drain, the
 engines and ``trk_out``.
 
 .. table:: Macro rows, south to north
@@ -640,6 +641,35 @@ by the number of macros that face it (C4 counts as four, since A4 and B4 lie sid
 The outline is smaller than the plan's first estimate of 3.12 x 2.08 mm, because the synthesised
 cell area came out below the estimate. It is fixed from the frozen netlist (see "RTL freeze and change
 history" below); the trial netlist of run r03 gave a core 0.48 um wider.
+
+Release 2.0 keeps the outline and every pin where release 1.3 has them, since the chip's
+floorplan and its routes to the block hold them. The floorplan script takes the die and the pins
+from release 1.3's abstract (``views/release_1.3/csl.lef``, ``OUTLINE_LEF``) instead of deriving
+them, and ``make lef-pins`` holds the new abstract's size and pins to it. The gated netlist is
+about 1% larger (100,744 synthesized cells), so the same core starts at 66.5% utilization with the
+padding counted. The zones and channels are derived as before, with three changes against the
+overflow that release 1.2's routes started from (38 gcell edges, 31 of them in the column gap):
+
+.. table:: Floorplan changes of release 2.0
+
+   ============================ ============ =====================================================
+   item                         1.3          2.0, and why
+   ============================ ============ =====================================================
+   column gap                   40 um        80 um: the vertical routes between the channels,
+                                             gated trees' Metal4 trunks among them, pass only
+                                             there
+   channels C1 to C4            292.50,      247.14, 141.30, 126.18, 95.94 um: C2 and C3 get 20 um
+                                111.06,      each from C1 (``CHANNEL_TURN_HEIGHT``) for the
+                                111.06,      routes that turn into them from the gap
+                                95.94 um
+   gap mouths                   cells        no cells in the gap's column, 20 um wider on each
+                                             side, across C2 and C3 (``GAP_MOUTH``)
+   west and east zones          314.40,      318.24 and 1,021.44 um; the east zone starts at a
+                                1,065.60 um  density of 0.469
+   ============================ ============ =====================================================
+
+The core clock and reset pins stay at x = 1,127.52 and 1,140.96 um, inside the wider gap (1,118.08
+to 1,198.08 um).
 
 RTL freeze and change history
 =============================

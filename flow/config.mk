@@ -4,9 +4,13 @@
 # Starting utilization with padding counted, and the outline's width over height
 CORE_UTILIZATION ?= 0.66
 CORE_ASPECT ?= 1.5
+# Die and pins as the chip holds them: release 1.3's abstract
+OUTLINE_LEF ?= views/release_1.3/csl.lef
 # Start density of the zones and channels; the clock tree and repair add 15 to 20% on this kit
 ZONE_DENSITY ?= 0.60
-MACRO_COLUMN_GAP ?= 40
+MACRO_COLUMN_GAP ?= 80
+CHANNEL_TURN_HEIGHT ?= 30
+GAP_MOUTH ?= 20
 MACRO_EDGE_CLEARANCE ?= 20
 
 # Placement
@@ -28,8 +32,8 @@ RESET_TREE_CELLS ?= sg13g2_buf_8,sg13g2_buf_16
 # or the clusters are only legalized in (0)
 SPARE_INCREMENTAL_PLACE ?= 1
 
-FLOW_SETTINGS := CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) ZONE_DENSITY=$(ZONE_DENSITY) \
-	MACRO_COLUMN_GAP=$(MACRO_COLUMN_GAP) MACRO_EDGE_CLEARANCE=$(MACRO_EDGE_CLEARANCE) PLACE_DENSITY=$(PLACE_DENSITY) \
+FLOW_SETTINGS := CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT) OUTLINE_LEF=$(abspath $(OUTLINE_LEF)) ZONE_DENSITY=$(ZONE_DENSITY) \
+	MACRO_COLUMN_GAP=$(MACRO_COLUMN_GAP) CHANNEL_TURN_HEIGHT=$(CHANNEL_TURN_HEIGHT) GAP_MOUTH=$(GAP_MOUTH) MACRO_EDGE_CLEARANCE=$(MACRO_EDGE_CLEARANCE) PLACE_DENSITY=$(PLACE_DENSITY) \
 	PLACE_ROUTABILITY=$(PLACE_ROUTABILITY) PLACE_ROUTABILITY_TARGET=$(PLACE_ROUTABILITY_TARGET) \
 	RESET_TREE_FANOUT=$(RESET_TREE_FANOUT) RESET_TREE_CELLS=$(RESET_TREE_CELLS) SPARE_INCREMENTAL_PLACE=$(SPARE_INCREMENTAL_PLACE)
 
@@ -62,8 +66,12 @@ CTS_SETTINGS := CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_MAX_SKEW=$(CTS_MAX_SKEW
 	CTS_SRAM_BALANCE_TOLERANCE=$(CTS_SRAM_BALANCE_TOLERANCE)
 
 # Routing
-# Less global capacity on the crowded lower layers shortens detailed routing on this kit
-ROUTE_LAYER_ADJUSTMENT ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+# Global capacity kept back on the lower layers for the detailed router's pin access. The kit's
+# usual 0.65 and 0.5 on Metal2 and Metal3 are for a short detailed route; with them the global
+# routes kept seven gcell edges over by one track at the column gap's mouths and bank 2's west
+# corner (run r28), 0.6 and 0.45 still two (r30), and 0.4 one at the mouth of channel C3 (r31).
+# Metal4 and Metal5 hold no cell pin, so they keep back less. The detailed route takes about a minute.
+ROUTE_LAYER_ADJUSTMENT ?= Metal2 0.6 Metal3 0.4 Metal4 0.1 Metal5 0.1
 ROUTE_SETUP_MARGIN ?= 0.05
 # Detailed routing starts only with setup and hold slack above this (ns) on the global routes, which
 # read 0.25 to 0.6 ns of setup worse than the extracted wires (run r04: +0.04 became +0.30)
@@ -74,11 +82,14 @@ ROUTE_LIMIT_MARGIN ?= 15
 ANTENNA_MARGIN ?= 10
 
 # Incremental routes with no change after the repairs, while they lower the overflow left (at most)
-ROUTE_CLEANUP_PASSES ?= 3
+ROUTE_CLEANUP_PASSES ?= 6
+# Gcell edges over the adjusted capacity that detailed routing may start from. The target is 0;
+# two edges in SRAM pin strips are left (run r33, listed in signoff/pending as route_overflow).
+ROUTE_MAX_OVERFLOW ?= 2
 
 ROUTE_SETTINGS := ROUTE_LAYER_ADJUSTMENT="$(ROUTE_LAYER_ADJUSTMENT)" ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) \
 	HOLD_MARGIN=$(HOLD_MARGIN) ANTENNA_MARGIN=$(ANTENNA_MARGIN) ROUTE_MIN_SLACK=$(ROUTE_MIN_SLACK) \
-	ROUTE_LIMIT_MARGIN=$(ROUTE_LIMIT_MARGIN) ROUTE_CLEANUP_PASSES=$(ROUTE_CLEANUP_PASSES)
+	ROUTE_LIMIT_MARGIN=$(ROUTE_LIMIT_MARGIN) ROUTE_CLEANUP_PASSES=$(ROUTE_CLEANUP_PASSES) ROUTE_MAX_OVERFLOW=$(ROUTE_MAX_OVERFLOW)
 
 # ECO on the routed block at the sign-off's corners
 # Margins on the slew and capacitance limits (percent), and setup and hold (ns). The setup margin

@@ -129,13 +129,31 @@ proc snap_up {value step} {
 }
 
 # Outline
-set core_area [expr {($cell_area + $padding_area + $macro_area) / $utilization}]
-set core_height [snap_up [expr {sqrt($core_area / $aspect)}] $grid_y]
-set core_width [snap_up [expr {$core_area / $core_height}] $site_width]
+# The outline was derived from the frozen netlist of release 1.0 at the starting utilization, and
+# the chip's floorplan holds it and the pins since. From release 2.0 on, the die and every pin are
+# taken from the abstract named by OUTLINE_LEF (release 1.3's); the core keeps its margins.
 set margin_y $grid_y
 set margin_x [snap_up $grid_y $site_width]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set outline_lef [open $::env(OUTLINE_LEF)]
+set outline_text [read $outline_lef]
+close $outline_lef
+if {![regexp {\n\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;} $outline_text -> die_width die_height]} {
+  error "floorplan: no SIZE in $::env(OUTLINE_LEF)"
+}
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+set outline_pins [dict create]
+foreach chunk [lrange [split [string map [list "\n  PIN " \x01] $outline_text] \x01] 1 end] {
+  set name [lindex [split $chunk] 0]
+  set body [string range $chunk 0 [string first "\n  END $name" $chunk]]
+  if {[regexp {USE (POWER|GROUND)} $body]} {
+    continue
+  }
+  if {![regexp {PORT\s+LAYER (\S+) ;\s+RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;} $body -> layer x0 y0 x1 y1]} {
+    error "floorplan: pin $name of $::env(OUTLINE_LEF) has no port shape"
+  }
+  dict set outline_pins $name [list $layer [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+}
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \
   -site CoreSite
@@ -185,6 +203,14 @@ set channel_height {}
 foreach weight $weights {
   lappend channel_height [expr {$spare * $weight / (2 * $logic_total)}]
 }
+
+# Routes between the channels climb the column gap and turn into C2 and C3 at its mouths, where
+# the first global routes overflowed on the horizontal layers by one or two tracks (run r28).
+# Those two channels get CHANNEL_TURN_HEIGHT um more each, taken from C1.
+set turn $::env(CHANNEL_TURN_HEIGHT)
+lset channel_height 0 [expr {[lindex $channel_height 0] - 2 * $turn}]
+lset channel_height 1 [expr {[lindex $channel_height 1] + $turn}]
+lset channel_height 2 [expr {[lindex $channel_height 2] + $turn}]
 
 # Row bottoms, south to north: R1 | C1 | R2 R3 | C2 | R4 R5 | C3 | R6 R7 | C4
 # Each boundary is rounded from its ideal place, so the rounding never adds up into C4.
@@ -256,46 +282,40 @@ foreach row {1 2 3 4 5 6 7} {
     lappend keepouts [list $zone_x0 [expr {$y - $halo_pin}] $zone_x1 $y]
   }
 }
-foreach box $keepouts {
+# The routes that climb the column gap turn into C2 and C3 at its mouths. With cells there, the
+# global routes stayed one track over at a mouth whatever the layers kept back (runs r28 to r31),
+# so the gap's column, widened by GAP_MOUTH um on each side, holds no cells across those channels.
+set gap_mouths {}
+foreach channel {{3 4} {5 6}} {
+  set lower [expr {[lindex $row_y [expr {[lindex $channel 0] - 1}]] + $macro_height}]
+  set upper [lindex $row_y [expr {[lindex $channel 1] - 1}]]
+  lappend gap_mouths [list [expr {$gap_x0 - $::env(GAP_MOUTH)}] $lower [expr {$gap_x1 + $::env(GAP_MOUTH)}] $upper]
+}
+foreach box [concat $keepouts $gap_mouths] {
   lassign $box x0 y0 x1 y1
   odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
 }
 
-# Pins by side
-proc spread_pins {names layer edge from to} {
-  global die_width die_height
-  set count [llength $names]
-  set step [expr {($to - $from) / double($count + 1)}]
-  set index 0
-  foreach name $names {
-    incr index
-    set position [expr {$from + $index * $step}]
-    switch $edge {
-      left { set location [list 0 $position] }
-      right { set location [list $die_width $position] }
-      bottom { set location [list $position 0] }
-      top { set location [list $position $die_height] }
-    }
-    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+# Pins at their places in the outline's abstract, every port of the netlist among them
+set placed_pins 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
   }
+  if {![dict exists $outline_pins $name]} {
+    error "floorplan: port $name has no pin in $::env(OUTLINE_LEF)"
+  }
+  lassign [dict get $outline_pins $name] layer x y
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+  incr placed_pins
 }
-proc port_names {pattern} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
-    }
-  }
-  return [lsort -dictionary $names]
+if {$placed_pins != [dict size $outline_pins]} {
+  error "floorplan: $placed_pins ports placed, [dict size $outline_pins] pins in $::env(OUTLINE_LEF)"
 }
 set core_top [expr {$core_y0 + $core_height}]
 set core_right [expr {$core_x0 + $core_width}]
-spread_pins [port_names seg_*] Metal3 left $core_y0 $core_top
-spread_pins [port_names trk_*] Metal3 right $core_y0 $core_top
-spread_pins [concat [port_names fabric_*] [port_names ahb_*]] Metal2 bottom $core_x0 $macro_x0
-spread_pins {core_rst_n core_clk} Metal4 bottom $gap_x0 $gap_x1
-spread_pins [concat scan_en test_mode [port_names scan_in*] [port_names scan_out*]] Metal2 top $core_x0 $core_right
 
 # Power grid and reserved tracks
 source [file dirname [info script]]/pdn.tcl
@@ -345,6 +365,7 @@ puts $settings "set east_zone {$east_x0 $core_right}"
 puts $settings "set center_gap {$gap_x0 $gap_x1}"
 puts $settings "set channel_heights {$channel_height}"
 puts $settings "set keepouts {$keepouts}"
+puts $settings "set gap_mouths {$gap_mouths}"
 close $settings
 
 # The database is written first, so that a failed grid can be looked at.

@@ -244,7 +244,7 @@ NO_UNIT = ("no unit found", (120, 200, 255))
 
 # Names the flow gives to the cells it adds
 CLOCK_NAMES = re.compile(r"^(clkbuf_|clkinv_|sram_clock_balance\d+$)")
-REPAIR_NAMES = re.compile(r"^((rebuffer|hold|load_slew|fanout|max_cap|max_length|input|output)\d+|ANTENNA_\d+|reset_tree_\w+|tie_group_\d+)$")
+REPAIR_NAMES = re.compile(r"^((rebuffer|hold|load_slew|fanout|max_cap|max_length|input|output|wire)\d+|ANTENNA_\d+|reset_tree_\w+|tie_group_\d+)$")
 # Spare cells and their tie cells (flow/spares.tcl): spare_<cluster>_<kind>_<n>
 SPARE_NAMES = re.compile(r"^spare_(c\d+)_[a-z0-9]+_\d+$")
 # Synthesis and restructuring names carry no hierarchy

@@ -159,6 +159,10 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.3
 set_global_routing_layer_adjustment Metal5 0.3
 global_route -allow_congestion -congestion_report_file $out/congestion.rpt
+# The router writes the report only when some gcell edge is over its capacity
+if {![file exists $out/congestion.rpt]} {
+  close [open $out/congestion.rpt w]
+}
 
 # Congestion by region
 set summary [dict create]

@@ -64,6 +64,17 @@ proc overflow_edges {file} {
   return [list $edges $tracks]
 }
 
+# A global route that writes its congestion report afresh. The router writes the report only
+# when some gcell edge is over its capacity, so a report left from an earlier route is removed
+# first, and an empty one stands for none.
+proc global_route_report {file args} {
+  file delete $file
+  global_route {*}$args -congestion_report_file $file
+  if {![file exists $file]} {
+    close [open $file w]
+  }
+}
+
 # Layers
 # Clock nets above the leaf level keep to the trunk layers. The reserved Metal5 tracks
 # already carry routing blockages from the grid stage.
@@ -86,11 +97,10 @@ puts "route: [llength $trunk_sta_nets] clock trunk nets kept to [join $clock_tru
 foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-
 # Global route
 # Overflow left here comes back as router violations, so the stage stops on it.
 set congestion $out/congestion.rpt
-if {[catch {global_route -guide_file $out/route.guide -congestion_report_file $congestion} message]} {
+if {[catch {global_route_report $congestion -guide_file $out/route.guide} message]} {
   write_db $out/global_failed.odb
   error "route: global routing left overflow ($message); see $congestion"
 }
@@ -113,7 +123,7 @@ repair_design -slew_margin $::env(ROUTE_LIMIT_MARGIN) -cap_margin $::env(ROUTE_L
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+global_route_report $congestion -end_incremental
 estimate_parasitics -global_routing
 report_slack $timing "Global route, after repair"
 
@@ -129,7 +139,7 @@ for {set round 2} {$round <= 3 && $setup < $::env(ROUTE_SETUP_MARGIN)} {incr rou
   repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion
+  global_route_report $congestion -end_incremental
   estimate_parasitics -global_routing
   set tried [sta::worst_slack -max]
   if {$tried > $setup + 0.001 && [sta::worst_slack -min] >= 0} {
@@ -163,10 +173,11 @@ set overflow [overflow_edges $congestion]
 # The repairs' last incremental route stops after its passes round the congestion with overflow
 # left: with the spare clusters in place, 88 gcell edges against 23 after the first route (run
 # r20), most of them clock trunk nets of the table slices' gated trees in the column gap. Further
-# incremental routes, with no net changed, take up those passes again while they lower it.
-for {set pass 1} {$pass <= $::env(ROUTE_CLEANUP_PASSES) && [lindex $overflow 0] > [lindex $overflow_first 0]} {incr pass} {
+# incremental routes, with no net changed, take up those passes again while they lower it, until
+# no edge is over (run r28 left seven edges, each by one track, after the first route).
+for {set pass 1} {$pass <= $::env(ROUTE_CLEANUP_PASSES) && [lindex $overflow 0] > 0} {incr pass} {
   global_route -start_incremental
-  global_route -end_incremental -congestion_report_file $out/congestion_pass.rpt
+  global_route_report $out/congestion_pass.rpt -end_incremental
   set after [overflow_edges $out/congestion_pass.rpt]
   puts "route: clean-up pass $pass, [lindex $overflow 0] -> [lindex $after 0] gcell edges over the adjusted capacity"
   if {[lindex $after 0] >= [lindex $overflow 0]} {
@@ -176,6 +187,12 @@ for {set pass 1} {$pass <= $::env(ROUTE_CLEANUP_PASSES) && [lindex $overflow 0] 
   set overflow $after
 }
 file copy -force $congestion $out/congestion_detailed.rpt
+
+# Detailed routing starts only from global routes with no gcell edge over its adjusted capacity
+if {[lindex $overflow 0] > $::env(ROUTE_MAX_OVERFLOW)} {
+  write_db $out/global_overflow.odb
+  error "route: [lindex $overflow 0] gcell edges over the adjusted capacity before detailed routing, [lindex $overflow 1] tracks; see $out/congestion_detailed.rpt"
+}
 
 # Antennas
 repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)

@@ -28,3 +28,9 @@ built = "$flow/views/*.sdc"
 # 10,000 cells; the main rules all run. signoff/csl_full_drc.toml runs them once.
 [decks]
 extra_rules = false
+
+# Release 2.0's target: at least 10% below release 1.3's 158.74 mW (run s12) on the same workload,
+# typical corner, period and extraction (the block specification, "Power")
+[[goal]]
+figure = "power_mw"
+max = 142.8
