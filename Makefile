@@ -230,7 +230,7 @@ gate-assertion-case:
 	@echo "case gate_wrong_enable: caught, $$(grep -o 'Assertion failed in [^;]*' $(GATE_CASE).log | head -1)"
 
 # Spare-cell clusters: the table of places and flip-flop clocks, generated from a placed layout
-# (release 2.0's placement of run r32 for the committed table); the reach of every kind and of the
+# (release 2.0's placement of run r33 for the committed table); the reach of every kind and of the
 # ungated flip-flops on the final layout against the plan's bounds; and the broken cases, the final
 # layout with one cluster taken out and with a unit's ungated flip-flops moved onto a gated branch.
 # The bounds on the distance from any core-clock register to the nearest spare flip-flop on the
@@ -243,8 +243,8 @@ SPARE_REACH_UNGATED ?= 1100
 SPARE_UNGATED_NEAR ?= 200
 SPARE_UNGATED_CASE_UNIT ?= gen_engine[2]
 .PHONY: spare-plan spare-reach spare-reach-case spare-reach-ungated-case
-SPARE_PLAN_FLOW ?= build/flow_r32
-SPARE_PLAN_SOURCE ?= of release 2.0's placement in run r32
+SPARE_PLAN_FLOW ?= build/flow_r33
+SPARE_PLAN_SOURCE ?= of release 2.0's placement in run r33
 SPARES ?= $(FLOW)/spares
 SPARE_BOUNDS = --bound $(SPARE_REACH) --channel-bound $(SPARE_REACH_CHANNEL) --ungated-bound $(SPARE_REACH_UNGATED) \
 	--ungated-near $(SPARE_UNGATED_NEAR)

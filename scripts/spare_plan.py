@@ -8,7 +8,8 @@
 # equal counts along the tile's longer spread. No cluster goes into an SRAM keep-out or into the
 # channels between the SRAM rows (the macro zone's row gaps of under 150 um, whose global routes
 # overflowed in runs r08 to r16), nor within --clearance um of them or --corner um of a keep-out's
-# corner; one that would is moved to the nearest cell of its share outside. The table is generated: do not edit it by hand.
+# corner; one that would is moved to the nearest cell of its share outside, or, near a corner, to
+# the nearest allowed cell of the block where its share has none. The table is generated: do not edit it by hand.
 #
 # Each cluster serves the unit that most of its cells belong to. A few clusters per unit are marked
 # "ungated": their flip-flops go on the core clock port's net. The first mark of a unit is the free
@@ -171,9 +172,12 @@ def main():
     near = [(x0 - margin, y0 - margin, x1 + margin, y1 + margin) for x0, y0, x1, y1 in keepouts + channels]
     # and --corner um from the keep-outs' corners, where wires into the SRAM pins turn round the rows
     reach = args.corner
+    corners = []
     for x0, y0, x1, y1 in keepouts:
         for cx, cy in ((x0, y0), (x0, y1), (x1, y0), (x1, y1)):
-            near.append((cx - reach, cy - reach, cx + reach, cy + reach))
+            corners.append((cx - reach, cy - reach, cx + reach, cy + reach))
+    walled = near
+    near = near + corners
     allowed = ~inside(near, x, y)
 
     # Tiles of about --tile um that divide the die evenly, so that no narrow strip is left at an edge
@@ -197,7 +201,12 @@ def main():
             for share in np.array_split(order, count):
                 cx, cy = x[share].mean(), y[share].mean()
                 if inside(near, np.array([cx]), np.array([cy]))[0]:
+                    # A share that lies wholly within a keep-out's corner takes the nearest allowed
+                    # cell outside it: dropped, it left the port buffers at the south-west corner
+                    # 313 um from a spare (run r33). One in a channel or by a keep-out is dropped.
                     free = share[allowed[share]]
+                    if len(free) == 0 and not inside(walled, np.array([cx]), np.array([cy]))[0]:
+                        free = np.nonzero(allowed)[0]
                     if len(free) == 0:
                         continue
                     pick = free[np.argmin(np.abs(x[free] - cx) + np.abs(y[free] - cy))]
