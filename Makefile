@@ -324,7 +324,7 @@ metal-eco-case:
 # its gate, on the trial change's layout
 .PHONY: metal-eco-antenna-case
 metal-eco-antenna-case:
-	$(call layout,$(METAL_ECO)/cases/antenna_stub,tests/cases/antenna_stub.tcl,DATABASE=$(abspath $(METAL_ECO))/eco/eco.odb NET=eco_clone_nor2)
+	$(call layout,$(METAL_ECO)/cases/antenna_stub,tests/cases/antenna_stub.tcl,DATABASE=$(abspath $(METAL_ECO))/eco/eco.odb NET=eco_hold_d)
 	@echo "case antenna_stub: caught, $$(grep -h '^antenna case' $(METAL_ECO)/cases/antenna_stub/antenna_stub.log), \
 	    $$(grep -m1 'VIOLATED' $(METAL_ECO)/cases/antenna_stub/antenna.rpt | tr -s ' ')"
 

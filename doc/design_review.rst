@@ -167,3 +167,61 @@ case by case before the change list was fixed; rows T give them in the same form
      - moderate
      - The two far selects are driven by spare buffers beside their drivers
      - sign-off runs s12 and the partial run of m02 (electrical check)
+
+Release 2.0, a low-power revision of the base layers, was reviewed the same way (rows P), and the
+work on it found further hazards (rows G).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Every release commit up to 1.3 holds release 1.2's bench and model, so beside a lock that holds release 1.3's bench ``signoff lock``, and with it ``make signoff``, fails at all four commits
+     - serious
+     - An old release is rebuilt beside a lock folder holding only its own limits file, or with none, as the README says
+     - run k01 (at b8772b9: LOCK FAIL beside the current lock, LOCK PASS beside its own limits file, N/A with none)
+   * - P2
+     - A locked pending list of the one row ``*`` was thought to admit no row
+     - none
+     - Not a fault: the project keeps its one list, ``signoff/pending``
+     - ``signoff lock`` in every CI run with the row ``route_overflow`` listed
+   * - P3
+     - The bench is locked and has its twelve runs, so a check per clock gate or a better test per surviving mutant cannot be added to it
+     - serious
+     - Each gate has an assertion in its unit's RTL (next value equals present value while the gate is closed), which every bench run evaluates, and a proof of each gated unit against release 1.3's RTL with the gates taken as enables; a mutant that only opens a gate is not observable at the ports
+     - ``make gate-proof`` (6 units) and its broken case, ``make gate-assertion-case`` (the flag assertion fires in all 12 runs), in CI and ``make signoff``
+   * - P4
+     - Spare flip-flops on the ungated clock far from ungated registers made the tree 0.3 ns later (run r17), and gating leaves fewer ungated registers, with the tree at 0.563 of 0.6 ns
+     - serious
+     - The clock budget is derived in the specification before layout; ungated spare flip-flops only in a few clusters per unit next to ungated registers, the rest on their unit's gated branches
+     - ``make clock-report`` on run r34 (0.551 ns, insertion 2.571 ns), ``make spare-reach`` (every register within 1,100 um of an ungated spare flip-flop, none of those more than 200 um from an ungated register) and its broken case
+   * - P5
+     - The SRAM share of the power figure follows independent pin duties, so a change of an SRAM input's level while the macro is disabled moves the figure with no change in energy
+     - moderate
+     - The breakdown counts each macro's reads and writes on the workload; no measure touches the SRAMs or their inputs' levels
+     - runs p01 and p02 (counts equal in both, SRAM figure 65.86 mW in both)
+   * - G1
+     - A gated register with an asynchronous reset whose gate is closed in reset is never reset in simulation when the reset is low from time zero (no edge), so every bench run failed on the first gated counters
+     - serious
+     - Gates in front of registers with a reset also open while the reset is asserted
+     - every bench run and the four-state reset simulation; the gate proof (its control rule is off for that reason, glitches on gated clocks left to the timing's clock-gating checks)
+   * - G2
+     - The floorplan derived the outline from the netlist; the gated netlist is 1% larger and would have given a 3,018.24 x 2,041.20 um die with every pin moved
+     - serious
+     - The die and the pins are taken from release 1.3's abstract
+     - ``make lef-pins`` on the views of run r34 (238 pins and the size equal) and its broken case; the sign-off's die_area goal
+   * - G3
+     - A wider column gap moves the macro columns, and the clock and reset pins stay where the chip has them, so a wider west zone left them outside the gap (run r29)
+     - moderate
+     - The gap widens eastward only and the west zone keeps its width
+     - the floorplan check in every run
+   * - G4
+     - The extra VDD strap that release 1.3's grid had in the 40 um gap (four pieces) is not made in the 80 um gap, so one of the IR run's feed columns lay on no wire (run s14)
+     - moderate
+     - The feed points are written again from release 2.0's layout, and the integration notes give the supply pins' change
+     - the sign-off's IR check on run r34

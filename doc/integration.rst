@@ -67,8 +67,8 @@ buffer next to its pin, so each input presents one cell's pin and each output on
      - Metal2
      - x = 100.80 to 2,918.88
 
-The core clock and reset enter at the 40 um gap between the two macro columns, where the clock
-trunk starts, and sit on Metal4, one of the trunk's two layers. Every pin with its exact
+The core clock and reset enter at the gap between the two macro columns (80 um wide from release
+2.0 on, 40 um before; the pins did not move), where the clock trunk starts, and sit on Metal4, one of the trunk's two layers. Every pin with its exact
 rectangle, and every supply shape, is listed edge by edge in the pin table (Moonbow-CSL pins). That
 table is generated from the committed abstract and must be regenerated whenever the abstract
 changes::
@@ -140,13 +140,13 @@ Clocks
      - 25 MHz from the tester
 
 Inside the block, the ``core_clk`` tree runs on Metal4 and Metal5 above the leaf level and reaches
-14,849 register and SRAM clock pins, the 254 spare flip-flops among them. The port budgets of the block are taken against the mean
+14,855 register and SRAM clock pins, the 256 spare flip-flops among them (release 2.0). The port budgets of the block are taken against the mean
 clock arrival at its own registers, so the chip's tree must balance the neighbours' registers
 (segment receiver, serializer and AHB bridge) against the insertion delay below. The timing models
 carry the same insertion as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
 ``core_clk`` and ``fabric_clk`` pins, as a function of the input transition.
 
-.. list-table:: Insertion delay inside the block, from the clock pin (ns), run r26
+.. list-table:: Insertion delay inside the block, from the clock pin (ns), release 2.0 (run r34)
    :header-rows: 1
 
    * - clock and corner
@@ -155,33 +155,43 @@ carry the same insertion as the ``min_clock_tree_path`` and ``max_clock_tree_pat
      - skew over late arrivals
      - earliest early to latest late
      - mean late arrival
+     - release 1.3, latest
    * - ``core_clk``, slow, max RC
+     - 2.571
+     - 2.021
+     - 0.291
+     - 0.551
+     - 2.412
      - 2.350
-     - 1.788
-     - 0.304
-     - 0.563
-     - 2.167
    * - ``core_clk``, fast, min RC
+     - 1.144
+     - 0.814
+     - 0.220
+     - 0.330
+     - 1.022
      - 1.107
-     - 0.738
-     - 0.247
-     - 0.369
-     - 0.965
    * - ``fabric_clk``, slow, max RC
+     - 0.793
+     - 0.669
+     - 0.025
+     - 0.124
+     - 0.776
      - 0.733
-     - 0.628
-     - 0.015
-     - 0.104
-     - 0.725
    * - ``fabric_clk``, fast, min RC
+     - 0.335
+     - 0.273
+     - 0.015
+     - 0.062
+     - 0.324
      - 0.310
-     - 0.254
-     - 0.013
-     - 0.056
-     - 0.302
 
-The rows are those of ``make clock-arrivals`` on the final layout (run r26), each corner with its
-own SPEF, over all 14,849 register and SRAM clock pins of ``core_clk`` and the 219 register clock
+Release 2.0's ``core_clk`` arrives 0.22 ns later at the slow corner than release 1.3's (mean late
+arrival 2.412 against 2.167 ns), since 92 more clock gates sit one level deep in front of most of
+the registers and the tree is balanced round them. The chip's tree must be balanced again against
+these figures.
+
+The rows are those of ``make clock-arrivals`` on the final layout (run r34), each corner with its
+own SPEF, over all 14,855 register and SRAM clock pins of ``core_clk`` and the 219 register clock
 pins of ``fabric_clk`` ("earliest" is the earliest early arrival, with the 5% early derate); its
 ``core_clk`` figures equal those of ``make clock-report``, which judges ``core_clk`` alone. The port budgets refer to a register whose arrival is nearest the mean (the
 constraints' ``at_mean_arrival``), which is why the chip's tree must balance the neighbours'
@@ -218,73 +228,42 @@ reason resync), and after a fabric reset software must write the configuration a
 mode ``core_rst_n`` bypasses its synchronizer and reaches the core registers directly, so the
 tester must hold it steady around the shift edges.
 
-Inside the block the released core reset reaches its 2,548 registers through a buffer tree of
-four levels with buffers added against crosstalk (plan, "Core reset distribution"). On the final
-layout (run r26) it arrives at most 5.922 ns after the ``core_clk`` edge at the slow corner with
-max RC (2.491 ns at fast), with +3.511 ns of recovery and +0.457 ns of removal margin at the worst
-corners. In test mode the same tree carries ``core_rst_n`` from its pin.
+Inside the block the released core reset reaches its registers, and from release 2.0 the enables
+of the clock gates that open in reset, through a buffer tree with buffers added against crosstalk
+(plan, "Core reset distribution"). On release 2.0's layout (run r34) it reaches 2,553 pins, up to
+21 cells deep on its latest path, and arrives at most 7.439 ns after the ``core_clk`` edge at the
+slow corner with max RC (3.080 ns at fast), with +2.062 ns of recovery and +0.665 ns of removal
+margin at the worst corners (release 1.3: 5.922 ns, +3.511 and +0.457 ns). In test mode the same tree carries ``core_rst_n`` from its pin.
 
 Test
 ====
 
 Every flip-flop of the logic is a scan flop, and the chains are stitched by location after
-placement. The spare flip-flops (see "Spare cells and metal-only changes") are on no chain, except
-the four that release 1.3 uses, which its change threads in (below). Chain ``i`` runs from
-``scan_in[i]`` to ``scan_out[i]``.
+placement. The spare flip-flops (see "Spare cells and metal-only changes") are on no chain. Chain
+``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
 
-.. list-table:: Scan chains (run r26)
+.. list-table:: Scan chains of release 2.0 (run r34)
    :header-rows: 1
 
    * - chains
      - clock
      - flops per chain
-   * - 0 to 13
+   * - 0, 1, 3, 4, 6, 7, 9, 10, 12, 13
      - ``core_clk``
      - 972
-   * - 14
+   * - 2, 5, 8, 11, 14
      - ``core_clk``
      - 973
    * - 15
      - ``fabric_clk``
      - 219
 
-That is 14,800 flops, so one load takes 973 shift cycles (38.9 us at 25 MHz). The shift order of
-every chain is written by the placement stage to ``scan_chains.txt`` in its build folder, and the
-scan shift simulation checks the routed netlist against it (run s11, all 16 chains and 14,800
-flops in order).
-
-Release 1.3 threads its four table-full flag flip-flops (spare flip-flops of clusters c061 and
-c050) into three chains, each ahead of the chain flop nearest to it, so three chains are longer
-and the test patterns of release 1.2 do not fit 1.3:
-
-.. list-table:: Scan chains of release 1.3 (``eco/table_full_scan_chains.txt``)
-   :header-rows: 1
-
-   * - chains
-     - clock
-     - flops per chain
-   * - 0 to 4, 8 to 13
-     - ``core_clk``
-     - 972
-   * - 5
-     - ``core_clk``
-     - 974 (``spare_c050_dff_1`` ahead of ``gen_engine[0].u_engine.solve_product[25]``,
-       ``spare_c050_dff_0`` ahead of ``solve_product[29]``)
-   * - 6
-     - ``core_clk``
-     - 973 (``spare_c061_dff_0`` ahead of ``u_trk_out.marker_head[1]``)
-   * - 7
-     - ``core_clk``
-     - 973 (``spare_c061_dff_1`` ahead of ``u_trk_out.markers[0][4]``)
-   * - 14
-     - ``core_clk``
-     - 973
-   * - 15
-     - ``fabric_clk``
-     - 219
-
-That is 14,804 flops, and the longest chain, 974 flops, takes 974 shift cycles (39.0 us at
-25 MHz). The scan shift simulation checks release 1.3's routed netlist against this order.
+That is 14,804 flops, release 1.3's four table-full flag registers among them, so one load takes
+973 shift cycles (38.9 us at 25 MHz). The chains are stitched anew on release 2.0's placement, so
+neither release 1.2's nor release 1.3's patterns fit it. The shift order of every chain is written
+by the placement stage to ``scan_chains.txt`` in its build folder, and the scan shift simulation
+checks the routed netlist against it. Release 1.3 (its four flag flip-flops threaded into chains 5
+to 7 as spares, 974 flops in the longest chain) is described in its own commit's notes.
 
 In the shift mode ``scan_en`` and ``test_mode`` are both held high and both clocks run at 25 MHz.
 ``scan_en`` or ``test_mode`` forces every clock gate open, and ``test_mode`` also hands
@@ -296,11 +275,16 @@ cycle (``scan_en`` low, ``test_mode`` high) has no constraint mode of its own.
 Power
 =====
 
+Release 2.0 draws 135.83 mW on the bench's workload at the typical corner, 65.86 mW of it in the
+SRAMs (sign-off run s15), against release 1.3's 158.74 mW. Most of the saving is on register
+clock pins, which now see an edge only when their gate opens.
+
 The supply pins are vertical TopMetal1 straps, 6.56 um wide and 14.90 to 2,011.18 um high. VDD and
 VSS alternate every 49.2 um (98.4 um between straps of one net), starting with VSS at x = 36.68 um.
-There are 31 straps of each net. One VDD strap (x = 1,129.96 um, in the center gap) is split into
-four pieces where the SRAM rows are, so the abstract holds 34 VDD and 31 VSS shapes. The chip joins
-them from its own TopMetal2 grid.
+Release 2.0 has 30 full VDD straps and 31 VSS straps, on the same places as release 1.3's. Release
+1.3 also had an extra VDD strap at x = 1,129.96 um in its 40 um center gap, in four pieces where
+the SRAM rows are (34 VDD shapes in its abstract); the 80 um gap of release 2.0 has none, so a chip
+via placed on one of those pieces must go. The chip joins the straps from its own TopMetal2 grid.
 
 The IR-drop run assumes the following chip grid, which the chip's power plan must match or
 improve on:
@@ -311,7 +295,8 @@ improve on:
 - each strap joins every TopMetal1 pin of its own net that it crosses, through a TopVia2 array that
   is taken as ideal, and the straps themselves are taken as ideal supplies.
 
-That gives 307 VDD and 310 VSS feed points. With them the static drop is 0.126% (1.51 mV) on VDD and 0.152% (1.83 mV) on VSS in run s10,
+That gives 300 VDD and 310 VSS feed points on release 2.0's straps. With them the static drop is
+0.152% (1.82 mV) on VDD and 0.187% (2.24 mV) on VSS in run s15 (release 1.2: 0.126% and 0.152%),
 on the workload's power, against the specification's limit of 3%. The chip's own drop down to the feed points adds to this, so the 3% is shared between the
 chip grid and the block.
 
@@ -319,7 +304,7 @@ If the chip's TopMetal2 grid is sparser or offset, the feed points are written a
 grid and the sign-off's IR check is repeated. The three numbers are the strap pitch and the VDD
 and VSS offsets in um::
 
-   python3 scripts/power_sources.py build/flow/route/route.def signoff/csl_common.toml 400 50 250
+   python3 scripts/power_sources.py build/flow/eco/eco.def signoff/csl_checks.toml 400 50 250
    signoff run signoff/csl.toml --only ir
 
 The example is a grid at twice the assumed pitch.
@@ -329,7 +314,8 @@ holds each metal segment and via array of both supplies to the kit's DC current-
 (SG13G2 Process Specification, Rev. 1.2, section 2.15, "Maximum Current Densities"), and fails on
 any excess. Those limits are given for 105 C and carry no figure for 125 C, so they are applied
 unchanged at the block's 125 C corner, where the true limits are lower. On the final layout the
-most loaded piece carries 0.141 of its limit (run s10). A sparser chip grid concentrates the
+most loaded piece carries 0.201 of its limit on release 2.0's layout (run s15; 0.141 in release
+1.2's). A sparser chip grid concentrates the
 current in fewer straps, so the check is repeated after the IR check above::
 
    make current-density SIGNOFF_OUT=build/signoff/NAME
@@ -358,7 +344,7 @@ ways into pins), that every cell that needs padding has a free site on each side
 shape lies on a reserved Metal5 track, and that the block has no TopMetal2 or TopVia2 shape. It
 prints one PASS or FAIL line per rule. ``make clock-report`` gives the ``core_clk`` insertion delay
 and skew against 3.0 ns and 0.6 ns, and the slew on every clock tree pin against 0.5 ns, at the
-slow, typical and fast corners in both modes. Both passed on the final layout (run r26), and
+slow, typical and fast corners in both modes. Both passed on release 2.0's layout (run r34), and
 ``make handoff-cases`` shows that each rule fails on a copy of the block with that fault planted.
 
 Spare cells and metal-only changes
@@ -367,7 +353,8 @@ Spare cells and metal-only changes
 Where the clusters are
 ----------------------
 
-The block's base layers hold 127 clusters of spare cells (``doc/routed.png`` marks them), made by
+The block's base layers hold 128 clusters of spare cells in release 2.0 (127 up to release 1.3;
+``doc/routed.png`` marks them), made by
 the placement stage from two committed tables: ``flow/spare_kinds.tsv`` (the kinds of a cluster)
 and ``flow/spare_clusters.tsv`` (the place of each cluster, in um from the die's lower left
 corner). The plan and its reasons are in the block specification (Moonbow-CSL curler segment
@@ -384,10 +371,16 @@ A spare is named ``spare_<cluster>_<kind>_<n>`` (``spare_c042_nand2_1``), and it
 ``spare_<cluster>_tielo_<n>`` and ``spare_<cluster>_tiehi_<n>``, with output nets named after
 them with ``_out``. The outputs of the spares are open. The clusters keep out of the channels C2
 and C3 between the SRAM rows; every standard cell outside them has a spare of each kind within
-300 um, and every cell in them within 700 um, at the channels' ends (``make spare-reach``).
+300 um, and every cell in them within 750 um (700 um up to release 1.3, whose channels were 30 um
+lower), at the channels' ends (``make spare-reach``).
 
-The spare flip-flops are clock sinks of the core clock tree, each on the branch of the registers
-around it, so using one needs no clock wire; their reset pins are tied high (no reset), their
+The spare flip-flops are clock sinks of the core clock tree, so using one needs no clock wire.
+From release 2.0 most registers are behind clock gates, so the table gives each cluster a clock
+kind. The flip-flops of 20 clusters (``ungated``), one or two per unit and each within 200 um of
+ungated registers, hang on the free-running core clock; every register of the block lies within
+1,100 um of one of them. The flip-flops of every other cluster hang on the clock net of the
+nearest register of the unit it serves, which is most often a gated branch, so a fix that needs a
+register on the free-running clock takes one from an ``ungated`` cluster. Their reset pins are tied high (no reset), their
 data and scan pins tied low, and they are on no scan chain. They count in the clock figures above.
 
 Test: the spares' faults are untestable, since every input is tied, and the test program must

@@ -2,6 +2,155 @@
 Moonbow-CSL releases
 ====================================
 
+Release 2.0
+===========
+
+Release 2.0 of ``csl`` is a new set of base layers for release 1.3's function, made to draw less
+power: the chip sits on the detector, where its power is heat inside the chamber. The function,
+register map and ID (0x43534C32) are release 1.3's, and the outline, pins and pin order, locked
+limits, targets, library revision 0.1.4 and margins are those of releases 1.2 and 1.3. It draws
+135.83 mW on the workload at the typical corner against release 1.3's 158.74 mW, 14.4% less (goal
+142.8 mW).
+
+What changed and why
+--------------------
+
+Release 1.3's change, kept as patches up to then, is folded into the RTL, model and bench, whose
+bench and model are locked as release 1.3's. The power breakdown of release 1.3 (run p01) found
+39.4 mW on register clock pins, 24.3 mW of it on registers clocked every cycle that change in
+under a fifth of the cycles, and no clock gate at all in the map and link unit, whose 2,048 flags
+alone took 10.5 mW. So the main measure is clock gating (the block specification, "Power" and
+"Clock gates"): 92 gates in front of 5,774 flip-flops of six units, each register keeping its
+release 1.3 next-state logic and only its clock changed. Each gate has a hold assertion in its
+unit that every bench run evaluates, and ``make gate-proof`` proves each gated unit equal to
+release 1.3's RTL with the gates taken as load enables.
+
+The base layers were made again (runs r27 to r34): the column gap between the SRAM columns widened
+from 40 to 80 um, C2 and C3 30 um taller, no cells in the gap's mouths, the die and pins taken from
+release 1.3's abstract, the spare clusters planned again on release 2.0's placement with their
+flip-flops on the free-running clock only next to ungated registers, and a new clock tree, routing
+and ECO stage on them.
+
+.. table:: Measures, predicted and measured (runs p01 and p02)
+
+   ========================================== ============= ==========================================
+   measure                                    predicted     measured
+   ========================================== ============= ==========================================
+   clock gates on enable-loaded registers     18 to 22 mW   24.6 mW: register clock pins 39.44 to
+                                                            17.88 mW, clock tree 15.26 to 12.22 mW
+   spare flip-flops on the free-running clock 0.3 mW        0.19 mW
+   only near ungated registers
+   wider gap, taller channels                 none          +1.7 mW: combinational and register data,
+                                                            with 4% more signal wire (6.29 to 6.53 m)
+   SRAM measures                              none planned  none: every counted access serves a segment
+   ========================================== ============= ==========================================
+
+.. table:: Power by kind, the same script on the sign-off runs of both releases (mW)
+
+   ================================ ======= =======
+   kind                             1.3     2.0
+                                    (s12)   (s15)
+   ================================ ======= =======
+   register clock pins, ungated     31.10   2.95
+   register clock pins, gated       8.34    14.93
+   clock tree                       15.26   12.22
+   register data                    10.44   10.71
+   combinational                    27.74   29.16
+   SRAM                             65.86   65.86
+   total                            158.74  135.83
+   ================================ ======= =======
+
+By unit, the map and link unit fell from 40.77 to 28.18 mW, the fit from 18.03 to 15.43 mW, the
+drain from 3.73 to 1.96 mW and the clock tree from 15.04 to 11.71 mW (run p02).
+
+What the chip sees change
+-------------------------
+
+Pins, their order and the outline do not change (``make lef-pins``: 238 signal pins and the size
+equal to release 1.3's abstract). The supply pins lose the four pieces of the extra VDD strap that
+release 1.3 had in the 40 um gap. The timing models change with the new clock tree: ``core_clk``
+arrives about 0.22 ns later (latest 2.571 ns at slow, max RC, against 2.350 ns). The scan chains
+are stitched anew (five chains of 973 flops, ten of 972, one of 219), so earlier patterns do not
+fit. The integration notes give each of these.
+
+Main figures
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 1.3 (s12, m02)
+     - 2.0 (s15, r34)
+   * - sign-off verdict
+     - SIGNOFF PASS, 31 checks; release run s13
+     - SIGNOFF PASS, 30 checks; release run s16
+   * - power on the workload, typical
+     - 158.74 mW
+     - 135.83 mW (goal 142.8 mW)
+   * - setup slack, slow, max RC
+     - +0.1551 ns (drain to engine 0)
+     - +0.1797 ns (map bank 3's read data into its capture register)
+   * - hold slack, every corner and mode
+     - +0.0658 ns
+     - +0.0790 ns (fast, min RC)
+   * - core clock insertion and skew, slow, max RC (own clock report)
+     - 2.350 ns, 0.304 / 0.563 ns
+     - 2.571 ns, 0.291 / 0.551 ns
+   * - clock gates, registers
+     - 62 gates, 14,804 registers
+     - 154 gates, 14,804 registers
+   * - static IR drop VDD / VSS, assumed chip grid
+     - 0.126% / 0.152%
+     - 0.152% / 0.187%
+   * - overflow where detailed routing starts
+     - 38 gcell edges (1.2's base layers)
+     - 5 gcell edges, all in SRAM pin strips (target 0, pending)
+   * - coverage of lines / branches, mutants all / control
+     - 99.6% / 99.5%, 28 of 30 / 18 of 20
+     - 99.7% / 99.5%, 26 of 30 / 19 of 20
+   * - router violations, antennas, DRC (main rules), LVS
+     - 0, clean, 0 markers, clean
+     - 0, clean, 0 markers, clean
+
+What stays open in 2.0
+----------------------
+
+- Detailed routing starts from 5 gcell edges over the global router's adjusted capacity, each by
+  one track, in the pin strips of the table SRAMs where clock tree nets meet the macros' pin edge
+  (``signoff/pending``, ``route_overflow``). Release 1.2 started from 38; the gap and channels no
+  longer overflow, but none of six changes brought the pin strips to zero (run r27 record).
+  Detailed routing ends with 0 violations.
+- The sign-off's mutant draw has four survivors. Two fall on lines that release 2.0 changed or
+  moved: the test enable of the clock gates stuck at the scan enable's 0 (``rtl/csl.sv``), which
+  only keeps gates open in shift and is not observable at the ports in functional operation; and
+  the flag clear of a map group inverted (``rtl/map_link.sv``), which a test would catch only with
+  a bin read exactly eight windows after its last write (same window tag) and none between. A
+  better test needs a new locked bench.
+- The channel bound of spare reach is 750 um, up from 700, since C2 and C3 are 30 um taller; the
+  worst cell is at 701 um.
+- The clock and reset pins keep their places, so the west zone could not be widened; the
+  engines still lie in pieces in the east zone and the map and link logic reaches the south-east
+  corner, as in release 1.2. Unit regions along the data flow (planned measure 4) were not needed
+  for the goal and were not made.
+- The core reset tree reaches 2,553 pins up to 21 cells deep (release 1.3: 16); recovery keeps
+  +2.06 ns at slow.
+- Everything else listed open for 1.2 and 1.3 that belongs to the method (assumed chip grid, IR
+  and current density at 105 C limits, no glitch power, crosstalk judged by the router's repair,
+  timing models without -through and -to exceptions) stays open.
+
+How to rebuild 2.0
+------------------
+
+From a clean checkout of the release commit, with the sign-off command, the tools of
+``tools/README.rst`` and the IHP SG13G2 PDK in ``$PDK_ROOT``: ``make signoff``. It rebuilds the layout and the views, runs the sign-off with the release bars
+and then every own script and broken case (run s16).
+
+Releases 1.0 to 1.3 are rebuilt from their own commits in the same way, in a checkout with no lock
+folder beside it, or beside one that holds only that release's own ``signoff/csl.limits.toml``:
+their bench is release 1.2's, which release 2.0's lock does not match (run k01).
+
 Release 1.3
 ===========
 

@@ -121,4 +121,4 @@ ECO_SETTINGS := ECO_LIMIT_MARGIN=$(ECO_LIMIT_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETU
 # at the middle of C3 came out 701 um from the spares at the channel's ends (run r34).
 SPARE_REACH ?= 300
 SPARE_REACH_CHANNEL ?= 750
-SPARE_CASE_CLUSTER ?= c000
+SPARE_CASE_CLUSTER ?= c001

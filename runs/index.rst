@@ -260,6 +260,37 @@ placement, in tracks over the adjusted capacity (every such edge still had free 
      - 0
      - 125,082 instances besides fill (2,794 spare and tie cells), die 6.118 mm2
      - `r17 to r26 <r26_closure.rst>`_, `r26 path groups <r26_path_groups.rst>`_
+   * - r27
+     - 12512c3
+     - release 1.3's function in the RTL on release 1.2's flow
+     - +0.282 (route)
+     - 0
+     - +0.100 (route)
+     - 38 / 41 gcell edges, 32 in the 40 um column gap
+     - 0
+     - die 3,024.48 um wide from the netlist
+     - `r27 to r34 <r27_base_layers.rst>`_
+   * - r28 to r33
+     - working tree before 7e60962
+     - release 2.0: gated RTL, gap 80 um, taller C2 and C3, die and pins from release 1.3's
+       abstract, global route reserve, gap mouths
+     - +0.226 (r33)
+     - 0
+     - +0.086 (r33)
+     - 7 / 7 (r28) down to 3 / 2 (r33); whole sign-off s14 on r33
+     - 0 (r33)
+     -
+     - `r27 to r34 <r27_base_layers.rst>`_
+   * - **r34**
+     - fa49d08
+     - final layout of release 2.0: spare table from r33's placement
+     - **+0.179** (sign-off corners)
+     - 0
+     - **+0.079** (fast, min RC)
+     - 3 / 5 gcell edges, all in SRAM pin strips; skew 0.551 ns early to late, insertion 2.571 ns
+     - 0
+     - die 6.118 mm2, 128 spare clusters
+     - `r27 to r34 <r27_base_layers.rst>`_
 
 Impact of the kit's library revision 0.1.4 on the release 1.0 layout, before any change:
 
@@ -526,3 +557,39 @@ Function checks by the sign-off command:
      - early check on the placed DEF
      - sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3 (SIGNOFF PARTIAL)
      - `r03 <r03_five_engines.rst>`_
+
+Release 2.0, a low-power revision of the base layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - what ran
+     - result
+     - record
+   * - k01
+     - 12512c3
+     - ``signoff lock`` at release 1.3's commit beside the new lock, its own limits file, no lock
+     - LOCK FAIL, LOCK PASS, LOCK N/A
+     - `k01 <k01_old_release_lock.rst>`_
+   * - p01
+     - 11c97b1
+     - ``make power-breakdown`` on run s12 (release 1.3)
+     - 158.738 mW reproduced; register clock pins 39.4 mW, 24.3 mW of it on registers that rarely load
+     - `p01 <p01_power_breakdown.rst>`_
+   * - s14
+     - 74ee9dd
+     - whole sign-off of r33 with ``--record``
+     - SIGNOFF FAIL, 29 passed: IR feed points on release 1.3's extra gap strap; power 135.95 mW
+     - `r27 to r34 <r27_base_layers.rst>`_
+   * - **s15**
+     - fa49d08
+     - whole sign-off of r34 with ``--record``
+     - **SIGNOFF PASS**, 30 checks; power 135.83 mW (goal 142.8), setup +0.1797, hold +0.0790 ns
+     - `p02 <p02_power_release20.rst>`_
+   * - p02
+     - fa49d08
+     - ``make power-breakdown`` on run s15
+     - 135.827 mW, 22.91 mW below release 1.3, by unit and kind
+     - `p02 <p02_power_release20.rst>`_

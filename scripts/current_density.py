@@ -105,7 +105,7 @@ def read_def(path):
 
 def parse_via(text, units, number):
     match = re.match(r"- (\S+) \+ VIARULE \S+ \+ CUTSIZE (\d+) (\d+)\s+\+ LAYERS (\S+) (\S+) (\S+)\s+"
-                     r"\+ CUTSPACING (\d+) (\d+)\s+\+ ENCLOSURE (\d+) (\d+) (\d+) (\d+)\s+\+ ROWCOL (\d+) (\d+)", text)
+                     r"\+ CUTSPACING (\d+) (\d+)\s+\+ ENCLOSURE (\d+) (\d+) (\d+) (\d+)(?:\s+\+ ROWCOL (\d+) (\d+))?\s*;?\s*$", text)
     if not match:
         raise CheckError(f"layout line {number}: via definition not understood: {text}")
     name = match.group(1)
@@ -113,7 +113,8 @@ def parse_via(text, units, number):
     bottom, cut, top = match.group(4), match.group(5), match.group(6)
     space_x, space_y = int(match.group(7)), int(match.group(8))
     enclosure = [int(match.group(index)) for index in range(9, 13)]
-    rows, columns = int(match.group(13)), int(match.group(14))
+    # A via of one cut has no ROWCOL in DEF
+    rows, columns = int(match.group(13) or 1), int(match.group(14) or 1)
     array_x = columns * cut_x + (columns - 1) * space_x
     array_y = rows * cut_y + (rows - 1) * space_y
     half_x = (array_x / 2 + max(enclosure[0], enclosure[2])) / units
