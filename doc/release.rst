@@ -10,7 +10,7 @@ power: the chip sits on the detector, where its power is heat inside the chamber
 register map and ID (0x43534C32) are release 1.3's, and the outline, pins and pin order, locked
 limits, targets, library revision 0.1.4 and margins are those of releases 1.2 and 1.3. It draws
 135.83 mW on the workload at the typical corner against release 1.3's 158.74 mW, 14.4% less (goal
-142.8 mW).
+142.8 mW). It is commit 6c489be on main; later commits add records and documents.
 
 What changed and why
 --------------------
@@ -85,7 +85,7 @@ Main figures
      - 2.0 (s15, r34)
    * - sign-off verdict
      - SIGNOFF PASS, 31 checks; release run s13
-     - SIGNOFF PASS, 30 checks; release run s16
+     - SIGNOFF PASS, 30 checks; release run s16, 31 checks
    * - power on the workload, typical
      - 158.74 mW
      - 135.83 mW (goal 142.8 mW)
@@ -145,7 +145,14 @@ How to rebuild 2.0
 
 From a clean checkout of the release commit, with the sign-off command, the tools of
 ``tools/README.rst`` and the IHP SG13G2 PDK in ``$PDK_ROOT``: ``make signoff``. It rebuilds the layout and the views, runs the sign-off with the release bars
-and then every own script and broken case (run s16).
+and then every own script and broken case. On a clean checkout of 6c489be (run s16) it took 40
+minutes of wall time on 15 cores, beside a CI run for its first 18 minutes and a sign-off of the
+trial change: the route and ECO stages' DEF files came out byte for byte as run r34's, the
+sign-off said SIGNOFF PASS with the release bars (31 checks: lock passed, every recorded figure
+matched, 16 of 16), and every own script and broken case passed, among them the equivalence of
+both netlists, the gate proof of the six gated units and its case, the hold assertion's case,
+the scan shift through 16 chains and 14,804 flops, the four-state reset, the hand-off and clock
+reports, current density (0.201 of the limit), spare reach and the abstract's pins.
 
 Releases 1.0 to 1.3 are rebuilt from their own commits in the same way, in a checkout with no lock
 folder beside it, or beside one that holds only that release's own ``signoff/csl.limits.toml``:

@@ -593,3 +593,15 @@ Release 2.0, a low-power revision of the base layers:
      - ``make power-breakdown`` on run s15
      - 135.827 mW, 22.91 mW below release 1.3, by unit and kind
      - `p02 <p02_power_release20.rst>`_
+   * - **s16**
+     - 6c489be (clean checkout)
+     - ``make signoff``: layout and views rebuilt, sign-off with ``--release``, every own script and
+       broken case
+     - exit 0, 40 minutes; **SIGNOFF PASS**, 31 checks, lock passed, record 16 of 16; route and
+       ECO DEF files byte for byte as r34's
+     - `p02 <p02_power_release20.rst>`_
+   * - c20
+     - 6c489be (clean clone, empty HOME)
+     - ``bash .ci/run``
+     - 23 of 23 steps passed, 18 minutes (beside run s16)
+     -
