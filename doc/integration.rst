@@ -85,6 +85,12 @@ Views
 ``SHA256SUMS`` file. ``make signoff`` rebuilds them before the sign-off run, which holds the LEF,
 the timing models and the SDC files to the copies committed in ``views/``.
 
+Release 2.0's views replace release 1.3's (kept in ``views/release_1.3/``). The abstract's die and
+signal pins are the same; its supply pins and antenna figures are not. The timing models change in
+every arc, since the layout and the clock tree are new: the clock tree path arcs carry the later
+insertion of the table under "Clocks", and the port arcs the new paths behind the port buffers.
+The chip's timing must read release 2.0's models and SPEF, not release 1.3's.
+
 Library revision: the timing models, the layout behind them and the sign-off (from release 1.1
 on) all read the IHP SG13G2 kit's own standard-cell Liberty, ``libs.ref/sg13g2_stdcell/lib``,
 revision 0.1.4 (November 2025), and the kit's SRAM Liberty ``libs.ref/sg13g2_sram/lib`` for
