@@ -430,22 +430,19 @@ TopVia1, TopMetal1 and everything above stay as released.
 What the trial showed
 ---------------------
 
-A trial on a scratch build of the release layout (run t01, ``flow/metal_eco_trial.changes``):
-a NOR2 in the map and link logic cloned onto the spare NOR2 of the nearest cluster (30 um away),
-which takes the same two inputs and drives three of its six loads; and the spare buffer of a
-cluster 129 um away put into the scan link with the least hold slack outside C2 and C3. The stage
-took 1.5 minutes at four threads, from reading the database to GDS and netlist, and routed 8
-nets again (the two new nets, the gate's three nets, the scan link and two tie nets) with 0 router
-violations. Against the released GDS only Metal1 to Metal5 and Via1 to Via4 differ
-(``make metal-eco-layers``). Hold at the buffered scan input went from +0.086 to +0.172 ns at the
-fast corner; the paths through the cloned gate lost setup, the clone being a single-drive NOR2
-30 um away (worst through its inputs +0.359 to +0.265 ns), and the block's worst setup and hold
-stayed at +0.150 and +0.066 ns. ``signoff run signoff/csl_metal_eco.toml --record`` on it said
-SIGNOFF PASS, 30 checks (run t03): the frozen check found 0 cells added, removed, resized or
-moved, 8 nets rerouted, and no change on the base layers, pins, outline, clock tree or the named
-wiring layers; the equivalence with the synthesized netlist and with the RTL passed. Its figures
-are the rows ``csl_metal_eco`` of ``runs/signoff.csv``. The trial's change list and configuration
-stay committed, so the next change starts from a proven stage (record of runs t01 to t03).
+Release 2.0's trial is on its own layout (run r34, ``flow/metal_eco_trial.changes``, record of
+runs t05 and t06): a NOR2 of the fit's sine table decode cloned onto the spare NOR2 of a cluster
+28 um away, which takes the same two inputs and drives three of its six loads; and the spare
+buffer of a cluster 95 um away put into the AHB write data path with the least hold slack outside
+C2 and C3, in front of a register's D input. The stage took 1.6 minutes at eight threads and
+routed 8 nets again with 0 router and 0 antenna violations; only Metal1 to Metal5 and Via1 to Via4
+differ from the released GDS. Hold at the buffered input went from +0.096 to +0.214 ns at the fast
+corner, and every touched path kept at least +2.59 ns of setup. ``signoff run
+signoff/csl_metal_eco.toml --record`` said SIGNOFF PASS, 30 checks (run t06): the frozen check
+found 0 cells added, removed, resized or moved and 9 nets rerouted. A first list (run t05) chose a
+gate whose input net already drove eight loads, and the clone's input broke the fanout limit of 8,
+which the sign-off's electrical check caught: a clone must go on a gate whose input nets have
+seven loads or fewer. The first trial, on release 1.2's layout, is runs t01 to t03.
 
 Release 1.3, the first change
 -----------------------------
@@ -465,12 +462,13 @@ the signal layers alone (``doc/release.rst``, "Release 1.3"). What a neighbour s
 - Pins, their order, the outline, the LEF abstract, the clock tree and every cell's place are
   release 1.2's. The timing models and SDC files of 1.3 are in ``views/release_1.3/``; they differ
   from 1.2's in the Liberty tables' last digits and in the register that each port budget refers
-  to, and ``make eco-views`` writes them with the GDS, netlist and SPEF files of 1.3.
+  to; at commit b8772b9, ``make eco-views`` writes them with the GDS, netlist and SPEF files of
+  1.3.
 
 Masks: a chip that carries release 1.2 needs new masks for Metal1, Via1, Metal2, Via2, Metal3,
 Via3, Metal4, Via4 and Metal5 (GDS layers 8, 19, 10, 29, 30, 49, 50, 66 and 67, datatype 0) to
 take release 1.3. Activ, GatPoly, Cont, TopVia1, TopMetal1 and every other layer are release
-1.2's (``make eco-layers``, run m02).
+1.2's (``make eco-layers`` at commit b8772b9, run m02).
 
 Left to the chip
 ================

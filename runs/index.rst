@@ -605,3 +605,18 @@ Release 2.0, a low-power revision of the base layers:
      - ``bash .ci/run``
      - 23 of 23 steps passed, 18 minutes (beside run s16)
      -
+   * - t04
+     - working tree after fa49d08
+     - trial metal-only change on layout r33 (not released) and its sign-off
+     - stage clean; SIGNOFF FAIL on record only (rows of release 1.2); frozen 12 of 12
+     - `t04 <t04_metal_eco.rst>`_
+   * - t05
+     - working tree after 6c489be
+     - trial metal-only change on release 2.0's layout r34, ``--record``
+     - SIGNOFF FAIL: electrical, the clone's input made a fanout of 9 (limit 8); frozen 12 of 12
+     - `t05 <t05_metal_eco.rst>`_
+   * - **t06**
+     - working tree after 6c489be
+     - the trial with another gate cloned, ``--record``
+     - **SIGNOFF PASS**, 30 checks; frozen 12 of 12, 0 cells changed, 9 nets rerouted
+     - `t06 <t06_metal_eco.rst>`_
