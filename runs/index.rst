@@ -620,3 +620,8 @@ Release 2.0, a low-power revision of the base layers:
      - the trial with another gate cloned, ``--record``
      - **SIGNOFF PASS**, 30 checks; frozen 12 of 12, 0 cells changed, 9 nets rerouted
      - `t06 <t06_metal_eco.rst>`_
+   * - c21
+     - ef6c9cc (clean clone, empty HOME)
+     - ``bash .ci/run``
+     - 23 of 23 steps passed, 16 minutes
+     -
