@@ -51,7 +51,7 @@ $(FLOW)/synth/csl.v: $(FLOW)/synth.stamp
 synth: $(FLOW)/synth/csl.v
 
 # Floorplan: outline, macros, pins, grid, scan swap
-FLOORPLAN_INPUTS := $(FLOW)/synth.stamp $(FLOW)/rules.stamp flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(SDC_FILES) $(OUTLINE_LEF)
+FLOORPLAN_INPUTS := $(FLOW)/synth.stamp $(FLOW)/rules.stamp flow/floorplan.tcl flow/units.tcl flow/pdn.tcl flow/scan_swap.tcl $(SDC_FILES) $(PIN_REFERENCE_LEF)
 $(FLOW)/floorplan.stamp: FORCE $(FLOW)/synth.stamp $(FLOW)/rules.stamp
 	$(call stamp,$(FLOORPLAN_INPUTS),$(FLOW_SETTINGS))
 $(FLOW)/floorplan/floorplan.odb: $(FLOW)/floorplan.stamp $(FLOW)/synth/csl.v $(FLOW)/rules/rules.tcl
@@ -60,7 +60,7 @@ floorplan: $(FLOW)/floorplan/floorplan.odb
 
 # Placement: global placement, scan stitch, detailed placement
 PLACE_INPUTS := $(FLOW)/floorplan.stamp flow/place.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/tie_trees.tcl flow/location_groups.tcl flow/libraries.tcl \
-	flow/spares.tcl flow/spare_kinds.tsv flow/spare_clusters.tsv
+	flow/spares.tcl flow/spare_kinds.tsv $(SPARE_CLUSTERS)
 $(FLOW)/place.stamp: FORCE $(FLOW)/floorplan.stamp
 	$(call stamp,$(PLACE_INPUTS),$(FLOW_SETTINGS) THREADS=$(THREADS))
 $(FLOW)/place/place.odb: $(FLOW)/place.stamp $(FLOW)/floorplan/floorplan.odb

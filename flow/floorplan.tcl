@@ -26,55 +26,14 @@ set zone_density $::env(ZONE_DENSITY)
 set column_gap $::env(MACRO_COLUMN_GAP)
 set edge_clearance $::env(MACRO_EDGE_CLEARANCE)
 
-# Unit patterns for the zones and channels
-set west_units {u_seg_in u_seg_fit u_ahb_regs u_cdc_cfg u_cdc_stat}
-set east_units {u_refit_drain u_trk_out gen_engine* g_engine* u_engine*}
-set map_units {u_map_link}
-set accum_units {u_cand_accum}
-
-# Units of unnamed logic: each cell joins the first named register or macro that it feeds
-array set owner {}
-set frontier {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match _* $name]} {
-    set owner($name) [lindex [split $name .] 0]
-    lappend frontier $inst
-  }
-}
-while {[llength $frontier] > 0} {
-  set next {}
-  foreach inst $frontier {
-    set unit $owner([$inst getName])
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set net [$iterm getNet]
-      if {$net eq "NULL"} {
-        continue
-      }
-      foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal]} {
-          set source [$driver getInst]
-          set source_name [$source getName]
-          if {![info exists owner($source_name)]} {
-            set owner($source_name) $unit
-            lappend next $source
-          }
-        }
-      }
-    }
-  }
-  set frontier $next
-}
-
-# Areas from the netlist
+# Units of the cells (flow/units.tcl) and their areas with padding
+source [file dirname [info script]]/units.tcl
+set owner [units_assign $block]
 set macros {}
 set macro_area 0.0
 set cell_area 0.0
 set padding_area 0.0
-set unit_area [dict create west 0.0 east 0.0 map 0.0 accum 0.0 other 0.0]
+set unit_area [dict create]
 set unit_cells [dict create]
 set pad_width [expr {2 * $padding_sites * $site_width}]
 foreach inst [$block getInsts] {
@@ -91,20 +50,19 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
   set padding_area [expr {$padding_area + $padding}]
-  set zone other
-  if {[info exists owner([$inst getName])]} {
-    set unit $owner([$inst getName])
-    regsub {\\?\[\d+\\?\]$} $unit {} unit
-    dict incr unit_cells $unit
-    foreach {name patterns} [list west $west_units east $east_units map $map_units accum $accum_units] {
-      foreach pattern $patterns {
-        if {[string match $pattern $unit]} {
-          set zone $name
-        }
-      }
+  set unit [dict get $owner [$inst getName]]
+  dict incr unit_cells $unit
+  dict set unit_area $unit [expr {([dict exists $unit_area $unit] ? [dict get $unit_area $unit] : 0.0) + $area + $padding}]
+}
+proc area_of {units} {
+  global unit_area
+  set total 0.0
+  foreach unit $units {
+    if {[dict exists $unit_area $unit]} {
+      set total [expr {$total + [dict get $unit_area $unit]}]
     }
   }
-  dict set unit_area $zone [expr {[dict get $unit_area $zone] + $area + $padding}]
+  return $total
 }
 if {[llength $macros] != 14} {
   error "floorplan: found [llength $macros] macros, expected 14"
@@ -129,30 +87,34 @@ proc snap_up {value step} {
 }
 
 # Outline
-# The outline was derived from the frozen netlist of release 1.0 at the starting utilization, and
-# the chip's floorplan holds it and the pins since. From release 2.0 on, the die and every pin are
-# taken from the abstract named by OUTLINE_LEF (release 1.3's); the core keeps its margins.
+# Release 3.0 derives the core again from the netlist, at the starting utilization and aspect of
+# flow/config.mk (doc/plan.rst, "Floorplan"), with the margins of every release. The pins keep
+# the edges and order of the abstract named by PIN_REFERENCE_LEF (release 2.0's) and are set along
+# the new outline further below.
+set core_area [expr {($cell_area + $padding_area + $macro_area) / $utilization}]
+set core_height [snap_up [expr {sqrt($core_area / $aspect)}] $grid_y]
+set core_width [snap_up [expr {$core_area / $core_height}] $site_width]
 set margin_y $grid_y
 set margin_x [snap_up $grid_y $site_width]
-set outline_lef [open $::env(OUTLINE_LEF)]
-set outline_text [read $outline_lef]
-close $outline_lef
-if {![regexp {\n\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;} $outline_text -> die_width die_height]} {
-  error "floorplan: no SIZE in $::env(OUTLINE_LEF)"
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set reference_lef [open $::env(PIN_REFERENCE_LEF)]
+set reference_text [read $reference_lef]
+close $reference_lef
+if {![regexp {\n\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;} $reference_text -> reference_width reference_height]} {
+  error "floorplan: no SIZE in $::env(PIN_REFERENCE_LEF)"
 }
-set core_width [expr {$die_width - 2 * $margin_x}]
-set core_height [expr {$die_height - 2 * $margin_y}]
-set outline_pins [dict create]
-foreach chunk [lrange [split [string map [list "\n  PIN " \x01] $outline_text] \x01] 1 end] {
+set reference_pins [dict create]
+foreach chunk [lrange [split [string map [list "\n  PIN " \x01] $reference_text] \x01] 1 end] {
   set name [lindex [split $chunk] 0]
   set body [string range $chunk 0 [string first "\n  END $name" $chunk]]
   if {[regexp {USE (POWER|GROUND)} $body]} {
     continue
   }
   if {![regexp {PORT\s+LAYER (\S+) ;\s+RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;} $body -> layer x0 y0 x1 y1]} {
-    error "floorplan: pin $name of $::env(OUTLINE_LEF) has no port shape"
+    error "floorplan: pin $name of $::env(PIN_REFERENCE_LEF) has no port shape"
   }
-  dict set outline_pins $name [list $layer [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  dict set reference_pins $name [list $layer [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
 }
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \
@@ -165,52 +127,21 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1
 make_tracks TopMetal2
 
-# Zones: west from its logic at the start density, east takes the rest
+# Channels first (doc/plan.rst, "Floorplan", channel budget): C2, C3 and C4 get the heights of
+# CHANNEL_HEIGHTS, which the track budget sets; the edge strip under R1 is MACRO_EDGE_CLEARANCE;
+# C1, the map's channel between the bank rows, takes the rest of the core's height.
 set core_x0 $margin_x
 set core_y0 $margin_y
-set macro_zone_width [expr {2 * $macro_width + $column_gap}]
-set west_width [snap_up [expr {[dict get $unit_area west] / ($zone_density * $core_height)}] $site_width]
-set macro_x0 [expr {$core_x0 + $west_width}]
-set east_x0 [snap_up [expr {$macro_x0 + $macro_zone_width}] $site_width]
-set east_width [expr {$core_x0 + $core_width - $east_x0}]
-set east_column_x [snap_up [expr {$macro_x0 + $macro_width + $column_gap}] $site_width]
-set gap_x0 [expr {$macro_x0 + $macro_width}]
-set gap_x1 $east_column_x
-
-# Channels: the spare height goes half by the logic that sits in each channel, at the start
-# density, and half by the macros that face it, whose pins bring the channel its routes.
+set core_right [expr {$core_x0 + $core_width}]
+set core_top [expr {$core_y0 + $core_height}]
 set edge [snap_up $edge_clearance $grid_y]
 set pair_pitch [snap_up $macro_height $grid_y]
 set spare [expr {$core_height - $edge - 4 * $macro_height - 3 * $pair_pitch}]
-# Route weight of each channel by the macros that face it. Table slice 4 has its A and B
-# macros side by side in R7, so its data runs along C4 and counts twice.
-set facing {4 4 4 4}
-set channel_logic [list \
-  [dict get $unit_area map] \
-  [expr {0.4 * [dict get $unit_area accum]}] \
-  [expr {0.4 * [dict get $unit_area accum]}] \
-  [expr {0.2 * [dict get $unit_area accum]}]]
-set logic_height {}
-foreach area $channel_logic {
-  lappend logic_height [expr {$area / ($zone_density * $macro_zone_width)}]
+lassign $::env(CHANNEL_HEIGHTS) c2 c3 c4
+set channel_height [list [expr {$spare - $c2 - $c3 - $c4}] $c2 $c3 $c4]
+if {[lindex $channel_height 0] < 100} {
+  error "floorplan: channel C1 would be [lindex $channel_height 0] um"
 }
-set logic_total [tcl::mathop::+ {*}$logic_height]
-set weights {}
-foreach height $logic_height count $facing {
-  lappend weights [expr {$height + $logic_total * $count / double([tcl::mathop::+ {*}$facing])}]
-}
-set channel_height {}
-foreach weight $weights {
-  lappend channel_height [expr {$spare * $weight / (2 * $logic_total)}]
-}
-
-# Routes between the channels climb the column gap and turn into C2 and C3 at its mouths, where
-# the first global routes overflowed on the horizontal layers by one or two tracks (run r28).
-# Those two channels get CHANNEL_TURN_HEIGHT um more each, taken from C1.
-set turn $::env(CHANNEL_TURN_HEIGHT)
-lset channel_height 0 [expr {[lindex $channel_height 0] - 2 * $turn}]
-lset channel_height 1 [expr {[lindex $channel_height 1] + $turn}]
-lset channel_height 2 [expr {[lindex $channel_height 2] + $turn}]
 
 # Row bottoms, south to north: R1 | C1 | R2 R3 | C2 | R4 R5 | C3 | R6 R7 | C4
 # Each boundary is rounded from its ideal place, so the rounding never adds up into C4.
@@ -225,9 +156,99 @@ foreach channel {0 1 2} {
 }
 set channel_height {}
 foreach {lower upper} [list [lindex $row_y 0] [lindex $row_y 1] [lindex $row_y 2] [lindex $row_y 3] \
-    [lindex $row_y 4] [lindex $row_y 5] [lindex $row_y 6] [expr {$core_y0 + $core_height}]] {
+    [lindex $row_y 4] [lindex $row_y 5] [lindex $row_y 6] $core_top] {
   lappend channel_height [expr {$upper - $lower - $macro_height}]
 }
+
+# Zones along the data flow, west to east: the segment path (west zone), the macro zone, a strip
+# beside the macro zone's east edge, the drain's column, the engines and the track output at the
+# east edge. The accumulation's shared read and add stages sit in the strip at the height of C2
+# and C3, where the slices' channels open towards the drain; the map and link logic takes C1 at
+# the zone density, then the strip below the shared stages, then the west zone's flank of the bank
+# rows, beside the segment path that feeds it. The strip above the shared stages is the drain's.
+set macro_zone_width [expr {2 * $macro_width + $column_gap}]
+set halo_pin $row_height
+set c1_bottom [expr {[lindex $row_y 0] + $macro_height + $halo_pin}]
+set c1_top [expr {[lindex $row_y 1] - $halo_pin}]
+set shared_bottom [expr {[lindex $row_y 2] + $macro_height}]
+set shared_top [lindex $row_y 5]
+set strip_width [snap_up [expr {[area_of accum_shared] / ($zone_density * ($shared_top - $shared_bottom))}] $site_width]
+set map_in_c1 [expr {$zone_density * ($macro_zone_width - $column_gap) * ($c1_top - $c1_bottom)}]
+set map_east [expr {$zone_density * $strip_width * ($shared_bottom - $core_y0)}]
+set map_flank [expr {max(0.0, [area_of map] - $map_in_c1 - $map_east)}]
+set west_area [expr {[area_of {seg ahb other}] + $map_flank}]
+set west_width [snap_up [expr {$west_area / ($zone_density * $core_height)}] $site_width]
+set macro_x0 [expr {$core_x0 + $west_width}]
+set east_x0 [snap_up [expr {$macro_x0 + $macro_zone_width}] $site_width]
+set east_width [expr {$core_right - $east_x0}]
+set east_column_x [snap_up [expr {$macro_x0 + $macro_width + $column_gap}] $site_width]
+set gap_x0 [expr {$macro_x0 + $macro_width}]
+set gap_x1 $east_column_x
+set strip_x1 [expr {$east_x0 + $strip_width}]
+set drain_in_strip [expr {$zone_density * $strip_width * ($core_top - $shared_top)}]
+set drain_width [snap_up [expr {max(60.0, ([area_of drain] - $drain_in_strip) / ($zone_density * $core_height))}] $site_width]
+set trk_width [snap_up [expr {max(30.0, [area_of trk_out] / ($zone_density * $core_height))}] $site_width]
+
+# Unit regions, each a list of boxes {x0 y0 x1 y1} in um. The column gap's column across C1 and C4
+# belongs to no unit: global placement closes every region to cells of other units, and needs some
+# room for cells of none.
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+set ahb_height [snap_up [expr {[area_of ahb] / ($zone_density * $west_width)}] $row_height]
+set flank_height [snap_up [expr {$map_flank / ($zone_density * $west_width)}] $row_height]
+set seg_bottom [expr {$core_y0 + $ahb_height + $flank_height}]
+set channel_boxes {}
+foreach {lower upper} {2 3 4 5} {
+  lappend channel_boxes [list [expr {[lindex $row_y [expr {$lower}]] + $macro_height + $halo_pin}] \
+    [expr {[lindex $row_y [expr {$upper}]] - $halo_pin}]]
+}
+lassign [lindex $channel_boxes 0] c2_bottom c2_top
+lassign [lindex $channel_boxes 1] c3_bottom c3_top
+set c4_bottom [expr {[lindex $row_y 6] + $macro_height + $halo_pin}]
+set mouth $::env(GAP_MOUTH)
+set west_end [expr {$gap_x0 - $mouth}]
+set east_start [expr {$gap_x1 + $mouth}]
+set engine_x0 [expr {$strip_x1 + $drain_width}]
+set engine_x1 [expr {$core_right - $trk_width}]
+set unit_regions [dict create]
+dict set unit_regions ahb [list [list $core_x0 $core_y0 $macro_x0 [expr {$core_y0 + $ahb_height}]]]
+set map_boxes [list \
+  [list $macro_x0 $c1_bottom $gap_x0 $c1_top] \
+  [list $gap_x1 $c1_bottom $east_x0 $c1_top] \
+  [list $east_x0 $core_y0 $strip_x1 $shared_bottom]]
+if {$flank_height > 0} {
+  lappend map_boxes [list $core_x0 [expr {$core_y0 + $ahb_height}] $macro_x0 $seg_bottom]
+}
+dict set unit_regions map $map_boxes
+dict set unit_regions seg [list [list $core_x0 $seg_bottom $macro_x0 $core_top]]
+dict set unit_regions accum_s0 [list [list $macro_x0 $c2_bottom $west_end $c2_top]]
+dict set unit_regions accum_s1 [list [list $east_start $c2_bottom $east_x0 $c2_top]]
+dict set unit_regions accum_s2 [list [list $macro_x0 $c3_bottom $west_end $c3_top]]
+dict set unit_regions accum_s3 [list [list $east_start $c3_bottom $east_x0 $c3_top]]
+dict set unit_regions accum_s4 [list \
+  [list $macro_x0 $c4_bottom $gap_x0 $core_top] \
+  [list $gap_x1 $c4_bottom $east_x0 $core_top]]
+dict set unit_regions accum_shared [list [list $east_x0 $shared_bottom $strip_x1 $shared_top]]
+dict set unit_regions drain [list \
+  [list $east_x0 $shared_top $strip_x1 $core_top] \
+  [list $strip_x1 $core_y0 $engine_x0 $core_top]]
+# Engines in bands from south to north, each as tall as its share of the engines' area
+set engine_units {}
+foreach unit [lsort [dict keys $unit_area]] {
+  if {[string match engine* $unit]} {
+    lappend engine_units $unit
+  }
+}
+set engine_total [area_of $engine_units]
+set band_y $core_y0
+foreach unit $engine_units {
+  set top [expr {$unit eq [lindex $engine_units end] ? $core_top \
+    : $band_y + [snap_down [expr {$core_height * [area_of $unit] / $engine_total}] $row_height]}]
+  dict set unit_regions $unit [list [list $engine_x0 $band_y $engine_x1 $top]]
+  set band_y $top
+}
+dict set unit_regions trk_out [list [list $engine_x1 $core_y0 $core_right $core_top]]
 
 # Macro rows: name pattern, row, column; MX faces the pins north, R0 south
 set macro_plan {
@@ -297,25 +318,106 @@ foreach box [concat $keepouts $gap_mouths] {
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
 }
 
-# Pins at their places in the outline's abstract, every port of the netlist among them
+# Pins on the edges and in the order of release 2.0's abstract, set along the new outline to face
+# their units: the segment pins (west) over the segment path's region, the track pins (east) over
+# the whole east edge, the AHB pins (south) at release 2.0's places in the south-west corner, the
+# core clock and reset pins at their offsets from the column gap's west side (release 2.0's gap
+# started at 1,118.08 um), where the clock trunk starts, and the scan pins (north) scaled with the
+# width.
+set reference_gap_x0 1118.08
+set edge_pins [dict create south {} east {} north {} west {}]
+dict for {name pin} $reference_pins {
+  lassign $pin layer x y
+  if {$y < 1.0} {
+    set side south
+  } elseif {$x > $reference_width - 1.0} {
+    set side east
+  } elseif {$y > $reference_height - 1.0} {
+    set side north
+  } elseif {$x < 1.0} {
+    set side west
+  } else {
+    error "floorplan: pin $name of $::env(PIN_REFERENCE_LEF) is on no edge"
+  }
+  dict lappend edge_pins $side [list $name $layer $x $y]
+}
+proc span_map {value from0 from1 to0 to1} {
+  return [expr {$to0 + ($value - $from0) * ($to1 - $to0) / ($from1 - $from0)}]
+}
+set pin_places [dict create]
+foreach side {west east} {
+  set pins [lsort -real -index 3 [dict get $edge_pins $side]]
+  set first [lindex $pins 0 3]
+  set last [lindex $pins end 3]
+  if {$side eq "west"} {
+    set to0 [expr {$seg_bottom + 20.0}]
+    set to1 [expr {$core_top - 20.0}]
+  } else {
+    set to0 [expr {$first * $die_height / $reference_height}]
+    set to1 [expr {$last * $die_height / $reference_height}]
+  }
+  foreach pin $pins {
+    lassign $pin name layer x y
+    set x [expr {$side eq "west" ? 0.0 : $die_width}]
+    dict set pin_places $name [list $layer $x [span_map $y $first $last $to0 $to1]]
+  }
+}
+set south_pins [lsort -real -index 2 [dict get $edge_pins south]]
+set ahb_pins [lmap pin $south_pins {expr {[lindex $pin 0] in {core_clk core_rst_n} ? [continue] : $pin}}]
+set ahb_first [lindex $ahb_pins 0 2]
+set ahb_last [lindex $ahb_pins end 2]
+# The AHB pins keep release 2.0's places unless the west zone is narrower than their span; then they
+# close up within it, in the same order
+set ahb_end [expr {min($ahb_last, $macro_x0 - 20.0)}]
+foreach pin $south_pins {
+  lassign $pin name layer x y
+  if {$name in {core_clk core_rst_n}} {
+    set x [expr {$gap_x0 + $x - $reference_gap_x0}]
+  } else {
+    set x [span_map $x $ahb_first $ahb_last $ahb_first $ahb_end]
+  }
+  dict set pin_places $name [list $layer $x 0.0]
+}
+foreach pin [dict get $edge_pins north] {
+  lassign $pin name layer x y
+  dict set pin_places $name [list $layer [expr {$x * $die_width / $reference_width}] $die_height]
+}
 set placed_pins 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  if {![dict exists $outline_pins $name]} {
-    error "floorplan: port $name has no pin in $::env(OUTLINE_LEF)"
+  if {![dict exists $pin_places $name]} {
+    error "floorplan: port $name has no pin in $::env(PIN_REFERENCE_LEF)"
   }
-  lassign [dict get $outline_pins $name] layer x y
+  lassign [dict get $pin_places $name] layer x y
   place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
   incr placed_pins
 }
-if {$placed_pins != [dict size $outline_pins]} {
-  error "floorplan: $placed_pins ports placed, [dict size $outline_pins] pins in $::env(OUTLINE_LEF)"
+if {$placed_pins != [dict size $reference_pins]} {
+  error "floorplan: $placed_pins ports placed, [dict size $reference_pins] pins in $::env(PIN_REFERENCE_LEF)"
 }
-set core_top [expr {$core_y0 + $core_height}]
-set core_right [expr {$core_x0 + $core_width}]
+
+# Regions: one per unit, with a group of the unit's cells, which global placement keeps inside
+# its boxes; the placement stage lifts them before legalization (flow/place.tcl)
+set grouped 0
+dict for {unit boxes} $unit_regions {
+  set region [odb::dbRegion_create $block region_$unit]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
+  set group [odb::dbGroup_create $region group_$unit]
+  foreach inst [$block getInsts] {
+    if {![$inst isBlock] && [dict get $owner [$inst getName]] eq $unit} {
+      $group addInst $inst
+      incr grouped
+    }
+  }
+}
 
 # Power grid and reserved tracks
 source [file dirname [info script]]/pdn.tcl
@@ -331,12 +433,21 @@ puts $report "die                        [format %.2f $die_width] x [format %.2f
 puts $report "aspect (core)              [format %.3f [expr {$core_width / $core_height}]]"
 puts $report "utilization with padding   [format %.3f [expr {($cell_area + $padding_area + $macro_area) / ($core_width * $core_height)}]]"
 puts $report "placement grid (y)         $grid_y um"
-puts $report "west zone                  [format %.2f $west_width] um, logic [format %.0f [dict get $unit_area west]] um2"
+puts $report "west zone                  [format %.2f $west_width] um, logic [format %.0f $west_area] um2 (map flank [format %.0f $map_flank])"
 puts $report "macro zone                 [format %.2f $macro_zone_width] um from x [format %.2f $macro_x0]"
-puts $report "east zone                  [format %.2f $east_width] um, logic [format %.0f [dict get $unit_area east]] um2, start density [format %.3f [expr {[dict get $unit_area east] / ($east_width * $core_height)}]]"
-puts $report "unassigned logic           [format %.0f [dict get $unit_area other]] um2"
-foreach name {C1 C2 C3 C4} height $channel_height logic $channel_logic {
-  puts $report "channel $name                 height [format %.2f $height] um, logic [format %.0f $logic] um2"
+puts $report "east zone                  [format %.2f $east_width] um: strip [format %.2f $strip_width], drain [format %.2f $drain_width], engines [format %.2f [expr {$engine_x1 - $engine_x0}]], track output [format %.2f $trk_width]"
+foreach name {C1 C2 C3 C4} height $channel_height {
+  puts $report "channel $name                 height [format %.2f $height] um"
+}
+puts $report "\nunit regions: area with padding, region area, start density"
+dict for {unit boxes} $unit_regions {
+  set region_area 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set region_area [expr {$region_area + ($x1 - $x0) * ($y1 - $y0)}]
+  }
+  puts $report [format "  %-14s %9.0f um2 %9.0f um2  %.3f  %s" $unit [area_of $unit] $region_area \
+    [expr {[area_of $unit] / $region_area}] $boxes]
 }
 puts $report "\ncells by unit (scan flops, before placement repair)"
 dict for {unit count} $unit_cells {
@@ -366,6 +477,7 @@ puts $settings "set center_gap {$gap_x0 $gap_x1}"
 puts $settings "set channel_heights {$channel_height}"
 puts $settings "set keepouts {$keepouts}"
 puts $settings "set gap_mouths {$gap_mouths}"
+puts $settings "set unit_regions {$unit_regions}"
 close $settings
 
 # The database is written first, so that a failed grid can be looked at.

@@ -38,20 +38,33 @@ if {$::env(PLACE_ROUTABILITY)} {
 # them, so that the routability-driven placer makes room around them. Set down after the global
 # placement alone, the clusters pushed the cells round them aside and the first global route
 # overflowed 35 to 48 gcell edges against 17 without spares (runs r17 to r19).
-source [file dirname [info script]]/spares.tcl
-spares_make
-spares_fix
-if {$::env(SPARE_INCREMENTAL_PLACE)} {
-  if {$::env(PLACE_ROUTABILITY)} {
-    global_placement -incremental -routability_driven -density $::env(PLACE_DENSITY) \
-      -routability_target_rc_metric $::env(PLACE_ROUTABILITY_TARGET)
-  } else {
-    global_placement -incremental -density $::env(PLACE_DENSITY)
+if {$::env(SPARE_CLUSTERS) ne "none"} {
+  source [file dirname [info script]]/spares.tcl
+  spares_make
+  spares_fix
+  if {$::env(SPARE_INCREMENTAL_PLACE)} {
+    if {$::env(PLACE_ROUTABILITY)} {
+      global_placement -incremental -routability_driven -density $::env(PLACE_DENSITY) \
+        -routability_target_rc_metric $::env(PLACE_ROUTABILITY_TARGET)
+    } else {
+      global_placement -incremental -density $::env(PLACE_DENSITY)
+    }
   }
 }
 
-# SRAM read data goes straight into a flop, which sits at the pin, outside the pin-side halo
+# The units' regions (flow/floorplan.tcl) have steered global placement; they are lifted now, so
+# that legalization, the clock tree and the repairs may put new cells anywhere and move cells
+# across a region's edge. The floorplan check and the unit report hold the placed units to the
+# regions of floorplan_settings.tcl.
 set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# SRAM read data goes straight into a flop, which sits at the pin, outside the pin-side halo
 set row [expr {round($row_height * [$block getDbUnitsPerMicron])}]
 set macros {}
 foreach inst [$block getInsts] {

@@ -35,7 +35,7 @@ proc spares_make {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set kinds [spare_read_table $spare_dir/spare_kinds.tsv]
-  set clusters [spare_read_table $spare_dir/spare_clusters.tsv]
+  set clusters [spare_read_table $::env(SPARE_CLUSTERS)]
 
   # Core-clock registers and their clock nets before the tree: the port's net or a clock gate's
   # output. A "nearest" cluster's flip-flops take the net of its unit's register nearest the
