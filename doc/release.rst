@@ -113,6 +113,9 @@ Main figures
    * - router violations, antennas, DRC (main rules), LVS
      - 0, clean, 0 markers, clean
      - 0, clean, 0 markers, clean
+   * - DRC with the kit's full deck, extra rules included (run of its own)
+     - not run on the 1.3 layout
+     - 862 rules, 0 markers (run d04 on r34, 64 minutes at three jobs, after the release)
 
 What stays open in 2.0
 ----------------------
@@ -136,6 +139,8 @@ What stays open in 2.0
   for the goal and were not made.
 - The core reset tree reaches 2,553 pins up to 21 cells deep (release 1.3: 16); recovery keeps
   +2.06 ns at slow.
+- The full DRC deck was not run before the release. It ran afterwards on the released layout r34
+  (run d04): 862 rules, 0 markers, the SRAMs' insides not checked and density not run.
 - Everything else listed open for 1.2 and 1.3 that belongs to the method (assumed chip grid, IR
   and current density at 105 C limits, no glitch power, crosstalk judged by the router's repair,
   timing models without -through and -to exceptions) stays open.

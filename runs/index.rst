@@ -424,6 +424,11 @@ Full DRC deck, the kit's extra rules included (``signoff/csl_full_drc.toml``, ``
      - 416fe14 (layout r26)
      - 862 rules, 0 markers, 84 minutes at three jobs
      - `s10 and s11 <s10_signoff.rst>`_
+   * - d04
+     - 6c489be (layout r34, release 2.0), run from 85af6bc
+     - 862 rules, 0 markers, 64 minutes at three jobs; the SRAMs' insides not checked, density
+       not run
+     - `r27 to r34 <r27_base_layers.rst>`_
 
 Metal-only change trial on release 1.2's layout (scratch build, not a release):
 
