@@ -22,7 +22,7 @@ include tools/equiv.mk
 include tools/power.mk
 include tools/gate_proof.mk
 
-.PHONY: all rules synth floorplan place report check check-cases cts route eco gds clean tool-versions FORCE
+.PHONY: all rules synth floorplan place report unit-report check check-cases cts route eco gds clean tool-versions FORCE
 all: report check
 
 # A stage reruns when the content of its inputs changes. Each stamp holds a hash of
@@ -58,9 +58,46 @@ $(FLOW)/floorplan/floorplan.odb: $(FLOW)/floorplan.stamp $(FLOW)/synth/csl.v $(F
 	$(call layout,$(FLOW)/floorplan,flow/floorplan.tcl,NETLIST=$(abspath $(FLOW)/synth/csl.v))
 floorplan: $(FLOW)/floorplan/floorplan.odb
 
+# Channel budget of the floorplan: the nets between units, the clock trunk and the core reset tree
+# on their shortest paths through the channels, the column gap, the zones and the Metal5 over the
+# macro rows, against the usable tracks of each cross-section and of each macro pin strip
+.PHONY: channel-budget channel-budget-case
+CHANNEL_BUDGET_INPUTS := $(FLOW)/floorplan.stamp scripts/channel_budget.tcl flow/units.tcl flow/clock_trunk.tcl
+FLOORPLAN_DATABASE = $(abspath $(FLOW)/floorplan/floorplan.odb)
+FLOORPLAN_SETTINGS = $(abspath $(FLOW)/floorplan/floorplan_settings.tcl)
+$(FLOW)/channel_budget.stamp: FORCE $(FLOW)/floorplan.stamp
+	$(call stamp,$(CHANNEL_BUDGET_INPUTS),ROUTE_LAYER_ADJUSTMENT=$(ROUTE_LAYER_ADJUSTMENT))
+$(FLOW)/floorplan/channel_budget.rpt: $(FLOW)/channel_budget.stamp $(FLOW)/floorplan/floorplan.odb
+	$(call layout,$(FLOW)/floorplan,scripts/channel_budget.tcl,DATABASE=$(FLOORPLAN_DATABASE) SETTINGS=$(FLOORPLAN_SETTINGS) \
+	    ROUTE_LAYER_ADJUSTMENT="$(ROUTE_LAYER_ADJUSTMENT)")
+channel-budget: $(FLOW)/floorplan/channel_budget.rpt
+	@sed -n '/^Worst/,/^$$/p;/^Cross-sections/,/^$$/p' $<
+
+# The budget must stop on a unit without a region (a copy of the settings without accum_s2's) and
+# on a net without a driver (a copy of the database in which one net between two units lost it)
+REGION_CASE ?= $(FLOW)/cases/channel_budget/region_removed
+DRIVER_CASE ?= $(FLOW)/cases/channel_budget/driver_removed
+channel-budget-case: $(FLOW)/floorplan/floorplan.odb
+	@mkdir -p $(REGION_CASE)
+	tclsh tests/cases/region_removed.tcl $(FLOORPLAN_SETTINGS) accum_s2 $(REGION_CASE)/floorplan_settings.tcl
+	@if ( $(call layout,$(REGION_CASE),scripts/channel_budget.tcl,DATABASE=$(FLOORPLAN_DATABASE) \
+	    SETTINGS=$(abspath $(REGION_CASE))/floorplan_settings.tcl ROUTE_LAYER_ADJUSTMENT="$(ROUTE_LAYER_ADJUSTMENT)") ) > /dev/null; then \
+	  echo "case region_removed: the budget passed"; exit 1; fi
+	@grep -q "channel budget: units with no region .*accum_s2" $(REGION_CASE)/channel_budget.log \
+	  || { echo "case region_removed: the budget did not name accum_s2"; exit 1; }
+	@echo "case region_removed: caught, $$(grep -o 'channel budget: units with no region.*' $(REGION_CASE)/channel_budget.log | head -1)"
+	$(call layout,$(DRIVER_CASE),tests/cases/driver_removed.tcl,DATABASE=$(FLOORPLAN_DATABASE))
+	@if ( $(call layout,$(DRIVER_CASE),scripts/channel_budget.tcl,DATABASE=$(abspath $(DRIVER_CASE))/driver_removed.odb \
+	    SETTINGS=$(FLOORPLAN_SETTINGS) ROUTE_LAYER_ADJUSTMENT="$(ROUTE_LAYER_ADJUSTMENT)") ) > /dev/null; then \
+	  echo "case driver_removed: the budget passed"; exit 1; fi
+	@grep -q -F -- "$$(cat $(DRIVER_CASE)/driver_removed.planted) (0 drivers)" $(DRIVER_CASE)/channel_budget.log \
+	  || { echo "case driver_removed: the budget did not name the net"; exit 1; }
+	@echo "case driver_removed: caught, $$(grep -o 'channel budget: nets without a single driver.*' $(DRIVER_CASE)/channel_budget.log | head -1)"
+	rm -f $(DRIVER_CASE)/driver_removed.odb
+
 # Placement: global placement, scan stitch, detailed placement
 PLACE_INPUTS := $(FLOW)/floorplan.stamp flow/place.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/tie_trees.tcl flow/location_groups.tcl flow/libraries.tcl \
-	flow/spares.tcl flow/spare_kinds.tsv $(SPARE_CLUSTERS)
+	flow/spares.tcl flow/spare_kinds.tsv $(filter-out none,$(SPARE_CLUSTERS))
 $(FLOW)/place.stamp: FORCE $(FLOW)/floorplan.stamp
 	$(call stamp,$(PLACE_INPUTS),$(FLOW_SETTINGS) THREADS=$(THREADS))
 $(FLOW)/place/place.odb: $(FLOW)/place.stamp $(FLOW)/floorplan/floorplan.odb
@@ -76,6 +113,14 @@ $(FLOW)/report/timing.rpt: $(FLOW)/report.stamp $(FLOW)/place/place.odb
 	cd $(FLOW)/report && env QT_QPA_PLATFORM=offscreen DEF=$(abspath $(FLOW)/place/place.def) \
 	    IMAGE=$(abspath $(FLOW)/report/place.png) openroad -exit -no_splash $(abspath flow/picture.tcl) > picture.log 2>&1
 report: $(FLOW)/report/timing.rpt
+
+# Units against their regions, SRAM read-data capture registers
+UNIT_REPORT_INPUTS := $(FLOW)/place.stamp flow/unit_report.tcl flow/units.tcl
+$(FLOW)/unit_report.stamp: FORCE $(FLOW)/place.stamp
+	$(call stamp,$(UNIT_REPORT_INPUTS))
+$(FLOW)/report/units.rpt: $(FLOW)/unit_report.stamp $(FLOW)/place/place.odb
+	$(call layout,$(FLOW)/report,flow/unit_report.tcl,FLOORPLAN=$(abspath $(FLOW)/floorplan) PLACE=$(abspath $(FLOW)/place))
+unit-report: $(FLOW)/report/units.rpt
 
 # Clock tree, setup and hold repair
 CTS_INPUTS := $(FLOW)/place.stamp flow/cts.tcl
@@ -133,14 +178,33 @@ $(FLOW)/final/csl.gds: $(FLOW)/gds.stamp $(FINAL)/eco.def
 	$(PYTHON) flow/gds.py $(FINAL)/eco.def $@ > $(FLOW)/final/gds.log 2>&1 || { tail -20 $(FLOW)/final/gds.log; exit 1; }
 gds: $(FLOW)/final/csl.gds
 
-# Floorplan and scan targets on the placed design
-check: $(FLOW)/place/place.odb
-	tclsh flow/check_floorplan.tcl $(FLOW)/place/place.def $(FLOW)/floorplan/floorplan_settings.tcl \
-	    $(FLOW)/rules/rules.tcl $(FLOW)/place/scan_chains.txt
+# Floorplan and scan targets on the placed design, units in their regions
+check: $(FLOW)/place/place.odb $(FLOW)/report/units.rpt
+	env $(FLOORPLAN_CHECK_SETTINGS) tclsh flow/check_floorplan.tcl $(FLOW)/place/place.def \
+	    $(FLOW)/floorplan/floorplan_settings.tcl $(FLOW)/rules/rules.tcl $(FLOW)/place/scan_chains.txt $(FLOW)/report/units.rpt
 
-# The check must fail on a copy with one macro turned the wrong way
-check-cases: $(FLOW)/place/place.odb
-	tclsh tests/cases/macro_flipped.tcl $(FLOW)
+# The check must fail on a copy with one macro turned the wrong way, on settings with one unit's
+# region moved 500 um east (with a unit report made against them, and with the placed block's own
+# report, which no longer matches them), on settings with another utilization target, and on a
+# unit report cut off before its unit lines
+CASE_REGION_UNIT ?= seg
+REGION_CASE := $(FLOW)/cases/region_moved
+UTILIZATION_CASE := $(FLOW)/cases/utilization_changed
+check-cases: $(FLOW)/place/place.odb $(FLOW)/report/units.rpt
+	env $(FLOORPLAN_CHECK_SETTINGS) tclsh tests/cases/macro_flipped.tcl $(FLOW)
+	tclsh tests/cases/region_moved.tcl $(FLOW)/floorplan/floorplan_settings.tcl $(CASE_REGION_UNIT) $(REGION_CASE)
+	$(call layout,$(REGION_CASE),flow/unit_report.tcl,FLOORPLAN=$(abspath $(REGION_CASE)) PLACE=$(abspath $(FLOW)/place))
+	env $(FLOORPLAN_CHECK_SETTINGS) tclsh tests/cases/check_fails.tcl region_moved "FAIL unit $(CASE_REGION_UNIT): share " \
+	    $(FLOW) $(REGION_CASE)/floorplan_settings.tcl $(REGION_CASE)/units.rpt
+	env $(FLOORPLAN_CHECK_SETTINGS) tclsh tests/cases/check_fails.tcl region_moved_old_report \
+	    "FAIL unit $(CASE_REGION_UNIT): the unit report's region " $(FLOW) $(REGION_CASE)/floorplan_settings.tcl $(FLOW)/report/units.rpt
+	tclsh tests/cases/utilization_changed.tcl $(FLOW)/floorplan/floorplan_settings.tcl 0.66 $(UTILIZATION_CASE)
+	env $(FLOORPLAN_CHECK_SETTINGS) tclsh tests/cases/check_fails.tcl utilization_changed \
+	    "FAIL utilization target 0.66, $(CORE_UTILIZATION) expected" $(FLOW) $(UTILIZATION_CASE)/floorplan_settings.tcl $(FLOW)/report/units.rpt
+	mkdir -p $(FLOW)/cases
+	head -n 30 $(FLOW)/report/units.rpt > $(FLOW)/cases/units_cut_off.rpt
+	env $(FLOORPLAN_CHECK_SETTINGS) tclsh tests/cases/check_fails.tcl units_cut_off "FAIL unit report has no unit lines" \
+	    $(FLOW) $(FLOW)/floorplan/floorplan_settings.tcl $(FLOW)/cases/units_cut_off.rpt
 
 clean:
 	rm -rf $(FLOW)
@@ -230,7 +294,7 @@ gate-assertion-case:
 	@echo "case gate_wrong_enable: caught, $$(grep -o 'Assertion failed in [^;]*' $(GATE_CASE).log | head -1)"
 
 # Spare-cell clusters: the table of places and flip-flop clocks, generated from a placed layout
-# (release 2.0's placement of run r33 for the committed table); the reach of every kind and of the
+# (release 3.0's placement of run r40, made with no spares, for the committed table); the reach of every kind and of the
 # ungated flip-flops on the final layout against the plan's bounds; and the broken cases, the final
 # layout with one cluster taken out and with a unit's ungated flip-flops moved onto a gated branch.
 # The bounds on the distance from any core-clock register to the nearest spare flip-flop on the
@@ -243,8 +307,8 @@ SPARE_REACH_UNGATED ?= 1100
 SPARE_UNGATED_NEAR ?= 200
 SPARE_UNGATED_CASE_UNIT ?= gen_engine[2]
 .PHONY: spare-plan spare-reach spare-reach-case spare-reach-ungated-case
-SPARE_PLAN_FLOW ?= build/flow_r33
-SPARE_PLAN_SOURCE ?= of release 2.0's placement in run r33
+SPARE_PLAN_FLOW ?= build/flow_r40
+SPARE_PLAN_SOURCE ?= of release 3.0's placement in run r40
 SPARES ?= $(FLOW)/spares
 SPARE_BOUNDS = --bound $(SPARE_REACH) --channel-bound $(SPARE_REACH_CHANNEL) --ungated-bound $(SPARE_REACH_UNGATED) \
 	--ungated-near $(SPARE_UNGATED_NEAR)
@@ -470,12 +534,13 @@ $(VIEWS)/csl_%.sdc: $(FINAL)/eco.def $(VIEWS)/csl_slow.spef flow/views.tcl $(SDC
 	{ echo '# Constraints of csl in the $* mode on the routed block: generated by flow/views.tcl (make views)'; \
 	  sed '/generated-by: /d' $(VIEWS)/sdc_$*/csl_$*.sdc; } > $@
 
-# The abstract's outline and pins against release 1.3's, which the chip's floorplan holds
+# The abstract's pins on its own outline, held to the names, directions, layers, edges and order
+# along each edge of the reference abstract's pins, which the chip's floorplan keeps
 .PHONY: lef-pins lef-pins-case
 lef-pins: $(VIEWS)/csl.lef
-	$(PYTHON) scripts/lef_pins.py $(OUTLINE_LEF) $(VIEWS)/csl.lef $(VIEWS)/lef_pins.rpt
+	$(PYTHON) scripts/lef_pins.py $(PIN_REFERENCE_LEF) $(VIEWS)/csl.lef $(VIEWS)/lef_pins.rpt
 lef-pins-case:
-	$(PYTHON) tests/cases/lef_pin_moved.py $(OUTLINE_LEF) $(FLOW)/cases/lef_pins
+	$(PYTHON) tests/cases/lef_pin_faults.py $(PIN_REFERENCE_LEF) $(FLOW)/cases/lef_pins
 
 # Whole sign-off: rebuild to GDS and the hand-off views (which the sign-off holds to the committed
 # ones), the sign-off command on every check with the release bars (its figures held to

@@ -671,6 +671,180 @@ overflow that release 1.2's routes started from (38 gcell edges, 31 of them in t
 The core clock and reset pins stay at x = 1,127.52 and 1,140.96 um, inside the wider gap (1,118.08
 to 1,198.08 um).
 
+Release 3.0
+-----------
+
+Release 3.0 is release 2.0's netlist on a smaller outline, since the block's area is die cost on
+every chip of the detector. The target is a die of at most 5,506,302 um2 (90% of release 2.0's
+6,118,113 um2), with width 1.5 times height. The floorplan script derives the core from the
+netlist again, at a starting utilization of 0.74 with the padding counted, in place of the 0.66 of
+releases 1.0 to 2.0. This is the derivative's one change of rule, and its reason is die cost.
+Release 2.0 stays the release at 0.66.
+
+.. table:: Outline of release 3.0 (floorplan of run r45)
+
+   ======================= ==============================================================
+   item                    value
+   ======================= ==============================================================
+   core                    2,834.88 x 1,890.00 um (5.358 mm2), aspect 1.500
+   die                     2,865.60 x 1,920.24 um, 5,502,643 um2 (89.9% of release 2.0)
+   cells, padding, macros  1.744, 0.119 and 2.101 mm2, 0.740 of the core
+   west zone               418.08 um: segment path, map flank, AHB and crossings
+   macro zone              1,648.96 um from x = 433.44 um, column gap 80 um
+   east zone               767.52 um: drain 141.12, engines 596.16, track output 30.24 um
+   channels C1 to C4       216.90, 126.18, 126.18, 65.70 um
+   ======================= ==============================================================
+
+Seven macro rows take 1,385 um of height in any outline of this arrangement, so the height cut
+falls on the channels, which get 535 um together against release 2.0's 610. The edge strip under
+R1 goes (``MACRO_EDGE_CLEARANCE`` = 0): R1 stands on the core's edge with its pins facing C1, and
+the clock and reset pins enter the column gap from below. The 5.22 um gaps between back-to-back
+rows stay, since the rows sit on the 15.12 um grid that keeps every SRAM's Metal5 straps in phase
+with the reserved tracks.
+
+Channel budget
+~~~~~~~~~~~~~~
+
+The channels are sized by the wires that must run along them, and C1 takes the height that is
+left. ``make channel-budget`` counts the nets between units in the netlist (2,526 nets in 101
+pairs of units), sends each pair's nets along the shortest way through the channels, the column
+gap, the side zones and the Metal5 over the macro rows, and sets them against the tracks that
+each cross-section keeps after the supply straps, the reserved Metal5 tracks and the global
+router's reserve. The main flows are:
+
+.. table:: Nets between units that the channels carry
+
+   ============================== ===== ===================================================
+   from and to                    nets  way
+   ============================== ===== ===================================================
+   segment path to map            275   west zone into C1
+   each slice to the drain        122 to 137 along its channel to the east zone
+   slice 0 to slices 1 to 3       74 to 111 along C2 (the read and add stages' terms)
+   drain to each engine           207 to 208 east zone
+   drain and engines to track out 66 to 117 east zone
+   ============================== ===== ===================================================
+
+A channel cross-section of 126 um keeps 570 usable tracks on Metal1, Metal3 and Metal5, and the
+busiest channel mouth (C2 east into the east zone) carries 280 of the counted nets, 0.49 of them,
+which leaves the rest for the slices' own wires and the SRAM pins. The SRAMs' pin strips hold 141
+signal pins each against 67 to 69 tracks along a 15 um strip, so the pins are reached on the
+vertical layers and the strip must not hold other cells' wires: the SRAM clock balance below
+stands outside it. The model sends 338 nets up the column gap between C2 and R4 against its 201
+tracks (1.68); the router takes the surplus round the side zones, and no gcell edge of the gap
+overflowed in the global routes of runs r40 to r45. The report names every cross-section.
+
+Heights were tried before they were fixed, each judged at placement or global route: C2 and C3
+at 111 um (run r35) overflowed along both channels in the placement's congestion map, at 96 um
+(runs r36, r37) global routing left 3,309 and 591 gcell edges over capacity, mostly in C2 and C3
+and at their mouths on the column gap, and at 126 um (run r38 on) the channels were clear. C4,
+at the north edge, carries only slice 4 and its wires to the drain, and 66 um served.
+
+Unit regions
+~~~~~~~~~~~~
+
+Every unit has a region of its own, along the data flow from west to east: the segment path at
+the west edge, the map and link logic in C1 between its four banks with the rest of it in the
+west zone's flank of the bank rows beside the segment path, each accumulation slice in its channel
+between its A and B macros, the drain in a column between the tables and the engines, the five
+engines in bands beside the drain, the track output at the east edge, and the AHB registers with
+the crossings in the south-west corner, next to their pins. ``flow/units.tcl`` gives each cell
+its unit: by name, and an unnamed cell by the first named register or macro that it feeds. The
+accumulation's read and add stages carry each sum's terms to the slice that holds the sum, so
+they go by connection too and join their slices. Synthesis shares some decode logic between the
+five engines; a cell that feeds more than one engine joins the drain, since in one engine's band
+its wires to the other four crossed the bands and overflowed (run r38).
+
+.. table:: Unit regions (floorplan of run r45; area with padding)
+
+   ============== ========== ============ ======= =====================================================
+   unit           area um2   region um2   density region
+   ============== ========== ============ ======= =====================================================
+   AHB, crossings 68,454     102,722      0.666   west zone, south edge
+   map and link   366,817    548,181      0.669   C1, and the west zone from y = 260.8 to 786.2 um
+   segment path   314,058    467,781      0.671   west zone above the map's flank
+   slice 0        33,318     90,683       0.367   C2 west
+   slice 1        29,277     90,721       0.323   C2 east
+   slice 2        29,159     90,683       0.322   C3 west
+   slice 3        32,191     90,721       0.355   C3 east
+   slice 4        24,035     97,170       0.247   C4, both columns
+   drain          178,568    266,717      0.670   column x = 2,082.72 to 2,223.84 um, full height
+   engine 0 to 4  151,334 to 225,348 to  0.661 to  bands of 378 um from south to north,
+                  152,626    229,855      0.680   x = 2,223.84 to 2,820.00 um
+   track output   27,726     57,154      0.485   east edge strip, 30.24 um
+   ============== ========== ============ ======= =====================================================
+
+The column gap's column across C1 and C4 belongs to no unit. Global placement keeps each unit's
+netlist cells inside its region; the regions are lifted before legalization, so that the cells
+that the flow adds (port, repair, tree and tie cells) go where their wires run. The unit report
+(``make unit-report``) gives for every unit the share of its netlist cells' area inside its region
+and the box of those cells, and the floorplan check fails below a share of 0.95. It also gives the
+distance from each bank's and table's read-data capture registers to their pins, which the check
+holds within 65 um: the flop's centre stands about 10 um off the pin edge, the 16.8 um flops are
+wider than the 11.24 um pin pitch, so legalization moves them up to two flops' width along the
+row, and the pins at a macro's end by the column gap have no cells within the 20 um gap mouth.
+
+Pins
+~~~~
+
+The pins keep release 2.0's edges and order, set along the new outline to face their units: the
+segment pins over the segment path's region of the west edge, the track pins spread over the east
+edge in proportion, the AHB pins at release 2.0's places in the south-west corner, the core clock
+and reset pins at their offsets from the column gap's west side, where the clock trunk starts,
+and the scan pins scaled with the width. ``make lef-pins`` holds the abstract to release 2.0's pin
+names, directions, layers, edges and order along each edge (``views/release_2.0/csl.lef``).
+
+SRAM clocks
+~~~~~~~~~~~
+
+The read path from a bank or table to its capture register is 6.4 to 6.6 ns of the macro's
+clock-to-output at the slow corner, and its only freedom is the SRAM clock's arrival against the
+capture registers. An SRAM clock that arrives d ns before its capture registers gives the read
+path d ns and takes d ns from the SRAM inputs' setup, which has several nanoseconds to spare, and
+adds d ns to their hold, whose requirement of 0.85 to 1.05 ns at slow binds. The SRAM clock pins
+count in the core clock's 0.6 ns spread, so d is bounded by the spread's room: the tree builder
+clocks each SRAM about 0.33 ns early, and ``flow/cts.tcl`` brings it to within 0.05 ns of its
+capture registers with up to six buffers. Release 2.0 set those buffers two to three rows off the
+macro's pin edge, next to ``A_CLK`` in the densest group of the pin row, where its last five gcell
+edges over capacity were. Release 3.0 sets them 30 um off the edge (``CTS_SRAM_BALANCE_OFFSET``),
+beyond the capture registers, so that one leaf wire crosses the pin strip to each clock pin.
+
+Clock budget
+~~~~~~~~~~~~
+
+The spread from the earliest early to the latest late arrival is about the tree's own skew plus a
+tenth of the insertion, through the 5% derates. With insertion up to 2.9 ns the tree's own skew
+may be 0.31 ns at most. Routing added 0.25 to 0.4 ns to the builder's skew on this outline (run
+r41: 0.16 ns estimated, 0.58 ns routed, 0.27 ns after the ECO stage evened the routed tree out),
+so the builder's bound is 0.15 ns, and a sink cluster spans at most 150 um
+(``CTS_CLUSTER_DIAMETER``): most registers sit behind clock gates, so the ungated tree's sinks are
+mostly gates spread over the die, and unbounded clusters joined gates 1,000 um apart on one leaf
+wire, whose far pins broke the 0.5 ns clock slew limit (run r41).
+
+Spare reach bounds
+~~~~~~~~~~~~~~~~~~
+
+The bounds follow from the floorplan and the spare plan's rules: tiles of 200 um, clusters 50 um
+clear of the channels C2 and C3 and of the keep-outs, and 130 um clear of a keep-out's corner.
+
+- Outside C2 and C3 a cell lies within half a tile's diagonal (141 um) of its tile's cluster,
+  which the corner rule may move 130 um further: 271 um, bound 300 um.
+- A cell in C2 or C3 reaches a cluster at one of its channel's ends. The worst lies at the inner
+  end, by the column gap, whose nearest clusters are in C1 or C4: half the channel (63 um), two
+  macro rows and their gap (393 um), the corner rule (130 um), half a tile (100 um) and the way
+  to the gap's middle (60 um) make 746 um, bound 750 um.
+- The ungated flip-flop bound stays at 1,000 um for the plan and 1,100 um for the check. On
+  release 3.0's placement the plan reaches every register but one of the accumulation's within
+  1,000 um; that one lies 1,043 um from the nearest mark, since the slices span C2 to C4.
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 2.0's script on the new outline: Metal5 straps on the reserved tracks' phase,
+TopMetal1 straps every 98.4 um with a Metal4 stripe under each, and Metal5 straps across the SRAMs'
+supply stripes. The IR run's feed points are where the assumed chip TopMetal2 grid (one VDD and one
+VSS strap in every 200 um of height, ``doc/integration.rst``, "Power") crosses the block's
+TopMetal1 straps, generated again for the new outline by ``scripts/power_sources.py``.
+
 RTL freeze and change history
 =============================
 

@@ -1,8 +1,19 @@
 #!/usr/bin/env tclsh
 # Holds a placed DEF and the flow's settings to the floorplan and scan targets
-# usage: tclsh flow/check_floorplan.tcl PLACED.def FLOORPLAN_SETTINGS.tcl RULES.tcl SCAN_CHAINS.txt
+# usage: tclsh flow/check_floorplan.tcl PLACED.def FLOORPLAN_SETTINGS.tcl RULES.tcl SCAN_CHAINS.txt UNITS.rpt
+# with CORE_UTILIZATION, UNIT_REGION_SHARE and CAPTURE_DISTANCE from flow/config.mk in the environment
 
-lassign $argv def_file settings_file rules_file chains_file
+if {[llength $argv] != 5} {
+  puts "FAIL usage: check_floorplan.tcl PLACED.def FLOORPLAN_SETTINGS.tcl RULES.tcl SCAN_CHAINS.txt UNITS.rpt"
+  exit 1
+}
+lassign $argv def_file settings_file rules_file chains_file units_file
+foreach name {CORE_UTILIZATION UNIT_REGION_SHARE CAPTURE_DISTANCE} {
+  if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
+    puts "FAIL $name is not set to a number"
+    exit 1
+  }
+}
 source $settings_file
 source $rules_file
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -61,8 +72,10 @@ while {[gets $handle line] >= 0} {
   if {$section eq ""} {
     continue
   }
-  append statement " " [string trim $line]
-  if {![string match "*;" $statement]} {
+  # Only the line is tested for the end, since a power net's statement runs to megabytes
+  set line [string trim $line]
+  append statement " " $line
+  if {![string match "*;" $line]} {
     continue
   }
   switch $section {
@@ -105,8 +118,9 @@ set die_width [expr {($die_x1 - $die_x0) / double($dbu)}]
 set die_height [expr {($die_y1 - $die_y0) / double($dbu)}]
 
 # Settings against the block's targets
-if {abs($utilization_target - 0.66) > 1e-6} {
-  fail "utilization target $utilization_target, 0.66 expected"
+set expected_utilization $::env(CORE_UTILIZATION)
+if {abs($utilization_target - $expected_utilization) > 1e-6} {
+  fail "utilization target $utilization_target, $expected_utilization expected"
 }
 lassign $core_box core_x0 core_y0 core_x1 core_y1
 set aspect [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
@@ -138,10 +152,10 @@ foreach {name entry} $components {
 }
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set utilization [expr {$cell_area / $core_area}]
-puts [format "utilization %.3f (target %.2f, placement repair may add %.2f)" $utilization $utilization_target $repair_allowance]
-if {$utilization < $utilization_target - 0.01 || $utilization > $utilization_target + $repair_allowance} {
-  fail [format "utilization %.3f outside %.2f to %.2f" $utilization [expr {$utilization_target - 0.01}] \
-    [expr {$utilization_target + $repair_allowance}]]
+puts [format "utilization %.3f (target %.2f, placement repair may add %.2f)" $utilization $expected_utilization $repair_allowance]
+if {$utilization < $expected_utilization - 0.01 || $utilization > $expected_utilization + $repair_allowance} {
+  fail [format "utilization %.3f outside %.2f to %.2f" $utilization [expr {$expected_utilization - 0.01}] \
+    [expr {$expected_utilization + $repair_allowance}]]
 }
 
 # Keep-outs: every one is in the DEF, and no cell sits in one or on a macro
@@ -376,6 +390,133 @@ set tracks [expr {int(floor(($die_height - $reserved_offset) / ($reserved_pitch 
 set blocked [expr {[dict exists $layer_blockages $reserved_layer] ? [dict get $layer_blockages $reserved_layer] : 0}]
 if {$blocked != $tracks} {
   fail "$blocked blockages on $reserved_layer for $tracks reserved tracks"
+}
+
+# Units in their regions and SRAM capture registers, from the unit report
+if {![info exists unit_regions]} {
+  fail "floorplan settings have no unit regions"
+  set unit_regions {}
+}
+set region_share $::env(UNIT_REGION_SHARE)
+set capture_distance $::env(CAPTURE_DISTANCE)
+set reported [dict create]
+set capture_rows 0
+set capture_largest 0.0
+set uncaptured ""
+if {![file readable $units_file]} {
+  fail "unit report $units_file is missing"
+} else {
+  set handle [open $units_file]
+  set section ""
+  while {[gets $handle line] >= 0} {
+    if {$line eq "SRAM read-data capture registers"} {
+      set section capture
+      continue
+    }
+    if {$line eq "farthest registers:"} {
+      set section ""
+      continue
+    }
+    if {$line eq "Units and regions:"} {
+      set section units
+      continue
+    }
+    if {[regexp {^A_DOUT pins without a single register load: (\d+)$} $line -> uncaptured]} {
+      continue
+    }
+    if {$section eq "units" && $line ne ""} {
+      if {[regexp {^unit (\S+) share (\d+\.\d+|none) cells (\d+) region \{(.*)\}$} $line -> unit share cells region]} {
+        dict set reported $unit [list $share $cells $region]
+      } else {
+        fail "unit report: unparsed line '$line'"
+      }
+      continue
+    }
+    if {$section ne "capture" || $line eq "" || [string match "Distance is *" $line] || [string match "macro *" $line] \
+        || [string match "all macros: *" $line]} {
+      continue
+    }
+    if {[regexp {^(\S+)\s+(\d+)\s+(\d+\.\d+)\s+(\d+\.\d+)\s+(\S+)$} $line -> macro registers largest mean farthest]} {
+      incr capture_rows
+      set capture_largest [expr {max($capture_largest, $largest)}]
+      if {$largest > $capture_distance} {
+        fail "macro $macro: capture register $farthest $largest um from its pin, over $capture_distance um (mean $mean um)"
+      }
+    } elseif {[regexp {^(\S+)\s+0\s+-\s+-\s+-$} $line -> macro]} {
+      incr capture_rows
+      fail "macro $macro: no A_DOUT pin has a single register load"
+    } else {
+      fail "unit report: unparsed line '$line'"
+    }
+  }
+  close $handle
+
+  if {[dict size $reported] == 0} {
+    fail "unit report has no unit lines"
+  }
+  if {$capture_rows != [llength $macros]} {
+    fail "unit report lists $capture_rows macros with capture registers, [llength $macros] placed"
+  }
+  if {$uncaptured eq ""} {
+    fail "unit report has no count of A_DOUT pins without a single register load"
+  } elseif {$uncaptured > 0} {
+    fail "$uncaptured A_DOUT pins have no single register load"
+  }
+
+  # A report of another placement or other regions is stale, not a pass
+  set reported_cells 0
+  dict for {unit entry} $reported {
+    incr reported_cells [lindex $entry 1]
+  }
+  set placed_cells [expr {[dict size $components] - [llength $macros]}]
+  if {$reported_cells != $placed_cells} {
+    fail "unit report counts $reported_cells cells, the placed DEF has $placed_cells"
+  }
+  set lowest ""
+  dict for {unit boxes} $unit_regions {
+    if {![dict exists $reported $unit]} {
+      fail "unit $unit has no line in the unit report"
+      continue
+    }
+    lassign [dict get $reported $unit] share cells region
+    set same [expr {[llength $region] == [llength $boxes]}]
+    foreach box $boxes other $region {
+      if {[llength $box] != 4 || [llength $other] != 4} {
+        set same 0
+        break
+      }
+      foreach a $box b $other {
+        if {![string is double -strict $b] || abs($a - $b) > 0.005} {
+          set same 0
+        }
+      }
+    }
+    if {!$same} {
+      fail "unit $unit: the unit report's region $region is not the floorplan's $boxes"
+    } elseif {$share eq "none" || $share < $region_share} {
+      fail "unit $unit: share $share of its cell area inside its region, under $region_share"
+    }
+    if {$share ne "none" && ($lowest eq "" || $share < [lindex $lowest 1])} {
+      set lowest [list $unit $share]
+    }
+  }
+  dict for {unit entry} $reported {
+    lassign $entry share cells region
+    if {[dict exists $unit_regions $unit]} {
+      continue
+    }
+    if {$region ne "" || $share ne "none"} {
+      fail "unit $unit has a region in the unit report and none in the floorplan settings"
+    } elseif {$cells > 0} {
+      puts "units: $cells cells of $unit belong to no region"
+    }
+  }
+  if {$lowest ne ""} {
+    puts [format "units: %d regions, lowest share %s (%s), bound %s" [dict size $unit_regions] \
+      [lindex $lowest 1] [lindex $lowest 0] $region_share]
+  }
+  puts [format "capture registers: %d macros, largest distance %.1f um, bound %s um" $capture_rows \
+    $capture_largest $capture_distance]
 }
 
 if {$failures > 0} {

@@ -13,7 +13,7 @@ PIN_REFERENCE_LEF ?= views/release_2.0/csl.lef
 ZONE_DENSITY ?= 0.67
 MACRO_COLUMN_GAP ?= 80
 # Heights of channels C2, C3 and C4 (um) from the track budget; C1 takes the rest
-CHANNEL_HEIGHTS ?= 96 96 66
+CHANNEL_HEIGHTS ?= 126 126 66
 GAP_MOUTH ?= 20
 MACRO_EDGE_CLEARANCE ?= 0
 
@@ -45,15 +45,35 @@ FLOW_SETTINGS := CORE_UTILIZATION=$(CORE_UTILIZATION) CORE_ASPECT=$(CORE_ASPECT)
 	RESET_TREE_FANOUT=$(RESET_TREE_FANOUT) RESET_TREE_CELLS=$(RESET_TREE_CELLS) SPARE_INCREMENTAL_PLACE=$(SPARE_INCREMENTAL_PLACE) \
 	SPARE_CLUSTERS=$(if $(filter none,$(SPARE_CLUSTERS)),none,$(abspath $(SPARE_CLUSTERS)))
 
+# Floorplan check on the placed block
+# The least share of each unit's netlist cell area with its centre in the unit's region, and the
+# farthest an SRAM read-data capture register may sit from its pin (um, Manhattan, centre to
+# centre): the flop's centre stands about 10 um off the pin edge, the flops (16.8 um wide) are
+# wider than the pins' pitch (11.24 um), so legalization moves them up to two flops' width along
+# the row, and the pins at a macro's end by the column gap have no cells within GAP_MOUTH of it
+# (10 + 2 x 16.8 + 20 um). The check also holds the floorplan's utilization target to CORE_UTILIZATION.
+UNIT_REGION_SHARE ?= 0.95
+CAPTURE_DISTANCE ?= 65
+FLOORPLAN_CHECK_SETTINGS := CORE_UTILIZATION=$(CORE_UTILIZATION) UNIT_REGION_SHARE=$(UNIT_REGION_SHARE) \
+	CAPTURE_DISTANCE=$(CAPTURE_DISTANCE)
+
 # Clock tree
 # The cell fanout limit of 8 holds on clock nets too
 CTS_CLUSTER_SIZE ?= 8
+# Largest span of a sink cluster (um). Release 3.0 gates most registers, so the ungated tree's sinks
+# are mostly clock gates spread over the die; unbounded, one leaf net ran from a map flag gate in C1
+# to the accumulation's forward gate in C3, 1,000 um, and its far pins read 0.56 ns of slew
+# against the 0.5 ns clock-path limit (run r41; 150 um in r42)
+CTS_CLUSTER_DIAMETER ?= 150
 # Skew bound for the builder. At 0.5 the routed tree read 0.391 ns of skew at the slow corner
 # with max RC, and 0.610 ns from the earliest early to the latest late arrival, over the 0.6 ns
 # limit; at 0.3 it reads 0.356 and 0.561 ns, with 0.24 ns less insertion delay (run r05)
 # With the spare clusters (release 1.2) the routed tree at 0.3 read 0.625 to 0.652 ns early to late
 # after the ECO stage (runs r21 to r25); at 0.25 it reads 0.563 ns with 0.1 ns less insertion (r26)
-CTS_MAX_SKEW ?= 0.25
+# Release 3.0's tree, with most registers behind gates and a 5% smaller core, read 0.663 to 0.732 ns
+# early to late at 0.25 after the routed tree was evened out (runs r41, r42); at 0.15 it reads
+# 0.585 ns (run r43)
+CTS_MAX_SKEW ?= 0.15
 CTS_SETUP_MARGIN ?= 0.1
 # Longest wire between two cells of the tree (um); 0 leaves it to the builder. Left to itself on
 # 0.1.4 the builder drove three branch buffers from the root over 2.9 mm of trunk, whose far
@@ -67,11 +87,13 @@ HOLD_MARGIN ?= 0.1
 CTS_SRAM_BALANCE_CELL ?= sg13g2_buf_2
 CTS_SRAM_BALANCE_STEPS ?= 6
 CTS_SRAM_BALANCE_TOLERANCE ?= 0.05
+# Distance of those buffers from the macro's pin edge (um), outside its pin strip
+CTS_SRAM_BALANCE_OFFSET ?= 30
 
-CTS_SETTINGS := CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_BUFFER_DISTANCE=$(CTS_BUFFER_DISTANCE) \
+CTS_SETTINGS := CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_BUFFER_DISTANCE=$(CTS_BUFFER_DISTANCE) \
 	CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
 	CTS_SRAM_BALANCE_CELL=$(CTS_SRAM_BALANCE_CELL) CTS_SRAM_BALANCE_STEPS=$(CTS_SRAM_BALANCE_STEPS) \
-	CTS_SRAM_BALANCE_TOLERANCE=$(CTS_SRAM_BALANCE_TOLERANCE)
+	CTS_SRAM_BALANCE_TOLERANCE=$(CTS_SRAM_BALANCE_TOLERANCE) CTS_SRAM_BALANCE_OFFSET=$(CTS_SRAM_BALANCE_OFFSET)
 
 # Routing
 # Global capacity kept back on the lower layers for the detailed router's pin access. The kit's
@@ -124,9 +146,10 @@ ECO_SETTINGS := ECO_LIMIT_MARGIN=$(ECO_LIMIT_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETU
 
 # Spare cells (doc/plan.rst, "Spare cells"): the plan's bounds on the distance from any standard
 # cell to the nearest spare of each kind, outside and inside the channels between the SRAM rows
-# (um, Manhattan); and the cluster that the reach check's broken case takes out. The channel
-# bound was 700 um with channels of 111 um; C2 and C3 are 141 um from release 2.0 on, and a cell
-# at the middle of C3 came out 701 um from the spares at the channel's ends (run r34).
+# (um, Manhattan); and the cluster that the reach check's broken case takes out. Both bounds are
+# derived from the floorplan in doc/plan.rst, "Spare reach bounds": half a tile's diagonal and the
+# corner rule outside the channels, and in C2 and C3 of 126 um the way from the inner end by the
+# column gap to a cluster in C1 or C4.
 SPARE_REACH ?= 300
 SPARE_REACH_CHANNEL ?= 750
 SPARE_CASE_CLUSTER ?= c001

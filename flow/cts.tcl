@@ -112,7 +112,8 @@ proc report_tree {clock file} {
 set placed [instance_names]
 # CTS_BUFFER_DISTANCE (um), when not 0, bounds the wire between two cells of the tree, so that a
 # trunk across the die gets repeaters.
-set cts_options [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)]
+set cts_options [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]
 if {$::env(CTS_BUFFER_DISTANCE) > 0} {
   lappend cts_options -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)
 }
@@ -130,7 +131,10 @@ report_tree core_clk $tree
 # SRAM clock balance
 # The builder puts the SRAM clock pins about a third of a nanosecond ahead of their capture
 # flops. Buffers in front of each pin bring it level, so that read and write paths get the
-# budgets of the plan, and are kept from later repairs.
+# budgets of the plan, and are kept from later repairs. They stand CTS_SRAM_BALANCE_OFFSET um
+# off the macro's pin edge, beyond the capture flops, so that the pin strip holds only one leaf
+# wire to the clock pin; two to three rows off the edge they crowded the densest pins of the
+# strip (release 2.0's last gcell edges over capacity, run r34).
 set dbu [$block getDbUnitsPerMicron]
 set balance_cells {}
 foreach inst [$block getInsts] {
@@ -142,9 +146,9 @@ foreach inst [$block getInsts] {
   set box [[$inst findITerm A_CLK] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   if {[$inst getOrient] eq "MX"} {
-    set y [expr {[$box yMax] / double($dbu) + 2 * $row_height}]
+    set y [expr {[$box yMax] / double($dbu) + $::env(CTS_SRAM_BALANCE_OFFSET)}]
   } else {
-    set y [expr {[$box yMin] / double($dbu) - 3 * $row_height}]
+    set y [expr {[$box yMin] / double($dbu) - $::env(CTS_SRAM_BALANCE_OFFSET)}]
   }
   set location [list $x $y]
   for {set step 0} {$step < $::env(CTS_SRAM_BALANCE_STEPS)} {incr step} {

@@ -160,22 +160,17 @@ foreach {lower upper} [list [lindex $row_y 0] [lindex $row_y 1] [lindex $row_y 2
   lappend channel_height [expr {$upper - $lower - $macro_height}]
 }
 
-# Zones along the data flow, west to east: the segment path (west zone), the macro zone, a strip
-# beside the macro zone's east edge, the drain's column, the engines and the track output at the
-# east edge. The accumulation's shared read and add stages sit in the strip at the height of C2
-# and C3, where the slices' channels open towards the drain; the map and link logic takes C1 at
-# the zone density, then the strip below the shared stages, then the west zone's flank of the bank
-# rows, beside the segment path that feeds it. The strip above the shared stages is the drain's.
+# Zones along the data flow, west to east: the segment path (west zone), the macro zone, the
+# drain's column beside the macro zone's east edge, the engines and the track output at the east
+# edge. The map and link logic takes C1 at the zone density and the rest of it in the west zone's
+# flank of the bank rows, beside the segment path that feeds it. Slice i of the accumulation sits
+# between its two table macros, with the read and add stages' share that serves it.
 set macro_zone_width [expr {2 * $macro_width + $column_gap}]
 set halo_pin $row_height
 set c1_bottom [expr {[lindex $row_y 0] + $macro_height + $halo_pin}]
 set c1_top [expr {[lindex $row_y 1] - $halo_pin}]
-set shared_bottom [expr {[lindex $row_y 2] + $macro_height}]
-set shared_top [lindex $row_y 5]
-set strip_width [snap_up [expr {[area_of accum_shared] / ($zone_density * ($shared_top - $shared_bottom))}] $site_width]
 set map_in_c1 [expr {$zone_density * ($macro_zone_width - $column_gap) * ($c1_top - $c1_bottom)}]
-set map_east [expr {$zone_density * $strip_width * ($shared_bottom - $core_y0)}]
-set map_flank [expr {max(0.0, [area_of map] - $map_in_c1 - $map_east)}]
+set map_flank [expr {max(0.0, [area_of map] - $map_in_c1)}]
 set west_area [expr {[area_of {seg ahb other}] + $map_flank}]
 set west_width [snap_up [expr {$west_area / ($zone_density * $core_height)}] $site_width]
 set macro_x0 [expr {$core_x0 + $west_width}]
@@ -184,9 +179,7 @@ set east_width [expr {$core_right - $east_x0}]
 set east_column_x [snap_up [expr {$macro_x0 + $macro_width + $column_gap}] $site_width]
 set gap_x0 [expr {$macro_x0 + $macro_width}]
 set gap_x1 $east_column_x
-set strip_x1 [expr {$east_x0 + $strip_width}]
-set drain_in_strip [expr {$zone_density * $strip_width * ($core_top - $shared_top)}]
-set drain_width [snap_up [expr {max(60.0, ([area_of drain] - $drain_in_strip) / ($zone_density * $core_height))}] $site_width]
+set drain_width [snap_up [expr {[area_of drain] / ($zone_density * $core_height)}] $site_width]
 set trk_width [snap_up [expr {max(30.0, [area_of trk_out] / ($zone_density * $core_height))}] $site_width]
 
 # Unit regions, each a list of boxes {x0 y0 x1 y1} in um. The column gap's column across C1 and C4
@@ -209,14 +202,13 @@ set c4_bottom [expr {[lindex $row_y 6] + $macro_height + $halo_pin}]
 set mouth $::env(GAP_MOUTH)
 set west_end [expr {$gap_x0 - $mouth}]
 set east_start [expr {$gap_x1 + $mouth}]
-set engine_x0 [expr {$strip_x1 + $drain_width}]
+set engine_x0 [expr {$east_x0 + $drain_width}]
 set engine_x1 [expr {$core_right - $trk_width}]
 set unit_regions [dict create]
 dict set unit_regions ahb [list [list $core_x0 $core_y0 $macro_x0 [expr {$core_y0 + $ahb_height}]]]
 set map_boxes [list \
   [list $macro_x0 $c1_bottom $gap_x0 $c1_top] \
-  [list $gap_x1 $c1_bottom $east_x0 $c1_top] \
-  [list $east_x0 $core_y0 $strip_x1 $shared_bottom]]
+  [list $gap_x1 $c1_bottom $east_x0 $c1_top]]
 if {$flank_height > 0} {
   lappend map_boxes [list $core_x0 [expr {$core_y0 + $ahb_height}] $macro_x0 $seg_bottom]
 }
@@ -229,10 +221,7 @@ dict set unit_regions accum_s3 [list [list $east_start $c3_bottom $east_x0 $c3_t
 dict set unit_regions accum_s4 [list \
   [list $macro_x0 $c4_bottom $gap_x0 $core_top] \
   [list $gap_x1 $c4_bottom $east_x0 $core_top]]
-dict set unit_regions accum_shared [list [list $east_x0 $shared_bottom $strip_x1 $shared_top]]
-dict set unit_regions drain [list \
-  [list $east_x0 $shared_top $strip_x1 $core_top] \
-  [list $strip_x1 $core_y0 $engine_x0 $core_top]]
+dict set unit_regions drain [list [list $east_x0 $core_y0 $engine_x0 $core_top]]
 # Engines in bands from south to north, each as tall as its share of the engines' area
 set engine_units {}
 foreach unit [lsort [dict keys $unit_area]] {
@@ -249,6 +238,9 @@ foreach unit $engine_units {
   set band_y $top
 }
 dict set unit_regions trk_out [list [list $engine_x1 $core_y0 $core_right $core_top]]
+dict for {unit boxes} $unit_regions {
+  dict set unit_regions $unit [lmap box $boxes {lmap value $box {format %.2f $value}}]
+}
 
 # Macro rows: name pattern, row, column; MX faces the pins north, R0 south
 set macro_plan {
@@ -419,6 +411,15 @@ dict for {unit boxes} $unit_regions {
   }
 }
 
+# The netlist's cells by unit, which the unit report holds to the regions after placement
+set unit_list [open $out/units.txt w]
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} {
+    puts $unit_list "[$inst getName] [dict get $owner [$inst getName]]"
+  }
+}
+close $unit_list
+
 # Power grid and reserved tracks
 source [file dirname [info script]]/pdn.tcl
 
@@ -435,7 +436,7 @@ puts $report "utilization with padding   [format %.3f [expr {($cell_area + $padd
 puts $report "placement grid (y)         $grid_y um"
 puts $report "west zone                  [format %.2f $west_width] um, logic [format %.0f $west_area] um2 (map flank [format %.0f $map_flank])"
 puts $report "macro zone                 [format %.2f $macro_zone_width] um from x [format %.2f $macro_x0]"
-puts $report "east zone                  [format %.2f $east_width] um: strip [format %.2f $strip_width], drain [format %.2f $drain_width], engines [format %.2f [expr {$engine_x1 - $engine_x0}]], track output [format %.2f $trk_width]"
+puts $report "east zone                  [format %.2f $east_width] um: drain [format %.2f $drain_width], engines [format %.2f [expr {$engine_x1 - $engine_x0}]], track output [format %.2f $trk_width]"
 foreach name {C1 C2 C3 C4} height $channel_height {
   puts $report "channel $name                 height [format %.2f $height] um"
 }

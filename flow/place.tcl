@@ -42,6 +42,29 @@ if {$::env(SPARE_CLUSTERS) ne "none"} {
   source [file dirname [info script]]/spares.tcl
   spares_make
   spares_fix
+
+  # Each spare, and each buffer that timing-driven placement added, joins the group of the region
+  # that it stands in, so that placement can go on inside the regions around the clusters
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach region [$block getRegions] {
+      foreach region_box [$region getBoundaries] {
+        if {$x >= [$region_box xMin] && $x < [$region_box xMax] && $y >= [$region_box yMin] && $y < [$region_box yMax]} {
+          [lindex [$region getGroups] 0] addInst $inst
+          break
+        }
+      }
+      if {[$inst getGroup] ne "NULL"} {
+        break
+      }
+    }
+  }
   if {$::env(SPARE_INCREMENTAL_PLACE)} {
     if {$::env(PLACE_ROUTABILITY)} {
       global_placement -incremental -routability_driven -density $::env(PLACE_DENSITY) \
@@ -53,9 +76,10 @@ if {$::env(SPARE_CLUSTERS) ne "none"} {
 }
 
 # The units' regions (flow/floorplan.tcl) have steered global placement; they are lifted now, so
-# that legalization, the clock tree and the repairs may put new cells anywhere and move cells
-# across a region's edge. The floorplan check and the unit report hold the placed units to the
-# regions of floorplan_settings.tcl.
+# that legalization, the clock tree and the repairs may put new cells anywhere (the placer closes
+# a region to every cell outside its group, and the cells that the flow adds join none). The
+# floorplan check and the unit report hold the placed units to the regions of
+# floorplan_settings.tcl.
 set block [ord::get_db_block]
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
@@ -131,7 +155,8 @@ foreach macro $macros {
     set flop [[lindex $loads 0] getInst]
     if {[llength $loads] == 1 && [[$flop getMaster] getName] in $scan_masters} {
       set pin [$iterm getBBox]
-      $flop setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] $y
+      set width [[$flop getMaster] getWidth]
+      $flop setLocation [expr {([$pin xMin] + [$pin xMax] - $width) / 2}] $y
       incr moved
     } else {
       lappend left "[$macro getName]/[[$iterm getMTerm] getName]"
@@ -164,7 +189,7 @@ estimate_parasitics -placement
 repair_timing -setup
 source [file dirname [info script]]/tie_trees.tcl
 detailed_placement
-check_placement
+check_placement -verbose
 
 write_db $out/place.odb
 write_def $out/place.def

@@ -24,9 +24,23 @@ set stage2 [$block findInst {u_core_reset_sync.stage2$_DFF_PN0_}]
 if {$stage2 eq "NULL"} {
   error "reset tree: the core reset synchronizer's second stage is not in the design"
 }
-# The stage also feeds the next flop of its scan chain, which is passed over.
+# The stage also feeds the next flop of its scan chain, which is passed over, and buffers that
+# placement put behind it are passed through.
 set root ""
-foreach iterm [[[$stage2 findITerm Q] getNet] getITerms] {
+set stage_net [[$stage2 findITerm Q] getNet]
+set followed 1
+while {$followed} {
+  set followed 0
+  foreach iterm [$stage_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
+      set stage_net [[$inst findITerm X] getNet]
+      set followed 1
+      break
+    }
+  }
+}
+foreach iterm [$stage_net getITerms] {
   set inst [$iterm getInst]
   if {![$iterm isInputSignal] || [[$inst getMaster] getName] in $scan_masters} {
     continue

@@ -1,5 +1,5 @@
 # Spare-cell cluster places (flow/spare_clusters.tsv) from a placed layout
-# usage: python3 scripts/spare_plan.py PLACED.def FLOORPLAN_SETTINGS.tcl OUTPUT.tsv [--tile UM] [--cells N] [--least N] [--clearance UM]
+# usage: python3 scripts/spare_plan.py PLACED.def FLOORPLAN_SETTINGS.tcl OUTPUT.tsv [--tile UM] [--cells N] [--least N] [--clearance UM] [--gap UM]
 #            [--corner UM] [--group UM] [--near UM] [--ungated-bound UM] [--source TEXT]
 #
 # The standard-cell area is cut into square tiles of --tile um. A tile with at least --least cells
@@ -138,6 +138,7 @@ def main():
     parser.add_argument("--corner", type=float, default=130.0)
     parser.add_argument("--group", type=float, default=100.0)
     parser.add_argument("--near", type=float, default=150.0)
+    parser.add_argument("--gap", type=float, default=60.0)
     parser.add_argument("--ungated-bound", type=float, default=1000.0)
     parser.add_argument("--source", default="", help="what the placed layout is, for the table's header")
     args = parser.parse_args()
@@ -218,6 +219,26 @@ def main():
                     known = known[[np.argmin(np.abs(x[known] - cx) + np.abs(y[known] - cy))]]
                 unit = int(np.bincount(cell_unit[known]).argmax())
                 clusters.append((cx, cy, len(share), unit))
+
+    # Two shares of one tile can centre less than a cluster's width apart (three rows of about
+    # 50 um), where the tile's cells crowd one side of it: a cluster that comes too near an
+    # earlier one moves to the nearest allowed place --gap um clear of them along the row
+    def clear(cx, cy, earlier):
+        return all(abs(cx - ex) >= args.gap or abs(cy - ey) >= args.gap / 2 for ex, ey, _, _ in earlier)
+
+    for j in range(len(clusters)):
+        xj, yj = clusters[j][0], clusters[j][1]
+        if clear(xj, yj, clusters[:j]):
+            continue
+        steps = [(sx, sy) for sx in range(-8, 9) for sy in range(-8, 9)]
+        for sx, sy in sorted(steps, key=lambda step: abs(step[0]) + abs(step[1])):
+            nx, ny = xj + sx * args.gap / 2, yj + sy * args.gap / 4
+            if die[0] < nx < die[2] and die[1] < ny < die[3] and clear(nx, ny, clusters[:j]) \
+                    and not inside(near, np.array([nx]), np.array([ny]))[0]:
+                clusters[j] = (nx, ny) + tuple(clusters[j][2:])
+                break
+        else:
+            fail(f"cluster at {xj:.1f} {yj:.1f} has no allowed place clear of the others")
 
     # Ungated marks, unit by unit
     places = np.array([(cx, cy) for cx, cy, _, _ in clusters])

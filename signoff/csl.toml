@@ -29,6 +29,13 @@ built = "$flow/views/*.sdc"
 [decks]
 extra_rules = false
 
+# Release 3.0's target: a die of at most 90% of release 2.0's 6,118,113 um2 (run s15), width 1.5
+# times height (the block specification, "Floorplan"). The locked limits keep release 2.0's
+# outline as their own goal.
+[[goal]]
+figure = "die_area_um2"
+max = 5506302
+
 # Release 2.0's target: at least 10% below release 1.3's 158.74 mW (run s12) on the same workload,
 # typical corner, period and extraction (the block specification, "Power")
 [[goal]]

@@ -24,7 +24,8 @@ if {$turned != 1} {
 }
 
 set status [catch {exec tclsh [file dirname [info script]]/../../flow/check_floorplan.tcl $broken \
-  $flow/floorplan/floorplan_settings.tcl $flow/rules/rules.tcl $flow/place/scan_chains.txt} result]
+  $flow/floorplan/floorplan_settings.tcl $flow/rules/rules.tcl $flow/place/scan_chains.txt \
+  $flow/report/units.rpt} result]
 set expected {FAIL macro u_cand_accum.u_table_a0.u_macro in row R3 is N}
 if {$status == 0 || [string first $expected $result] < 0} {
   puts "case macro_flipped: the check did not catch the turned macro"
