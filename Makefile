@@ -193,6 +193,7 @@ UTILIZATION_CASE := $(FLOW)/cases/utilization_changed
 check-cases: $(FLOW)/place/place.odb $(FLOW)/report/units.rpt
 	env $(FLOORPLAN_CHECK_SETTINGS) tclsh tests/cases/macro_flipped.tcl $(FLOW)
 	tclsh tests/cases/region_moved.tcl $(FLOW)/floorplan/floorplan_settings.tcl $(CASE_REGION_UNIT) $(REGION_CASE)
+	cp $(FLOW)/floorplan/units.txt $(REGION_CASE)/units.txt
 	$(call layout,$(REGION_CASE),flow/unit_report.tcl,FLOORPLAN=$(abspath $(REGION_CASE)) PLACE=$(abspath $(FLOW)/place))
 	env $(FLOORPLAN_CHECK_SETTINGS) tclsh tests/cases/check_fails.tcl region_moved "FAIL unit $(CASE_REGION_UNIT): share " \
 	    $(FLOW) $(REGION_CASE)/floorplan_settings.tcl $(REGION_CASE)/units.rpt

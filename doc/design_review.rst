@@ -225,3 +225,66 @@ work on it found further hazards (rows G).
      - moderate
      - The feed points are written again from release 2.0's layout, and the integration notes give the supply pins' change
      - the sign-off's IR check on run r34
+
+Release 3.0, the block on a 10% smaller outline, was reviewed the same way (rows A), and the work
+on it found further hazards (rows R).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The smaller outline starts release 2.0's netlist at about 74% utilization, and the floorplan check failed on any target but 0.66
+     - serious
+     - The specification records release 3.0's starting utilization of 0.74 with its reason (die cost); the check holds the floorplan's target to ``CORE_UTILIZATION`` with the same allowance
+     - the floorplan check on run r45 (0.766 placed, target 0.74) and its broken case utilization_changed
+   * - A2
+     - Seven macro rows take 1,385 um whatever the outline, so the height cut falls on the channels; with C2 to C4 kept, C1 would be left at 137 um, less than the map's flip-flops need
+     - serious
+     - The channel budget comes first (``make channel-budget``); C2 and C3 are 126 um, C4 66 um, no edge strip, and the map's logic takes C1 and the west zone's flank of the bank rows
+     - the budget in the specification, runs r35 to r38 (111 and 96 um channels overflowed), the unit report of r45
+   * - A3
+     - A hard stop at zero overflow would fail every landing, since CI routes at full size
+     - moderate
+     - The route stage keeps release 2.0's stop at 5 edges and ``route_overflow`` stays pending until a layout starts from 0
+     - run r45 starts detailed routing from 1 edge (``signoff/pending``)
+   * - A4
+     - The SRAM clock balance buffers stood two to three rows off the pin edge, next to ``A_CLK`` in the densest pins, where release 2.0's last overflow was
+     - moderate
+     - The SRAM clock's arrival is derived in the specification within the 0.6 ns spread; the balance buffers stand 30 um off the edge, so one leaf wire crosses the pin strip
+     - the clock report of run r45 (0.585 ns, SRAM pins counted); no gcell edge in a pin strip over capacity in r45
+   * - A5
+     - An RTL change allowed by the plan would have needed the whole functional proof again
+     - moderate
+     - No RTL change was made; the netlist is release 2.0's
+     - the sign-off's equiv and rtl checks and the gate proof on run r45
+   * - R1
+     - The placer closes every region to cells of other groups, so cells that the flow adds after the floorplan (timing-driven placement's buffers, spares, port and repair buffers) found no rows (GPL-0301)
+     - serious
+     - Cells added before the placement round the spares join the group of the region they stand in; the regions are lifted before legalization
+     - every placement from run r41 on; the unit report
+   * - R2
+     - Shared decode logic of the five engines, given to engine 0 by the ownership search, put 2,100 cells in engine 0's band whose wires to the other four engines overflowed the bands (run r38)
+     - serious
+     - A cell that feeds more than one engine joins the drain
+     - runs r38 and r40
+   * - R3
+     - Timing-driven placement put a buffer between the core reset synchronizer and its test-mode select, and the reset tree took the buffer's net as its root, leaving a tree of one sink and a final timing stage that stopped
+     - serious
+     - The reset tree's root search passes through buffers behind the synchronizer
+     - run r41 on (2,554 sinks, recovery +0.950 ns at slow)
+   * - R4
+     - Two spare clusters of one tile planned 33 um apart overlapped, and the placement check stopped (DPL-0033)
+     - moderate
+     - The spare plan keeps clusters at least 60 um apart along a row, or 30 um across
+     - the spare table of run r40 and ``make spare-reach`` on r45
+   * - R5
+     - With most registers behind gates the ungated tree's sinks are gates spread over the die, and one leaf wire joined gates 1,000 um apart (0.561 ns of slew against 0.5)
+     - serious
+     - Sink clusters span at most 150 um and the builder's skew bound is 0.15 ns
+     - the clock report of run r45 (0.316 ns slew, 0.585 ns spread)

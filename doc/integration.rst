@@ -2,8 +2,8 @@
 Moonbow-CSL integration notes
 =================================
 
-``csl`` is the whole curler segment linker, hardened as one rectangular block of 3,019.68 x
-2,026.08 um on IHP SG13G2. It takes segments from the segment receiver on its west edge, sends
+``csl`` is the whole curler segment linker, hardened as one rectangular block of 2,865.60 x
+1,920.24 um on IHP SG13G2 (release 3.0; releases 1.0 to 2.0 were 3,019.68 x 2,026.08 um). It takes segments from the segment receiver on its west edge, sends
 tracks to the serializer on its east edge and has its AHB-Lite port, both clocks and both resets
 on its south edge. What the ports do is in the interface document (Moonbow-CSL interface, "Ports"
 and "Reset"), and the floorplan and clocking are in the block specification (Moonbow-CSL curler
@@ -23,9 +23,9 @@ orientation (north up).
    * - item
      - value
    * - die (``SIZE`` of the abstract)
-     - 3,019.68 x 2,026.08 um, 6.118 mm2
+     - 2,865.60 x 1,920.24 um, 5.503 mm2 (release 2.0: 3,019.68 x 2,026.08 um, 6.118 mm2)
    * - core
-     - 15.36 to 3,004.32 um in x, 15.12 to 2,010.96 um in y (2,988.96 x 1,995.84 um)
+     - 15.36 to 2,850.24 um in x, 15.12 to 1,905.12 um in y (2,834.88 x 1,890.00 um)
    * - signal layers used
      - Metal1 to Metal5
    * - supply straps
@@ -49,26 +49,32 @@ buffer next to its pin, so each input presents one cell's pin and each output on
    * - west
      - ``seg_data[39:0]``, ``seg_valid``
      - Metal3
-     - y = 62.58 to 1,963.50
+     - y = 806.40 to 1,884.96 (release 2.0: 62.58 to 1,963.50)
    * - east
      - ``trk_data[63:0]``, ``trk_ready``, ``trk_valid``
      - Metal3
-     - y = 44.94 to 1,981.14
+     - y = 42.42 to 1,877.82 (release 2.0: 44.94 to 1,981.14)
    * - south, under the west zone
      - ``fabric_clk``, ``fabric_rst_n`` and the AHB-Lite port
      - Metal2
-     - x = 18.72 to 326.40
+     - x = 18.72 to 326.40, as in release 2.0
    * - south, center gap
      - ``core_rst_n``, ``core_clk``
      - Metal4
-     - x = 1,127.52 and 1,140.96
+     - x = 1,227.36 and 1,240.80 (release 2.0: 1,127.52 and 1,140.96)
    * - north
      - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - Metal2
-     - x = 100.80 to 2,918.88
+     - x = 95.52 to 2,770.08 (release 2.0: 100.80 to 2,918.88)
 
-The core clock and reset enter at the gap between the two macro columns (80 um wide from release
-2.0 on, 40 um before; the pins did not move), where the clock trunk starts, and sit on Metal4, one of the trunk's two layers. Every pin with its exact
+Release 3.0 keeps every pin on its release 2.0 edge, on the same layer and in the same order
+along the edge, and moves it along the edge with the smaller outline: the segment pins gather
+over the segment path's region in the upper part of the west edge, the track and scan pins scale
+with the edge, and the clock and reset pins keep their offsets from the column gap's west side
+(1,217.92 um, against 1,118.08 um in release 2.0). ``make lef-pins`` holds the abstract to release
+2.0's pin names, directions, layers, edges and order. The core clock and reset enter at the gap
+between the two macro columns, where the clock trunk starts, and sit on Metal4, one of the
+trunk's two layers. Every pin with its exact
 rectangle, and every supply shape, is listed edge by edge in the pin table (Moonbow-CSL pins). That
 table is generated from the committed abstract and must be regenerated whenever the abstract
 changes::
@@ -85,11 +91,12 @@ Views
 ``SHA256SUMS`` file. ``make signoff`` rebuilds them before the sign-off run, which holds the LEF,
 the timing models and the SDC files to the copies committed in ``views/``.
 
-Release 2.0's views replace release 1.3's (kept in ``views/release_1.3/``). The abstract's die and
-signal pins are the same; its supply pins and antenna figures are not. The timing models change in
-every arc, since the layout and the clock tree are new: the clock tree path arcs carry the later
-insertion of the table under "Clocks", and the port arcs the new paths behind the port buffers.
-The chip's timing must read release 2.0's models and SPEF, not release 1.3's.
+Release 3.0's views replace release 2.0's (kept in ``views/release_2.0/``, and release 1.3's in
+``views/release_1.3/``). The chip takes a new abstract: the die, every pin's place, the supply pins
+and the antenna figures change. The timing models change in every arc, since the layout and the
+clock tree are new: the clock tree path arcs carry the insertion of the table under "Clocks", and
+the port arcs the new paths behind the port buffers. The chip's timing must read release 3.0's
+models and SPEF.
 
 Library revision: the timing models, the layout behind them and the sign-off (from release 1.1
 on) all read the IHP SG13G2 kit's own standard-cell Liberty, ``libs.ref/sg13g2_stdcell/lib``,
@@ -248,7 +255,7 @@ Every flip-flop of the logic is a scan flop, and the chains are stitched by loca
 placement. The spare flip-flops (see "Spare cells and metal-only changes") are on no chain. Chain
 ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
 
-.. list-table:: Scan chains of release 2.0 (run r34)
+.. list-table:: Scan chains of release 3.0 (run r45), the same lengths as release 2.0's
    :header-rows: 1
 
    * - chains
@@ -265,8 +272,9 @@ placement. The spare flip-flops (see "Spare cells and metal-only changes") are o
      - 219
 
 That is 14,804 flops, release 1.3's four table-full flag registers among them, so one load takes
-973 shift cycles (38.9 us at 25 MHz). The chains are stitched anew on release 2.0's placement, so
-neither release 1.2's nor release 1.3's patterns fit it. The shift order of every chain is written
+973 shift cycles (38.9 us at 25 MHz). The chains are stitched anew on each release's placement,
+so the lengths stay but the order of the flops in every chain is release 3.0's own, and no earlier
+release's patterns fit it. The shift order of every chain is written
 by the placement stage to ``scan_chains.txt`` in its build folder, and the scan shift simulation
 checks the routed netlist against it. Release 1.3 (its four flag flip-flops threaded into chains 5
 to 7 as spares, 974 flops in the longest chain) is described in its own commit's notes.
@@ -285,9 +293,11 @@ Release 2.0 draws 135.83 mW on the bench's workload at the typical corner, 65.86
 SRAMs (sign-off run s15), against release 1.3's 158.74 mW. Most of the saving is on register
 clock pins, which now see an edge only when their gate opens.
 
-The supply pins are vertical TopMetal1 straps, 6.56 um wide and 14.90 to 2,011.18 um high. VDD and
-VSS alternate every 49.2 um (98.4 um between straps of one net), starting with VSS at x = 36.68 um.
-Release 2.0 has 30 full VDD straps and 31 VSS straps, on the same places as release 1.3's. Release
+The supply pins are vertical TopMetal1 straps, 6.56 um wide and 14.90 to 1,905.34 um high in
+release 3.0 (14.90 to 2,011.18 um in release 2.0). VDD and VSS alternate every 49.2 um (98.4 um
+between straps of one net), starting with VSS at x = 36.68 um. Release 3.0 has 29 VDD and 29 VSS
+straps on the narrower die; release 2.0 has 30 full VDD straps and 31 VSS straps, on the same
+places as release 1.3's. Release
 1.3 also had an extra VDD strap at x = 1,129.96 um in its 40 um center gap, in four pieces where
 the SRAM rows are (34 VDD shapes in its abstract); the 80 um gap of release 2.0 has none, so a chip
 via placed on one of those pieces must go. The chip joins the straps from its own TopMetal2 grid.
@@ -301,7 +311,8 @@ improve on:
 - each strap joins every TopMetal1 pin of its own net that it crosses, through a TopVia2 array that
   is taken as ideal, and the straps themselves are taken as ideal supplies.
 
-That gives 300 VDD and 310 VSS feed points on release 2.0's straps. With them the static drop is
+That gives 290 VDD and 261 VSS feed points on release 3.0's straps (300 and 310 on release
+2.0's). With them the static drop is
 0.152% (1.82 mV) on VDD and 0.187% (2.24 mV) on VSS in run s15 (release 1.2: 0.126% and 0.152%),
 on the workload's power, against the specification's limit of 3%. The chip's own drop down to the feed points adds to this, so the 3% is shared between the
 chip grid and the block.

@@ -137,12 +137,18 @@ ECO_CLOCK_ROUNDS ?= 4
 # flop of the drain in C2 and the slice 4 capture flops in C4 stayed late at 0.35, and the skew
 # read 0.652 ns (run r21)
 ECO_CLOCK_LATE_BOUND ?= 0.30
+# Sizing recovery after the repairs: the share of the paths with slack (percent) whose cells may
+# be downsized or unbuffered for area and power, 0 for none. On layout r45 it took 26,700 um2 of
+# cell area (1.4%), mostly by smaller registers, and left setup and hold as they were, but the
+# clock spread went from 0.585 to 0.607 ns over the 0.6 ns limit (run r49); with the registers and
+# the clock tree's cells kept it took nothing (run r51), so the release runs without it.
+ECO_RECOVER_POWER ?= 0
 # Optional Tcl file of sizing and buffer commands, applied before the repairs
 ECO_CHANGES ?=
 
 ECO_SETTINGS := ECO_LIMIT_MARGIN=$(ECO_LIMIT_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_MAX_SKEW=$(ECO_CLOCK_MAX_SKEW) ECO_CLOCK_ROUNDS=$(ECO_CLOCK_ROUNDS) \
-	ECO_CLOCK_LATE_BOUND=$(ECO_CLOCK_LATE_BOUND) 	ECO_CHANGES=$(ECO_CHANGES)
+	ECO_CLOCK_LATE_BOUND=$(ECO_CLOCK_LATE_BOUND) ECO_RECOVER_POWER=$(ECO_RECOVER_POWER) ECO_CHANGES=$(ECO_CHANGES)
 
 # Spare cells (doc/plan.rst, "Spare cells"): the plan's bounds on the distance from any standard
 # cell to the nearest spare of each kind, outside and inside the channels between the SRAM rows

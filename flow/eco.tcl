@@ -175,6 +175,27 @@ set_dont_touch [concat [get_nets -quiet {reset_tree_*_out reset_tree_inverted}] 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
+# Sizing recovery: cells downsized and buffers taken out where the slack beyond the setup margin
+# allows, then hold repaired again. The clock tree's cells and the registers are kept as they are:
+# with them resized, and their clock wires routed again, the clock spread went from 0.585 to 0.607
+# ns (run r49).
+if {$::env(ECO_RECOVER_POWER) > 0} {
+  set tree_cells {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      lappend tree_cells [[$iterm getInst] getName]
+    }
+  }
+  set tree_cells [get_cells [lsort -unique $tree_cells]]
+  set_dont_touch $tree_cells
+  repair_timing -recover_power $::env(ECO_RECOVER_POWER) -setup_margin $::env(ECO_SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  unset_dont_touch $tree_cells
+}
+
 # Only new and resized cells move in legalization
 set resized {}
 set added {}
