@@ -557,7 +557,8 @@ signoff:
 	tail -1 $(SIGNOFF_OUT).log; grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || status=1; \
 	for target in route-check handoff-report clock-report equiv scan-shift xprop handoff-cases \
 	    path-groups path-groups-case current-density current-density-case spare-reach spare-reach-case \
-	    lef-pins lef-pins-case gate-proof gate-proof-case gate-assertion-case; do \
+	    lef-pins lef-pins-case gate-proof gate-proof-case gate-assertion-case check-cases channel-budget \
+	    channel-budget-case; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
 	done; exit $$status
 

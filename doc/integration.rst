@@ -153,13 +153,13 @@ Clocks
      - 25 MHz from the tester
 
 Inside the block, the ``core_clk`` tree runs on Metal4 and Metal5 above the leaf level and reaches
-14,855 register and SRAM clock pins, the 256 spare flip-flops among them (release 2.0). The port budgets of the block are taken against the mean
+14,851 register and SRAM clock pins, the 252 spare flip-flops among them (release 3.0). The port budgets of the block are taken against the mean
 clock arrival at its own registers, so the chip's tree must balance the neighbours' registers
 (segment receiver, serializer and AHB bridge) against the insertion delay below. The timing models
 carry the same insertion as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
 ``core_clk`` and ``fabric_clk`` pins, as a function of the input transition.
 
-.. list-table:: Insertion delay inside the block, from the clock pin (ns), release 2.0 (run r34)
+.. list-table:: Insertion delay inside the block, from the clock pin (ns), release 3.0 (run r45)
    :header-rows: 1
 
    * - clock and corner
@@ -168,43 +168,43 @@ carry the same insertion as the ``min_clock_tree_path`` and ``max_clock_tree_pat
      - skew over late arrivals
      - earliest early to latest late
      - mean late arrival
-     - release 1.3, latest
+     - release 2.0, mean late arrival
    * - ``core_clk``, slow, max RC
-     - 2.571
-     - 2.021
-     - 0.291
-     - 0.551
+     - 2.868
+     - 2.282
+     - 0.294
+     - 0.585
+     - 2.700
      - 2.412
-     - 2.350
    * - ``core_clk``, fast, min RC
-     - 1.144
-     - 0.814
-     - 0.220
-     - 0.330
+     - 1.255
+     - 0.914
+     - 0.217
+     - 0.340
+     - 1.121
      - 1.022
-     - 1.107
    * - ``fabric_clk``, slow, max RC
-     - 0.793
-     - 0.669
-     - 0.025
-     - 0.124
+     - 0.769
+     - 0.657
+     - 0.012
+     - 0.112
+     - 0.763
      - 0.776
-     - 0.733
    * - ``fabric_clk``, fast, min RC
-     - 0.335
-     - 0.273
-     - 0.015
-     - 0.062
+     - 0.327
+     - 0.271
+     - 0.011
+     - 0.056
+     - 0.321
      - 0.324
-     - 0.310
 
-Release 2.0's ``core_clk`` arrives 0.22 ns later at the slow corner than release 1.3's (mean late
-arrival 2.412 against 2.167 ns), since 92 more clock gates sit one level deep in front of most of
-the registers and the tree is balanced round them. The chip's tree must be balanced again against
-these figures.
+Release 3.0's ``core_clk`` arrives 0.29 ns later at the slow corner than release 2.0's (mean late
+arrival 2.700 against 2.412 ns): the tree is built to a tighter skew bound (0.15 ns against 0.25)
+with sink clusters of at most 150 um, which adds buffer levels. The chip's tree must be balanced
+again against these figures.
 
-The rows are those of ``make clock-arrivals`` on the final layout (run r34), each corner with its
-own SPEF, over all 14,855 register and SRAM clock pins of ``core_clk`` and the 219 register clock
+The rows are those of ``make clock-arrivals`` on the final layout (run r45), each corner with its
+own SPEF, over all 14,851 register and SRAM clock pins of ``core_clk`` and the 219 register clock
 pins of ``fabric_clk`` ("earliest" is the earliest early arrival, with the 5% early derate); its
 ``core_clk`` figures equal those of ``make clock-report``, which judges ``core_clk`` alone. The port budgets refer to a register whose arrival is nearest the mean (the
 constraints' ``at_mean_arrival``), which is why the chip's tree must balance the neighbours'
@@ -243,10 +243,11 @@ tester must hold it steady around the shift edges.
 
 Inside the block the released core reset reaches its registers, and from release 2.0 the enables
 of the clock gates that open in reset, through a buffer tree with buffers added against crosstalk
-(plan, "Core reset distribution"). On release 2.0's layout (run r34) it reaches 2,553 pins, up to
-21 cells deep on its latest path, and arrives at most 7.439 ns after the ``core_clk`` edge at the
-slow corner with max RC (3.080 ns at fast), with +2.062 ns of recovery and +0.665 ns of removal
-margin at the worst corners (release 1.3: 5.922 ns, +3.511 and +0.457 ns). In test mode the same tree carries ``core_rst_n`` from its pin.
+(plan, "Core reset distribution"). On release 3.0's layout (run r45) it reaches 2,553 pins, up to
+23 cells deep on its latest path, and arrives at most 8.580 ns after the ``core_clk`` edge at the
+slow corner with max RC (3.603 ns at fast), with +0.950 ns of recovery and +0.516 ns of removal
+margin at the worst corners (release 2.0: 7.439 ns, +2.062 and +0.665 ns). The sign-off reads
++0.926 ns of recovery (run s19). In test mode the same tree carries ``core_rst_n`` from its pin.
 
 Test
 ====
@@ -289,9 +290,8 @@ cycle (``scan_en`` low, ``test_mode`` high) has no constraint mode of its own.
 Power
 =====
 
-Release 2.0 draws 135.83 mW on the bench's workload at the typical corner, 65.86 mW of it in the
-SRAMs (sign-off run s15), against release 1.3's 158.74 mW. Most of the saving is on register
-clock pins, which now see an edge only when their gate opens.
+Release 3.0 draws 137.28 mW on the bench's workload at the typical corner, 65.86 mW of it in the
+SRAMs (sign-off run s19), against release 2.0's 135.83 mW and release 1.3's 158.74 mW (run p03).
 
 The supply pins are vertical TopMetal1 straps, 6.56 um wide and 14.90 to 1,905.34 um high in
 release 3.0 (14.90 to 2,011.18 um in release 2.0). VDD and VSS alternate every 49.2 um (98.4 um
@@ -313,7 +313,7 @@ improve on:
 
 That gives 290 VDD and 261 VSS feed points on release 3.0's straps (300 and 310 on release
 2.0's). With them the static drop is
-0.152% (1.82 mV) on VDD and 0.187% (2.24 mV) on VSS in run s15 (release 1.2: 0.126% and 0.152%),
+0.163% (1.96 mV) on VDD and 0.182% (2.18 mV) on VSS in run s19 (release 2.0: 0.152% and 0.187%),
 on the workload's power, against the specification's limit of 3%. The chip's own drop down to the feed points adds to this, so the 3% is shared between the
 chip grid and the block.
 
@@ -331,8 +331,8 @@ holds each metal segment and via array of both supplies to the kit's DC current-
 (SG13G2 Process Specification, Rev. 1.2, section 2.15, "Maximum Current Densities"), and fails on
 any excess. Those limits are given for 105 C and carry no figure for 125 C, so they are applied
 unchanged at the block's 125 C corner, where the true limits are lower. On the final layout the
-most loaded piece carries 0.201 of its limit on release 2.0's layout (run s15; 0.141 in release
-1.2's). A sparser chip grid concentrates the
+most loaded piece carries 0.240 of its limit on release 3.0's layout (run s19; 0.201 in release
+2.0's, 0.141 in release 1.2's). A sparser chip grid concentrates the
 current in fewer straps, so the check is repeated after the IR check above::
 
    make current-density SIGNOFF_OUT=build/signoff/NAME
@@ -361,7 +361,7 @@ ways into pins), that every cell that needs padding has a free site on each side
 shape lies on a reserved Metal5 track, and that the block has no TopMetal2 or TopVia2 shape. It
 prints one PASS or FAIL line per rule. ``make clock-report`` gives the ``core_clk`` insertion delay
 and skew against 3.0 ns and 0.6 ns, and the slew on every clock tree pin against 0.5 ns, at the
-slow, typical and fast corners in both modes. Both passed on release 2.0's layout (run r34), and
+slow, typical and fast corners in both modes. Both passed on release 3.0's layout (run r45), and
 ``make handoff-cases`` shows that each rule fails on a copy of the block with that fault planted.
 
 Spare cells and metal-only changes
@@ -370,7 +370,8 @@ Spare cells and metal-only changes
 Where the clusters are
 ----------------------
 
-The block's base layers hold 128 clusters of spare cells in release 2.0 (127 up to release 1.3;
+The block's base layers hold 126 clusters of spare cells in release 3.0 (128 in release 2.0, 127 up
+to release 1.3;
 ``doc/routed.png`` marks them), made by
 the placement stage from two committed tables: ``flow/spare_kinds.tsv`` (the kinds of a cluster)
 and ``flow/spare_clusters.tsv`` (the place of each cluster, in um from the die's lower left
@@ -388,12 +389,13 @@ A spare is named ``spare_<cluster>_<kind>_<n>`` (``spare_c042_nand2_1``), and it
 ``spare_<cluster>_tielo_<n>`` and ``spare_<cluster>_tiehi_<n>``, with output nets named after
 them with ``_out``. The outputs of the spares are open. The clusters keep out of the channels C2
 and C3 between the SRAM rows; every standard cell outside them has a spare of each kind within
-300 um, and every cell in them within 750 um (700 um up to release 1.3, whose channels were 30 um
-lower), at the channels' ends (``make spare-reach``).
+300 um, and every cell in them within 750 um, at the channels' ends or through the column gap
+(``make spare-reach``; 245 and 690 um at most on release 3.0's layout). The bounds are derived
+from the floorplan in the block specification ("Floorplan", "Release 3.0").
 
 The spare flip-flops are clock sinks of the core clock tree, so using one needs no clock wire.
 From release 2.0 most registers are behind clock gates, so the table gives each cluster a clock
-kind. The flip-flops of 20 clusters (``ungated``), one or two per unit and each within 200 um of
+kind. The flip-flops of 17 clusters in release 3.0 (``ungated``), one or two per unit and each within 200 um of
 ungated registers, hang on the free-running core clock; every register of the block lies within
 1,100 um of one of them. The flip-flops of every other cluster hang on the clock net of the
 nearest register of the unit it serves, which is most often a gated branch, so a fix that needs a
@@ -441,8 +443,16 @@ TopVia1, TopMetal1 and everything above stay as released.
 What the trial showed
 ---------------------
 
-Release 2.0's trial is on its own layout (run r34, ``flow/metal_eco_trial.changes``, record of
-runs t05 and t06): a NOR2 of the fit's sine table decode cloned onto the spare NOR2 of a cluster
+Release 3.0's trial is on its own layout (run r45, ``flow/metal_eco_trial.changes``, runs t07 and
+t08): a NOR2 of the segment path cloned onto the spare NOR2 of cluster c087, 19 um away, which
+takes the same two inputs (five loads each before) and drives three of its seven loads; and the
+spare buffer of cluster c000, 110 um away, in front of the D input of the AHB register on the
+fabric clock's least-hold path. The stage took 1.5 minutes at eight threads, changed 11
+connections and routed 8 nets again with 0 router and 0 antenna violations; only Metal1 to Metal5
+and Via1 to Via4 differ from the released GDS, and the three cases were caught. Hold at the
+buffered input went from +0.133 to +0.243 ns at the fast corner. METAL_ECO_SENTENCE
+
+Release 2.0's trial was on its layout r34 (runs t05 and t06): a NOR2 of the fit's sine table decode cloned onto the spare NOR2 of a cluster
 28 um away, which takes the same two inputs and drives three of its six loads; and the spare
 buffer of a cluster 95 um away put into the AHB write data path with the least hold slack outside
 C2 and C3, in front of a register's D input. The stage took 1.6 minutes at eight threads and

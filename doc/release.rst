@@ -2,6 +2,132 @@
 Moonbow-CSL releases
 ====================================
 
+Release 3.0
+===========
+
+Release 3.0 of ``csl`` is release 2.0's block on a 10% smaller die, placed along its data flow.
+The block's area is die cost on every chip of the detector. The function, RTL, netlist, bench,
+register map and ID (0x43534C32), library revision 0.1.4, locked limits, margins and power goal are
+release 2.0's. The outline, the pins' places, the timing models and the scan chains' order change,
+and the chip takes a new abstract. It is commit RELEASE_COMMIT on main; later commits add records
+and documents.
+
+What changed and why
+--------------------
+
+The die is 2,865.60 x 1,920.24 um, 5,502,643 um2 against release 2.0's 6,118,113 um2 (89.9%,
+goal at most 5,506,302 um2 in ``signoff/csl.toml``). The floorplan script derives the core from the
+netlist at a starting utilization of 0.74, padding counted, where releases 1.0 to 2.0 started at
+0.66 (the block specification, "Floorplan", "Release 3.0"). Seven macro rows keep their 1,385 um of
+height, so the cut falls on the channels and the side zones. The channel budget came first: C2
+and C3 stay at 126 um, since 111 and 96 um overflowed (runs r35 to r37), C4 at the north edge gets
+66 um, the strip under R1 goes, and C1 gets the 217 um that is left. Every unit has a region of
+its own along the data flow, and the map and link logic, which no longer fits C1, takes the west
+zone's flank of the bank rows beside the segment path. Release 2.0's routed picture had the map
+logic 1,500 um from its banks and the engines in pieces round each other; release 3.0 has the map
+in C1 and beside bank 0, each slice in its channel, the drain in a column between the tables and
+the engines, and each engine in a band of its own (pictures below).
+
+The SRAM clock balance buffers stand 30 um off the macros' pin edges, outside the pin strips where
+release 2.0's last overflow was, and detailed routing starts from one gcell edge over capacity
+against release 2.0's five. The clock tree is built to a skew bound of 0.15 ns with sink clusters
+of at most 150 um, since most of the ungated tree's sinks are clock gates spread over the die.
+
+.. figure:: routed_release_2.0.png
+   :alt: release 2.0's routed block by unit
+
+   Release 2.0, layout r34 (3,019.68 x 2,026.08 um)
+
+.. figure:: routed.png
+   :alt: release 3.0's routed block by unit
+
+   Release 3.0, layout r45 (2,865.60 x 1,920.24 um)
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 2.0 (s15, r34)
+     - 3.0 (s19, r45)
+   * - sign-off verdict
+     - SIGNOFF PASS, 30 checks; release run s16, 31 checks
+     - SIGNOFF PASS, 30 checks; release run s20
+   * - die
+     - 3,019.68 x 2,026.08 um, 6,118,113 um2
+     - 2,865.60 x 1,920.24 um, 5,502,643 um2 (goal 5,506,302)
+   * - starting utilization, padding counted
+     - 0.665
+     - 0.740
+   * - cell area (sign-off)
+     - 1.99963 mm2
+     - 2.0039 mm2
+   * - power on the workload, typical
+     - 135.83 mW
+     - 137.28 mW (goal 142.8 mW; run p03)
+   * - setup slack, slow, max RC
+     - +0.1797 ns
+     - +0.1616 ns
+   * - hold slack, every corner and mode
+     - +0.0790 ns (fast, min RC)
+     - +0.0717 ns (fast, min RC)
+   * - core clock insertion, spread early to late, slow, max RC (own clock report)
+     - 2.571 ns, 0.551 ns
+     - 2.868 ns, 0.585 ns
+   * - static IR drop VDD / VSS, assumed chip grid
+     - 0.152% / 0.187%
+     - 0.163% / 0.182%
+   * - current density, worst piece against its limit
+     - 0.201
+     - 0.240
+   * - overflow where detailed routing starts
+     - 5 gcell edges (target 0, pending)
+     - 1 gcell edge (target 0, pending)
+   * - unit regions, share of each unit's netlist cells inside
+     - no regions
+     - 0.991 to 1.000 (unit report of r45)
+   * - coverage lines / branches, mutants all / control
+     - 99.7% / 99.5%, 26 of 30 / 19 of 20
+     - 99.7% / 99.5%, 26 of 30 / 19 of 20
+   * - router violations, antennas, DRC (main rules), LVS
+     - 0, clean, 0 markers, clean
+     - 0, clean, 0 markers, clean
+   * - DRC with the kit's full deck (run of its own)
+     - 862 rules, 0 markers (run d04)
+     - FULL_DRC_30
+   * - metal-only trial change, frozen check
+     - SIGNOFF PASS, 30 checks (run t06)
+     - METAL_ECO_30
+
+What stays open in 3.0
+----------------------
+
+- Detailed routing starts from one gcell edge over the global router's adjusted capacity, by one
+  track, in the west zone beside table A0's west end (``signoff/pending``, ``route_overflow``).
+  Three changes aimed at it (runs r46 to r48) each moved the placement and left more. Detailed
+  routing ends with 0 violations.
+- Sizing recovery after closure took 1.4% of cell area by smaller registers, but moved the clock
+  spread to 0.607 ns, over the 0.6 ns limit (run r49), and with the registers kept it found nothing
+  (run r51). The release layout has none, and its cell area is 0.2% over release 2.0's.
+- The plan's ungated spare flip-flops reach every register within 1,000 um but one of the
+  accumulation's, at 1,043 um; the check's bound of 1,100 um holds.
+- The channel budget's model sends 338 nets up the column gap against 201 tracks; the router
+  spread them and no gap edge overflowed, so the model is coarser than the routes there.
+- The core reset tree is 23 cells deep with recovery +0.950 ns at slow (release 2.0: 21, +2.06 ns).
+- Everything listed open for 2.0 that belongs to the method stays open (mutant survivors, assumed
+  chip grid, 105 C current-density limits, no glitch power, crosstalk by the router's repair,
+  timing models without -through and -to exceptions).
+
+How to rebuild 3.0
+------------------
+
+``make signoff`` on a clean checkout of the release commit, with ``build/`` empty, rebuilds the
+layout and views, runs the sign-off with the release bars and every own check. Release 2.0 rebuilds
+from its commit 6c489be the same way, beside the unchanged lock.
+
 Release 2.0
 ===========
 
