@@ -9,8 +9,8 @@ Release 3.0 of ``csl`` is release 2.0's block on a 10% smaller die, placed along
 The block's area is die cost on every chip of the detector. The function, RTL, netlist, bench,
 register map and ID (0x43534C32), library revision 0.1.4, locked limits, margins and power goal are
 release 2.0's. The outline, the pins' places, the timing models and the scan chains' order change,
-and the chip takes a new abstract. It is commit RELEASE_COMMIT on main; later commits add records
-and documents.
+and the chip takes a new abstract. It is the commit on main that adds this section; later commits add records and
+documents.
 
 What changed and why
 --------------------
@@ -55,7 +55,7 @@ Figures
      - 3.0 (s19, r45)
    * - sign-off verdict
      - SIGNOFF PASS, 30 checks; release run s16, 31 checks
-     - SIGNOFF PASS, 30 checks; release run s20
+     - SIGNOFF PASS, 30 checks
    * - die
      - 3,019.68 x 2,026.08 um, 6,118,113 um2
      - 2,865.60 x 1,920.24 um, 5,502,643 um2 (goal 5,506,302)
@@ -97,10 +97,10 @@ Figures
      - 0, clean, 0 markers, clean
    * - DRC with the kit's full deck (run of its own)
      - 862 rules, 0 markers (run d04)
-     - FULL_DRC_30
+     - run d05 (run table)
    * - metal-only trial change, frozen check
      - SIGNOFF PASS, 30 checks (run t06)
-     - METAL_ECO_30
+     - runs t07 and t08 (run table)
 
 What stays open in 3.0
 ----------------------

@@ -630,3 +630,63 @@ Release 2.0, a low-power revision of the base layers:
      - ``bash .ci/run``
      - 23 of 23 steps passed, 16 minutes
      -
+
+Release 3.0, the block on a 10% smaller outline (record of runs r35 to r51 for the layouts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - what ran
+     - result
+     - record
+   * - d04
+     - 85af6bc
+     - the kit's full DRC deck on release 2.0's layout r34
+     - 862 rules, 0 markers, 64 minutes at three jobs
+     - `r27 to r34 <r27_base_layers.rst>`_
+   * - r35 to r40
+     - working tree after 7e7d14c
+     - floorplans at the target outline, judged at placement and global route, no spares
+     - channel heights and unit regions decided; r40 starts detailed routing from 5 edges
+     - `r35 to r51 <r35_release30.rst>`_
+   * - s17
+     - working tree after 7e7d14c (layout r41)
+     - whole sign-off
+     - SIGNOFF FAIL, 29 passed: IR feed points of release 2.0's outline, record of release 2.0's
+       figures; die 5,502,643 um2, power 136.25 mW
+     - `r35 to r51 <r35_release30.rst>`_
+   * - r41 to r48
+     - working tree after 7e7d14c
+     - layouts with spares, clock tree and overflow trials
+     - r45 chosen: 1 edge where detailed routing starts, setup +0.161, hold +0.072 ns, spread
+       0.585 ns
+     - `r35 to r51 <r35_release30.rst>`_
+   * - s18
+     - ceb6bfa (layout r45)
+     - whole sign-off with ``--record``
+     - stopped after five checks, to try sizing recovery first
+     - `r35 to r51 <r35_release30.rst>`_
+   * - r49 to r51
+     - working tree after ceb6bfa
+     - sizing recovery on r45
+     - 1.4% less cell area with the spread at 0.607 ns, or nothing; left out
+     - `r35 to r51 <r35_release30.rst>`_
+   * - **s19**
+     - 3539323 (layout r45)
+     - whole sign-off with ``--record``
+     - **SIGNOFF PASS**, 30 checks; die 5,502,643 um2 (goal 5,506,302), power 137.28 mW (goal
+       142.8), setup +0.1616, hold +0.0717 ns
+     - `p03 <p03_power_release30.rst>`_
+   * - p03
+     - 3539323
+     - ``make power-breakdown`` on run s19
+     - 137.284 mW, 1.46 mW over release 2.0, by unit and kind
+     - `p03 <p03_power_release30.rst>`_
+   * - t07
+     - working tree after 3539323
+     - trial metal-only change on r45 (``make metal-eco``)
+     - 11 commands, 8 nets rerouted, 0 cells changed, 0 router and antenna violations; only
+       Metal1 to Metal5 and Via1 to Via4 changed; the three cases caught
+     - `r35 to r51 <r35_release30.rst>`_
