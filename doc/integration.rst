@@ -450,8 +450,9 @@ spare buffer of cluster c000, 110 um away, in front of the D input of the AHB re
 fabric clock's least-hold path. The stage took 1.5 minutes at eight threads, changed 11
 connections and routed 8 nets again with 0 router and 0 antenna violations; only Metal1 to Metal5
 and Via1 to Via4 differ from the released GDS, and the three cases were caught. Hold at the
-buffered input went from +0.133 to +0.243 ns at the fast corner. The sign-off of the changed layout with the frozen
-check is run t08 (run table).
+buffered input went from +0.133 to +0.243 ns at the fast corner. ``signoff run signoff/csl_metal_eco.toml --record`` said
+SIGNOFF PASS, 30 checks (run t08): the frozen check found 0 cells added, removed, resized or moved
+and 9 nets rerouted, the base layers, placement, pins, outline and clock tree unchanged.
 
 Release 2.0's trial was on its layout r34 (runs t05 and t06): a NOR2 of the fit's sine table decode cloned onto the spare NOR2 of a cluster
 28 um away, which takes the same two inputs and drives three of its six loads; and the spare

@@ -100,7 +100,7 @@ Figures
      - run d05 (run table)
    * - metal-only trial change, frozen check
      - SIGNOFF PASS, 30 checks (run t06)
-     - runs t07 and t08 (run table)
+     - SIGNOFF PASS, 30 checks; frozen 12 of 12, 0 cells changed, 9 nets rerouted (run t08)
 
 What stays open in 3.0
 ----------------------

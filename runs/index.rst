@@ -690,3 +690,9 @@ Release 3.0, the block on a 10% smaller outline (record of runs r35 to r51 for t
      - 11 commands, 8 nets rerouted, 0 cells changed, 0 router and antenna violations; only
        Metal1 to Metal5 and Via1 to Via4 changed; the three cases caught
      - `r35 to r51 <r35_release30.rst>`_
+   * - **t08**
+     - be5470c's tree (layout r45)
+     - the trial's sign-off with ``signoff/csl_metal_eco.toml --record``
+     - **SIGNOFF PASS**, 30 checks; frozen 12 of 12, 0 cells added, removed, resized or moved,
+       9 nets rerouted
+     - `r35 to r51 <r35_release30.rst>`_

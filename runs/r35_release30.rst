@@ -163,3 +163,13 @@ Clock report of r45 at the slow corner with max RC in the func mode::
    PASS  insertion delay: 2.868 ns latest (limit 3.000) ... 2.282 ns earliest, over 14851 pins (14 of them SRAM)
    PASS  skew: 0.294 ns over late arrivals, 0.585 ns from earliest early to latest late (limit 0.600)
    PASS  clock-path slew: 0.316 ns worst (limit 0.500) at clkbuf_8_10__f_core_clk/A, 0 of 21650 tree pins over
+
+Metal-only trial on r45 (``flow/metal_eco_trial.changes``): ``make metal-eco`` (run t07, 1.5
+minutes) cloned ``_093286_`` (a NOR2 of the segment path with seven loads) onto the spare NOR2 of
+cluster c087, 19 um away, for three of its loads, and put the spare buffer of cluster c000 in
+front of the D input of ``u_ahb_regs.shadow[29]``: 11 commands, 8 nets routed again, 0 router and
+0 antenna violations, only Metal1 to Metal5 and Via1 to Via4 changed in the GDS. Hold at that D
+input went from +0.133 to +0.243 ns at the fast corner; setup through the clone stayed at +1.195
+ns or more at slow. ``signoff run signoff/csl_metal_eco.toml --record`` (run t08, 27 minutes):
+SIGNOFF PASS, 30 checks, frozen 12 of 12 with 0 cells added, removed, resized or moved and 9 nets
+rerouted.
