@@ -97,7 +97,7 @@ Figures
      - 0, clean, 0 markers, clean
    * - DRC with the kit's full deck (run of its own)
      - 862 rules, 0 markers (run d04)
-     - run d05 (run table)
+     - 862 rules, 0 markers (run d05)
    * - metal-only trial change, frozen check
      - SIGNOFF PASS, 30 checks (run t06)
      - SIGNOFF PASS, 30 checks; frozen 12 of 12, 0 cells changed, 9 nets rerouted (run t08)

@@ -696,3 +696,9 @@ Release 3.0, the block on a 10% smaller outline (record of runs r35 to r51 for t
      - **SIGNOFF PASS**, 30 checks; frozen 12 of 12, 0 cells added, removed, resized or moved,
        9 nets rerouted
      - `r35 to r51 <r35_release30.rst>`_
+   * - d05
+     - be5470c's tree (layout r45, release 3.0)
+     - the kit's full DRC deck on release 3.0's layout
+     - 862 rules, 0 markers, 61 minutes at three jobs; the SRAMs' insides not checked, density not
+       run
+     - `r35 to r51 <r35_release30.rst>`_
