@@ -75,17 +75,17 @@ channel-budget: $(FLOW)/floorplan/channel_budget.rpt
 
 # The budget must stop on a unit without a region (a copy of the settings without accum_s2's) and
 # on a net without a driver (a copy of the database in which one net between two units lost it)
-REGION_CASE ?= $(FLOW)/cases/channel_budget/region_removed
+BUDGET_REGION_CASE ?= $(FLOW)/cases/channel_budget/region_removed
 DRIVER_CASE ?= $(FLOW)/cases/channel_budget/driver_removed
 channel-budget-case: $(FLOW)/floorplan/floorplan.odb
-	@mkdir -p $(REGION_CASE)
-	tclsh tests/cases/region_removed.tcl $(FLOORPLAN_SETTINGS) accum_s2 $(REGION_CASE)/floorplan_settings.tcl
-	@if ( $(call layout,$(REGION_CASE),scripts/channel_budget.tcl,DATABASE=$(FLOORPLAN_DATABASE) \
-	    SETTINGS=$(abspath $(REGION_CASE))/floorplan_settings.tcl ROUTE_LAYER_ADJUSTMENT="$(ROUTE_LAYER_ADJUSTMENT)") ) > /dev/null; then \
+	@mkdir -p $(BUDGET_REGION_CASE)
+	tclsh tests/cases/region_removed.tcl $(FLOORPLAN_SETTINGS) accum_s2 $(BUDGET_REGION_CASE)/floorplan_settings.tcl
+	@if ( $(call layout,$(BUDGET_REGION_CASE),scripts/channel_budget.tcl,DATABASE=$(FLOORPLAN_DATABASE) \
+	    SETTINGS=$(abspath $(BUDGET_REGION_CASE))/floorplan_settings.tcl ROUTE_LAYER_ADJUSTMENT="$(ROUTE_LAYER_ADJUSTMENT)") ) > /dev/null; then \
 	  echo "case region_removed: the budget passed"; exit 1; fi
-	@grep -q "channel budget: units with no region .*accum_s2" $(REGION_CASE)/channel_budget.log \
+	@grep -q "channel budget: units with no region .*accum_s2" $(BUDGET_REGION_CASE)/channel_budget.log \
 	  || { echo "case region_removed: the budget did not name accum_s2"; exit 1; }
-	@echo "case region_removed: caught, $$(grep -o 'channel budget: units with no region.*' $(REGION_CASE)/channel_budget.log | head -1)"
+	@echo "case region_removed: caught, $$(grep -o 'channel budget: units with no region.*' $(BUDGET_REGION_CASE)/channel_budget.log | head -1)"
 	$(call layout,$(DRIVER_CASE),tests/cases/driver_removed.tcl,DATABASE=$(FLOORPLAN_DATABASE))
 	@if ( $(call layout,$(DRIVER_CASE),scripts/channel_budget.tcl,DATABASE=$(abspath $(DRIVER_CASE))/driver_removed.odb \
 	    SETTINGS=$(FLOORPLAN_SETTINGS) ROUTE_LAYER_ADJUSTMENT="$(ROUTE_LAYER_ADJUSTMENT)") ) > /dev/null; then \

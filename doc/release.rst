@@ -9,8 +9,7 @@ Release 3.0 of ``csl`` is release 2.0's block on a 10% smaller die, placed along
 The block's area is die cost on every chip of the detector. The function, RTL, netlist, bench,
 register map and ID (0x43534C32), library revision 0.1.4, locked limits, margins and power goal are
 release 2.0's. The outline, the pins' places, the timing models and the scan chains' order change,
-and the chip takes a new abstract. It is the commit on main that adds this section; later commits add records and
-documents.
+and the chip takes a new abstract. It is commit be5470c on main; later commits add records and documents.
 
 What changed and why
 --------------------
@@ -55,7 +54,7 @@ Figures
      - 3.0 (s19, r45)
    * - sign-off verdict
      - SIGNOFF PASS, 30 checks; release run s16, 31 checks
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks; release run s20, 31 checks
    * - die
      - 3,019.68 x 2,026.08 um, 6,118,113 um2
      - 2,865.60 x 1,920.24 um, 5,502,643 um2 (goal 5,506,302)
@@ -125,8 +124,17 @@ How to rebuild 3.0
 ------------------
 
 ``make signoff`` on a clean checkout of the release commit, with ``build/`` empty, rebuilds the
-layout and views, runs the sign-off with the release bars and every own check. Release 2.0 rebuilds
-from its commit 6c489be the same way, beside the unchanged lock.
+layout and views, runs the sign-off with the release bars and every own check. On a clean
+checkout of be5470c (run s20) it took 62 minutes of wall time on 15 cores, 15 of them paused while
+the trial change's sign-off finished, so that no more than two sign-off runs shared the machine:
+the route and ECO stages' DEF files came out byte for byte as run r45's, the sign-off said SIGNOFF
+PASS with the release bars (31 checks: lock passed, both die-area goals and the power goal met,
+every recorded figure matched, 16 of 16), and every own script and broken case passed, among them
+the equivalence of both netlists, the gate proof of the six gated units and its case, the hold
+assertion's case, the scan shift through 16 chains, the four-state reset, the hand-off and clock
+reports, the floorplan check's cases, the channel budget and its cases, current density (0.240 of
+the limit), spare reach and the abstract's pins. Release 2.0 rebuilds from its commit 6c489be the
+same way, beside the unchanged lock.
 
 Release 2.0
 ===========

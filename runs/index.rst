@@ -702,3 +702,15 @@ Release 3.0, the block on a 10% smaller outline (record of runs r35 to r51 for t
      - 862 rules, 0 markers, 61 minutes at three jobs; the SRAMs' insides not checked, density not
        run
      - `r35 to r51 <r35_release30.rst>`_
+   * - **s20**
+     - be5470c (clean checkout)
+     - ``make signoff``: layout and views rebuilt, sign-off with ``--release``, every own script and
+       broken case
+     - exit 0, 62 minutes (15 paused beside run t08); **SIGNOFF PASS**, 31 checks, lock passed,
+       record 16 of 16; route and ECO DEF files byte for byte as r45's
+     - `p03 <p03_power_release30.rst>`_
+   * - c22
+     - b3e8307 (clean clone, empty HOME)
+     - ``bash .ci/run``
+     - 25 of 25 steps passed, 17 minutes
+     -
