@@ -714,3 +714,8 @@ Release 3.0, the block on a 10% smaller outline (record of runs r35 to r51 for t
      - ``bash .ci/run``
      - 25 of 25 steps passed, 17 minutes
      -
+   * - c23
+     - 7ae9f9b (clean clone, empty HOME)
+     - ``bash .ci/run``
+     - 25 of 25 steps passed, 18 minutes
+     -
