@@ -334,7 +334,7 @@ for {set k 0} {$k < $step_count} {incr k} {
   }
 }
 
-# Route between two points: the tiles passed and the cross-sections crossed
+# Route between two points: the tiles passed, the cross-sections crossed and the length
 proc route {from to} {
   global tiles section_tracks step_count step_tile step_from step_portal distance narrowest next_step \
     unreachable route_cache
@@ -344,7 +344,8 @@ proc route {from to} {
   set start [tile_at {*}$from]
   set end [tile_at {*}$to]
   if {$start eq $end} {
-    set route_cache($from,$to) [list [list [lindex [dict get $tiles $start] 0]] [lindex [hop $start $from $to] 2]]
+    lassign [hop $start $from $to] length - cuts
+    set route_cache($from,$to) [list [list [lindex [dict get $tiles $start] 0]] $cuts $length]
     return $route_cache($from,$to)
   }
   set last_hops [dict create]
@@ -395,12 +396,35 @@ proc route {from to} {
     lappend names [lindex [dict get $tiles $tile] 0]
   }
   lappend crossed {*}[lindex [hop $tile $point $to] 2]
-  set route_cache($from,$to) [list $names $crossed]
+  set route_cache($from,$to) [list $names $crossed $best_length]
   return $route_cache($from,$to)
 }
 
 # Units and their points
-# A centre of area that falls over a macro moves to the nearest point beside the macros.
+# A unit stands at its centre of area for the trees and the report, and as pieces for the signal
+# nets: every box of its region is cut into eight equal pieces along its longer side, each
+# weighted by its area. A point that falls over a macro moves to the nearest point beside the
+# macros.
+proc off_macros {point} {
+  global tiles
+  if {[lindex [dict get $tiles [tile_at {*}$point]] 1] ne "metal5"} {
+    return [list $point 0.0]
+  }
+  set best 1e12
+  dict for {key tile} $tiles {
+    lassign $tile name kind x0 y0 x1 y1
+    if {$kind ne "metal5"} {
+      set x [expr {min(max([lindex $point 0], $x0), $x1 - 0.01)}]
+      set y [expr {min(max([lindex $point 1], $y0), $y1 - 0.01)}]
+      set length [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+      if {$length < $best} {
+        set best $length
+        set moved [list $x $y]
+      }
+    }
+  }
+  return [list $moved $best]
+}
 source [file dirname [info script]]/../flow/units.tcl
 set owner [units_assign $block]
 set unit_cells [dict create]
@@ -413,10 +437,12 @@ set missing [lmap unit [lsort [dict keys $unit_cells]] {
 if {[llength $missing] > 0} {
   error "channel budget: units with no region in $::env(SETTINGS): [join $missing {, }]"
 }
+set pieces_per_box 8
 dict for {unit boxes} $unit_regions {
   set area 0.0
   set sum_x 0.0
   set sum_y 0.0
+  set pieces {}
   foreach box $boxes {
     if {[llength [lmap value $box {expr {[string is double -strict $value] ? $value : [continue]}}]] != 4} {
       error "channel budget: region of $unit has a box that is not x0 y0 x1 y1: $box"
@@ -426,29 +452,22 @@ dict for {unit boxes} $unit_regions {
     set area [expr {$area + $box_area}]
     set sum_x [expr {$sum_x + $box_area * ($x0 + $x1) / 2.0}]
     set sum_y [expr {$sum_y + $box_area * ($y0 + $y1) / 2.0}]
+    for {set piece 0} {$piece < $pieces_per_box} {incr piece} {
+      set middle [expr {($piece + 0.5) / $pieces_per_box}]
+      if {$x1 - $x0 >= $y1 - $y0} {
+        set point [list [expr {$x0 + $middle * ($x1 - $x0)}] [expr {($y0 + $y1) / 2.0}]]
+      } else {
+        set point [list [expr {($x0 + $x1) / 2.0}] [expr {$y0 + $middle * ($y1 - $y0)}]]
+      }
+      lappend pieces [lindex [off_macros $point] 0] [expr {$box_area / $pieces_per_box}]
+    }
   }
   if {$area <= 0} {
     error "channel budget: region of $unit has no area"
   }
-  set point [list [expr {$sum_x / $area}] [expr {$sum_y / $area}]]
-  dict set unit_note $unit ""
-  if {[lindex [dict get $tiles [tile_at {*}$point]] 1] eq "metal5"} {
-    set best 1e12
-    dict for {key tile} $tiles {
-      lassign $tile name kind x0 y0 x1 y1
-      if {$kind ne "metal5"} {
-        set x [expr {min(max([lindex $point 0], $x0), $x1 - 0.01)}]
-        set y [expr {min(max([lindex $point 1], $y0), $y1 - 0.01)}]
-        set length [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
-        if {$length < $best} {
-          set best $length
-          set moved [list $x $y]
-        }
-      }
-    }
-    dict set unit_note $unit [format "moved %.1f um off the macros" $best]
-    set point $moved
-  }
+  dict set unit_pieces $unit [lmap {point weight} $pieces {list $point [expr {$weight / $area}]}]
+  lassign [off_macros [list [expr {$sum_x / $area}] [expr {$sum_y / $area}]]] point moved
+  dict set unit_note $unit [expr {$moved > 0 ? [format "moved %.1f um off the macros" $moved] : ""}]
   dict set unit_point $unit $point
   dict set unit_area $unit $area
 }
@@ -549,53 +568,136 @@ proc is_constant {master} {
   }
   return $constant_masters([$master getName])
 }
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]
+}
+proc add_share {table_name key share} {
+  upvar $table_name table
+  dict set table $key [expr {([dict exists $table $key] ? [dict get $table $key] : 0.0) + $share}]
+}
 set pairs [dict create]
 set pair_paths [dict create]
 set section_signal [dict create]
 set section_tree [dict create]
-proc add_nets {table from from_label to to_label count} {
-  global pairs pair_paths section_signal section_tree
+
+# Pieces that drive a net
+# Placement draws a net's driver toward its loads, while the loads of a bus spread over their unit.
+# So a net leaves from the pieces of its driver's region nearest its load units (by the summed path
+# to the nearest piece of each), a quarter of the region's area, and reaches every piece of a load's
+# region in proportion to its area. The quarter was fitted to the global route of layout r78.
+set gather_share 0.25
+proc gathered_pieces {pieces loads} {
+  global gather_share
+  set ranked {}
+  foreach piece $pieces {
+    set length 0
+    dict for {to_key load} $loads {
+      incr length [tcl::mathfunc::min {*}[lmap to [lindex $load 1] {lindex [route [lindex $piece 0] [lindex $to 0]] 2}]]
+    }
+    lappend ranked [list {*}$piece $length]
+  }
+  set chosen {}
+  set total 0.0
+  foreach piece [lsort -real -index 2 $ranked] {
+    if {$total >= $gather_share - 1e-9} {
+      break
+    }
+    lappend chosen [lrange $piece 0 1]
+    set total [expr {$total + [lindex $piece 1]}]
+  }
+  return [lmap piece $chosen {list [lindex $piece 0] [expr {[lindex $piece 1] / $total}]}]
+}
+
+# Share of the nets from a point to a unit that crosses each cross-section, and their paths
+proc spread {from to_key to_pieces} {
+  global spread_cache
+  if {![info exists spread_cache($from,$to_key)]} {
+    set shares [dict create]
+    set paths [dict create]
+    foreach piece $to_pieces {
+      lassign $piece point weight
+      lassign [route $from $point] names crossed
+      foreach index [lsort -unique $crossed] {
+        add_share shares $index $weight
+      }
+      add_share paths [join $names " > "] $weight
+    }
+    set spread_cache($from,$to_key) [list $shares $paths]
+  }
+  return $spread_cache($from,$to_key)
+}
+
+# Share of one net at each cross-section, and the paths to each load
+# The branches of a net to several units share a trunk, so at each cross-section the net counts
+# with its busiest branch, not with their sum.
+proc net_shares {from_key from_pieces loads} {
+  global share_cache
+  set key [list $from_key [lsort [dict keys $loads]]]
+  if {![info exists share_cache($key)]} {
+    set shares [dict create]
+    set paths [dict create]
+    foreach piece [gathered_pieces $from_pieces $loads] {
+      lassign $piece point weight
+      set busiest [dict create]
+      dict for {to_key load} $loads {
+        lassign [spread $point $to_key [lindex $load 1]] load_shares load_paths
+        dict for {index share} $load_shares {
+          if {![dict exists $busiest $index] || [dict get $busiest $index] < $share} {
+            dict set busiest $index $share
+          }
+        }
+        dict for {names share} $load_paths {
+          add_share paths "$to_key\n$names" [expr {$weight * $share}]
+        }
+      }
+      dict for {index share} $busiest {
+        add_share shares $index [expr {$weight * $share}]
+      }
+    }
+    set share_cache($key) [list $shares $paths]
+  }
+  return $share_cache($key)
+}
+
+proc add_tree_nets {from to count} {
+  global section_tree
   lassign [route $from $to] names crossed
   foreach index $crossed {
-    dict incr $table $index $count
+    dict incr section_tree $index $count
   }
-  set names [join $names " > "]
-  if {$table eq "section_signal"} {
-    dict incr pairs "$from_label\n$to_label" $count
-    dict incr pair_paths "$from_label\n$to_label\n$names" $count
-  }
-  return $names
+  return [join $names " > "]
 }
 
 # Signal nets between units
 # Nets of tie cells are left out, since the tie stage gives each group of pins its own tie cell
-# after placement.
+# after placement. Placement also drops the synthesis buffer trees and buffers anew, so a net
+# runs from its driver to every load behind its buffers, and a net driven by a buffer is part of
+# its driver's net.
 set unassigned {}
 set counted 0
 set constant_nets 0
+set buffer_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [dict exists $tree_nets [$net getName]]} {
     continue
   }
   set drivers {}
-  set loads [dict create]
+  set has_loads 0
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
     if {[$iterm isOutputSignal]} {
-      lappend drivers [list inst $inst]
+      lappend drivers [list inst [$iterm getInst]]
     } elseif {[$iterm isInputSignal]} {
-      set unit [dict get $owner [$inst getName]]
-      dict set loads $unit [list [dict get $unit_point $unit] $unit]
+      incr has_loads
     }
   }
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "INPUT"} {
       lappend drivers [list pin $bterm]
     } else {
-      dict set loads pin:[$bterm getName] [pin_point $bterm]
+      incr has_loads
     }
   }
-  if {[dict size $loads] == 0} {
+  if {$has_loads == 0} {
     continue
   }
   if {[llength $drivers] != 1} {
@@ -603,21 +705,71 @@ foreach net [$block getNets] {
     continue
   }
   lassign [lindex $drivers 0] kind driver
-  if {$kind eq "pin"} {
-    lassign [pin_point $driver] from from_label
-  } elseif {[is_constant [$driver getMaster]]} {
+  if {$kind eq "inst" && [is_buffer $driver]} {
+    incr buffer_nets
+    continue
+  }
+  if {$kind eq "inst" && [is_constant [$driver getMaster]]} {
     incr constant_nets
     continue
+  }
+
+  # Loads, through buffers
+  set loads [dict create]
+  set pending [list $net]
+  set seen [dict create [$net getName] 1]
+  while {[llength $pending] > 0} {
+    set current [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![is_buffer $inst]} {
+        set unit [dict get $owner [$inst getName]]
+        dict set loads $unit [list $unit [dict get $unit_pieces $unit]]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        set next [$output getNet]
+        if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $seen [$next getName]]} {
+          dict set seen [$next getName] 1
+          lappend pending $next
+        }
+      }
+    }
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] ne "INPUT"} {
+        lassign [pin_point $bterm] point label
+        dict set loads $point [list $label [list [list $point 1.0]]]
+      }
+    }
+  }
+
+  if {$kind eq "pin"} {
+    lassign [pin_point $driver] from_key from_label
+    set from_pieces [list [list $from_key 1.0]]
   } else {
     set from_label [dict get $owner [$driver getName]]
-    set from [dict get $unit_point $from_label]
+    set from_key $from_label
+    set from_pieces [dict get $unit_pieces $from_label]
     dict unset loads $from_label
   }
-  if {[dict size $loads] > 0} {
-    incr counted
+  if {[dict size $loads] == 0} {
+    continue
   }
-  dict for {key load} $loads {
-    add_nets section_signal $from $from_label {*}$load 1
+  incr counted
+  lassign [net_shares $from_key $from_pieces $loads] shares paths
+  dict for {index share} $shares {
+    add_share section_signal $index $share
+  }
+  dict for {to_key load} $loads {
+    dict incr pairs "$from_label\n[lindex $load 0]"
+  }
+  dict for {key share} $paths {
+    lassign [split $key \n] to_key names
+    add_share pair_paths "$from_label\n[lindex [dict get $loads $to_key] 0]\n$names" $share
   }
 }
 if {[llength $unassigned] > 0} {
@@ -638,7 +790,7 @@ foreach bterm $clock_ports {
   if {$trunk} {
     set gap_top [list $gap_x [expr {([lindex $top_band 2] + [lindex $top_band 3]) / 2.0}]]
     lappend tree_rows [list "$name trunk" "$name pin" "gap at [lindex $top_band 0]" 1 \
-      [add_nets section_tree $pin "" $gap_top "" 1]]
+      [add_tree_nets $pin $gap_top 1]]
   }
   set groups [dict create]
   set direct [dict create]
@@ -662,7 +814,7 @@ foreach bterm $clock_ports {
       set from $pin
       set from_label "$name pin"
     }
-    lappend tree_rows [list "$name branch" $from_label $unit $count [add_nets section_tree $from "" $to "" $count]]
+    lappend tree_rows [list "$name branch" $from_label $unit $count [add_tree_nets $from $to $count]]
   }
 }
 
@@ -670,7 +822,7 @@ foreach bterm $clock_ports {
 dict for {unit sinks} $reset_sinks {
   if {$unit ne $reset_unit} {
     lappend tree_rows [list "core reset" $reset_unit $unit 1 \
-      [add_nets section_tree [dict get $unit_point $reset_unit] "" [dict get $unit_point $unit] "" 1]]
+      [add_tree_nets [dict get $unit_point $reset_unit] [dict get $unit_point $unit] 1]]
   }
 }
 
@@ -730,7 +882,7 @@ proc ratio_text {nets tracks} {
 }
 set rows {}
 for {set index 0} {$index < $section_count} {incr index} {
-  set signal [expr {[dict exists $section_signal $index] ? [dict get $section_signal $index] : 0}]
+  set signal [expr {[dict exists $section_signal $index] ? round([dict get $section_signal $index]) : 0}]
   set tree [expr {[dict exists $section_tree $index] ? [dict get $section_tree $index] : 0}]
   set total $section_tracks($index)
   set nets [expr {$signal + $tree}]
@@ -748,25 +900,32 @@ puts $handle ""
 set along_layers [join $horizontal_layers {, }]
 set over_layers [join $over_macro_layers {, }]
 set across_layers [join $vertical_layers {, }]
-set head "Nets between units come from the netlist: a net counts once for each pair of its driver's unit
-and a load's unit, and a port counts at its own pin. Tie cells' nets are left out, and the clock
-ports' nets and the core reset tree stand in the trees below. Each unit stands at the centre of area
-of its region. Every net of a pair takes the shortest path in Manhattan length through the
-passages, and of equally short paths the one whose narrowest cross-section has the most tracks. It
-enters a channel segment or a Metal5 passage at mid-height. Channel segments carry $along_layers,
-the passages over the macros $over_layers, the column gap and the zones $across_layers. A channel segment
-or a Metal5 passage counts a track only where it is free along its whole length. Supply
-wires and routing obstructions (the reserved tracks) take the tracks within spacing of them, and
-the global route's share is held back ($::env(ROUTE_LAYER_ADJUSTMENT)).
-A clock with its pin under the column gap has one trunk net up the gap, and each unit one branch
-from the trunk at the unit's height for each clock gate, plus one for its directly clocked
-registers and SRAMs. The core reset tree is one net from the synchronizer's unit ($reset_unit) to
-each unit with registers on it. Nets inside a unit, scan chains and leaf nets are not counted."
+set head "Nets between units come from the netlist. Placement drops the synthesis buffers, so a net
+runs from its driver to every load behind them. A net counts once for each pair of its driver's
+unit and a load's unit, and a port counts at its own pin. Tie cells' nets are left out, and the
+clock ports' nets and the core reset tree stand in the trees below. Every box of a unit's region
+is cut into $pieces_per_box pieces along its longer side. A net leaves from the pieces of its driver's region
+nearest its load units, [format %.0f [expr {100 * $gather_share}]]% of the region's area, and reaches every piece of a load's
+region in proportion to its area. Between two points it takes the shortest path in Manhattan
+length through the passages, and of equally short paths the one whose narrowest cross-section has
+the most tracks. At a cross-section a net counts once, with the largest share of its branches,
+since they share a trunk, so the signal column holds expected nets. A net enters a channel segment
+or a Metal5 passage at mid-height. Channel segments carry $along_layers, the passages over the
+macros $over_layers, the column gap and the zones $across_layers. A channel segment or a Metal5
+passage counts a track only where it is free along its whole length. Supply wires and routing
+obstructions (the reserved tracks) take the tracks within spacing of them, and the global route's
+share is held back ($::env(ROUTE_LAYER_ADJUSTMENT)).
+The trees run between the units' centres of area. A clock with its pin under the column gap has
+one trunk net up the gap, and each unit one branch from the trunk at the unit's height for each
+clock gate, plus one for its directly clocked registers and SRAMs. The core reset tree is one net
+from the synchronizer's unit ($reset_unit) to each unit with registers on it. Nets inside a unit,
+scan chains and leaf nets are not counted. The path of a unit pair is the one that carries most of
+its nets, with that share."
 puts $handle $head
 puts $handle ""
 puts $handle "Worst cross-section: $worst_text"
-puts $handle [format "Signal nets between units: %d, in %d pairs (%d tie nets left out)" \
-  $counted [dict size $pairs] $constant_nets]
+puts $handle [format "Signal nets between units: %d, in %d pairs (%d tie nets left out, %d buffer nets joined to their drivers' nets)" \
+  $counted [dict size $pairs] $constant_nets $buffer_nets]
 puts $handle ""
 
 puts $handle "Units"
@@ -783,19 +942,19 @@ puts $handle "Unit pairs, most nets first"
 puts $handle [format "%-14s %-14s %5s  %s" from to nets "path of most nets"]
 set pair_rows {}
 dict for {key count} $pairs {
-  set best_count 0
+  set best_share 0
   set paths 0
-  dict for {path_key path_count} $pair_paths {
+  dict for {path_key share} $pair_paths {
     if {[string match "$key\n*" $path_key]} {
       incr paths
-      if {$path_count > $best_count} {
+      if {$share > $best_share} {
         set best [lindex [split $path_key \n] 2]
-        set best_count $path_count
+        set best_share $share
       }
     }
   }
   if {$paths > 1} {
-    append best " ([expr {$paths - 1}] more paths)"
+    append best [format " (%.0f%%, %d more paths)" [expr {100.0 * $best_share / $count}] [expr {$paths - 1}]]
   }
   lappend pair_rows [list {*}[split $key \n] $count $best]
 }
