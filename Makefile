@@ -131,7 +131,7 @@ $(FLOW)/cts/cts.odb: $(FLOW)/cts.stamp $(FLOW)/place/place.odb
 cts: $(FLOW)/cts/cts.odb
 
 # Global route, antenna repair, detailed route and fill
-ROUTE_INPUTS := $(FLOW)/cts.stamp flow/route.tcl flow/clock_trunk.tcl tools/layout_hooks.tcl
+ROUTE_INPUTS := $(FLOW)/cts.stamp flow/route.tcl flow/clock_trunk.tcl flow/congestion_margin.tcl tools/layout_hooks.tcl
 $(FLOW)/route.stamp: FORCE $(FLOW)/cts.stamp
 	$(call stamp,$(ROUTE_INPUTS),$(ROUTE_SETTINGS) THREADS=$(THREADS))
 $(FLOW)/route/route.def: $(FLOW)/route.stamp $(FLOW)/cts/cts.odb
@@ -404,6 +404,34 @@ route-check: $(FLOW)/route/route.def
 route-check-case: $(FLOW)/route/route.def
 	! tclsh scripts/check_route.tcl tests/cases/route_violations.rpt $(FLOW)/route/timing.rpt signoff/pending
 
+# Routing margin: gcell edges at 90% of their capacity or more on the global routes that detailed
+# routing starts from, by layer, read from the route stage's database
+CONGESTION_MARGIN ?= $(FLOW)/congestion_margin
+CONGESTION_DATABASE ?= $(FLOW)/route/global.odb
+.PHONY: congestion-margin congestion-margin-case
+congestion-margin: $(CONGESTION_DATABASE)
+	$(call layout,$(CONGESTION_MARGIN),scripts/congestion_margin.tcl,DATABASE=$(abspath $(CONGESTION_DATABASE)))
+	@cat $(CONGESTION_MARGIN)/congestion_margin.rpt
+
+# The report must stop on guides that the gcell grid does not count (a copy of the database with
+# Metal3 guides over one edge added to 60 nets) and on the clock tree stage's database, which has
+# no global routes
+STALE_GUIDES_CASE ?= $(CONGESTION_MARGIN)/cases/stale_guides
+UNROUTED_CASE ?= $(CONGESTION_MARGIN)/cases/unrouted
+congestion-margin-case: $(CONGESTION_DATABASE)
+	$(call layout,$(STALE_GUIDES_CASE),tests/cases/congestion_stale_guides.tcl,DATABASE=$(abspath $(CONGESTION_DATABASE)))
+	@if ( $(call layout,$(STALE_GUIDES_CASE),scripts/congestion_margin.tcl,DATABASE=$(abspath $(STALE_GUIDES_CASE))/stale_guides.odb) ) > /dev/null; then \
+	  echo "case stale_guides: the report passed"; exit 1; fi
+	@grep -q -F -- "congestion margin: $$(cat $(STALE_GUIDES_CASE)/stale_guides.planted) has" $(STALE_GUIDES_CASE)/congestion_margin.log \
+	  || { echo "case stale_guides: the report did not name the gcell"; exit 1; }
+	@echo "case stale_guides: caught, $$(grep -o 'congestion margin: .*' $(STALE_GUIDES_CASE)/congestion_margin.log | head -1)"
+	rm -f $(STALE_GUIDES_CASE)/stale_guides.odb
+	@if ( $(call layout,$(UNROUTED_CASE),scripts/congestion_margin.tcl,DATABASE=$(abspath $(FLOW)/cts/cts.odb)) ) > /dev/null; then \
+	  echo "case unrouted: the report passed"; exit 1; fi
+	@grep -q "congestion margin: the block has no gcell grid" $(UNROUTED_CASE)/congestion_margin.log \
+	  || { echo "case unrouted: the report did not stop for want of a gcell grid"; exit 1; }
+	@echo "case unrouted: caught, $$(grep -o 'congestion margin: .*' $(UNROUTED_CASE)/congestion_margin.log | head -1)"
+
 # Hand-off report on the routed block: clock trunk layers, padding, reserved tracks, top metal
 .PHONY: handoff-report clock-report handoff-cases
 HANDOFF ?= $(FLOW)/handoff
@@ -413,8 +441,9 @@ handoff-report: $(FINAL)/eco.def
 	$(call layout,$(HANDOFF),flow/handoff_report.tcl,DATABASE=$(abspath $(HANDOFF_DATABASE)) RESERVED_TRACKS=$(abspath $(RESERVED_TRACKS)))
 	@cat $(HANDOFF)/handoff.rpt
 
-# Core clock insertion delay and skew, and the slew at every clock tree pin against the
-# constraints' clock-path limit, on the final layout, each corner and mode in a session of its own
+# Core clock insertion delay and skew, the slew at every clock tree pin against the constraints'
+# clock-path limit, and the core reset tree's depth and arrival against its bounds, on the final
+# layout, each corner and mode in a session of its own
 CLOCK_REPORT ?= $(HANDOFF)
 CLOCK_DATABASE ?= $(HANDOFF_DATABASE)
 # Each corner is read with its own SPEF: max RC at slow, min RC at fast (see the views below)
@@ -429,9 +458,35 @@ clock-report: $(FINAL)/eco.def $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_SPEF_DI
 	  $(call layout,$(CLOCK_REPORT),flow/clock_report.tcl,CORNER=$$corner MODE=$$mode SDC=$(abspath constraints)/$$mode.sdc \
 	    DATABASE=$(abspath $(CLOCK_DATABASE)) SPEF=$(abspath $(CLOCK_SPEF_DIR))/csl_$$corner.spef \
 	    CLOCK_MAX_INSERTION=$(CLOCK_MAX_INSERTION) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) \
+	    RESET_TREE_MAX_DEPTH=$(RESET_TREE_MAX_DEPTH) RESET_TREE_MAX_ARRIVAL=$(RESET_TREE_MAX_ARRIVAL) \
 	    EXTRA_SDC="$(abspath $(CLOCK_EXTRA_SDC))") || status=1; \
-	  head -4 $(CLOCK_REPORT)/clock_$${corner}_$$mode.rpt; \
+	  head -6 $(CLOCK_REPORT)/clock_$${corner}_$$mode.rpt; \
 	done; done; exit $$status
+
+# The reset tree's bounds must fail on a copy whose deepest load sits behind a chain one cell longer
+# than the depth bound, and on an arrival bound under what any tree over the die can give
+.PHONY: reset-tree-cases
+RESET_TREE_DEEPER ?= $(HANDOFF)/cases/reset_tree_deeper
+RESET_TREE_ARRIVAL ?= $(HANDOFF)/cases/reset_tree_arrival
+reset-tree-cases: $(FINAL)/eco.def $(CLOCK_SPEF_DIR)/csl_slow.spef
+	@$(call layout,$(RESET_TREE_DEEPER),tests/cases/reset_tree_deeper.tcl,DATABASE=$(abspath $(CLOCK_DATABASE)) \
+	    RESET_TREE_MAX_DEPTH=$(RESET_TREE_MAX_DEPTH))
+	@cp $(CLOCK_SPEF_DIR)/csl_slow.spef $(RESET_TREE_DEEPER)/csl_slow.spef
+	@if $(MAKE) --no-print-directory -o $(FINAL)/eco.def clock-report CLOCK_CORNERS=slow CLOCK_MODES=func \
+	    CLOCK_REPORT=$(RESET_TREE_DEEPER) CLOCK_DATABASE=$(RESET_TREE_DEEPER)/reset_tree_deeper.odb \
+	    CLOCK_SPEF_DIR=$(RESET_TREE_DEEPER) > /dev/null 2>&1; then \
+	  echo "case reset_tree_deeper: the clock report passed"; exit 1; fi; \
+	grep "^FAIL  reset tree depth" $(RESET_TREE_DEEPER)/clock_slow_func.rpt \
+	  | grep -q -F -- "$$(cat $(RESET_TREE_DEEPER)/reset_tree_deeper.planted)" \
+	  || { echo "case reset_tree_deeper: the report did not catch it"; exit 1; }; \
+	echo "case reset_tree_deeper: caught, $$(grep '^FAIL  reset tree depth' $(RESET_TREE_DEEPER)/clock_slow_func.rpt | cut -c1-160)"
+	@rm -f $(RESET_TREE_DEEPER)/reset_tree_deeper.odb $(RESET_TREE_DEEPER)/csl_slow.spef
+	@if $(MAKE) --no-print-directory -o $(FINAL)/eco.def clock-report CLOCK_CORNERS=slow CLOCK_MODES=func \
+	    CLOCK_REPORT=$(RESET_TREE_ARRIVAL) RESET_TREE_MAX_ARRIVAL=0.5 > /dev/null 2>&1; then \
+	  echo "case reset_tree_arrival: the clock report passed"; exit 1; fi; \
+	grep -q "^FAIL  reset tree arrival" $(RESET_TREE_ARRIVAL)/clock_slow_func.rpt \
+	  || { echo "case reset_tree_arrival: the report did not catch it"; exit 1; }; \
+	echo "case reset_tree_arrival: caught, $$(grep '^FAIL  reset tree arrival' $(RESET_TREE_ARRIVAL)/clock_slow_func.rpt | cut -c1-160)"
 
 # Each hand-off and clock check must fail on its broken input
 HANDOFF_FAULTS := trunk_wire:clock_trunk trunk_stub:clock_trunk padding:padding reserved_track:reserved top_metal:no_TopMetal2
@@ -561,7 +616,7 @@ signoff:
 	for target in route-check handoff-report clock-report equiv scan-shift xprop handoff-cases \
 	    path-groups path-groups-case current-density current-density-case spare-reach spare-reach-case \
 	    lef-pins lef-pins-case gate-proof gate-proof-case gate-assertion-case check-cases channel-budget \
-	    channel-budget-case; do \
+	    channel-budget-case reset-tree-cases congestion-margin congestion-margin-case; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
 	done; exit $$status
 

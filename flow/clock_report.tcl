@@ -1,5 +1,5 @@
-# Core clock insertion delay and skew, and the slew on every clock tree pin, on the routed block,
-# one corner and mode per session
+# Core clock insertion delay and skew, the slew on every clock tree pin, and the core reset tree's
+# depth and arrival, on the routed block, one corner and mode per session
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -8,6 +8,8 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set max_insertion $::env(CLOCK_MAX_INSERTION)
 set max_skew $::env(CLOCK_MAX_SKEW)
+set max_reset_depth $::env(RESET_TREE_MAX_DEPTH)
+set max_reset_arrival $::env(RESET_TREE_MAX_ARRIVAL)
 
 source [file dirname [info script]]/libraries.tcl
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -139,6 +141,144 @@ if {[llength $clock_slew_limits] == 0} {
     [format "%.3f ns worst (limit %.3f) at %s, %d of %d tree pins over" $worst $slew_limit $worst_pin [llength $over] [llength $slews]]
 }
 
+# Core reset tree
+# Depth and arrival count from the synchroniser's test-mode select. Buffers that a repair put
+# between the select and the root cell belong to the tree, so the select is the first cell above
+# the root with more than one input.
+proc repeater {inst} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    incr inputs [expr {[$mterm getIoType] eq "INPUT"}]
+    incr outputs [expr {[$mterm getIoType] eq "OUTPUT"}]
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  error "clock: [$inst getName] has no output"
+}
+
+set block [ord::get_db_block]
+set root [$block findInst reset_tree_root]
+if {$root eq "NULL"} {
+  error "clock: the core reset tree has no root cell"
+}
+set select_net [[$root findITerm A] getNet]
+while 1 {
+  set select ""
+  foreach iterm [$select_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set select [$iterm getInst]
+    }
+  }
+  if {$select eq ""} {
+    error "clock: no cell drives [$select_net getName] above the core reset tree"
+  }
+  if {![repeater $select]} {
+    break
+  }
+  foreach iterm [$select getITerms] {
+    if {[$iterm isInputSignal]} {
+      set select_net [$iterm getNet]
+    }
+  }
+}
+set select_pin [output_pin $select]
+set select_arrival [dict create \
+  rise [get_property $select_pin arrival_max_rise] fall [get_property $select_pin arrival_max_fall]]
+
+# Loads with the cells above them and the number of inverters on the way
+set reset_loads {}
+set pending [list [list $select_net {} 0]]
+while {[llength $pending] > 0} {
+  lassign [lindex $pending end] net above inversions
+  set pending [lrange $pending 0 end-1]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[repeater $inst]} {
+      set inverting [string match sg13g2_inv_* [[$inst getMaster] getName]]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [list [$output getNet] [concat $above [list $inst]] [expr {$inversions + $inverting}]]
+        }
+      }
+    } else {
+      lappend reset_loads [list [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] $above $inversions]
+    }
+  }
+}
+if {[llength $reset_loads] == 0} {
+  error "clock: the core reset tree reaches no load"
+}
+
+# Each edge at a load comes from the same or the other edge at the select. An edge that the
+# select never launches (infinite arrival) is left out.
+proc after_select {pin inversions} {
+  global select_arrival
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  if {$inversions % 2} {
+    lassign [list $fall $rise] rise fall
+  }
+  set delays {}
+  foreach {edge arrival} [list rise $rise fall $fall] {
+    set start [dict get $select_arrival $edge]
+    if {[string is double -strict $arrival] && [string is double -strict $start] && abs($arrival) < 1e6 && abs($start) < 1e6} {
+      lappend delays [expr {$arrival - $start}]
+    }
+  }
+  if {[llength $delays] == 0} {
+    error "clock: no arrival at [get_full_name $pin] from the core reset select"
+  }
+  return [tcl::mathfunc::max {*}$delays]
+}
+
+set reset_pins [dict create]
+foreach pin [all_registers -async_pins] {
+  dict set reset_pins [get_full_name $pin] 1
+}
+set deepest {}
+set latest {}
+set timed {}
+foreach load $reset_loads {
+  lassign $load pin above inversions
+  set depth [llength $above]
+  if {$deepest eq "" || $depth > [lindex $deepest 0]} {
+    set deepest [list $depth [get_full_name $pin]]
+  }
+  if {![dict exists $reset_pins [get_full_name $pin]]} {
+    continue
+  }
+  lappend timed $pin
+  set arrival [after_select $pin $inversions]
+  if {$latest eq "" || $arrival > [lindex $latest 0]} {
+    set latest [list $arrival [get_full_name $pin] $above]
+  }
+}
+if {[llength $timed] == 0} {
+  error "clock: the core reset tree reaches no register reset pin"
+}
+lassign $latest reset_arrival latest_reset_pin latest_above
+set reset_slack [get_property [lindex [find_timing_paths -path_delay max -to $timed] 0] slack]
+verdict "reset tree depth" [expr {[lindex $deepest 0] <= $max_reset_depth}] \
+  [format "%d cells after the select at most (limit %d) to %s, %d on the latest path, over %d loads" \
+    [lindex $deepest 0] $max_reset_depth [lindex $deepest 1] [llength $latest_above] [llength $reset_loads]]
+verdict "reset tree arrival" [expr {$reset_arrival <= $max_reset_arrival}] \
+  [format "%.3f ns after the select latest (limit %.3f) at %s, select output at %.3f ns, %d reset pins, worst slack %+.3f ns" \
+    $reset_arrival $max_reset_arrival $latest_reset_pin [tcl::mathfunc::max {*}[dict values $select_arrival]] \
+    [llength $timed] $reset_slack]
+
 set handle [open $out/clock_${corner}_$mode.rpt w]
 puts $handle "core_clk at the $corner corner in the $mode mode, [file tail $::env(DATABASE)] with [file tail $::env(SPEF)]"
 puts $handle [join $lines \n]
@@ -148,6 +288,14 @@ if {[llength $over] > 0} {
     puts $handle [format "  %.3f  %s" {*}$entry]
   }
 }
+puts $handle "\nCore reset tree, latest path (ns after the select, cell)"
+puts $handle [format "  %.3f  %s (%s)" 0.0 [$select getName] [[$select getMaster] getName]]
+set inversions 0
+foreach inst $latest_above {
+  incr inversions [string match sg13g2_inv_* [[$inst getMaster] getName]]
+  puts $handle [format "  %.3f  %s (%s)" [after_select [output_pin $inst] $inversions] [$inst getName] [[$inst getMaster] getName]]
+}
+puts $handle [format "  %.3f  %s" $reset_arrival $latest_reset_pin]
 puts $handle ""
 close $handle
 report_clock_latency -clock core_clk -digits 3 >> $out/clock_${corner}_$mode.rpt

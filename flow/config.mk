@@ -150,6 +150,15 @@ ECO_SETTINGS := ECO_LIMIT_MARGIN=$(ECO_LIMIT_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETU
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_MAX_SKEW=$(ECO_CLOCK_MAX_SKEW) ECO_CLOCK_ROUNDS=$(ECO_CLOCK_ROUNDS) \
 	ECO_CLOCK_LATE_BOUND=$(ECO_CLOCK_LATE_BOUND) ECO_RECOVER_POWER=$(ECO_RECOVER_POWER) ECO_CHANGES=$(ECO_CHANGES)
 
+# Core reset tree on the final layout, held by the clock report: the most cells after the
+# synchroniser's test-mode select on the way to any load, and the latest arrival after the select
+# at a register's reset pin (ns, at the slow corner with max RC and the 5% derates). At the
+# 7.861 ns core period the recovery budget leaves the tree 5.19 ns after the select (the
+# specification, "Core reset distribution"), and we keep 0.27 ns of it back. At the 0.2 ns that a
+# cell and its wire took on the latest path of layout r78, 24 cells fit in the rest.
+RESET_TREE_MAX_DEPTH ?= 24
+RESET_TREE_MAX_ARRIVAL ?= 4.9
+
 # Spare cells (doc/plan.rst, "Spare cells"): the plan's bounds on the distance from any standard
 # cell to the nearest spare of each kind, outside and inside the channels between the SRAM rows
 # (um, Manhattan); and the cluster that the reach check's broken case takes out. Both bounds are

@@ -234,6 +234,11 @@ repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
 check_placement
 write_db $out/global.odb
 
+# Routing margin by layer on the global routes that detailed routing starts from, antenna
+# jumpers included, as a later session reads them from global.odb
+source [file dirname [info script]]/congestion_margin.tcl
+report_congestion_margin $out/congestion_margin.rpt
+
 # Detailed route
 detailed_route -output_drc $out/drc.rpt -verbose 1
 
