@@ -289,7 +289,7 @@ on it found further hazards (rows R).
      - Sink clusters span at most 150 um and the builder's skew bound is 0.15 ns
      - the clock report of run r45 (0.316 ns slew, 0.585 ns spread)
    * - R6
-     - Every floorplan and placement change aimed at the last gcell edge over only moved it, since about ten edges sit within a track of their capacity, and the incremental routes after the repairs keep a route over a full edge unless its net changes
+     - Every floorplan and placement change aimed at the last gcell edge over only moved it, since hundreds of edges sit at their capacity (r78: 987, ``make congestion-margin``), and the incremental routes after the repairs keep a route over a full edge unless its net changes
      - serious
      - After the repairs the route stage tries a global route laid anew, nets weighted by placement slack, and keeps it only if fewer edges stay over; later setup rounds are kept only if they add no edge
      - runs r52 to r69 (1 to 8 edges), r71 and r78 (0 edges)

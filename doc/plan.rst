@@ -573,10 +573,51 @@ A reset net lies quiet beside switching wires, and coupling can pull a long one 
 reset registers. The tree's cells and nets are therefore kept from the repairs of the placement,
 tree and routing stages, which would also buffer them for slew and fanout, and the ECO stage
 frees the nets for its repair alone, on the routed wires, so that it buffers the nets that
-switching neighbours could flip. The recovery budget is one core period less the synchroniser's
-clock-to-output and the select, about 6.8 ns at the slow corner; the tree with the ECO's buffers
-reaches every register at most 3.7 ns after the select (run r15; 3.3 ns in r07), through up to
-19 cells on the latest path.
+switching neighbours could flip.
+
+The release leaves the synchroniser on a ``core_clk`` edge and must reach every register's reset
+pin before the next edge, less the pin's recovery time. Every term below is taken at the slow
+corner with max RC and the 5% derates, and the clock skew at its 0.6 ns limit, since the
+synchroniser and a register may sit at opposite ends of the clock tree. The synchroniser's
+clock-to-output and its way to the select's output are layout r78's.
+
+.. table:: Recovery budget of the core reset tree (ns)
+
+   ========================================== ========= ========= ===========================
+   term                                       127.2 MHz 140 MHz   from
+   ========================================== ========= ========= ===========================
+   core period                                7.861     7.142
+   setup uncertainty                          -0.240    -0.240    constraints
+   clock skew, synchroniser late, register    -0.600    -0.600    skew limit (r78: 0.295)
+   early
+   recovery time of the reset pin             -0.270    -0.270    library, 0.2 ns reset slew
+   synchroniser clock-to-output               -0.354    -0.354    r78
+   synchroniser to the select's output        -1.208    -1.208    r78: five buffers over
+                                                                  1,670 um and the select
+   tree after the select                      5.189     4.470
+   kept back for the next layout's routes     -0.270    -0.270
+   arrival bound after the select             4.9       4.2
+   depth bound at 0.2 ns a cell               24        20
+   ========================================== ========= ========= ===========================
+
+Fanout 8 is the cells' limit and three levels reach only 512 loads, so the 2,554 loads need four
+levels. The root (buf_16) drives five level-2 buffers, and each level-2 and level-1 buffer (buf_16)
+and each leaf (buf_8) drives up to eight. A level costs 0.18 to 0.34 ns with its wire, so the four
+levels arrive about 1.0 ns after the select. What stretches the tree is the ECO stage's repair,
+which buffers the long tree nets. On r78 it left leaf nets up to 958 um and buf_16 nets up to
+1,987 um alone and buffered every longer one: 17 of the 21 cells on the latest path are its
+buffers on three nets (the root's net of 2,448 um, a level-1 net of 3,379 um that reaches a leaf
+1,085 um away, and that leaf's own net of 2,820 um, which gathers eight of the accumulation's
+SRAM strobe flops from y = 922 to 1,859 um). The 140 MHz grade therefore holds each leaf net to
+950 um of wire and each buf_16 net to 2,000 um, except the root's, which spans the die and may
+take one repeater. A tree built that way is five or six cells deep and arrives about 1.6 ns
+after the select.
+
+The clock report (``make clock-report``) gives the depth after the select on the latest path and
+the latest arrival after the select at any register's reset pin, and fails in any session where
+either is over its bound (``RESET_TREE_MAX_DEPTH``, ``RESET_TREE_MAX_ARRIVAL``). On layout r78 the
+tree is 21 cells deep and arrives 4.238 ns after the select (8.553 ns after the clock edge), with
++1.332 ns of recovery at 7.861 ns, within the 127.2 MHz bounds and over the 140 MHz ones.
 
 The registers without a reset take a constant on their reset pin. Timing repair once buffered
 that constant net like a signal, with weak buffers over long wires, and the sign-off judges slew
@@ -706,32 +747,42 @@ Channel budget
 ~~~~~~~~~~~~~~
 
 The channels are sized by the wires that must run along them, and C1 takes the height that is
-left. ``make channel-budget`` counts the nets between units in the netlist (2,526 nets in 101
-pairs of units), sends each pair's nets along the shortest way through the channels, the column
-gap, the side zones and the Metal5 over the macro rows, and sets them against the tracks that
-each cross-section keeps after the supply straps, the reserved Metal5 tracks and the global
-router's reserve. The main flows are:
+left. ``make channel-budget`` counts the nets between units in the netlist, followed through the
+synthesis buffers that placement removes (2,240 nets in 95 pairs of units), sends each pair's nets
+along the shortest way through the channels, the column gap, the side zones and the Metal5 over
+the macro rows, and sets them against the tracks that each cross-section keeps after the supply
+straps, the reserved Metal5 tracks and the global router's reserve. The main flows are:
 
-.. table:: Nets between units that the channels carry
+.. table:: Nets between units that the channels carry (floorplan of layout r78)
 
    ============================== ========== ===================================================
    from and to                    nets       way
    ============================== ========== ===================================================
-   segment path to map            275        west zone into C1
-   each slice to the drain        122 to 137 along its channel to the east zone
-   slice 0 to slices 1 to 3       74 to 111  along C2 (the read and add stages' terms)
+   segment path to map            275        west zone
+   each slice to the drain        120 to 129 along its channel to the east zone
+   slice 0 to slices 1 to 3       29 to 50   along C2 (the read and add stages' terms)
    drain to each engine           207 to 208 east zone
-   drain and engines to track out 66 to 117  east zone
+   drain and engines to track out 65 to 108  east zone
    ============================== ========== ===================================================
 
+A unit's region is cut into pieces, a net starts in the quarter of its driver's region nearest
+its loads, the loads are spread over their own regions, and a net counts once at each
+cross-section that it crosses. These rules were fitted to the global route of layout r78. The
+first model placed each unit at one point and counted a net once for every unit that it loads, so
+it sent 338 nets up the column gap between C2 and R4, where the router carried 94 on 201 tracks
+without an edge over. Most of the difference was the map's cells that feed slices 2 to 4, which
+placement puts in the map's west-zone flank and the router takes up the west zone, and nets behind
+synthesis buffers, counted from the buffer's unit. On r78 the corrected model gives 98 nets at
+that cut against the router's 83 between units and in the trees, and 0.95 to 1.18 of the router's
+count at every cut of the column gap. At the C4 mouths and the west mouths of C2 and C3 it gives
+only 0.4 to 0.7 of it, so a floorplan holds those mouths to about half the ratio of the others.
+
 A channel cross-section of 126 um keeps 570 usable tracks on Metal1, Metal3 and Metal5, and the
-busiest channel mouth (C2 east into the east zone) carries 280 of the counted nets, 0.49 of them,
+busiest channel mouth (C3 east into the east zone) carries 301 of the counted nets, 0.53 of them,
 which leaves the rest for the slices' own wires and the SRAM pins. The SRAMs' pin strips hold 141
 signal pins each against 67 to 69 tracks along a 15 um strip, so the pins are reached on the
-vertical layers and the strip must not hold other cells' wires: the SRAM clock balance below
-stands outside it. The model sends 338 nets up the column gap between C2 and R4 against its 201
-tracks (1.68); the router takes the surplus round the side zones, and no gcell edge of the gap
-overflowed in the global routes of runs r40 to r45. The report names every cross-section.
+vertical layers and the strip must not hold other cells' wires. The SRAM clock balance below
+therefore stands outside it. The report names every cross-section.
 
 Heights were tried before they were fixed, each judged at placement or global route: C2 and C3
 at 111 um (run r35) overflowed along both channels in the placement's congestion map, at 96 um
@@ -848,9 +899,9 @@ Routing
 ~~~~~~~
 
 Detailed routing starts only from global routes with no gcell edge over the global router's
-adjusted capacity (``ROUTE_MAX_OVERFLOW`` 0). On this outline about ten gcell edges sit within a
-track of their capacity, in C1 under bank 2's address pins, in the west zone beside the macros,
-at the segment path's north-west corner and at the drain's west edge. A change of placement only
+adjusted capacity (``ROUTE_MAX_OVERFLOW`` 0). The last edges over on this outline were in C1
+under bank 2's address pins, in the west zone beside the macros, at the segment path's north-west
+corner and at the drain's west edge, and a change of placement only
 moves the last one or two of them (runs r52 to r69). What leaves the last edge is the route stage
 itself. The repairs after the first global route add about 2,200 buffers and resize 6,900 cells,
 and the incremental routes that follow keep each route crossing a full edge unless its net
@@ -859,6 +910,28 @@ the nets weighted by their slack on placement estimates as for the stage's first
 it only if fewer edges stay over. Later setup repair rounds are kept only if they add no edge. On
 release 3.0's placement this took the count from 1 to 0 (run r78), at a cost of about 0.1 ns of
 setup on the new routes, which the ECO stage wins back with a setup margin of 0.2 ns.
+
+The route stage also counts, by routing layer, the gcell edges whose usage reaches 90% of the
+capacity that the global router routes against, on the global routes that detailed routing starts
+from (``make congestion-margin`` reads the same from a saved layout). That capacity is a layer's
+tracks less what the blockages and the layer adjustments take, and a clock net with the tree's
+non-default rule counts as three tracks. The rows that add the layers of one direction are the ones
+that the router's overflow count uses.
+
+.. table:: Routing margin of layout r78 (``make congestion-margin``)
+
+   ============ ========= ============ ============ ======
+   direction    edges     90% or more  at capacity  over
+   ============ ========= ============ ============ ======
+   horizontal   105,602   2,390        463          0
+   vertical     65,241    1,224        524          0
+   ============ ========= ============ ============ ======
+
+So the zero that detailed routing starts from is one draw of the router, and a change of placement
+or repair can put any of these edges over. Taken layer by layer, r78 has one Metal2 edge, at
+(432.0, 1317.6) um, that carries a clock root net's three tracks where one is left. The stage's
+count, which adds Metal2 and Metal4, does not show it, and detailed routing left no violation
+there.
 
 RTL freeze and change history
 =============================

@@ -127,9 +127,9 @@ Figures
 What stays open in 3.0
 ----------------------
 
-- Detailed routing starts from no gcell edge over capacity, but about ten edges sit within a
-  track of their capacity (runs r52 to r78). A change of netlist or placement can bring an edge
-  or two back, and the route stage then stops. The new global route after the repairs is one draw
+- Detailed routing starts from no gcell edge over capacity, but 987 edges are at their capacity
+  and 3,614 at 90% of it or more (``make congestion-margin`` on r78). A change of netlist or
+  placement can bring an edge back, and the route stage then stops. The new global route after the repairs is one draw
   of the router, not a margin.
 - The new global route cost setup, which the ECO stage won back with a 0.2 ns margin. That took
   0.9% more cell area and 0.23 mW more power than r45 (runs s21 and p04).
