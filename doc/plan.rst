@@ -933,6 +933,179 @@ or repair can put any of these edges over. Taken layer by layer, r78 has one Met
 count, which adds Metal2 and Metal4, does not show it, and detailed routing left no violation
 there.
 
+140 MHz grade
+=============
+
+The 140 MHz grade is the same block for trigger systems clocked up to 140 MHz (7.142 ns), with the
+function, register map, bench, ports, modes and every other limit of release 3.0. What stops
+release 3.0 near 129.6 MHz is the 512x64 macro's read: 6.31 to 6.63 ns from clock to read data at
+the slow corner, which with the capture register's setup, 0.24 ns of uncertainty and the 5%
+derates needs about 7.7 ns whatever the logic does. The kit's 256x64 macro reads in 5.05 to 5.37 ns
+from the same tables, so each 512-word memory becomes a pair of them.
+
+Memory pairs
+------------
+
+``sram_512x64`` keeps its name and ports and holds two ``RM_IHPSG13_1P_256x64_c2_bm_bist``:
+``u_lower`` for words 0 to 255 and ``u_upper`` for words 256 to 511, so the 28 macros are
+``u_map_link.u_bank0.u_lower`` to ``u_cand_accum.u_table_b4.u_upper``. The word address's top bit
+picks the macro, only that macro is enabled, and the other draws no access. A 2:1 mux joins the
+read data. Its select is the read address's top bit, loaded on reads only and held until the next
+read, because the units load read and write addresses into one address register on alternate
+clocks, and by the clock that captures a read that register already holds the next write's
+address. A select taken from the address register would read the other macro's last data, with no
+unknown value to show it. The assertion ``read_source`` in the wrapper checks in every bench run
+that the read data comes from the macro that was read, and ``make pair-select-case`` shows it
+failing on a select taken from the address register.
+
+.. table:: Macro timing from the kit's Liberty (``scripts/sram_budget.py``)
+
+   ========================================= ================= ================= =================
+   item                                      slow, 1.08 V      typical, 1.2 V    fast, 1.32 V
+   ========================================= ================= ================= =================
+   256x64 clock to read data (ns)            5.047 to 5.374    3.015 to 3.229    1.852 to 1.979
+   512x64 clock to read data (ns)            6.313 to 6.630    3.770 to 3.984    2.319 to 2.446
+   address setup / hold (ns)                 -0.07 / 1.29      0.06 / 0.93       0.11 / 0.64
+   write data setup / hold (ns)              -0.31 / 1.19      -0.08 / 0.75      0.03 / 0.48
+   enable and write setup / hold (ns)        0.97 / 0.82       0.69 / 0.66       0.51 / 0.48
+   clock pin (fF), least pulse width (ns)    3.8, 0.40         3.8, 0.21         3.9, 0.12
+   ========================================= ================= ================= =================
+
+The input checks, the clock pin and the pulse width are the same for both macros, so release 3.0's
+input budgets and hold repair carry over. At 7.142 ns and the slow corner, a read through the mux
+into a scan flop, with 150 um from each pin to the mux, the uncertainty and the derates, leaves
++0.59 ns, room for about 0.55 ns of logic after the mux. The same read on a 512x64 misses by
+0.41 ns. At the fast corner read data arrives at least 1.8 ns after the clock, so it has no hold
+risk at capture.
+
+Recurrences at 7.142 ns
+-----------------------
+
+Each recurrence's slot is one read clock and one logic clock. At 7.861 ns the logic clocks had
++0.161 ns (the table add into slice 4's sums, run r45) and +0.229 ns (the map decision into the
+write word, run r26), so at 7.142 ns they would miss by about 0.56 and 0.49 ns, while the read
+clock keeps about 0.6 ns. The front of each recurrence therefore moves into the read clock, after
+the pair mux. Only arms whose selects come from registers join the read data there, so no SRAM
+output drives logic whose select depends on read data: in the map the forward register, in the
+tables the forward register, a zero for a new candidate and the other table for the drain. The
+capture registers and this cone stand at the pairs.
+
+.. table:: Map recurrence at 7.142 ns
+
+   ====== ===========================================================================
+   edge   action for token n
+   ====== ===========================================================================
+   0      read the four banks
+   0 - 1  forward match, the word's flag, the flag window and the range test, formed
+          from registers; the forward register or the pair's read data is selected
+   1      read word, word flag and open flag captured
+   1 - 2  lane select, tag compare, occupancy, every pair of bins compared, one-hot
+          winner, candidate, own bin and write word
+   2      write word, address and window registered (the forward source), flags set;
+          token n+1 reads
+   3      own word written
+   ====== ===========================================================================
+
+A token dropped for a full table loads the write register but writes nothing, and its bank's
+forward source is marked empty, so the next token reads that bank's word from the SRAM.
+
+.. table:: Table recurrence at 7.142 ns (edges of the map schedule)
+
+   ====== ===========================================================================
+   edge   action for token n
+   ====== ===========================================================================
+   3      link token registered in the read stage and the flops beside the tables
+   4      read the five slices
+   4 - 5  base: zero for a new candidate, else the forward register on a match, else
+          the bound table's read data
+   5      base registered beside the slices
+   5 - 6  base plus the sign-extended terms, count and mask
+   6      new entry and forward tag registered; token n+1 reads
+   7      entry written
+   ====== ===========================================================================
+
+The drain has a capture register per slice of its own, loaded only on its reads, with its table
+selected in the read clock.
+
+.. table:: Budgets of the slots' clocks at the slow corner, 7.142 ns
+
+   ============== ======================================================= ==================
+   clock          path                                                    budget
+   ============== ======================================================= ==================
+   map read       clock to read data, pair mux and forward arm, setup,    about 0.7 ns left
+                  uncertainty                                             for wire
+   map logic      capture to the write word, 33 gates deep                one clock
+   table read     clock to read data, pair mux, table, forward and zero   about 0.5 ns left
+                  arms, setup, uncertainty                                for wire
+   table add      base register to the sum register, 33-bit add           one clock
+   hold, fast     read paths / new forward arms                           +1.78 / +0.11 ns
+   ============== ======================================================= ==================
+
+Floorplan of the 140 MHz grade
+------------------------------
+
+Fourteen memories of 191.34 um become 28 macros of 118.78 um, of the same 784.48 um width. The two
+macros of a pair face each other across a channel: the lower one MX with its pins north, the upper
+one R0 with its pins south. Their address and write data pins then stand at the same places across
+the channel and meet by straight vertical wires, and the mux for read bit j stands between the two
+``A_DOUT[j]`` pins, which are also at the same x. A band is such a pair of rows with its channel,
+and bands stand back to back. The outline was derived on the trial netlist (release 3.0's RTL with
+the pair wrapper at 7.142 ns: 1.767 mm2 of cells with scan flops, 0.121 mm2 of padding and
+2.609 mm2 of macros), with every arrangement judged at placement (record of runs r79 to r98).
+
+.. table:: Arrangements against the 7 mm2 cap
+
+   ========================== ============================================ =========================
+   arrangement                what the outline leaves                      result
+   ========================== ============================================ =========================
+   two columns, seven bands   1,676 um of macro rows; seven channels of    every channel over along
+                              47.5 um at 0.74 and 65 um at the cap         its length (r80); seven
+                                                                           channels of 100 um need
+                                                                           8.5 mm2
+   three columns, five bands  channels of about 165 um at 0.74, but side   engines in the channels
+                              zones of 509 um for 2.0 mm2 of compact       overflow at the gap mouths
+                              units (segment path, AHB, drain, engines)    (r79); in the east zone
+                                                                           they fit only at 0.66, on
+                                                                           6.98 mm2 (r82)
+   six bands in two columns,  the third column's four upper slots join     0.72: engines at 0.76 to
+   two pairs in the third     the east zone for the drain and engines      0.82, over (r84, r96);
+                                                                           0.70: 582 to 718 edges
+                                                                           (r95, r97)
+   ========================== ============================================ =========================
+
+So the grade starts at 0.70, with the padding counted, in place of release 3.0's 0.74, because no
+arrangement of 28 macros at 0.74 gives channels that route. The core is fixed from the trial
+netlist at 0.70 (``CORE_SIZE``), so that later RTL changes keep the die: 3,101.28 x 2,071.44 um,
+and the die is 3,132.00 x 2,101.68 um, 6,582,460 um2. That area, rounded up to 6,585,000 um2, is
+the grade's die goal.
+
+.. table:: Arrangement of the 140 MHz grade (floorplan of run r99, the fixed core on the RTL of r97)
+
+   ================== ===========================================================================
+   item               value
+   ================== ===========================================================================
+   west zone          396 um: AHB and crossings at the south edge, the map's flank, the segment
+                      path
+   macro columns      at x = 411.84, 1,276.32 and 2,140.80 um, gaps of 80 um
+   bands 1 and 2      the map's pairs, banks 0 and 1 in band 1, banks 2 and 3 in band 2; the
+                      map's channels start at 0.45 and the rest of the map goes to the flank;
+                      slice 4's pairs stacked in the east column (A4 in band 1, B4 in band 2)
+   bands 3 to 6       slice i's table A pair in the west column and table B pair in the middle
+                      column of band i + 3, its logic in that channel
+   channels           92.90, 183.62, 92.90, 77.78, 92.90 and 92.90 um (band 2's channel twice
+                      the others, the rest rounded to the 15.12 um grid of the macro rows)
+   east area          the east column above band 2 and the east zone: the drain at the area's
+                      west side, the engines in bands by area, the track output at the east edge
+   ================== ===========================================================================
+
+The channel budget does not size this floorplan. Corrected against release 3.0's global route and
+extended to these arrangements, it ranks the trials differently from the placement map (rank
+correlation -0.08 over fourteen trials), because 70 to 92% of the nets on the edges over capacity
+run inside one unit, mostly the map, and the model counts only nets between units. Where both
+agree is the gap between the middle and east columns at band 2, where the slices and the map climb
+to the drain: the model puts 238 to 259 nets on its 206 tracks. Global routing must show whether
+that cut holds.
+
 RTL freeze and change history
 =============================
 

@@ -793,3 +793,27 @@ Release 3.0, the block on a 10% smaller outline (records of runs r35 to r51 and 
      - ``bash .ci/run``
      - 25 of 25 steps passed, 18 minutes
      -
+
+The 140 MHz grade, 28 macros (record of runs r79 to r98 for the floorplans):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - what ran
+     - result
+     - record
+   * - r79 to r82
+     - the grade's floorplan script before it landed, trial netlist
+     - two and three macro columns at 0.74 to 0.66, floorplan and placement, no spares
+     - every channel over in two columns (r80: 10,387 edges); engines in the channels over at the
+       gap mouths (r79: 10,541 edges, -1.354 ns); engines in the east zone only at 0.66 (r82)
+     - `r79 to r98 <r79_floorplan_140.rst>`_
+   * - r84 to r98
+     - the same script, trial netlist; r97 and r98 on the retimed RTL
+     - six bands in two columns and two pairs in the third, 0.72 to 0.68, channel weights and the
+       map's channel density
+     - 0.70 with band 2's channel doubled and the map's channels at 0.45: 718 edges, -0.182 ns
+       (r95); 582 edges, -0.252 ns on the retimed RTL (r97); the outline fixed at 6,582,460 um2
+     - `r79 to r98 <r79_floorplan_140.rst>`_
