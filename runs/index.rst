@@ -817,3 +817,9 @@ The 140 MHz grade, 28 macros (record of runs r79 to r98 for the floorplans):
      - 0.70 with band 2's channel doubled and the map's channels at 0.45: 718 edges, -0.182 ns
        (r95); 582 edges, -0.252 ns on the retimed RTL (r97); the outline fixed at 6,582,460 um2
      - `r79 to r98 <r79_floorplan_140.rst>`_
+   * - k02
+     - 72e11f3 (two clean checkouts)
+     - ``signoff lock`` beside the current lock and beside a lock folder with only release 3.0's
+       own limits, bench and model
+     - LOCK FAIL (the 140 MHz grade's limits file missing) and LOCK PASS
+     - `k02 <k02_release30_lock.rst>`_
