@@ -954,11 +954,11 @@ read data. Its select is the read address's top bit, loaded on reads only and he
 read, because the units load read and write addresses into one address register on alternate
 clocks, and by the clock that captures a read that register already holds the next write's
 address. A select taken from the address register would read the other macro's last data, with no
-unknown value to show it. The assertion ``read_source`` in the wrapper checks in every bench run
-that the read data comes from the macro that was read, and ``make pair-select-case`` shows it
-failing on a select taken from the address register.
+unknown value to show it. So the wrapper carries an assertion, checked in every bench run, that the
+read data comes from the macro that was read, and a broken case with the select taken from the
+address register must make it fire.
 
-.. table:: Macro timing from the kit's Liberty (``scripts/sram_budget.py``)
+.. table:: Macro timing from the kit's Liberty (run b01)
 
    ========================================= ================= ================= =================
    item                                      slow, 1.08 V      typical, 1.2 V    fast, 1.32 V
@@ -976,7 +976,7 @@ input budgets and hold repair carry over. At 7.142 ns and the slow corner, a rea
 into a scan flop, with 150 um from each pin to the mux, the uncertainty and the derates, leaves
 +0.59 ns, room for about 0.55 ns of logic after the mux. The same read on a 512x64 misses by
 0.41 ns. At the fast corner read data arrives at least 1.8 ns after the clock, so it has no hold
-risk at capture.
+risk at capture (run b01).
 
 Recurrences at 7.142 ns
 -----------------------
@@ -1075,9 +1075,9 @@ the pair wrapper at 7.142 ns: 1.767 mm2 of cells with scan flops, 0.121 mm2 of p
 
 So the grade starts at 0.70, with the padding counted, in place of release 3.0's 0.74, because no
 arrangement of 28 macros at 0.74 gives channels that route. The core is fixed from the trial
-netlist at 0.70 (``CORE_SIZE``), so that later RTL changes keep the die: 3,101.28 x 2,071.44 um,
-and the die is 3,132.00 x 2,101.68 um, 6,582,460 um2. That area, rounded up to 6,585,000 um2, is
-the grade's die goal.
+netlist at 0.70, so that later RTL changes keep the die: 3,101.28 x 2,071.44 um, and the die is
+3,132.00 x 2,101.68 um, 6,582,460 um2. That area, rounded up to 6,585,000 um2, is the grade's die
+goal.
 
 .. table:: Arrangement of the 140 MHz grade (floorplan of run r99, the fixed core on the RTL of r97)
 
@@ -1103,8 +1103,17 @@ extended to these arrangements, it ranks the trials differently from the placeme
 correlation -0.08 over fourteen trials), because 70 to 92% of the nets on the edges over capacity
 run inside one unit, mostly the map, and the model counts only nets between units. Where both
 agree is the gap between the middle and east columns at band 2, where the slices and the map climb
-to the drain: the model puts 238 to 259 nets on its 206 tracks. Global routing must show whether
-that cut holds.
+to the drain: the model puts 238 to 259 nets on its 206 tracks.
+
+The first global route of this arrangement (run r100, with the clock tree built) left 565 gcell
+edges over capacity, by 1,504 tracks, all horizontal and all in the slices' channels at the gap
+between the west and middle columns, the worst in band 4's 77.8 um channel. The nets on them are
+the slices' base, sum and capture registers: each slice has one datapath for both tables, and its
+table A and table B pairs stand 864 um apart on either side of the gap, so the whole datapath
+crosses the gap's mouth. The gap between the middle and east columns, which the channel budget
+flagged, had one edge over. So each table of a slice gets a datapath of its own beside its pair,
+and only the token's terms and the drain's data cross the gap; that change and its global route
+are the next step.
 
 RTL freeze and change history
 =============================

@@ -1,6 +1,6 @@
-=====================================================
-r79 to r98: floorplans for 28 macros at 140 MHz
-=====================================================
+======================================================
+r79 to r100: floorplans for 28 macros at 140 MHz
+======================================================
 
 The 140 MHz grade builds each 512-word memory from two 256x64 macros of 784.48 x 118.78 um that
 face each other across a channel, so the block has 28 macros in place of 14 of 191.34 um. These
@@ -128,9 +128,37 @@ climb to the drain: the model puts 238 to 259 nets on its 206 tracks, and the ro
 there in every trial of this arrangement. That cut is the risk that global routing of r99 must
 show.
 
-Not run: global or detailed routing of any of these floorplans; the spare clusters (placed with
-none); the picture of r79 comes from a rerun of its floorplan and placement at 4 threads, since
-the original run's database was overwritten.
+r100 took the chosen floorplan, with the core fixed and the column gaps kept free beside the macro
+rows, on to the clock tree and global routing (no spare clusters, 8 threads). Placement put each
+pair's read mux midway between its two read-data pins, and the clock tree balanced each macro's
+clock pin against its pair's capture registers.
+
+.. table:: r100
+
+   =============================== ===========================================================
+   stage                           result
+   =============================== ===========================================================
+   placement                       setup +0.084 ns under ideal clocks
+   clock tree                      insertion 2.624 to 2.771 ns, skew 0.147 ns over the flops,
+                                   0.160 ns with the 28 SRAM clock pins, 9 balance buffers;
+                                   setup -0.109, hold +0.100 ns
+   global route                    565 gcell edges over capacity by 1,504 tracks, all
+                                   horizontal, in the slices' channels of bands 3 to 6 at the
+                                   gap between the west and middle columns (172 in band 4);
+                                   setup -0.367, hold +0.006 ns on the global routes
+   detailed route                  not started: the stage stops on any edge over capacity
+   =============================== ===========================================================
+
+The nets on the edges over are the slices' base, sum, capture and add-stage registers. Each slice
+has one datapath for both tables, and its two pairs stand 864 um apart across the gap, so the whole
+datapath crosses the gap's 120 um mouth in a channel of 78 to 93 um. The worst setup path on the
+global routes is an engine's product, as in synthesis. The floorplan check also failed on r100:
+legalization pushed 16 macros' read muxes along crowded channel rows, up to 177.9 um from their pins
+against a bound of 91.4 um, and the track output had 0.778 of its cells in its region.
+
+Not run: detailed routing of any of these floorplans; the spare clusters (placed with none); the
+picture of r79 comes from a rerun of its floorplan and placement at 4 threads, since the original
+run's database was overwritten.
 
 .. figure:: r79_place.png
 
