@@ -1024,8 +1024,12 @@ forward source is marked empty, so the next token reads that bank's word from th
    7      entry written
    ====== ===========================================================================
 
-The drain has a capture register per slice of its own, loaded only on its reads, with its table
-selected in the read clock.
+Each table of a slice has a datapath of its own beside its pair: read data after the pair mux,
+base, a copy of the token's terms, the add and the sum that is written to that table, so that
+nothing but the token's terms and control crosses between a slice's two tables. The datapath of the
+table that is not bound holds still. Forwarding takes the bound table's own sum, since a match needs
+the same window and so the same table. The drain has a capture register per table, loaded only on
+its reads, and a one-bit register of the table it read selects between them.
 
 .. table:: Budgets of the slots' clocks at the slow corner, 7.142 ns
 
@@ -1111,9 +1115,11 @@ between the west and middle columns, the worst in band 4's 77.8 um channel. The 
 the slices' base, sum and capture registers: each slice has one datapath for both tables, and its
 table A and table B pairs stand 864 um apart on either side of the gap, so the whole datapath
 crosses the gap's mouth. The gap between the middle and east columns, which the channel budget
-flagged, had one edge over. So each table of a slice gets a datapath of its own beside its pair,
-and only the token's terms and the drain's data cross the gap; that change and its global route
-are the next step.
+flagged, had one edge over. So each table of a slice got a datapath of its own beside its pair
+(see "Recurrences at 7.142 ns"), 2.6% more cells: the global route then left 198 edges (run
+r102), mostly both tables' capture registers running to the drain, whose table select had joined
+the drain's region. With that select in the slice's region, beside its capture registers, 11 edges
+were left (r103), and placement ended at +0.194 ns under ideal clocks.
 
 RTL freeze and change history
 =============================

@@ -1,5 +1,5 @@
 ======================================================
-r79 to r100: floorplans for 28 macros at 140 MHz
+r79 to r103: floorplans for 28 macros at 140 MHz
 ======================================================
 
 The 140 MHz grade builds each 512-word memory from two 256x64 macros of 784.48 x 118.78 um that
@@ -155,6 +155,26 @@ datapath crosses the gap's 120 um mouth in a channel of 78 to 93 um. The worst s
 global routes is an engine's product, as in synthesis. The floorplan check also failed on r100:
 legalization pushed 16 macros' read muxes along crowded channel rows, up to 177.9 um from their pins
 against a bound of 91.4 um, and the track output had 0.778 of its cells in its region.
+
+r102 and r103 followed the cause. In r102 each table of a slice has its own datapath beside its
+pair (103,789 cells against 101,197): the first global route left 171 edges over and the route
+stage's end 198 (225 tracks), with the placement at +0.241 ns. The nets on the edges left were
+both tables' capture registers of slices 1 and 4 running to the drain: synthesis merged the drain's
+table select into unnamed cells, which join the unit of the first named register that they feed,
+the drain, 128 bits a slice instead of 64. r103 gives the cells fed straight by a slice's capture
+registers to that slice, and the route stage ended at 11 edges over by 11 tracks, with setup at
++0.194 ns at placement. r102's global routes ended at -0.005 ns of setup and +0.098 ns of hold.
+
+.. table:: Global route of the chosen floorplan
+
+   ====== ============================================= ================= =====================
+   run    RTL and units                                 edges over        setup on global
+                                                        (tracks)          routes (ns)
+   ====== ============================================= ================= =====================
+   r100   one datapath a slice                          565 (1,504)       -0.367
+   r102   a datapath per table                          198 (225)         -0.005
+   r103   and the drain's table select with the slice   11 (11)           not recorded
+   ====== ============================================= ================= =====================
 
 Not run: detailed routing of any of these floorplans; the spare clusters (placed with none); the
 picture of r79 comes from a rerun of its floorplan and placement at 4 threads, since the original
