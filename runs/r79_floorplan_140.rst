@@ -1,5 +1,5 @@
 ======================================================
-r79 to r103: floorplans for 28 macros at 140 MHz
+r79 to r108: floorplans for 28 macros at 140 MHz
 ======================================================
 
 The 140 MHz grade builds each 512-word memory from two 256x64 macros of 784.48 x 118.78 um that
@@ -175,6 +175,31 @@ registers to that slice, and the route stage ended at 11 edges over by 11 tracks
    r102   a datapath per table                          198 (225)         -0.005
    r103   and the drain's table select with the slice   11 (11)           not recorded
    ====== ============================================= ================= =====================
+
+r104 to r108 added the spare clusters, planned again on a placement of the same floorplan without
+them (125 clusters, 15 ungated, the plan's ungated bound derived at 1,250 um). With placement going
+on around the fixed clusters, as in release 3.0, the global route left 209 edges over, in the
+column gaps beside the map's bands (r104); keeping the clusters out of band 2's channel changed
+nothing (r106, 219 edges); with no spares the same placement left 10 (r105), and with the clusters
+only legalized in, 6 edges over by one track each, with setup at -0.353 ns on the global routes,
+the worst in engine 0 and the fit (r107). Giving the drain the east strip below the free slots and
+the engines compact bands above them left 137 edges and -0.299 ns at placement (r108), and was not
+kept. Keeping the column gaps free of cells beside the macro rows (r101) left 287 edges, mostly
+vertical in the gaps beside the map, and was taken back.
+
+.. table:: Spare clusters and the global route
+
+   ====== ================================================= ============ ==================
+   run    change                                            edges over   setup on global
+                                                                         routes (ns)
+   ====== ================================================= ============ ==================
+   r101   gap keep-outs, clusters, placement going on       287          -0.580
+   r104   clusters, placement going on                      209          -0.040
+   r105   no clusters                                       10           +0.053
+   r106   no clusters in band 2's channel, going on         219          +0.053
+   r107   clusters only legalized in                        6            -0.353
+   r108   r107 with the drain below the free slots          137          -0.122
+   ====== ================================================= ============ ==================
 
 Not run: detailed routing of any of these floorplans; the spare clusters (placed with none); the
 picture of r79 comes from a rerun of its floorplan and placement at 4 threads, since the original
