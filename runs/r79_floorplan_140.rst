@@ -119,7 +119,7 @@ ideal clocks. At 0.68 the same changes gave no better map (r89, r90, r93), so 0.
 arrangement's starting utilization, and the outline is fixed from the trial netlist at 0.70:
 core 3,101.28 x 2,071.44 um, die 3,132.00 x 2,101.68 um, 6,582,460 um2. Run r99 is that fixed
 outline's floorplan on the retimed RTL (its placement stopped in a placement script that was being
-changed at the time); r100 on start from it.
+changed at the time); the runs from r100 on start from it.
 
 The channel budget (``make channel-budget``), corrected against release 3.0's global route and
 extended to these floorplans, does not rank the trials as the placement map does (rank correlation
