@@ -154,6 +154,13 @@ proc cleanup_passes {overflow congestion out} {
 }
 set overflow [cleanup_passes $overflow $congestion $out]
 
+# Routing margin by layer on the global routes kept so far. A trial that is taken back restores the
+# guides but not the router's grid, which then holds the rejected route's usage beside the kept
+# route's guides (run r107 of the 140 MHz grade), so the margin is measured whenever a route is
+# kept, and the last such report is the stage's.
+source [file dirname [info script]]/congestion_margin.tcl
+report_congestion_margin $out/congestion_margin_kept.rpt
+
 # The incremental routes keep each route that the repairs left over an edge unless its net
 # changes, so the clean-up passes can stop above what a route laid anew on the repaired placement
 # finds. Release 3.0's layout r45 kept one edge over by one track after them, where a new route in
@@ -170,6 +177,7 @@ if {[lindex $overflow 0] > 0} {
   if {[lindex $after 0] < [lindex $overflow 0]} {
     trial_end 1
     file copy -force $out/congestion_anew.rpt $congestion
+    report_congestion_margin $out/congestion_margin_kept.rpt
     set overflow $after
     estimate_parasitics -global_routing
     report_slack $timing "Global route laid anew after the repairs"
@@ -200,6 +208,7 @@ for {set round 2} {$round <= 3 && $setup < $::env(ROUTE_SETUP_MARGIN)} {incr rou
   if {$tried > $setup + 0.001 && [sta::worst_slack -min] >= $hold_floor - 0.001 && [lindex $after 0] <= [lindex $overflow 0]} {
     trial_end 1
     file copy -force $out/congestion_round.rpt $congestion
+    report_congestion_margin $out/congestion_margin_kept.rpt
     set overflow $after
     report_slack $timing "Global route, after repair round $round"
     set setup $tried
@@ -234,10 +243,9 @@ repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
 check_placement
 write_db $out/global.odb
 
-# Routing margin by layer on the global routes that detailed routing starts from, antenna
-# jumpers included, as a later session reads them from global.odb
-source [file dirname [info script]]/congestion_margin.tcl
-report_congestion_margin $out/congestion_margin.rpt
+# Routing margin by layer on the global routes that detailed routing starts from, before the
+# antenna jumpers
+file copy -force $out/congestion_margin_kept.rpt $out/congestion_margin.rpt
 
 # Detailed route
 detailed_route -output_drc $out/drc.rpt -verbose 1
