@@ -851,3 +851,15 @@ The 140 MHz grade, 28 macros (record of runs r79 to r108 for the floorplans):
      - 209 edges with placement going on around the clusters (r104); 6 with the clusters only
        legalized in, setup -0.353 ns on the global routes (r107)
      - `r79 to r108 <r79_floorplan_140.rst>`_
+   * - r107
+     - the grade's branch
+     - the chosen floorplan through detailed routing, the ECO stage and the views, six edges over
+       allowed for this run
+     - 0 router violations; final setup -0.057 ns slow, hold +0.087 ns fast; clock insertion
+       3.767 ns and spread 0.666 ns, over their limits; reset tree 14 cells, 2.742 ns
+     - `r79 to r108 <r79_floorplan_140.rst>`_
+   * - c27
+     - 60fcd63 (clean clone, empty HOME)
+     - ``bash .ci/run``
+     - 28 of 28 steps passed, 18 minutes
+     -

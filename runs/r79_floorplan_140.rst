@@ -203,7 +203,34 @@ vertical in the gaps beside the map, and was taken back.
    r108   r107 with the drain below the free slots          137          -0.122
    ====== ================================================= ============ ==================
 
-Not run: detailed routing of any of these floorplans; the spare clusters (placed with none); the
+r107 was then taken through detailed routing, the ECO stage and the views with the route stage
+allowed its six edges over (``ROUTE_MAX_OVERFLOW`` 10, for this run only), after the route stage
+had learnt to measure the routing margin whenever it keeps a global route.
+
+.. table:: r107 through the ECO stage
+
+   ================================= ==========================================================
+   item                              result
+   ================================= ==========================================================
+   detailed routing                  0 router violations; 7,605,885 um of signal wire
+   extracted routes, route stage     setup +0.059, hold +0.101 ns after its repair
+   ECO stage                         1,244 cells added, 316 resized, 2,824 nets routed again,
+                                     0 router violations
+   final timing, slow / typ / fast   setup -0.057 / +1.751 / +2.294 ns; hold +0.211 / +0.142 /
+                                     +0.087 ns
+   routing margin (global routes)    2,250 horizontal and 1,733 vertical edges at 90% or more,
+                                     457 and 764 at capacity, 5 and 1 over
+   clock report, slow, func          insertion 3.767 ns (limit 3.0), spread 0.666 ns (limit
+                                     0.6): over both; clock-path slew 0.321 ns
+   core reset tree                   14 cells deep, 2.742 ns after the select (bounds 20 cells
+                                     and 4.2 ns), recovery +2.207 ns
+   floorplan check                   2 failures: one read mux of bank 2's upper macro 192.6 um
+                                     from its pin (bound 136.8 um), and the track output's
+                                     share 0.943 (bound 0.95)
+   ================================= ==========================================================
+
+Not run on r107: the sign-off, the hand-off report, equivalence, scan shift and the other own
+checks. Not run: detailed routing of the other floorplans; the spare clusters (placed with none); the
 picture of r79 comes from a rerun of its floorplan and placement at 4 threads, since the original
 run's database was overwritten.
 
