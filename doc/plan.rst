@@ -987,8 +987,8 @@ write word, run r26), so at 7.142 ns they would miss by about 0.56 and 0.49 ns, 
 clock keeps about 0.6 ns. The front of each recurrence therefore moves into the read clock, after
 the pair mux. Only arms whose selects come from registers join the read data there, so no SRAM
 output drives logic whose select depends on read data: in the map the forward register, in the
-tables the forward register, a zero for a new candidate and the other table for the drain. The
-capture registers and this cone stand at the pairs.
+tables the forward register and a zero for a new candidate. The capture registers and this cone
+stand at the pairs.
 
 .. table:: Map recurrence at 7.142 ns
 
@@ -1038,9 +1038,10 @@ its reads, and a one-bit register of the table it read selects between them.
    ============== ======================================================= ==================
    map read       clock to read data, pair mux and forward arm, setup,    about 0.7 ns left
                   uncertainty                                             for wire
-   map logic      capture to the write word, 33 gates deep                one clock
-   table read     clock to read data, pair mux, table, forward and zero   about 0.5 ns left
-                  arms, setup, uncertainty                                for wire
+   map logic      capture to the write word, about 4.0 ns of logic at     one clock
+                  synthesis
+   table read     clock to read data, pair mux, forward and zero arms,    about 0.5 ns left
+                  setup, uncertainty                                      for wire
    table add      base register to the sum register, 33-bit add           one clock
    hold, fast     read paths / new forward arms                           +1.78 / +0.11 ns
    ============== ======================================================= ==================
