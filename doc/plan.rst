@@ -1105,8 +1105,9 @@ goal.
 
 The channel budget does not size this floorplan. Corrected against release 3.0's global route and
 extended to these arrangements, it ranks the trials differently from the placement map (rank
-correlation -0.08 over fourteen trials), because 70 to 92% of the nets on the edges over capacity
-run inside one unit, mostly the map, and the model counts only nets between units. Where both
+correlation -0.08 over fourteen trials), because in thirteen of them 70 to 92% of the nets on the
+edges over capacity run inside one unit, mostly the map, and the model counts only nets between
+units. Where both
 agree is the gap between the middle and east columns at band 2, where the slices and the map climb
 to the drain: the model puts 238 to 259 nets on its 206 tracks.
 
@@ -1121,6 +1122,14 @@ flagged, had one edge over. So each table of a slice got a datapath of its own b
 r102), mostly both tables' capture registers running to the drain, whose table select had joined
 the drain's region. With that select in the slice's region, beside its capture registers, 11 edges
 were left (r103), and placement ended at +0.194 ns under ideal clocks.
+
+The spare clusters are planned again on a placement of this floorplan without them, and they are
+only legalized into the placement: with placement going on around the fixed clusters, as in
+release 3.0, the global route left 209 edges over in the column gaps beside the map (r104),
+against 6 with the clusters only legalized in (r107). Taken through detailed routing with those
+six edges allowed for the run, r107 had no router violation and ended the ECO stage at -0.057 ns of
+setup at the slow corner, but its clock insertion (3.767 ns) and spread (0.666 ns) are over their
+limits, with the tree builder four levels deeper than on release 3.0's outline.
 
 RTL freeze and change history
 =============================
