@@ -794,7 +794,7 @@ Release 3.0, the block on a 10% smaller outline (records of runs r35 to r51 and 
      - 25 of 25 steps passed, 18 minutes
      -
 
-The 140 MHz grade, 28 macros (record of runs r79 to r108 for the floorplans):
+The 140 MHz grade, 28 macros (record of runs r79 to r109 for the floorplans):
 
 .. list-table::
    :header-rows: 1
@@ -809,14 +809,14 @@ The 140 MHz grade, 28 macros (record of runs r79 to r108 for the floorplans):
      - two and three macro columns at 0.74 to 0.66, floorplan and placement, no spares
      - every channel over in two columns (r80: 10,387 edges); engines in the channels over at the
        gap mouths (r79: 10,541 edges, -1.354 ns); engines in the east zone only at 0.66 (r82)
-     - `r79 to r108 <r79_floorplan_140.rst>`_
+     - `r79 to r109 <r79_floorplan_140.rst>`_
    * - r84 to r98
      - the same script, trial netlist; r97 and r98 on the retimed RTL
      - six bands in two columns and two pairs in the third, 0.72 to 0.68, channel weights and the
        map's channel density
      - 0.70 with band 2's channel doubled and the map's channels at 0.45: 718 edges, -0.182 ns
        (r95); 582 edges, -0.252 ns on the retimed RTL (r97); the outline fixed at 6,582,460 um2
-     - `r79 to r108 <r79_floorplan_140.rst>`_
+     - `r79 to r109 <r79_floorplan_140.rst>`_
    * - k02
      - 72e11f3 (two clean checkouts)
      - ``signoff lock`` beside the current lock and beside a lock folder with only release 3.0's
@@ -834,12 +834,12 @@ The 140 MHz grade, 28 macros (record of runs r79 to r108 for the floorplans):
      - the chosen floorplan with the core fixed, through the clock tree and global routing
      - placement +0.084 ns; tree insertion 2.771 ns, skew 0.160 ns; global route 565 edges over,
        all in the slices' channels at the west column gap; setup -0.367 ns
-     - `r79 to r108 <r79_floorplan_140.rst>`_
+     - `r79 to r109 <r79_floorplan_140.rst>`_
    * - r102, r103
      - the grade's branch, a datapath per table of each slice
      - the chosen floorplan through global routing; r103 with the drain's table select in the slice
      - 198 edges over at the route stage's end (r102), 11 edges (r103); placement +0.241 and +0.194 ns
-     - `r79 to r108 <r79_floorplan_140.rst>`_
+     - `r79 to r109 <r79_floorplan_140.rst>`_
    * - c26
      - 0d4710e (clean clone, empty HOME)
      - ``bash .ci/run``
@@ -850,14 +850,20 @@ The 140 MHz grade, 28 macros (record of runs r79 to r108 for the floorplans):
      - the chosen floorplan with spares through global routing
      - 209 edges with placement going on around the clusters (r104); 6 with the clusters only
        legalized in, setup -0.353 ns on the global routes (r107)
-     - `r79 to r108 <r79_floorplan_140.rst>`_
+     - `r79 to r109 <r79_floorplan_140.rst>`_
    * - r107
      - the grade's branch
      - the chosen floorplan through detailed routing, the ECO stage and the views, six edges over
        allowed for this run
      - 0 router violations; final setup -0.057 ns slow, hold +0.087 ns fast; clock insertion
        3.767 ns and spread 0.666 ns, over their limits; reset tree 14 cells, 2.742 ns
-     - `r79 to r108 <r79_floorplan_140.rst>`_
+     - `r79 to r109 <r79_floorplan_140.rst>`_
+   * - r109
+     - the grade's branch
+     - r107's placement with the tree's wire bound at 1,200 um, through the ECO stage
+     - clock insertion 2.669 ns (limit 3.0), spread 0.648 ns (limit 0.6, over); setup +0.112 ns
+       slow, hold +0.085 ns fast
+     - `r79 to r109 <r79_floorplan_140.rst>`_
    * - c27
      - 60fcd63 (clean clone, empty HOME)
      - ``bash .ci/run``

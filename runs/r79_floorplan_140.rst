@@ -1,5 +1,5 @@
 ======================================================
-r79 to r108: floorplans for 28 macros at 140 MHz
+r79 to r109: floorplans for 28 macros at 140 MHz
 ======================================================
 
 The 140 MHz grade builds each 512-word memory from two 256x64 macros of 784.48 x 118.78 um that
@@ -229,8 +229,20 @@ had learnt to measure the routing margin whenever it keeps a global route.
                                      share 0.943 (bound 0.95)
    ================================= ==========================================================
 
-Not run on r107: the sign-off, the hand-off report, equivalence, scan shift and the other own
-checks. Not run: detailed routing of the other floorplans; the spare clusters (placed with none); the
+r109 took r107's placement through the clock tree with the tree builder's wire bound between two
+tree cells raised from 800 to 1,200 um. On this outline only Metal5 crosses the macro rows, so the
+vertical clock wires go round through the column gaps and side zones, and the 800 um bound put
+repeaters in series on the trunk: in r107 three buf_4 stages took 1.14 ns to a branch point east of
+the die's middle, and the extra depth was all above the clock gates (4 to 8 cells from the root to
+a gate on release 3.0's outline, 7 to 11 on r107). With 1,200 um the builder's tree is 11 levels
+deep in place of 16, the routed insertion is 2.669 ns (limit 3.0) and the spread 0.648 ns (limit
+0.6, still over, after the ECO stage evened the tree out), the worst clock-path slew 0.442 ns, and
+the final setup +0.112 ns at the slow corner and hold +0.085 ns at the fast. The latest branch is
+the map's bank-write subtree. Sixteen tree settings were tried on r107's placement before it; two
+trees with no wire bound could not be routed within the run's allowance of ten edges over.
+
+Not run on r107 or r109: the sign-off, the hand-off report, equivalence, scan shift and the other
+own checks. Not run: detailed routing of the other floorplans; the spare clusters (placed with none); the
 picture of r79 comes from a rerun of its floorplan and placement at 4 threads, since the original
 run's database was overwritten.
 
