@@ -189,7 +189,8 @@ module ahb_regs
         WORD_WEIGHT_HI: ahb_hrdata = {28'd0, shadow.weights[35:32]};
         WORD_MIN_COUNT: ahb_hrdata = {23'd0, shadow.min_count};
         WORD_DET_MIN: ahb_hrdata = {16'd0, shadow.det_min};
-        default: ahb_hrdata = {30'd0, core_in_reset, cfg_busy};
+        // A write in the previous beat has not reached the crossing yet.
+        default: ahb_hrdata = {30'd0, core_in_reset, cfg_busy || cfg_write};
       endcase
     end
   end

@@ -63,7 +63,7 @@ module cand_accum
   drop_reason_t token_drop;
   logic         token_update;
   logic         binds;
-  logic         drops_busy;
+  logic         drops;
 
   assign bind_table = !last_table;
 
@@ -88,7 +88,7 @@ module cand_accum
 
   assign token_update = token_bound && (link.kind == KIND_NORMAL || link.kind == KIND_OUTSIDE);
   assign binds = link_valid && link.first && token_bound;
-  assign drops_busy = link_valid && link.first && token_drop == DROP_BUSY;
+  assign drops = link_valid && link.first && !token_bound;
 
   // The first bound window after reset takes table A. A token that reaches us before any first
   // token closes as a resync drop, so it can never free or read a table.
@@ -119,7 +119,7 @@ module cand_accum
         window_drop <= token_drop;
       end
 
-      count_window_dropped <= drops_busy;
+      count_window_dropped <= drops;
     end
   end
 

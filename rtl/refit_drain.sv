@@ -33,9 +33,15 @@ module refit_drain
   output logic                   marker_full
 );
 
-  // A bound window and at most one run of dropped windows around each of the two tables
-  localparam int QUEUE_DEPTH = 5;
-  localparam int BUFFER_DEPTH = ENGINES;
+  // Only the head window frees its table, so at most three entries wait: the head and the windows
+  // bound to the two tables behind it, or a leading run of resync drops and two bound windows.
+  localparam int QUEUE_DEPTH = 3;
+  // A run of dropped windows at one every two clocks takes about 2^65 clocks to wrap this count.
+  localparam int RUN_WIDTH = 64;
+  // Reads in flight before their data arrives
+  localparam int READ_LATENCY = 3;
+  // With fewer engines than that the buffer still takes one read a clock while entries are skipped.
+  localparam int BUFFER_DEPTH = (ENGINES > READ_LATENCY) ? ENGINES : READ_LATENCY + 1;
   localparam int ENTRY_LSB = SUM_WIDTH;
   localparam int ENTRY_MSB = SUM_COUNT * SUM_WIDTH + 10 + 9 - 1;
   localparam int KEPT_WIDTH = ENTRY_MSB - ENTRY_LSB + 1;
@@ -48,8 +54,8 @@ module refit_drain
   localparam logic [ROTATION_BITS-1:0] ROTATION_END = ROTATION_BITS'(ENGINES - 1);
 
   typedef struct packed {
-    window_close_t record;
-    logic [15:0]   repeats;
+    window_close_t         record;
+    logic [RUN_WIDTH-1:0]  windows;
   } queue_entry_t;
 
   typedef struct packed {
@@ -58,8 +64,8 @@ module refit_drain
   } buffer_entry_t;
 
   // Close queue
-  // Consecutive dropped windows of one reason share an entry with a repeat count, so back-pressure
-  // on the track stream cannot overflow the queue.
+  // An entry holds one window's close record and the run of dropped windows that closes after it
+  // with one reason, counted in windows. The windows of a bound entry's run were dropped busy.
   queue_entry_t               queue [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0]     queue_used;
   logic [QUEUE_BITS-1:0]      queue_head;
@@ -73,7 +79,12 @@ module refit_drain
   logic                       head_used;
   queue_entry_t               last_entry;
   logic                       last_used;
+  logic                       tail_used;
+  drop_reason_t               last_run_drop;
+  drop_reason_t               head_run_drop;
+  logic [RUN_WIDTH-1:0]       repeat_index;
   logic                       head_dropped;
+  drop_reason_t               head_drop;
 
   assign queue_last = (queue_tail == '0) ? QUEUE_END : queue_tail - 1'b1;
 
@@ -83,6 +94,7 @@ module refit_drain
     head_used = queue_used[0];
     last_entry = queue[0];
     last_used = queue_used[0];
+    tail_used = queue_used[0];
     for (int index = 1; index < QUEUE_DEPTH; index++) begin
       if (queue_head == QUEUE_BITS'(index)) begin
         head = queue[index];
@@ -92,14 +104,22 @@ module refit_drain
         last_entry = queue[index];
         last_used = queue_used[index];
       end
+      if (queue_tail == QUEUE_BITS'(index)) begin
+        tail_used = queue_used[index];
+      end
     end
   end
 
+  assign last_run_drop = (last_entry.record.drop == DROP_NONE) ? DROP_BUSY : last_entry.record.drop;
+  assign head_run_drop = (head.record.drop == DROP_NONE) ? DROP_BUSY : head.record.drop;
+
   assign queue_empty = !head_used;
-  assign merges = close_valid && close.drop != DROP_NONE && last_used
-                  && last_entry.record.drop == close.drop && last_entry.repeats != '1;
+  assign merges = close_valid && close.drop != DROP_NONE && last_used && last_run_drop == close.drop;
   assign pushes = close_valid && !merges;
-  assign head_dropped = head.record.drop != DROP_NONE;
+
+  // The head entry's window under the marker: its first, then each of its run
+  assign head_dropped = head.record.drop != DROP_NONE || repeat_index != '0;
+  assign head_drop = (repeat_index == '0) ? head.record.drop : head_run_drop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -137,9 +157,9 @@ module refit_drain
     for (int index = 0; index < QUEUE_DEPTH; index++) begin
       if (pushes && queue_tail == QUEUE_BITS'(index)) begin
         queue[index].record <= close;
-        queue[index].repeats <= 16'd1;
+        queue[index].windows <= RUN_WIDTH'(1);
       end else if (merges && queue_last == QUEUE_BITS'(index)) begin
-        queue[index].repeats <= last_entry.repeats + 16'd1;
+        queue[index].windows <= last_entry.windows + 1'b1;
       end
     end
   end
@@ -154,9 +174,9 @@ module refit_drain
     for (int index = 0; index < QUEUE_DEPTH; index++) begin
       queue_present[QUEUE_ENTRY_BITS*index +: QUEUE_ENTRY_BITS] = queue[index];
       if (pushes && queue_tail == QUEUE_BITS'(index)) begin
-        queue_next[QUEUE_ENTRY_BITS*index +: QUEUE_ENTRY_BITS] = {close, 16'd1};
+        queue_next[QUEUE_ENTRY_BITS*index +: QUEUE_ENTRY_BITS] = {close, RUN_WIDTH'(1)};
       end else if (merges && queue_last == QUEUE_BITS'(index)) begin
-        queue_next[QUEUE_ENTRY_BITS*index +: QUEUE_ENTRY_BITS] = {queue[index].record, last_entry.repeats + 16'd1};
+        queue_next[QUEUE_ENTRY_BITS*index +: QUEUE_ENTRY_BITS] = {queue[index].record, last_entry.windows + 1'b1};
       end else begin
         queue_next[QUEUE_ENTRY_BITS*index +: QUEUE_ENTRY_BITS] = queue[index];
       end
@@ -166,6 +186,10 @@ module refit_drain
   queue_hold: assert property (@(posedge clk) disable iff (!rst_n || test_enable)
       !close_valid |-> queue_next === queue_present)
     else $error("refit_drain: close queue changes with its clock gate closed");
+
+  queue_room: assert property (@(posedge clk) disable iff (!rst_n)
+      pushes && tail_used |-> pops && queue_head == queue_tail)
+    else $error("refit_drain: close record pushed into a full queue");
 `endif
 
   // Reads of the head window
@@ -176,7 +200,7 @@ module refit_drain
   logic                     freed;
   logic                     issues;
   logic                     frees;
-  logic [2:0]               read_flight;
+  logic [READ_LATENCY-1:0]  read_flight;
   logic [BUFFER_BITS:0]     buffer_count;
   logic [RESERVED_BITS-1:0] reserved;
 
@@ -199,9 +223,9 @@ module refit_drain
   // Data for a read issued in cycle c arrives in cycle c + 3.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_flight <= 3'b000;
+      read_flight <= '0;
     end else begin
-      read_flight <= {read_flight[1:0], issues};
+      read_flight <= {read_flight[READ_LATENCY-2:0], issues};
     end
   end
 
@@ -209,7 +233,7 @@ module refit_drain
   logic arrives;
   logic accepted;
 
-  assign arrives = read_flight[2];
+  assign arrives = read_flight[READ_LATENCY-1];
   assign accepted = arrives && drain_read_data[COUNT_LSB +: 10] >= {1'b0, head.record.min_count};
 
   // Read-ahead buffer
@@ -299,27 +323,27 @@ module refit_drain
 
   // Marker record
   // A bound window's record goes once its last read has come back, so every entry of the window
-  // is counted before the next window's first read is issued.
+  // is counted before the next window's first read is issued. The windows of the head entry's run
+  // follow it one a clock.
   logic [9:0]  tracks;
-  logic [15:0] repeat_index;
+  logic        marker_taken;
 
-  assign marker_valid = !queue_empty && (head_dropped || (!reads_left && freed && read_flight == 3'b000));
+  assign marker_valid = !queue_empty && (head_dropped || (!reads_left && freed && read_flight == '0));
   assign marker_window = head.record.window + repeat_index[7:0];
   assign marker_tracks = head_dropped ? 10'd0 : tracks;
-  assign marker_drop = head.record.drop;
+  assign marker_drop = head_drop;
   // A table holds at most 512 candidates, and a dropped window's count is 0, so bit 9 alone
   // tells a bound window whose table filled.
-  assign marker_full = head.record.cand_count[9];
-  assign pops = marker_valid && marker_ready && !(head_dropped && repeat_index + 16'd1 != head.repeats)
-                && !(merges && queue_last == queue_head);
+  assign marker_full = head.record.cand_count[9] && repeat_index == '0;
+  assign marker_taken = marker_valid && marker_ready;
+  assign pops = marker_taken && repeat_index + 1'b1 == head.windows && !(merges && queue_last == queue_head);
 
   // The gate also opens in reset: a reset that is low from the start has no edge in simulation,
   // and these registers then take their reset at the clock edges.
   logic count_clk;
   logic count_enable;
 
-  assign count_enable = !rst_n || pops || issues || frees || accepted
-                        || (marker_valid && marker_ready && head_dropped);
+  assign count_enable = !rst_n || marker_taken || issues || frees || accepted;
 
   clock_gate u_count_gate (
     .clk(clk),
@@ -349,15 +373,17 @@ module refit_drain
       if (accepted) begin
         tracks <= tracks + 10'd1;
       end
-      if (marker_valid && marker_ready && head_dropped) begin
-        repeat_index <= repeat_index + 16'd1;
+      if (marker_taken) begin
+        repeat_index <= repeat_index + 1'b1;
       end
     end
   end
 
 `ifndef SYNTHESIS
-  logic [36:0] count_present;
-  logic [36:0] count_next;
+  localparam int COUNT_BITS = 10 + 1 + 10 + RUN_WIDTH;
+
+  logic [COUNT_BITS-1:0] count_present;
+  logic [COUNT_BITS-1:0] count_next;
 
   always_comb begin
     count_present = {read_index, freed, tracks, repeat_index};
@@ -366,16 +392,16 @@ module refit_drain
       count_next = '0;
     end else begin
       if (issues) begin
-        count_next[36:27] = read_index + 10'd1;
+        count_next[COUNT_BITS-1 -: 10] = read_index + 10'd1;
       end
       if (frees) begin
-        count_next[26] = 1'b1;
+        count_next[RUN_WIDTH+10] = 1'b1;
       end
       if (accepted) begin
-        count_next[25:16] = tracks + 10'd1;
+        count_next[RUN_WIDTH +: 10] = tracks + 10'd1;
       end
-      if (marker_valid && marker_ready && head_dropped) begin
-        count_next[15:0] = repeat_index + 16'd1;
+      if (marker_taken) begin
+        count_next[RUN_WIDTH-1:0] = repeat_index + 1'b1;
       end
     end
   end
