@@ -316,7 +316,7 @@ Refit of one entry, exact:
 Example: one segment of weight 1 at r = 1000, phi = 0, a = 256 (45 degrees). The true circle has
 center (500, 500) and radius 707. The fit gives px = 999, py = 0, tx = ty = 90, T1 = 15,593,
 T4 = T5 = T6 = 64,800, T7 = 17,706, T8 = 15,804, then sM = 2, sB = 0, det = 63,147,600, e = 10,
-dn = 61,667, q = 34,824 and sh = 31, so cx = 499, cy = 499 and radius 705.
+dn = 61,667, q = 34,823 and sh = 31, so cx = 499, cy = 499 and radius 705.
 
 Each engine takes one candidate every eight clocks. ``ENGINES`` engines together take one every
 8/ENGINES clocks, so four match the segment rate.
