@@ -286,11 +286,25 @@ candidate count, drop reason, minimum count and determinant threshold) goes to t
 Drain and refit
 ===============
 
-Windows are drained strictly in order. For a bound window the drain reads entries 0 to N-1 one per
-clock, from the clock after the window's last write. Entries below the window's minimum count are
-skipped. The others go into a read-ahead buffer of ``ENGINES`` entries in the drain, and from there
-to the engines in a fixed rotation through a holding register in each engine. The drain waits when
-its buffer is full. The table is free once its last entry has been read.
+Windows are drained strictly in order. Their close records wait in a close queue of three
+entries. An entry holds one window's close record and the run of dropped windows of one reason that
+close after it, counted in 64 bits. Only the head window frees its table, and windows bind to
+tables A and B alternately. Behind the head therefore wait at most the windows bound to the two
+tables, or a leading run of resync drops and two bound windows, and three entries are enough. A run
+of dropped windows at one every two clocks would take about 2^65 clocks to wrap the count, so no
+stall of the track stream and no window spacing loses a window's marker. The head entry sends the
+marker of its first window, a bound one once its reads are done, and then one marker a clock for
+each window of its run.
+
+For a bound window the drain reads entries 0 to N-1, from the clock after the window's last write.
+Entries below the window's minimum count are skipped. The others go into a read-ahead buffer in the
+drain, and from there to the engines in a fixed rotation through a holding register in each
+engine. The buffer holds max(ENGINES, 4) entries, because read data arrives three clocks after the
+read and four is that latency plus one. A read is issued while the kept entries in the buffer plus
+the reads in flight are fewer than the buffer's size. A skipped entry takes no place in the buffer,
+so entries below the minimum count are read one a clock whatever the engine count, and the drain
+waits only when kept entries and the reads in flight fill the buffer. The table is free once its
+last entry has been read.
 
 The engines run on a common eight-clock beat and all take their holding registers on the same
 edge. With holding registers alone, the last entries of a table wait for that edge, and back-to-back
@@ -364,9 +378,10 @@ since the drain and any receiver read a non-zero reason as a window dropped whol
 1.2 send bit 43 as 0 and read 0x43534C31 from ID; release 1.3 reads 0x43534C32.
 
 The flag needs no new state in the drain. A bound window's record carries its candidate count,
-which is at most 512, and a dropped window's record carries 0, so bit 9 of the count at the head
-of the drain's queue is the flag. It goes with the marker record into the track stream's
-four-entry marker queue, one flag bit per entry, and is put into bit 43 when the marker is sent.
+which is at most 512, and a dropped window's record carries 0, so bit 9 of the count in the drain's
+head entry is the flag of the entry's first window. The windows of the entry's run send 0. The
+flag goes with the marker record into the track stream's four-entry marker queue, one flag bit per
+entry, and is put into bit 43 when the marker is sent.
 
 Limits and overload
 ===================
@@ -448,8 +463,8 @@ Clock gates
 A register that loads only on an enable is clocked through a clock gate (the ``clock_gate``
 wrapper around the kit's integrated gate), so that it sees no clock edge while it holds. The
 engines gate each station, the accumulation gates its capture and sum registers slice by slice,
-and the drain gates each read-ahead slot. Release 2.0 adds the 92 gates below, in front of 5,774 flip-flops that release 1.3 clocked
-every cycle. Flip-flop counts are those of the synthesized netlist.
+and the drain gates each read-ahead slot. Release 2.0 adds the 92 gates below, in front of registers that release 1.3 clocked
+every cycle, 5,842 flip-flops in all. Flip-flop counts are those of the synthesized netlist.
 
 .. table:: Clock gates added in release 2.0
 
@@ -477,8 +492,8 @@ every cycle. Flip-flop counts are those of the synthesized netlist.
    cand_accum  forward tag                          18       ``sum_load``, or reset
    cand_accum  table address flops                  90       an access to table A or B
    cand_accum  window close record                  46       ``add_stage_pending`` with the last token
-   refit_drain close queue                          310      ``close_valid``
-   refit_drain read, track and repeat counters      37       any of their loads, or reset
+   refit_drain close queue                          330      ``close_valid``
+   refit_drain read, track and repeat counters      85       any of their loads, or reset
    trk_out     marker queue                         84       a marker accepted
    trk_out     ``trk_data``, ``skid_data``          128      ``skid_valid`` or a word at the source
    =========== ==================================== ======== ============================================
