@@ -399,9 +399,11 @@ Limits and overload
   clocks, exactly the segment rate. Counting from the edge at which window n's first token reaches
   the binding point (t), its last token follows at t + 1022, its last write at t + 1026, the drain's
   first read at t + 1027 and its last read at t + 2040 to t + 2044, against t + 2048 for the first
-  token of window n + 2. The margin is therefore 4 to 8 clocks. A window can only be dropped for lack of a table when
-  ``trk_ready`` has held the stream back or when a window shorter than 1,024 clocks follows one with
-  many candidates (a short window brings the window after it forward before the drain is done).
+  token of window n + 2. The margin is therefore 4 to 8 clocks. With ``ENGINES`` of 4 or more, a
+  window can only be dropped for lack of a table when ``trk_ready`` has held the stream back or
+  when a window shorter than 1,024 clocks follows one with many candidates, since a short window
+  brings the window after it forward before the drain is done. With fewer engines a window can also
+  be dropped after one with many candidates that pass the minimum count.
 
 Configuration and counters
 ==========================
