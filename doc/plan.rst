@@ -434,6 +434,40 @@ snapshot that an AHB read requests. The data registers of both crossings have no
 ignores a request while the sender's reset, synchronised into its own domain, is asserted. Every
 single-bit crossing uses a two-flop synchroniser.
 
+The time a crossing takes follows from those synchronisers. A level that one domain changes is
+seen in the other at the second edge of the other's clock after the change, one to two of its
+clocks later. The core answers on the next core edge, so a request reaches the core's action
+two to three core clocks after it rises (15.7 to 23.6 ns), and an acknowledge is seen one to two
+fabric clocks after that. At the nominal clocks a configuration transfer runs as below, with fabric
+edges counted from the edge W that ends the write's data phase.
+
+.. table:: Configuration transfer after a single write
+
+   ============== ==============================================================================
+   fabric edge    event
+   ============== ==============================================================================
+   W              shadow loaded, write flag set
+   W + 1          transfer pending
+   W + 2          data register loaded, request raised
+   W + 2 to W + 4 core copies the data and raises the acknowledge, 15.7 to 23.6 ns after W + 2
+   W + 4, W + 5   acknowledge seen, request dropped at the next edge
+   W + 7 to W + 9 acknowledge seen low, transfer done
+   ============== ==============================================================================
+
+So a transfer takes 5 to 7 fabric clocks from its request to the acknowledge seen low, and the
+core holds the new configuration before W + 4. A write that lands during a transfer sets the
+pending flag again, and its transfer starts one clock after the one under way has ended. The
+latest case is a write whose pending flag is set at the edge at which another write's transfer
+starts, W + 1. That transfer ends by W + 8, and the next runs from W + 9 to W + 16 at most, so
+STATUS[0] clears at most 16 fabric clocks after the last configuration write's data phase ends.
+
+A counter read's address phase is sampled at fabric edge A, and the crossing raises its request at
+A + 1. The core copies every counter and acknowledges between A + 1 and A + 3, the fabric sees the
+acknowledge at A + 3 or A + 4 and loads the data at the next edge, and the register slave ends the
+data phase two edges later, at A + 6 or A + 7. That is 5 or 6 wait states. A counter read issued
+right after another can find the previous acknowledge not yet seen low, and it then raises its
+request one clock later, so it has 5 to 7 wait states.
+
 ``core_rst_n`` is asserted asynchronously and released through a two-flop synchroniser in the
 core domain. ``fabric_rst_n`` is the AHB bus reset, shared with the bridge. The bridge releases it
 synchronously to ``fabric_clk``, so the fabric domain uses it directly, with recovery and removal
