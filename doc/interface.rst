@@ -94,7 +94,17 @@ writes.
    0x008   WEIGHT_HI        RW      0x00000001   [3:0] weight of superlayer 8
    0x00C   MIN_COUNT        RW      0x00000002   [8:0] minimum segment count of a track
    0x010   DET_MIN          RW      0x00000010   [15:0] determinant threshold
-   0x014   STATUS           RO                   [0] configuration transfer pending,
+   0x014   STATUS           RO                   [0] configuration transfer pending. A read in the beat
+                                                 right after a configuration write returns 1. It
+                                                 reads 0 only once the core holds every
+                                                 configuration written before the read, so a window
+                                                 whose first segment follows that read uses it. A
+                                                 core reset clears the core's copy, and windows are
+                                                 then dropped (resync) until the reload has ended.
+                                                 At the nominal clocks it clears within 16 fabric
+                                                 clocks of the end of the last configuration
+                                                 write's data phase, unless the core is in reset.
+
                                                  [1] core in reset
    0x020   SEGMENTS         RO      0            segments taken
    0x024   BAD_SUPERLAYER   RO      0            segments dropped for superlayer 9 to 15
@@ -155,7 +165,7 @@ Where requests meet
    * - configuration write during the core's reload after a core reset
      - the reload carries the shadow as it was when the transfer started, and the write causes one more transfer
    * - configuration change near a window boundary
-     - each window uses one whole configuration, the one in force when its first segment was taken; which of the two a window gets is free when the transfer completes within a few clocks of that segment
+     - each window uses one whole configuration, the one in force when its first segment was taken; which of the two a window gets is free when the core takes the new configuration in the two core clocks after that segment
    * - counter read while the counter counts
      - the value lies between the count when the read was issued and the count when it completed
    * - counter read while the core is in reset
