@@ -107,13 +107,22 @@ writes.
 
                                                  [1] core in reset
    0x020   SEGMENTS         RO      0            segments taken
-   0x024   BAD_SUPERLAYER   RO      0            segments dropped for superlayer 9 to 15
-   0x028   DISCARDED        RO      0            segments discarded after a core reset
-   0x02C   TABLE_FULL       RO      0            segments dropped for a full table
+   0x024   BAD_SUPERLAYER   RO      0            segments dropped for superlayer 9 to 15 in a
+                                                 window that is not discarded
+   0x028   DISCARDED        RO      0            every segment of a discarded window, the last one
+                                                 included. Such a segment counts in SEGMENTS too,
+                                                 and in no other counter.
+   0x02C   TABLE_FULL       RO      0            segments dropped for a full table, also in a
+                                                 window that is then dropped busy
    0x030   WINDOWS          RO      0            marker words sent
-   0x034   WINDOWS_DROPPED  RO      0            windows dropped for lack of a table or resync
+   0x034   WINDOWS_DROPPED  RO      0            every window dropped, for lack of a table (busy)
+                                                 or resync (the discarded first window after a core
+                                                 reset, and windows whose first segment came before
+                                                 a configuration was loaded)
    0x038   TRACKS           RO      0            track words sent, markers excluded
-   0x03C   SINGULAR         RO      0            candidates sent with radius 0 (singular fit)
+   0x03C   SINGULAR         RO      0            candidates found singular (determinant below the
+                                                 threshold) and sent with radius 0. A fit that only
+                                                 rounds to radius 0 is not counted.
    ======= ================ ======= ============ ==============================================
 
 Counters (0x020 to 0x03C) are 32 bits, wrap, are cleared only by the core reset, and live in the
