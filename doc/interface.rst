@@ -127,7 +127,8 @@ writes.
 
 Counters (0x020 to 0x03C) are 32 bits, wrap, are cleared only by the core reset, and live in the
 core domain. A read of one of them requests a snapshot of all counters across the clock domains,
-so ``ahb_hreadyout`` is low for a few fabric clocks before the data phase ends.
+so ``ahb_hreadyout`` is low for 5 to 7 fabric clocks of the data phase at the nominal clocks, with
+the core out of reset. Only a read issued right after another counter read waits 7.
 
 Configuration writes (0x004 to 0x010) and all configuration and ID reads complete with no wait
 state. A write updates the shadow register and starts a transfer of the whole configuration to the
