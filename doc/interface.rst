@@ -130,9 +130,9 @@ core domain. A read of one of them requests a snapshot of all counters across th
 so ``ahb_hreadyout`` is low for 5 to 7 fabric clocks of the data phase at the nominal clocks, with
 the core out of reset. Only a read issued right after another counter read waits 7.
 
-Configuration writes (0x004 to 0x010) and all configuration and ID reads complete with no wait
-state. A write updates the shadow register and starts a transfer of the whole configuration to the
-core.
+Configuration writes (0x004 to 0x010) and all configuration, ID and STATUS reads complete with no
+wait state. A write updates the shadow register and starts a transfer of the whole configuration to
+the core.
 
 Responses
 ---------
