@@ -260,7 +260,7 @@ Binding: a window's first token, at this stage, takes the table other than the o
 window took (A after reset). If that table is still being read by the drain, the whole window is
 dropped with reason busy and counted, and none of its tokens touches a table. The next window again
 tries the table other than the last bound one. A window whose first token is a discard token is
-dropped with reason resync.
+dropped with reason resync and counted too.
 
 Update of a normal or outside token: a new candidate's entry becomes its terms (sign-extended),
 count 1 and the superlayer's mask bit, ignoring the read data, so a table needs no clearing.
@@ -1206,6 +1206,16 @@ listed here.
    2.0     clock gates in front of the enable-loaded registers of       register clock power
            seg_in, seg_fit, map_link, cand_accum, refit_drain and       (see "Power")
            trk_out (see "Clock gates"), function unchanged
+   3.1     drain close queue of three entries, each with a 64-bit count a full queue overwrote its
+           of the dropped windows after it (see "Drain and refit")      head record, so windows
+                                                                        were lost or reordered
+   3.1     read-ahead buffer of max(ENGINES, 4) entries                 skipped entries were read
+                                                                        slower than one a clock
+                                                                        with 2 or 3 engines
+   3.1     WINDOWS_DROPPED counts resync drops                          they went uncounted,
+                                                                        against the register map
+   3.1     STATUS[0] also reads a configuration write of the previous   it read 0 before the write
+           beat                                                         had reached the crossing
    ======= ============================================================ =========================
 
 Sizing
