@@ -94,25 +94,45 @@ writes.
    0x008   WEIGHT_HI        RW      0x00000001   [3:0] weight of superlayer 8
    0x00C   MIN_COUNT        RW      0x00000002   [8:0] minimum segment count of a track
    0x010   DET_MIN          RW      0x00000010   [15:0] determinant threshold
-   0x014   STATUS           RO                   [0] configuration transfer pending,
+   0x014   STATUS           RO                   [0] configuration transfer pending. A read in the beat
+                                                 right after a configuration write returns 1. It
+                                                 reads 0 only once the core holds every
+                                                 configuration written before the read, so a window
+                                                 whose first segment follows that read uses it. A
+                                                 core reset clears the core's copy, and windows are
+                                                 then dropped (resync) until the reload has ended.
+                                                 At the nominal clocks it clears within 16 fabric
+                                                 clocks of the end of the last configuration
+                                                 write's data phase, unless the core is in reset.
+
                                                  [1] core in reset
    0x020   SEGMENTS         RO      0            segments taken
-   0x024   BAD_SUPERLAYER   RO      0            segments dropped for superlayer 9 to 15
-   0x028   DISCARDED        RO      0            segments discarded after a core reset
-   0x02C   TABLE_FULL       RO      0            segments dropped for a full table
+   0x024   BAD_SUPERLAYER   RO      0            segments dropped for superlayer 9 to 15 in a
+                                                 window that is not discarded
+   0x028   DISCARDED        RO      0            every segment of a discarded window, the last one
+                                                 included. Such a segment counts in SEGMENTS too,
+                                                 and in no other counter.
+   0x02C   TABLE_FULL       RO      0            segments dropped for a full table, also in a
+                                                 window that is then dropped busy
    0x030   WINDOWS          RO      0            marker words sent
-   0x034   WINDOWS_DROPPED  RO      0            windows dropped for lack of a table or resync
+   0x034   WINDOWS_DROPPED  RO      0            every window dropped, for lack of a table (busy)
+                                                 or resync (the discarded first window after a core
+                                                 reset, and windows whose first segment came before
+                                                 a configuration was loaded)
    0x038   TRACKS           RO      0            track words sent, markers excluded
-   0x03C   SINGULAR         RO      0            candidates sent with radius 0 (singular fit)
+   0x03C   SINGULAR         RO      0            candidates found singular (determinant below the
+                                                 threshold) and sent with radius 0. A fit that only
+                                                 rounds to radius 0 is not counted.
    ======= ================ ======= ============ ==============================================
 
 Counters (0x020 to 0x03C) are 32 bits, wrap, are cleared only by the core reset, and live in the
 core domain. A read of one of them requests a snapshot of all counters across the clock domains,
-so ``ahb_hreadyout`` is low for a few fabric clocks before the data phase ends.
+so ``ahb_hreadyout`` is low for 5 to 7 fabric clocks of the data phase at the nominal clocks, with
+the core out of reset. Only a read issued right after another counter read waits 7.
 
-Configuration writes (0x004 to 0x010) and all configuration and ID reads complete with no wait
-state. A write updates the shadow register and starts a transfer of the whole configuration to the
-core.
+Configuration writes (0x004 to 0x010) and all configuration, ID and STATUS reads complete with no
+wait state. A write updates the shadow register and starts a transfer of the whole configuration to
+the core.
 
 Responses
 ---------
@@ -155,7 +175,7 @@ Where requests meet
    * - configuration write during the core's reload after a core reset
      - the reload carries the shadow as it was when the transfer started, and the write causes one more transfer
    * - configuration change near a window boundary
-     - each window uses one whole configuration, the one in force when its first segment was taken; which of the two a window gets is free when the transfer completes within a few clocks of that segment
+     - each window uses one whole configuration, the one in force when its first segment was taken; which of the two a window gets is free when the core takes the new configuration in the two core clocks after that segment
    * - counter read while the counter counts
      - the value lies between the count when the read was issued and the count when it completed
    * - counter read while the core is in reset

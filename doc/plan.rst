@@ -260,7 +260,7 @@ Binding: a window's first token, at this stage, takes the table other than the o
 window took (A after reset). If that table is still being read by the drain, the whole window is
 dropped with reason busy and counted, and none of its tokens touches a table. The next window again
 tries the table other than the last bound one. A window whose first token is a discard token is
-dropped with reason resync.
+dropped with reason resync and counted too.
 
 Update of a normal or outside token: a new candidate's entry becomes its terms (sign-extended),
 count 1 and the superlayer's mask bit, ignoring the read data, so a table needs no clearing.
@@ -286,11 +286,25 @@ candidate count, drop reason, minimum count and determinant threshold) goes to t
 Drain and refit
 ===============
 
-Windows are drained strictly in order. For a bound window the drain reads entries 0 to N-1 one per
-clock, from the clock after the window's last write. Entries below the window's minimum count are
-skipped. The others go into a read-ahead buffer of ``ENGINES`` entries in the drain, and from there
-to the engines in a fixed rotation through a holding register in each engine. The drain waits when
-its buffer is full. The table is free once its last entry has been read.
+Windows are drained strictly in order. Their close records wait in a close queue of three
+entries. An entry holds one window's close record and the run of dropped windows of one reason that
+close after it, counted in 64 bits. Only the head window frees its table, and windows bind to
+tables A and B alternately. Behind the head therefore wait at most the windows bound to the two
+tables, or a leading run of resync drops and two bound windows, and three entries are enough. A run
+of dropped windows at one every two clocks would take about 2^65 clocks to wrap the count, so no
+stall of the track stream and no window spacing loses a window's marker. The head entry sends the
+marker of its first window, a bound one once its reads are done, and then one marker a clock for
+each window of its run.
+
+For a bound window the drain reads entries 0 to N-1, from the clock after the window's last write.
+Entries below the window's minimum count are skipped. The others go into a read-ahead buffer in the
+drain, and from there to the engines in a fixed rotation through a holding register in each
+engine. The buffer holds max(ENGINES, 4) entries, because read data arrives three clocks after the
+read and four is that latency plus one. A read is issued while the kept entries in the buffer plus
+the reads in flight are fewer than the buffer's size. A skipped entry takes no place in the buffer,
+so entries below the minimum count are read one a clock whatever the engine count, and the drain
+waits only when kept entries and the reads in flight fill the buffer. The table is free once its
+last entry has been read.
 
 The engines run on a common eight-clock beat and all take their holding registers on the same
 edge. With holding registers alone, the last entries of a table wait for that edge, and back-to-back
@@ -316,7 +330,7 @@ Refit of one entry, exact:
 Example: one segment of weight 1 at r = 1000, phi = 0, a = 256 (45 degrees). The true circle has
 center (500, 500) and radius 707. The fit gives px = 999, py = 0, tx = ty = 90, T1 = 15,593,
 T4 = T5 = T6 = 64,800, T7 = 17,706, T8 = 15,804, then sM = 2, sB = 0, det = 63,147,600, e = 10,
-dn = 61,667, q = 34,824 and sh = 31, so cx = 499, cy = 499 and radius 705.
+dn = 61,667, q = 34,823 and sh = 31, so cx = 499, cy = 499 and radius 705.
 
 Each engine takes one candidate every eight clocks. ``ENGINES`` engines together take one every
 8/ENGINES clocks, so four match the segment rate.
@@ -364,9 +378,10 @@ since the drain and any receiver read a non-zero reason as a window dropped whol
 1.2 send bit 43 as 0 and read 0x43534C31 from ID; release 1.3 reads 0x43534C32.
 
 The flag needs no new state in the drain. A bound window's record carries its candidate count,
-which is at most 512, and a dropped window's record carries 0, so bit 9 of the count at the head
-of the drain's queue is the flag. It goes with the marker record into the track stream's
-four-entry marker queue, one flag bit per entry, and is put into bit 43 when the marker is sent.
+which is at most 512, and a dropped window's record carries 0, so bit 9 of the count in the drain's
+head entry is the flag of the entry's first window. The windows of the entry's run send 0. The
+flag goes with the marker record into the track stream's four-entry marker queue, one flag bit per
+entry, and is put into bit 43 when the marker is sent.
 
 Limits and overload
 ===================
@@ -384,9 +399,11 @@ Limits and overload
   clocks, exactly the segment rate. Counting from the edge at which window n's first token reaches
   the binding point (t), its last token follows at t + 1022, its last write at t + 1026, the drain's
   first read at t + 1027 and its last read at t + 2040 to t + 2044, against t + 2048 for the first
-  token of window n + 2. The margin is therefore 4 to 8 clocks. A window can only be dropped for lack of a table when
-  ``trk_ready`` has held the stream back or when a window shorter than 1,024 clocks follows one with
-  many candidates (a short window brings the window after it forward before the drain is done).
+  token of window n + 2. The margin is therefore 4 to 8 clocks. With ``ENGINES`` of 4 or more, a
+  window can only be dropped for lack of a table when ``trk_ready`` has held the stream back or
+  when a window shorter than 1,024 clocks follows one with many candidates, since a short window
+  brings the window after it forward before the drain is done. With fewer engines a window can also
+  be dropped after one with many candidates that pass the minimum count.
 
 Configuration and counters
 ==========================
@@ -416,6 +433,40 @@ reloads the shadow after every core reset, also when both resets overlap. Counte
 snapshot that an AHB read requests. The data registers of both crossings have no reset. A receiver
 ignores a request while the sender's reset, synchronised into its own domain, is asserted. Every
 single-bit crossing uses a two-flop synchroniser.
+
+The time a crossing takes follows from those synchronisers. A level that one domain changes is
+seen in the other at the second edge of the other's clock after the change, one to two of its
+clocks later. The core answers on the next core edge, so a request reaches the core's action
+two to three core clocks after it rises (15.7 to 23.6 ns), and an acknowledge is seen one to two
+fabric clocks after that. At the nominal clocks a configuration transfer runs as below, with fabric
+edges counted from the edge W that ends the write's data phase.
+
+.. table:: Configuration transfer after a single write
+
+   ============== ==============================================================================
+   fabric edge    event
+   ============== ==============================================================================
+   W              shadow loaded, write flag set
+   W + 1          transfer pending
+   W + 2          data register loaded, request raised
+   W + 2 to W + 4 core copies the data and raises the acknowledge, 15.7 to 23.6 ns after W + 2
+   W + 4, W + 5   acknowledge seen, request dropped at the next edge
+   W + 7 to W + 9 acknowledge seen low, transfer done
+   ============== ==============================================================================
+
+So a transfer takes 5 to 7 fabric clocks from its request to the acknowledge seen low, and the
+core holds the new configuration before W + 4. A write that lands during a transfer sets the
+pending flag again, and its transfer starts one clock after the one under way has ended. The
+latest case is a write whose pending flag is set at the edge at which another write's transfer
+starts, W + 1. That transfer ends by W + 8, and the next runs from W + 9 to W + 16 at most, so
+STATUS[0] clears at most 16 fabric clocks after the last configuration write's data phase ends.
+
+A counter read's address phase is sampled at fabric edge A, and the crossing raises its request at
+A + 1. The core copies every counter and acknowledges between A + 1 and A + 3, the fabric sees the
+acknowledge at A + 3 or A + 4 and loads the data at the next edge, and the register slave ends the
+data phase two edges later, at A + 6 or A + 7. That is 5 or 6 wait states. A counter read issued
+right after another can find the previous acknowledge not yet seen low, and it then raises its
+request one clock later, so it has 5 to 7 wait states.
 
 ``core_rst_n`` is asserted asynchronously and released through a two-flop synchroniser in the
 core domain. ``fabric_rst_n`` is the AHB bus reset, shared with the bridge. The bridge releases it
@@ -448,8 +499,8 @@ Clock gates
 A register that loads only on an enable is clocked through a clock gate (the ``clock_gate``
 wrapper around the kit's integrated gate), so that it sees no clock edge while it holds. The
 engines gate each station, the accumulation gates its capture and sum registers slice by slice,
-and the drain gates each read-ahead slot. Release 2.0 adds the 92 gates below, in front of 5,774 flip-flops that release 1.3 clocked
-every cycle. Flip-flop counts are those of the synthesized netlist.
+and the drain gates each read-ahead slot. Release 2.0 adds the 92 gates below, in front of registers that release 1.3 clocked
+every cycle, 5,842 flip-flops in all. Flip-flop counts are those of the synthesized netlist.
 
 .. table:: Clock gates added in release 2.0
 
@@ -477,8 +528,8 @@ every cycle. Flip-flop counts are those of the synthesized netlist.
    cand_accum  forward tag                          18       ``sum_load``, or reset
    cand_accum  table address flops                  90       an access to table A or B
    cand_accum  window close record                  46       ``add_stage_pending`` with the last token
-   refit_drain close queue                          310      ``close_valid``
-   refit_drain read, track and repeat counters      37       any of their loads, or reset
+   refit_drain close queue                          330      ``close_valid``
+   refit_drain read, track and repeat counters      85       any of their loads, or reset
    trk_out     marker queue                         84       a marker accepted
    trk_out     ``trk_data``, ``skid_data``          128      ``skid_valid`` or a word at the source
    =========== ==================================== ======== ============================================
@@ -1155,6 +1206,16 @@ listed here.
    2.0     clock gates in front of the enable-loaded registers of       register clock power
            seg_in, seg_fit, map_link, cand_accum, refit_drain and       (see "Power")
            trk_out (see "Clock gates"), function unchanged
+   3.1     drain close queue of three entries, each with a 64-bit count a full queue overwrote its
+           of the dropped windows after it (see "Drain and refit")      head record, so windows
+                                                                        were lost or reordered
+   3.1     read-ahead buffer of max(ENGINES, 4) entries                 skipped entries were read
+                                                                        slower than one a clock
+                                                                        with 2 or 3 engines
+   3.1     WINDOWS_DROPPED counts resync drops                          they went uncounted,
+                                                                        against the register map
+   3.1     STATUS[0] also reads a configuration write of the previous   it read 0 before the write
+           beat                                                         had reached the crossing
    ======= ============================================================ =========================
 
 Sizing
