@@ -192,6 +192,7 @@ REGION_CASE := $(FLOW)/cases/region_moved
 UTILIZATION_CASE := $(FLOW)/cases/utilization_changed
 check-cases: $(FLOW)/place/place.odb $(FLOW)/report/units.rpt
 	env $(FLOORPLAN_CHECK_SETTINGS) tclsh tests/cases/macro_flipped.tcl $(FLOW)
+	env $(FLOORPLAN_CHECK_SETTINGS) tclsh tests/cases/die_aspect_changed.tcl $(FLOW)
 	tclsh tests/cases/region_moved.tcl $(FLOW)/floorplan/floorplan_settings.tcl $(CASE_REGION_UNIT) $(REGION_CASE)
 	cp $(FLOW)/floorplan/units.txt $(REGION_CASE)/units.txt
 	$(call layout,$(REGION_CASE),flow/unit_report.tcl,FLOORPLAN=$(abspath $(REGION_CASE)) PLACE=$(abspath $(FLOW)/place))

@@ -123,9 +123,11 @@ if {abs($utilization_target - $expected_utilization) > 1e-6} {
   fail "utilization target $utilization_target, $expected_utilization expected"
 }
 lassign $core_box core_x0 core_y0 core_x1 core_y1
-set aspect [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
-if {abs($aspect - 1.5) > 0.01} {
-  fail [format "core width over height %.3f, 1.5 expected" $aspect]
+# One database unit of the die's height moves the aspect by under 1e-6.
+set aspect [expr {$die_width / $die_height}]
+puts [format "die %.2f x %.2f um, width over height %.5f" $die_width $die_height $aspect]
+if {abs($aspect - 1.5) > 1e-5} {
+  fail [format "die width over height %.5f, 1.5 expected" $aspect]
 }
 if {$padding_sites != 1 || $reserved_period != 4} {
   fail "padding of $padding_sites sites and one $reserved_layer track in $reserved_period reserved, 1 and 4 expected"

@@ -95,9 +95,18 @@ set core_area [expr {($cell_area + $padding_area + $macro_area) / $utilization}]
 set core_height [snap_up [expr {sqrt($core_area / $aspect)}] $grid_y]
 set core_width [snap_up [expr {$core_area / $core_height}] $site_width]
 set margin_y $grid_y
+
+# The die, not the core, is 1.5 times as wide as it is high, and takes the largest such outline on
+# the site grid within DIE_AREA_MAX. The core keeps the south and west margins of every release,
+# so the rows keep their phase to the reserved tracks and the spare clusters' places
+# (SPARE_CLUSTERS) stay on the core's grid; the north and east margins take the rest.
 set margin_x [snap_up $grid_y $site_width]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set die_width [expr {floor(sqrt($::env(DIE_AREA_MAX) * $aspect) / $site_width + 1e-9) * $site_width}]
+set die_height [expr {round($die_width / $aspect * $dbu) / double($dbu)}]
+if {$die_width - $core_width - $margin_x < $margin_x || $die_height - $core_height - $margin_y < $row_height} {
+  error "floorplan: a core of $core_width x $core_height um does not fit a die of $die_width x $die_height um"
+}
+
 set reference_lef [open $::env(PIN_REFERENCE_LEF)]
 set reference_text [read $reference_lef]
 close $reference_lef
