@@ -2005,12 +2005,170 @@ module csl_tb;
   // Watchdog
   realtime watchdog_ns = 3.0e6;
 
+  // A long case moves the deadline on
   initial begin
-    #(watchdog_ns);
+    while ($realtime < watchdog_ns) #(watchdog_ns - $realtime);
     $display("[%0t] watchdog expired in test %s", $realtime, test_name);
     $display("BENCH FAIL");
     $finish;
   end
+
+  // Marker order in the directed cases of short windows. Every window sent while the watch is on
+  // must get exactly one marker, in window order, and the stream must go quiet behind the last one.
+  bit watch_on = 0;
+  string watch_case = "";
+  int watch_numbers[$];
+  longint watch_last_cycles[$];
+  int watch_previous = 0;
+  int watch_sent = 0;
+  int watch_markers = 0;
+  int watch_disorder = 0;
+  int watch_stray = 0;
+  int watch_late = 0;
+  longint watch_latency_limit = 0;
+  longint watch_latency_worst = 0;
+
+  // Printed also past the first 25 failures
+  function automatic void fail_summary(string message);
+    error_count++;
+    $display("[%0t] CHECK FAILED: %s", $realtime, message);
+  endfunction
+
+  function automatic void watch_marker(int wn);
+    int expected;
+    longint last_cycle;
+    longint latency;
+    watch_markers++;
+    if (wn != ((watch_previous + 1) & 255)) begin
+      watch_disorder++;
+      fail($sformatf("%s: marker of window %0d follows the marker of window %0d", watch_case, wn, watch_previous));
+    end
+    watch_previous = wn;
+    if (watch_numbers.size() == 0) begin
+      watch_stray++;
+      fail($sformatf("%s: marker of window %0d after every window had its marker", watch_case, wn));
+      return;
+    end
+    expected = watch_numbers.pop_front();
+    last_cycle = watch_last_cycles.pop_front();
+    if (wn != expected) return;
+    latency = core_cycle - last_cycle;
+    if (latency > watch_latency_worst) watch_latency_worst = latency;
+    if (watch_latency_limit > 0 && latency > watch_latency_limit) begin
+      watch_late++;
+      fail($sformatf("%s: marker of window %0d %0d clocks after its last segment, limit %0d", watch_case, wn,
+                     latency, watch_latency_limit));
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (watch_on && core_rst_n === 1'b1 && trk_valid === 1'b1 && trk_ready === 1'b1 && trk_data[8:0] == 0)
+      watch_marker(int'(trk_data[63:56]));
+  end
+
+  task automatic watch_start(string name, longint latency_limit = 0);
+    watch_case = name;
+    watch_numbers.delete();
+    watch_last_cycles.delete();
+    watch_previous = (bench_wn + 255) & 255;
+    watch_sent = 0;
+    watch_markers = 0;
+    watch_disorder = 0;
+    watch_stray = 0;
+    watch_late = 0;
+    watch_latency_limit = latency_limit;
+    watch_latency_worst = 0;
+    watch_on = 1;
+  endtask
+
+  task automatic watch_window();
+    tb_window w;
+    w = sent[sent.size() - 1];
+    watch_numbers.push_back(w.wn & 255);
+    watch_last_cycles.push_back(w.last_cycle);
+    watch_sent++;
+  endtask
+
+  // Waits for every marker, then the stream must stay idle
+  task automatic watch_finish(int limit_cycles, int idle_cycles = 500);
+    longint start;
+    int busy_cycles;
+    start = core_cycle;
+    while (watch_markers < watch_sent && core_cycle - start < limit_cycles) @(posedge core_clk);
+    busy_cycles = 0;
+    repeat (idle_cycles) begin
+      @(posedge core_clk);
+      if (trk_valid !== 1'b0) busy_cycles++;
+    end
+    watch_on = 0;
+    $display("[%0t] %s: %0d windows, %0d markers, %0d out of order, %0d extra, latest marker %0d clocks after its window's last segment",
+             $realtime, watch_case, watch_sent, watch_markers, watch_disorder, watch_stray, watch_latency_worst);
+    if (watch_markers != watch_sent)
+      fail_summary($sformatf("%s: %0d markers for %0d windows", watch_case, watch_markers, watch_sent));
+    if (watch_disorder != 0)
+      fail_summary($sformatf("%s: %0d markers out of window order", watch_case, watch_disorder));
+    if (watch_late != 0)
+      fail_summary($sformatf("%s: %0d markers later than %0d clocks after their window's last segment (worst %0d)",
+                             watch_case, watch_late, watch_latency_limit, watch_latency_worst));
+    if (busy_cycles != 0)
+      fail_summary($sformatf("%s: trk_valid high in %0d of %0d clocks after the last window was answered", watch_case,
+                             busy_cycles, idle_cycles));
+  endtask
+
+  // First window after a core reset, discarded for resync
+  task automatic discarded_window();
+    logic [39:0] segments[$];
+    segments.push_back(make_segment(0, 0, 100, 100, 500));
+    segments.push_back(make_segment(0, 1, 200, 120, 600));
+    send_window(segments);
+    expect_marker(REASON_RESYNC, 0);
+  endtask
+
+  // Fifteen one-segment windows four clocks apart while the stream is stopped. Once the drain
+  // holds what the stopped stream cannot take, later windows are dropped busy.
+  task automatic short_windows_stopped();
+    logic [39:0] segments[$];
+    wait_drained();
+    apply_reset(1, 0, RESET_LENGTH);
+    idle_core(12);
+    discarded_window();
+    reg_write(ADDR_MIN_COUNT, 32'd1);
+    reg_write(ADDR_DET_MIN, 32'd0);
+    settle_config();
+    wait_drained();
+    watch_start("fifteen short windows, stream stopped");
+    ready_force_low = 1;
+    for (int i = 0; i < 15; i++) begin
+      segments.delete();
+      segments.push_back(seg_for_bin(40, 40, i % 2, (i / 2) % 2, i % 9, 700 + i));
+      send_window(segments, 4);
+      watch_window();
+    end
+    idle_core(300);
+    ready_force_low = 0;
+    watch_finish(5000);
+    wait_drained(5000);
+    check_counters("fifteen short windows, stream stopped");
+  endtask
+
+  // The stream stays stopped over 140,000 one-segment windows, so the run of busy drops passes 65,536 twice
+  task automatic long_run_of_dropped_windows();
+    logic [39:0] segments[$];
+    wait_drained();
+    watchdog_ns = $realtime + 8.0e6;
+    watch_start("140,000 short windows, stream stopped");
+    ready_force_low = 1;
+    idle_core(2);
+    segments.push_back(seg_for_bin(40, 40, 0, 0, 0, 800));
+    for (int i = 0; i < 140000; i++) begin
+      send_window(segments);
+      watch_window();
+    end
+    ready_force_low = 0;
+    watch_finish(400000);
+    wait_drained(5000);
+    check_counters("140,000 short windows, stream stopped");
+  endtask
 
   initial begin
     int model_errors;
@@ -2024,7 +2182,11 @@ module csl_tb;
       "candidates": run_candidates();
       "tag0": run_tag0();
       "limits": run_limits();
-      "backpressure": run_backpressure();
+      "backpressure": begin
+        run_backpressure();
+        long_run_of_dropped_windows();
+        short_windows_stopped();
+      end
       "config": run_config();
       "ahb": run_ahb();
       "resets": run_resets();
