@@ -2170,6 +2170,51 @@ module csl_tb;
     check_counters("140,000 short windows, stream stopped");
   endtask
 
+  // Forty one-segment windows two or three clocks apart, right after a core reset
+  task automatic short_windows_after_reset();
+    logic [39:0] segments[$];
+    wait_drained();
+    reg_write(ADDR_MIN_COUNT, 32'd1);
+    reg_write(ADDR_DET_MIN, 32'd0);
+    settle_config();
+    apply_reset(1, 0, RESET_LENGTH);
+    idle_core(12);
+    watch_start("forty short windows after a core reset");
+    discarded_window();
+    watch_window();
+    settle_config();
+    for (int i = 0; i < 40; i++) begin
+      segments.delete();
+      segments.push_back(random_bin_segment(0, 128, 0, 64));
+      send_window(segments, 2 + rnd(2));
+      watch_window();
+    end
+    watch_finish(5000);
+    wait_drained(5000);
+    check_counters("forty short windows after a core reset");
+  endtask
+
+  // Bursts of thirty one-segment windows two to five clocks apart, trk_ready high
+  task automatic short_window_bursts();
+    logic [39:0] segments[$];
+    wait_drained();
+    reg_write(ADDR_MIN_COUNT, 32'd1);
+    reg_write(ADDR_DET_MIN, 32'd0);
+    settle_config();
+    for (int burst = 0; burst < 8; burst++) begin
+      watch_start($sformatf("burst %0d of thirty short windows", burst));
+      for (int i = 0; i < 30; i++) begin
+        segments.delete();
+        segments.push_back(random_bin_segment(0, 128, 0, 64));
+        send_window(segments, 2 + rnd(4));
+        watch_window();
+      end
+      watch_finish(5000, 300);
+    end
+    wait_drained(5000);
+    check_counters("bursts of short windows");
+  endtask
+
   initial begin
     int model_errors;
     $timeformat(-9, 1, " ns", 12);
@@ -2181,7 +2226,11 @@ module csl_tb;
       "hazards": run_hazards();
       "candidates": run_candidates();
       "tag0": run_tag0();
-      "limits": run_limits();
+      "limits": begin
+        run_limits();
+        short_window_bursts();
+        short_windows_after_reset();
+      end
       "backpressure": begin
         run_backpressure();
         long_run_of_dropped_windows();
