@@ -2215,6 +2215,31 @@ module csl_tb;
     check_counters("bursts of short windows");
   endtask
 
+  // Back-to-back windows of 512 radial segments. Each segment opens a candidate of count 1, below
+  // the reset minimum count of 2, so the drain skips every entry at one read a clock, with any
+  // engine count. The marker then follows the window's last segment by the 512 reads and the
+  // pipeline's latency, 536 clocks. At the engines' pace it would take about twice as long.
+  localparam int SKIPPED_TABLE_LATENCY = 560;
+
+  task automatic run_two_engines();
+    logic [39:0] segments[$];
+    start_up(2);
+    wait_drained();
+    watch_start("windows of 512 skipped candidates", SKIPPED_TABLE_LATENCY);
+    for (int w = 0; w < 8; w++) begin
+      segments.delete();
+      for (int i = 0; i < 512; i++) segments.push_back(make_segment(0, i % 9, (w * 997 + i * 16) & 8191, 0, 200 + 7 * i));
+      send_window(segments);
+      expect_marker(REASON_NONE, 1);
+      watch_window();
+    end
+    watch_finish(3000);
+    wait_drained();
+    check_counters("two engines");
+    if (directed_checked != directed_expected)
+      fail($sformatf("%0d of %0d directed windows reached the track stream", directed_checked, directed_expected));
+  endtask
+
   initial begin
     int model_errors;
     $timeformat(-9, 1, " ns", 12);
@@ -2241,6 +2266,7 @@ module csl_tb;
       "resets": run_resets();
       "table_full": run_table_full();
       "random": run_random();
+      "two_engines": run_two_engines();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s: %0d windows checked, %0d resync, %0d busy drops, %0d with a full table, %0d on the newer configuration, %0d cycles",
