@@ -2240,6 +2240,73 @@ module csl_tb;
       fail($sformatf("%0d of %0d directed windows reached the track stream", directed_checked, directed_expected));
   endtask
 
+  // A configuration write, then a STATUS read whose address phase lies in the write's data phase
+  task automatic write_then_status(input logic [11:0] addr, input logic [31:0] data, output logic [31:0] status,
+                                   output bit error);
+    int waits;
+    int slot;
+    fabric_edge();
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_haddr = addr;
+    ahb_hsize = 3'b010;
+
+    // Write address phase
+    waits = 0;
+    do begin
+      @(posedge fabric_clk);
+      waits++;
+    end while (ahb_hready !== 1'b1 && waits < 400);
+    #(DRIVE_DELAY);
+    ahb_hwdata = data;
+    ahb_haddr = ADDR_STATUS;
+    ahb_hwrite = 1'b0;
+
+    // Write data phase and read address phase
+    waits = 0;
+    do begin
+      @(posedge fabric_clk);
+      waits++;
+    end while (ahb_hready !== 1'b1 && waits < 400);
+    if (ahb_hresp !== 1'b0 || waits != 1)
+      fail($sformatf("write of %08h to %03h: hresp %b after %0d wait states", data, addr, ahb_hresp, waits - 1));
+    slot = config_slot(addr);
+    shadow[slot] = data & config_mask(slot);
+    push_config($realtime);
+    #(DRIVE_DELAY);
+    ahb_idle();
+
+    // Read data phase
+    waits = 0;
+    do begin
+      @(posedge fabric_clk);
+      waits++;
+    end while (ahb_hready !== 1'b1 && waits < 400);
+    status = ahb_hrdata;
+    error = (ahb_hresp !== 1'b0);
+  endtask
+
+  task automatic status_behind_write();
+    logic [11:0] addrs[4];
+    logic [31:0] values[4];
+    logic [31:0] status;
+    bit error;
+    addrs = '{ADDR_WEIGHT_LO, ADDR_WEIGHT_HI, ADDR_MIN_COUNT, ADDR_DET_MIN};
+    values = '{32'h2468_1357, 32'h0000_0003, 32'd1, 32'd50};
+    foreach (addrs[i]) begin
+      settle_config();
+      reg_expect(ADDR_STATUS, 32'h0000_0000);
+      write_then_status(addrs[i], values[i], status, error);
+      if (error || status[0] !== 1'b1)
+        fail_summary($sformatf("STATUS %s %08h in the beat behind a write to %03h, expected a pending transfer",
+                               error ? "ERROR" : "OKAY", status, addrs[i]));
+      reg_expect(addrs[i], values[i]);
+    end
+    settle_config();
+    reg_expect(ADDR_STATUS, 32'h0000_0000);
+  endtask
+
   initial begin
     int model_errors;
     $timeformat(-9, 1, " ns", 12);
@@ -2262,7 +2329,10 @@ module csl_tb;
         short_windows_stopped();
       end
       "config": run_config();
-      "ahb": run_ahb();
+      "ahb": begin
+        run_ahb();
+        status_behind_write();
+      end
       "resets": run_resets();
       "table_full": run_table_full();
       "random": run_random();
