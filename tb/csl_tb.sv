@@ -2307,6 +2307,64 @@ module csl_tb;
     reg_expect(ADDR_STATUS, 32'h0000_0000);
   endtask
 
+  // WINDOWS_DROPPED counts windows discarded for resync: the first window after a core reset, and
+  // windows that arrive before the core has a configuration
+  task automatic dropped_window_count();
+    logic [39:0] segments[$];
+    longint windows;
+    longint dropped;
+    wait_drained();
+    apply_reset(1, 0, RESET_LENGTH);
+    idle_core(12);
+    discarded_window();
+    wait_drained();
+    read_counter(CNT_WINDOWS, windows);
+    read_counter(CNT_DROPPED, dropped);
+    if (windows != 1 || dropped != 1)
+      fail_summary($sformatf("WINDOWS %0d and WINDOWS_DROPPED %0d after the discarded window, expected 1 and 1",
+                             windows, dropped));
+
+    // Core reset inside a fabric reset, so no configuration can reach the core until the fabric
+    // leaves reset
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_reset_asserted();
+    fabric_rst_n = 1'b0;
+    fabric_reset_asserted($realtime);
+    ahb_idle();
+    #(RESET_LENGTH);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+    idle_core(12);
+    for (int i = 0; i < 6; i++) begin
+      build_curler_window(segments, 1 + i);
+      send_window(segments);
+      expect_marker(REASON_RESYNC, 0);
+      idle_core(100);
+    end
+    wait_drained();
+    fabric_edge();
+    fabric_rst_n = 1'b1;
+    fabric_release_time = $realtime;
+    config_reloaded($realtime);
+    settle_config();
+    read_counter(CNT_WINDOWS, windows);
+    read_counter(CNT_DROPPED, dropped);
+    if (windows != 6 || dropped != 6)
+      fail_summary($sformatf("WINDOWS %0d and WINDOWS_DROPPED %0d after six windows with no configuration, expected 6 and 6",
+                             windows, dropped));
+
+    // The reloaded configuration binds the next window
+    build_curler_window(segments, 40);
+    send_window(segments);
+    expect_marker(REASON_NONE, 0);
+    wait_drained();
+    check_counters("windows dropped for resync");
+    if (directed_checked != directed_expected)
+      fail($sformatf("%0d of %0d directed windows reached the track stream", directed_checked, directed_expected));
+  endtask
+
   initial begin
     int model_errors;
     $timeformat(-9, 1, " ns", 12);
@@ -2332,6 +2390,7 @@ module csl_tb;
       "ahb": begin
         run_ahb();
         status_behind_write();
+        dropped_window_count();
       end
       "resets": run_resets();
       "table_full": run_table_full();
