@@ -23,6 +23,13 @@ SIM_TIMEOUT ?= 1200
 simulate = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim -nospecify -f $(1) --top $(2) --seed 1 > $(3) 2>&1 \
 	&& grep -q '^$(4)' $(3) || { tail -20 $(3); echo "no '$(4)' line in $(3)"; exit 1; }; grep '^$(4)' $(3)
 
+# $(call simulate_bench,FILE_LIST,TOP,LOG,PLUSARGS): poppy in four states, without cell delays. A run
+# passes when poppy reports no error and the log's last line is BENCH PASS.
+simulate_bench = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim -nospecify -f $(1) --top $(2) --seed 1 --threads 1 \
+	    --build-threads $(THREADS) $(4) > $(3) 2>&1 \
+	&& test "$$(tail -n 1 $(3))" = "BENCH PASS" || { tail -20 $(3); echo "last line of $(3) is not BENCH PASS"; exit 1; }; \
+	tail -n 1 $(3)
+
 # Version lines for the README
 tool-versions:
 	@$(SYNTH_TOOL) --version
