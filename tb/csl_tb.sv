@@ -2005,12 +2005,365 @@ module csl_tb;
   // Watchdog
   realtime watchdog_ns = 3.0e6;
 
+  // A long case moves the deadline on
   initial begin
-    #(watchdog_ns);
+    while ($realtime < watchdog_ns) #(watchdog_ns - $realtime);
     $display("[%0t] watchdog expired in test %s", $realtime, test_name);
     $display("BENCH FAIL");
     $finish;
   end
+
+  // Marker order in the directed cases of short windows. Every window sent while the watch is on
+  // must get exactly one marker, in window order, and the stream must go quiet behind the last one.
+  bit watch_on = 0;
+  string watch_case = "";
+  int watch_numbers[$];
+  longint watch_last_cycles[$];
+  int watch_previous = 0;
+  int watch_sent = 0;
+  int watch_markers = 0;
+  int watch_disorder = 0;
+  int watch_stray = 0;
+  int watch_late = 0;
+  longint watch_latency_limit = 0;
+  longint watch_latency_worst = 0;
+
+  // Printed also past the first 25 failures
+  function automatic void fail_summary(string message);
+    error_count++;
+    $display("[%0t] CHECK FAILED: %s", $realtime, message);
+  endfunction
+
+  function automatic void watch_marker(int wn);
+    int expected;
+    longint last_cycle;
+    longint latency;
+    watch_markers++;
+    if (wn != ((watch_previous + 1) & 255)) begin
+      watch_disorder++;
+      fail($sformatf("%s: marker of window %0d follows the marker of window %0d", watch_case, wn, watch_previous));
+    end
+    watch_previous = wn;
+    if (watch_numbers.size() == 0) begin
+      watch_stray++;
+      fail($sformatf("%s: marker of window %0d after every window had its marker", watch_case, wn));
+      return;
+    end
+    expected = watch_numbers.pop_front();
+    last_cycle = watch_last_cycles.pop_front();
+    if (wn != expected) return;
+    latency = core_cycle - last_cycle;
+    if (latency > watch_latency_worst) watch_latency_worst = latency;
+    if (watch_latency_limit > 0 && latency > watch_latency_limit) begin
+      watch_late++;
+      fail($sformatf("%s: marker of window %0d %0d clocks after its last segment, limit %0d", watch_case, wn,
+                     latency, watch_latency_limit));
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (watch_on && core_rst_n === 1'b1 && trk_valid === 1'b1 && trk_ready === 1'b1 && trk_data[8:0] == 0)
+      watch_marker(int'(trk_data[63:56]));
+  end
+
+  task automatic watch_start(string name, longint latency_limit = 0);
+    watch_case = name;
+    watch_numbers.delete();
+    watch_last_cycles.delete();
+    watch_previous = (bench_wn + 255) & 255;
+    watch_sent = 0;
+    watch_markers = 0;
+    watch_disorder = 0;
+    watch_stray = 0;
+    watch_late = 0;
+    watch_latency_limit = latency_limit;
+    watch_latency_worst = 0;
+    watch_on = 1;
+  endtask
+
+  task automatic watch_window();
+    tb_window w;
+    w = sent[sent.size() - 1];
+    watch_numbers.push_back(w.wn & 255);
+    watch_last_cycles.push_back(w.last_cycle);
+    watch_sent++;
+  endtask
+
+  // Waits for every marker, then the stream must stay idle
+  task automatic watch_finish(int limit_cycles, int idle_cycles = 500);
+    longint start;
+    int busy_cycles;
+    start = core_cycle;
+    while (watch_markers < watch_sent && core_cycle - start < limit_cycles) @(posedge core_clk);
+    busy_cycles = 0;
+    repeat (idle_cycles) begin
+      @(posedge core_clk);
+      if (trk_valid !== 1'b0) busy_cycles++;
+    end
+    watch_on = 0;
+    $display("[%0t] %s: %0d windows, %0d markers, %0d out of order, %0d extra, latest marker %0d clocks after its window's last segment",
+             $realtime, watch_case, watch_sent, watch_markers, watch_disorder, watch_stray, watch_latency_worst);
+    if (watch_markers != watch_sent)
+      fail_summary($sformatf("%s: %0d markers for %0d windows", watch_case, watch_markers, watch_sent));
+    if (watch_disorder != 0)
+      fail_summary($sformatf("%s: %0d markers out of window order", watch_case, watch_disorder));
+    if (watch_late != 0)
+      fail_summary($sformatf("%s: %0d markers later than %0d clocks after their window's last segment (worst %0d)",
+                             watch_case, watch_late, watch_latency_limit, watch_latency_worst));
+    if (busy_cycles != 0)
+      fail_summary($sformatf("%s: trk_valid high in %0d of %0d clocks after the last window was answered", watch_case,
+                             busy_cycles, idle_cycles));
+  endtask
+
+  // First window after a core reset, discarded for resync
+  task automatic discarded_window();
+    logic [39:0] segments[$];
+    segments.push_back(make_segment(0, 0, 100, 100, 500));
+    segments.push_back(make_segment(0, 1, 200, 120, 600));
+    send_window(segments);
+    expect_marker(REASON_RESYNC, 0);
+  endtask
+
+  // Fifteen one-segment windows four clocks apart while the stream is stopped. Once the drain
+  // holds what the stopped stream cannot take, later windows are dropped busy.
+  task automatic short_windows_stopped();
+    logic [39:0] segments[$];
+    wait_drained();
+    apply_reset(1, 0, RESET_LENGTH);
+    idle_core(12);
+    discarded_window();
+    reg_write(ADDR_MIN_COUNT, 32'd1);
+    reg_write(ADDR_DET_MIN, 32'd0);
+    settle_config();
+    wait_drained();
+    watch_start("fifteen short windows, stream stopped");
+    ready_force_low = 1;
+    for (int i = 0; i < 15; i++) begin
+      segments.delete();
+      segments.push_back(seg_for_bin(40, 40, i % 2, (i / 2) % 2, i % 9, 700 + i));
+      send_window(segments, 4);
+      watch_window();
+    end
+    idle_core(300);
+    ready_force_low = 0;
+    watch_finish(5000);
+    wait_drained(5000);
+    check_counters("fifteen short windows, stream stopped");
+  endtask
+
+  // The stream stays stopped over 140,000 one-segment windows, so the run of busy drops passes 65,536 twice
+  task automatic long_run_of_dropped_windows();
+    logic [39:0] segments[$];
+    wait_drained();
+    watchdog_ns = $realtime + 8.0e6;
+    watch_start("140,000 short windows, stream stopped");
+    ready_force_low = 1;
+    idle_core(2);
+    segments.push_back(seg_for_bin(40, 40, 0, 0, 0, 800));
+    for (int i = 0; i < 140000; i++) begin
+      send_window(segments);
+      watch_window();
+    end
+    ready_force_low = 0;
+    watch_finish(400000);
+    wait_drained(5000);
+    check_counters("140,000 short windows, stream stopped");
+  endtask
+
+  // Forty one-segment windows two or three clocks apart, right after a core reset
+  task automatic short_windows_after_reset();
+    logic [39:0] segments[$];
+    wait_drained();
+    reg_write(ADDR_MIN_COUNT, 32'd1);
+    reg_write(ADDR_DET_MIN, 32'd0);
+    settle_config();
+    apply_reset(1, 0, RESET_LENGTH);
+    idle_core(12);
+    watch_start("forty short windows after a core reset");
+    discarded_window();
+    watch_window();
+    settle_config();
+    for (int i = 0; i < 40; i++) begin
+      segments.delete();
+      segments.push_back(random_bin_segment(0, 128, 0, 64));
+      send_window(segments, 2 + rnd(2));
+      watch_window();
+    end
+    watch_finish(5000);
+    wait_drained(5000);
+    check_counters("forty short windows after a core reset");
+  endtask
+
+  // Bursts of thirty one-segment windows two to five clocks apart, trk_ready high
+  task automatic short_window_bursts();
+    logic [39:0] segments[$];
+    wait_drained();
+    reg_write(ADDR_MIN_COUNT, 32'd1);
+    reg_write(ADDR_DET_MIN, 32'd0);
+    settle_config();
+    for (int burst = 0; burst < 8; burst++) begin
+      watch_start($sformatf("burst %0d of thirty short windows", burst));
+      for (int i = 0; i < 30; i++) begin
+        segments.delete();
+        segments.push_back(random_bin_segment(0, 128, 0, 64));
+        send_window(segments, 2 + rnd(4));
+        watch_window();
+      end
+      watch_finish(5000, 300);
+    end
+    wait_drained(5000);
+    check_counters("bursts of short windows");
+  endtask
+
+  // Back-to-back windows of 512 radial segments. Each segment opens a candidate of count 1, below
+  // the reset minimum count of 2, so the drain skips every entry at one read a clock, with any
+  // engine count. The marker then follows the window's last segment by the 512 reads and the
+  // pipeline's latency, 536 clocks. At the engines' pace it would take about twice as long.
+  localparam int SKIPPED_TABLE_LATENCY = 560;
+
+  task automatic run_two_engines();
+    logic [39:0] segments[$];
+    start_up(2);
+    wait_drained();
+    watch_start("windows of 512 skipped candidates", SKIPPED_TABLE_LATENCY);
+    for (int w = 0; w < 8; w++) begin
+      segments.delete();
+      for (int i = 0; i < 512; i++) segments.push_back(make_segment(0, i % 9, (w * 997 + i * 16) & 8191, 0, 200 + 7 * i));
+      send_window(segments);
+      expect_marker(REASON_NONE, 1);
+      watch_window();
+    end
+    watch_finish(3000);
+    wait_drained();
+    check_counters("two engines");
+    if (directed_checked != directed_expected)
+      fail($sformatf("%0d of %0d directed windows reached the track stream", directed_checked, directed_expected));
+  endtask
+
+  // A configuration write, then a STATUS read whose address phase lies in the write's data phase
+  task automatic write_then_status(input logic [11:0] addr, input logic [31:0] data, output logic [31:0] status,
+                                   output bit error);
+    int waits;
+    int slot;
+    fabric_edge();
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_haddr = addr;
+    ahb_hsize = 3'b010;
+
+    // Write address phase
+    waits = 0;
+    do begin
+      @(posedge fabric_clk);
+      waits++;
+    end while (ahb_hready !== 1'b1 && waits < 400);
+    #(DRIVE_DELAY);
+    ahb_hwdata = data;
+    ahb_haddr = ADDR_STATUS;
+    ahb_hwrite = 1'b0;
+
+    // Write data phase and read address phase
+    waits = 0;
+    do begin
+      @(posedge fabric_clk);
+      waits++;
+    end while (ahb_hready !== 1'b1 && waits < 400);
+    if (ahb_hresp !== 1'b0 || waits != 1)
+      fail($sformatf("write of %08h to %03h: hresp %b after %0d wait states", data, addr, ahb_hresp, waits - 1));
+    slot = config_slot(addr);
+    shadow[slot] = data & config_mask(slot);
+    push_config($realtime);
+    #(DRIVE_DELAY);
+    ahb_idle();
+
+    // Read data phase
+    waits = 0;
+    do begin
+      @(posedge fabric_clk);
+      waits++;
+    end while (ahb_hready !== 1'b1 && waits < 400);
+    status = ahb_hrdata;
+    error = (ahb_hresp !== 1'b0);
+  endtask
+
+  task automatic status_behind_write();
+    logic [11:0] addrs[4];
+    logic [31:0] values[4];
+    logic [31:0] status;
+    bit error;
+    addrs = '{ADDR_WEIGHT_LO, ADDR_WEIGHT_HI, ADDR_MIN_COUNT, ADDR_DET_MIN};
+    values = '{32'h2468_1357, 32'h0000_0003, 32'd1, 32'd50};
+    foreach (addrs[i]) begin
+      settle_config();
+      reg_expect(ADDR_STATUS, 32'h0000_0000);
+      write_then_status(addrs[i], values[i], status, error);
+      if (error || status[0] !== 1'b1)
+        fail_summary($sformatf("STATUS %s %08h in the beat behind a write to %03h, expected a pending transfer",
+                               error ? "ERROR" : "OKAY", status, addrs[i]));
+      reg_expect(addrs[i], values[i]);
+    end
+    settle_config();
+    reg_expect(ADDR_STATUS, 32'h0000_0000);
+  endtask
+
+  // WINDOWS_DROPPED counts windows discarded for resync: the first window after a core reset, and
+  // windows that arrive before the core has a configuration
+  task automatic dropped_window_count();
+    logic [39:0] segments[$];
+    longint windows;
+    longint dropped;
+    wait_drained();
+    apply_reset(1, 0, RESET_LENGTH);
+    idle_core(12);
+    discarded_window();
+    wait_drained();
+    read_counter(CNT_WINDOWS, windows);
+    read_counter(CNT_DROPPED, dropped);
+    if (windows != 1 || dropped != 1)
+      fail_summary($sformatf("WINDOWS %0d and WINDOWS_DROPPED %0d after the discarded window, expected 1 and 1",
+                             windows, dropped));
+
+    // Core reset inside a fabric reset, so no configuration can reach the core until the fabric
+    // leaves reset
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_reset_asserted();
+    fabric_rst_n = 1'b0;
+    fabric_reset_asserted($realtime);
+    ahb_idle();
+    #(RESET_LENGTH);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+    idle_core(12);
+    for (int i = 0; i < 6; i++) begin
+      build_curler_window(segments, 1 + i);
+      send_window(segments);
+      expect_marker(REASON_RESYNC, 0);
+      idle_core(100);
+    end
+    wait_drained();
+    fabric_edge();
+    fabric_rst_n = 1'b1;
+    fabric_release_time = $realtime;
+    config_reloaded($realtime);
+    settle_config();
+    read_counter(CNT_WINDOWS, windows);
+    read_counter(CNT_DROPPED, dropped);
+    if (windows != 6 || dropped != 6)
+      fail_summary($sformatf("WINDOWS %0d and WINDOWS_DROPPED %0d after six windows with no configuration, expected 6 and 6",
+                             windows, dropped));
+
+    // The reloaded configuration binds the next window
+    build_curler_window(segments, 40);
+    send_window(segments);
+    expect_marker(REASON_NONE, 0);
+    wait_drained();
+    check_counters("windows dropped for resync");
+    if (directed_checked != directed_expected)
+      fail($sformatf("%0d of %0d directed windows reached the track stream", directed_checked, directed_expected));
+  endtask
 
   initial begin
     int model_errors;
@@ -2023,13 +2376,26 @@ module csl_tb;
       "hazards": run_hazards();
       "candidates": run_candidates();
       "tag0": run_tag0();
-      "limits": run_limits();
-      "backpressure": run_backpressure();
+      "limits": begin
+        run_limits();
+        short_window_bursts();
+        short_windows_after_reset();
+      end
+      "backpressure": begin
+        run_backpressure();
+        long_run_of_dropped_windows();
+        short_windows_stopped();
+      end
       "config": run_config();
-      "ahb": run_ahb();
+      "ahb": begin
+        run_ahb();
+        status_behind_write();
+        dropped_window_count();
+      end
       "resets": run_resets();
       "table_full": run_table_full();
       "random": run_random();
+      "two_engines": run_two_engines();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s: %0d windows checked, %0d resync, %0d busy drops, %0d with a full table, %0d on the newer configuration, %0d cycles",
