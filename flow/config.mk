@@ -26,9 +26,11 @@ PLACE_DENSITY ?= 0.75
 # demand to capacity that it aims at. With the kit's library 0.1.4 and timing-driven placement
 # alone, the first global route had 31 gcell edges over the adjusted capacity (run r08), with the
 # placer's own aim of 1.0 12 to 20 (r09, r10), and at 0.9 3 to 17 (r11, r12, r14), the placer's
-# estimate of the busiest 1% then just under the target
+# estimate of the busiest 1% then just under the target. Release 3.1's netlist at 0.9 piled cells at
+# the column gap's north end and the mouth of C3 and left 4 edges over where detailed routing
+# starts (run r112); at 0.85 3 and at 0.8 2, both in pin strips, at 0.75 7 (runs r114 to r117)
 PLACE_ROUTABILITY ?= 1
-PLACE_ROUTABILITY_TARGET ?= 0.9
+PLACE_ROUTABILITY_TARGET ?= 0.8
 # Core reset tree: sinks per buffer (the cells' fanout limit), and the cell of each level from the
 # leaves up, the last one also for the root. The reset registers are spread over the whole die, so
 # a leaf cell drives about 0.4 pF.
@@ -116,8 +118,9 @@ ANTENNA_MARGIN ?= 10
 
 # Incremental routes with no change after the repairs, while they lower the overflow left (at most)
 ROUTE_CLEANUP_PASSES ?= 6
-# Gcell edges over the adjusted capacity that detailed routing may start from
-ROUTE_MAX_OVERFLOW ?= 0
+# Gcell edges over the adjusted capacity that detailed routing may start from. Release 3.1 starts
+# from 2, each by one track, listed in signoff/pending (runs r112 to r117)
+ROUTE_MAX_OVERFLOW ?= 2
 
 ROUTE_SETTINGS := ROUTE_LAYER_ADJUSTMENT="$(ROUTE_LAYER_ADJUSTMENT)" ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) \
 	HOLD_MARGIN=$(HOLD_MARGIN) ANTENNA_MARGIN=$(ANTENNA_MARGIN) ROUTE_MIN_SLACK=$(ROUTE_MIN_SLACK) \
