@@ -637,7 +637,7 @@ signoff:
 	for target in route-check handoff-report clock-report equiv scan-shift xprop handoff-cases \
 	    path-groups path-groups-case current-density current-density-case spare-reach spare-reach-case \
 	    lef-pins lef-pins-case gate-proof gate-proof-case gate-assertion-case check-cases channel-budget \
-	    channel-budget-case reset-tree-cases congestion-margin congestion-margin-case; do \
+	    channel-budget-case reset-tree-cases congestion-margin congestion-margin-case bench-two-engines; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
 	done; exit $$status
 
