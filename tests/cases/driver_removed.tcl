@@ -5,15 +5,19 @@ source [file dirname [info script]]/../../flow/units.tcl
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
-# First net in the database from a named cell to a named cell of another unit
+# First net in the database from a named cell to named cells of another unit. A net with a
+# synthesis cell among its loads is passed over, since that cell would then belong to no unit and
+# stop the budget before it reports the net.
 set planted ""
 foreach net [$block getNets] {
   set driver ""
   set load_units {}
+  set unnamed 0
   foreach iterm [$net getITerms] {
     set name [[$iterm getInst] getName]
     if {[string match _* $name]} {
-      continue
+      set unnamed 1
+      break
     }
     if {[$iterm isOutputSignal]} {
       set driver $iterm
@@ -21,7 +25,7 @@ foreach net [$block getNets] {
       lappend load_units [unit_of_name $name]
     }
   }
-  if {$driver ne "" && [llength [lsearch -all -inline -not -exact $load_units [unit_of_name [[$driver getInst] getName]]]] > 0} {
+  if {!$unnamed && $driver ne "" && [llength [lsearch -all -inline -not -exact $load_units [unit_of_name [[$driver getInst] getName]]]] > 0} {
     set planted $net
     break
   }
