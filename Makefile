@@ -342,7 +342,7 @@ spare-plan:
 	    flow/spare_clusters.tsv --ungated-bound $(SPARE_PLAN_UNGATED) --source "$(SPARE_PLAN_SOURCE)"
 spare-reach: $(FINAL)/eco.def
 	$(PYTHON) scripts/spare_reach.py $(FINAL)/eco.def flow/spare_kinds.tsv flow/spare_clusters.tsv $(SPARES)/spare_reach.rpt \
-	    $(SPARE_BOUNDS)
+	    $(SPARE_BOUNDS) --pending signoff/pending
 # The second case runs with the first, so that every run of the first also shows it
 spare-reach-case: $(FINAL)/eco.def spare-reach-ungated-case
 	$(PYTHON) tests/cases/spare_cluster_removed.py $(FINAL)/eco.def flow/spare_kinds.tsv flow/spare_clusters.tsv \

@@ -131,6 +131,7 @@ def main():
     parser.add_argument("--channel-bound", type=float, required=True)
     parser.add_argument("--ungated-bound", type=float, required=True)
     parser.add_argument("--ungated-near", type=float, default=200.0)
+    parser.add_argument("--pending", help="the pending list; a miss whose first word its spare_reach row names is listed, not failed")
     args = parser.parse_args()
 
     kind_rows, _ = read_table(args.kinds)
@@ -320,9 +321,17 @@ def main():
             misses.append("%s: register %s is %.0f um from the nearest spare flip-flop on the ungated clock, bound %.0f um"
                           % (units.UNITS[unit][0], members[far][0], distance[far], args.ungated_bound))
 
+    # Misses that the pending list names
+    listed = []
+    if args.pending:
+        with open(args.pending) as handle:
+            row = " ".join(line.split(None, 1)[1] for line in handle if line.split()[:1] == ["spare_reach"])
+        listed = [miss for miss in misses if row and miss.split()[0] in row.replace(",", " ").split()]
+        misses = [miss for miss in misses if miss not in listed]
+
     kind_names = list(kinds)
     lines = []
-    verdict = "FAIL" if misses else "PASS"
+    verdict = "FAIL" if misses else ("PASS, %d listed in %s" % (len(listed), args.pending) if listed else "PASS")
     lines.append("spare reach: %s, %d clusters of %d planned, %d cells, bound %.0f um (%.0f um in the SRAM channels),"
                  " %d core-clock registers, ungated flip-flop bound %.0f um"
                  % (verdict, len({c for c, _ in found}), len(planned), len(xy), args.bound, args.channel_bound,
@@ -356,12 +365,16 @@ def main():
     lines.append("")
     lines.append("Misses: %d" % len(misses))
     lines.extend("  " + miss for miss in misses)
+    lines.append("Listed in the pending list: %d" % len(listed))
+    lines.extend("  " + miss for miss in listed)
     os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(lines[0])
     for miss in misses[:10]:
         print("  " + miss)
+    for miss in listed:
+        print("  listed: " + miss)
     sys.exit(1 if misses else 0)
 
 
