@@ -428,7 +428,7 @@ route-check-case: $(FLOW)/route/route.def
 # Routing margin: gcell edges at 90% of their capacity or more on the global routes that detailed
 # routing starts from, by layer, read from the route stage's database
 CONGESTION_MARGIN ?= $(FLOW)/congestion_margin
-CONGESTION_DATABASE ?= $(FLOW)/route/global.odb
+CONGESTION_DATABASE ?= $(FLOW)/route/global_kept.odb
 .PHONY: congestion-margin congestion-margin-case
 congestion-margin: $(CONGESTION_DATABASE)
 	$(call layout,$(CONGESTION_MARGIN),scripts/congestion_margin.tcl,DATABASE=$(abspath $(CONGESTION_DATABASE)))

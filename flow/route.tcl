@@ -157,9 +157,14 @@ set overflow [cleanup_passes $overflow $congestion $out]
 # Routing margin by layer on the global routes kept so far. A trial that is taken back restores the
 # guides but not the router's grid, which then holds the rejected route's usage beside the kept
 # route's guides (run r107 of the 140 MHz grade), so the margin is measured whenever a route is
-# kept, and the last such report is the stage's.
+# kept, and the last such report is the stage's. The database is saved with it for make
+# congestion-margin, whose guard stops on a grid that disagrees with the guides.
 source [file dirname [info script]]/congestion_margin.tcl
-report_congestion_margin $out/congestion_margin_kept.rpt
+proc keep_congestion_margin {out} {
+  report_congestion_margin $out/congestion_margin_kept.rpt
+  write_db $out/global_kept.odb
+}
+keep_congestion_margin $out
 
 # The incremental routes keep each route that the repairs left over an edge unless its net
 # changes, so the clean-up passes can stop above what a route laid anew on the repaired placement
@@ -177,7 +182,7 @@ if {[lindex $overflow 0] > 0} {
   if {[lindex $after 0] < [lindex $overflow 0]} {
     trial_end 1
     file copy -force $out/congestion_anew.rpt $congestion
-    report_congestion_margin $out/congestion_margin_kept.rpt
+    keep_congestion_margin $out
     set overflow $after
     estimate_parasitics -global_routing
     report_slack $timing "Global route laid anew after the repairs"
@@ -208,7 +213,7 @@ for {set round 2} {$round <= 3 && $setup < $::env(ROUTE_SETUP_MARGIN)} {incr rou
   if {$tried > $setup + 0.001 && [sta::worst_slack -min] >= $hold_floor - 0.001 && [lindex $after 0] <= [lindex $overflow 0]} {
     trial_end 1
     file copy -force $out/congestion_round.rpt $congestion
-    report_congestion_margin $out/congestion_margin_kept.rpt
+    keep_congestion_margin $out
     set overflow $after
     report_slack $timing "Global route, after repair round $round"
     set setup $tried
