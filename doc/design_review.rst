@@ -303,3 +303,43 @@ on it found further hazards (rows R).
      - serious
      - The ECO stage repairs the limits a second time on its own extraction of the rerouted wires, with the test controls free
      - run r77 (0.54 ns), the sign-off's electrical check on r78 (runs s21b and s21)
+
+Release 3.1 mends four defects of release 3.0's RTL that were found after its release, and its
+outline. They were not found by a review of the plan, so the rows give the failing case as found
+(rows D) and the test that now covers it. The bench cases fail on release 3.0's RTL (commit
+e7172f6) and pass on release 3.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - One-segment windows a few clocks apart, with ``trk_ready`` low or high: the drain's five-entry close queue took every close record with no free slot, so a sixth record overwrote the head; windows were lost or reordered and an overwritten head sent busy markers until its 16-bit index wrapped
+     - serious
+     - Three queue entries, each a window and the run of dropped windows after it in a 64-bit count, which is enough since only the head frees its table; an assertion fails on a push into a full queue
+     - bench runs backpressure (140,000 windows behind a stopped stream, and fifteen windows with the stream stopped) and limits (eight bursts of thirty windows, and forty windows after a core reset), each checking every marker in window order and ``trk_valid`` low once all are answered; the assertion fired in both runs on a copy with two entries
+   * - D2
+     - With ``ENGINES`` of 2 or 3 the drain issued a read only while the buffer's count and the reads in flight were below ``ENGINES``, so skipped entries were read at the engines' pace, markers came about 1,050 clocks after a window's last segment, and the fourth of a run of 1,024-clock windows of 512 skipped candidates was dropped busy
+     - serious in those builds
+     - The read-ahead buffer holds max(``ENGINES``, 4) entries, the read latency plus one
+     - ``make bench-two-engines`` (the bench's two_engines case on a copy of the top with two engines, markers within 560 clocks of each window's last segment, none dropped; 536 measured)
+   * - D3
+     - WINDOWS_DROPPED left out windows dropped for resync
+     - moderate
+     - The count takes every window that binds no table
+     - bench run ahb (after the discarded window, and after six windows with no configuration loaded)
+   * - D4
+     - STATUS[0] read 0 in the beat right after a configuration write
+     - moderate
+     - STATUS[0] also reads the write flag of the previous beat
+     - bench run ahb (a STATUS read back to back behind a write to each configuration register)
+   * - D5
+     - The die was 1.4923 times as wide as it was high, because the core was sized at 1.5 and the margins added on every side
+     - moderate
+     - The die is the largest 1.5:1 outline on the site grid within release 3.0's die-area goal, and the floorplan check holds the die's aspect
+     - the floorplan check and its broken case die_aspect_changed

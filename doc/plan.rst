@@ -794,6 +794,36 @@ the clock and reset pins enter the column gap from below. The 5.22 um gaps betwe
 rows stay, since the rows sit on the 15.12 um grid that keeps every SRAM's Metal5 straps in phase
 with the reserved tracks.
 
+From release 3.1 the die, not the core, is 1.5 times as wide as it is high. The core is derived
+from the netlist as above and keeps the south and west margins of every release (15.12 and 15.36
+um), since the rows must stay on the 15.12 um grid to keep their phase to the reserved tracks, and
+the spare clusters' table is laid out on the core's grid. The die is the largest 1.5:1 outline
+whose width is a whole number of sites and whose area is within the die-area goal
+(``DIE_AREA_MAX``), and the north and east margins take what is left. The floorplan check holds
+the die's aspect to 1.5 within 1e-5.
+
+.. table:: Outline of release 3.1 (floorplan of run r121)
+
+   ======================= ==============================================================
+   item                    value
+   ======================= ==============================================================
+   core                    2,834.40 x 1,890.00 um (5.357 mm2), at x = 15.36 and y = 15.12 um
+   die                     2,873.76 x 1,915.84 um, 5,505,664 um2 (90.0% of release 2.0), aspect 1.50000
+   margins                 south 15.12, west 15.36, north 10.72, east 24.00 um
+   cells, padding, macros  1.741, 0.121 and 2.101 mm2, 0.740 of the core
+   west zone               414.72 um
+   macro zone              1,648.96 um from x = 430.08 um, column gap 80 um
+   east zone               770.40 um: drain 149.76, engines 590.40, track output 30.24 um
+   channels C1 to C4       216.90, 126.18, 126.18, 65.70 um
+   ======================= ==============================================================
+
+Release 3.0's die, 2,865.60 x 1,920.24 um, was 1.4923 times as wide as it was high, because its
+core was sized at 1.5 and the same margin was added on every side. A 1.5:1 die of that height
+with all four margins would be 2,880.36 um wide, 5,530,982 um2, over the goal. The north margin
+therefore shrinks to 10.72 um. With 5.28 um there (the die's height cut to 1.5:1 on release 3.0's
+width), the global routes left 44 gcell edges over at the column gap's north end, where C4's wires
+cross the gap (run r110).
+
 Channel budget
 ~~~~~~~~~~~~~~
 

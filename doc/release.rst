@@ -2,6 +2,145 @@
 Moonbow-CSL releases
 ====================================
 
+Release 3.1
+===========
+
+Release 3.1 of ``csl`` mends four defects of release 3.0's RTL and its outline, and is laid out
+anew for them. The function is otherwise release 3.0's, and so are the ID (0x43534C32), the locked
+limits, library revision 0.1.4, the margins and the pins' edges and order. The die, the pins'
+places along the east and north edges, the timing models and the scan chains' order change, and
+the chip takes a new abstract. Its layout is run r121.
+
+What changed and why
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - item
+     - release 3.0
+     - release 3.1
+   * - drain close queue
+     - five entries, each a window and a run of dropped windows in a 16-bit count; a record was
+       taken with no check for a free slot, so one-segment windows closing a few clocks apart could
+       overwrite the head record (windows lost or reordered, then a busy marker every clock)
+     - three entries, each a window and the run of dropped windows after it in a 64-bit count;
+       three are enough because only the head frees its table, and an assertion fails on a push
+       into a full queue
+   * - drain read-ahead buffer
+     - ``ENGINES`` entries, so with 2 or 3 engines skipped entries were read at the engines' pace
+       and back-to-back windows were dropped busy
+     - max(``ENGINES``, 4) entries, one read a clock while entries are skipped; unchanged for the
+       five-engine block
+   * - WINDOWS_DROPPED
+     - busy drops only
+     - busy and resync drops
+   * - STATUS[0] in the beat after a configuration write
+     - 0
+     - 1
+   * - die
+     - 2,865.60 x 1,920.24 um, aspect 1.4923 (core 1.5 with equal margins)
+     - 2,873.76 x 1,915.84 um, aspect 1.5000, the largest 1.5:1 die within the goal; north and
+       east margins 10.72 and 24.00 um
+
+Each defect has a test in the bench that fails on release 3.0's RTL (commit e7172f6) and passes on
+release 3.1's: the backpressure run (140,000 windows behind a stopped stream, and fifteen windows
+with the stream stopped), the limits run (bursts of thirty windows, and forty after a core
+reset), the ahb run (STATUS behind a write to each configuration register, WINDOWS_DROPPED after
+resync drops) and ``make bench-two-engines`` for the two-engine build (``doc/design_review.rst``,
+rows D1 to D5). The gate proof's reference, release 1.3's RTL, takes the same mends of the drain
+and the dropped count by a patch.
+
+The layout took twelve runs (r110 to r121). With release 3.0's placement settings the new netlist
+and outline left 4 gcell edges over where detailed routing starts; the placer's routability target
+went from 0.9 to 0.8. The spare table was planned anew on release 3.1's floorplan, and the tree
+builder's wire bound went from 800 to 1,200 um, after the new table's tree read 3.640 ns of
+insertion. Detailed routing starts from 4 edges over, one track each, and ends with no violation.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 3.0 (s21, r78)
+     - 3.1 (s23, r121)
+   * - sign-off verdict
+     - SIGNOFF PASS, 30 checks; release run s22, 31 checks
+     - SIGNOFF PASS, 30 checks
+   * - die
+     - 2,865.60 x 1,920.24 um, 5,502,643 um2, aspect 1.4923
+     - 2,873.76 x 1,915.84 um, 5,505,664 um2, aspect 1.5000 (goal 5,506,302)
+   * - synthesized cells
+     - 100,730
+     - 101,012
+   * - cell area (sign-off)
+     - 2.0227 mm2
+     - 1.9997 mm2
+   * - power on the workload, typical
+     - 137.51 mW
+     - 135.52 mW (goal 142.8 mW)
+   * - setup slack, slow, max RC
+     - +0.1458 ns
+     - +0.1551 ns
+   * - hold slack, every corner and mode
+     - +0.0719 ns (fast, min RC)
+     - +0.0845 ns (fast, min RC)
+   * - core clock insertion, spread early to late, slow, max RC (own clock report)
+     - 2.866 ns, 0.572 ns
+     - 2.674 ns, 0.558 ns
+   * - core reset tree, latest path
+     - 21 cells, 4.238 ns after the select, recovery +1.332 ns
+     - 16 cells, 3.373 ns, recovery +2.276 ns
+   * - static IR drop VDD / VSS, assumed chip grid
+     - 0.162% / 0.241%
+     - 0.184% / 0.192%
+   * - current density, worst piece against its limit
+     - 0.244
+     - 0.194
+   * - overflow where detailed routing starts
+     - 0 (target met)
+     - 4 gcell edges, one track each (target 0, pending)
+   * - spare clusters, ungated
+     - 126, 19 (planned on r40)
+     - 128, 17 (planned on r119); one ungated flip-flop 207 um from an ungated register (bound
+       200 um, pending)
+   * - coverage lines / branches, mutants all / control
+     - 99.7% / 99.5%, 26 of 30 / 19 of 20
+     - 99.7% / 99.6%, 26 of 30 / 19 of 20, the same survivors
+   * - router violations, antennas, DRC (main rules), LVS
+     - 0, clean, 0 markers, clean
+     - 0, clean, 0 markers, clean
+   * - DRC with the kit's full deck (run of its own)
+     - 862 rules, 0 markers (run d06)
+     - not run
+
+
+What stays open in 3.1
+----------------------
+
+- Detailed routing starts from 4 gcell edges over the global router's adjusted capacity, one track
+  each, where release 3.0 started from none (``signoff/pending``). Placements of the new netlist
+  left 2 to 14 (runs r111 to r121).
+- One ungated spare flip-flop, spare_c066_dff_0, lies 207 um from the nearest ungated register,
+  against the spare check's 200 um (``signoff/pending``).
+- The metal-only change stage's trial change list names cells of release 3.0's layout, so its
+  trial was not repeated on release 3.1's; the stage's refusal case passes on the new layout.
+- The kit's full DRC deck was not run on release 3.1's layout; the sign-off's main rules were.
+- Everything listed open for 3.0 that belongs to the method stays open.
+
+How to rebuild 3.1
+------------------
+
+``make signoff`` on a clean checkout of the release commit, with ``build/`` empty, rebuilds the
+layout and views, runs the sign-off with the release bars and every own check, the bench's
+two-engine case among them. Release 3.0 rebuilds from its commit 72e11f3 beside a lock folder
+that holds only its own limits, bench and model (run k02), and its views are kept in
+``views/release_3.0/``.
+
 Release 3.0
 ===========
 

@@ -869,3 +869,53 @@ The 140 MHz grade, 28 macros (record of runs r79 to r109 for the floorplans):
      - ``bash .ci/run``
      - 28 of 28 steps passed, 18 minutes
      -
+
+Release 3.1, release 3.0's RTL defects mended and the die at 1.5:1 (record of runs r110 to r121):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - what
+     - result
+     - record
+   * - r110
+     - working tree after f0d3bce
+     - the mended RTL, the die's height cut to 1.5:1 on release 3.0's core and margins
+     - 44 gcell edges over where detailed routing starts, at the column gap's north end
+     - `r110 to r121 <r110_release31.rst>`_
+   * - r111, r112
+     - 41537a6 (r112)
+     - the die at the goal, 2,873.76 x 1,915.84 um; the core centred (r111), then on the south
+       and west margins (r112)
+     - 14 and 4 edges
+     - `r110 to r121 <r110_release31.rst>`_
+   * - r113
+     - working tree after 41537a6
+     - r112 through the ECO stage with its 4 edges allowed
+     - 0 router violations, setup +0.119 ns, hold +0.068 ns
+     - `r110 to r121 <r110_release31.rst>`_
+   * - r114 to r117
+     - working trees after 41537a6
+     - placer's routability target 0.85, 0.85 through the ECO stage, 0.8, 0.75
+     - 3, 3 (setup +0.061, hold +0.093 ns), 2 and 7 edges
+     - `r110 to r121 <r110_release31.rst>`_
+   * - r118
+     - 6e7e2ca
+     - target 0.8 with 2 edges allowed, through the ECO stage
+     - setup +0.181, hold +0.088 ns; clock spread 0.604 ns (limit 0.6) and six ungated spare
+       flip-flops over the 200 um bound, from release 3.0's spare table
+     - `r110 to r121 <r110_release31.rst>`_
+   * - r119, r120
+     - working tree after 794e3ab
+     - placement without spares and the spare table planned on it (r119); r118 with that table
+       (r120)
+     - 128 clusters; clock insertion 3.640 ns (limit 3.0), 3 edges
+     - `r110 to r121 <r110_release31.rst>`_
+   * - r121
+     - ce6f9a5
+     - r120 with the tree builder's wire bound at 1,200 um, 4 edges allowed
+     - 0 router violations; setup +0.153, hold +0.085 ns; insertion 2.674 ns, spread 0.558 ns; 4
+       edges and one spare flip-flop at 207 um pending
+     - `r110 to r121 <r110_release31.rst>`_

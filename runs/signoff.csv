@@ -1,18 +1,18 @@
 name,figure,value
 csl,bench_throughput_pct,100
-csl,cell_area_um2,2.0227e+06
-csl,core_area_um2,5.35792e+06
-csl,die_area_um2,5.50264e+06
-csl,excepted_endpoints,5642
+csl,cell_area_um2,1.99968e+06
+csl,core_area_um2,5.35702e+06
+csl,die_area_um2,5.50566e+06
+csl,excepted_endpoints,5730
 csl,exceptions,11
-csl,hold_slack_ns,0.071876
+csl,hold_slack_ns,0.084534
 csl,max_delays_ns,44.722
 csl,period_ns,7.861
-csl,power_mw,137.513
-csl,setup_slack_ns,0.145822
-csl,synth_cells,100730
-csl,timed_endpoints,67159
-csl,wire_length_um,6.98134e+06
+csl,power_mw,135.518
+csl,setup_slack_ns,0.15511
+csl,synth_cells,101012
+csl,timed_endpoints,67503
+csl,wire_length_um,6.90536e+06
 csl_metal_eco,bench_throughput_pct,100
 csl_metal_eco,cell_area_um2,2.0227e+06
 csl_metal_eco,core_area_um2,5.35792e+06
