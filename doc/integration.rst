@@ -2,8 +2,9 @@
 Moonbow-CSL integration notes
 =================================
 
-``csl`` is the whole curler segment linker, hardened as one rectangular block of 2,865.60 x
-1,920.24 um on IHP SG13G2 (release 3.0; releases 1.0 to 2.0 were 3,019.68 x 2,026.08 um). It takes segments from the segment receiver on its west edge, sends
+``csl`` is the whole curler segment linker, hardened as one rectangular block of 2,873.76 x
+1,915.84 um on IHP SG13G2 in release 3.1 (layout r121, sign-off run s23), against 2,865.60 x
+1,920.24 um in release 3.0. It takes segments from the segment receiver on its west edge, sends
 tracks to the serializer on its east edge and has its AHB-Lite port, both clocks and both resets
 on its south edge. What the ports do is in the interface document (Moonbow-CSL interface, "Ports"
 and "Reset"), and the floorplan and clocking are in the block specification (Moonbow-CSL curler
@@ -23,9 +24,9 @@ orientation (north up).
    * - item
      - value
    * - die (``SIZE`` of the abstract)
-     - 2,865.60 x 1,920.24 um, 5.503 mm2 (release 2.0: 3,019.68 x 2,026.08 um, 6.118 mm2)
+     - 2,873.76 x 1,915.84 um, 5.506 mm2 (release 3.0: 2,865.60 x 1,920.24 um, 5.503 mm2)
    * - core
-     - 15.36 to 2,850.24 um in x, 15.12 to 1,905.12 um in y (2,834.88 x 1,890.00 um)
+     - 15.36 to 2,849.76 um in x, 15.12 to 1,905.12 um in y (2,834.40 x 1,890.00 um)
    * - signal layers used
      - Metal1 to Metal5
    * - supply straps
@@ -49,35 +50,35 @@ buffer next to its pin, so each input presents one cell's pin and each output on
    * - west
      - ``seg_data[39:0]``, ``seg_valid``
      - Metal3
-     - y = 806.40 to 1,884.96 (release 2.0: 62.58 to 1,963.50)
+     - y = 813.96 to 1,884.96 (release 3.0: 806.40 to 1,884.96)
    * - east
      - ``trk_data[63:0]``, ``trk_ready``, ``trk_valid``
      - Metal3
-     - y = 42.42 to 1,877.82 (release 2.0: 44.94 to 1,981.14)
+     - y = 42.42 to 1,873.20 (release 3.0: 42.42 to 1,877.82)
    * - south, under the west zone
      - ``fabric_clk``, ``fabric_rst_n`` and the AHB-Lite port
      - Metal2
-     - x = 18.72 to 326.40, as in release 2.0
+     - x = 18.72 to 326.40, as in release 3.0
    * - south, center gap
      - ``core_rst_n``, ``core_clk``
      - Metal4
-     - x = 1,227.36 and 1,240.80 (release 2.0: 1,127.52 and 1,140.96)
+     - x = 1,224.00 and 1,237.44 (release 3.0: 1,227.36 and 1,240.80)
    * - north
      - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - Metal2
-     - x = 95.52 to 2,770.08 (release 2.0: 100.80 to 2,918.88)
+     - x = 96.00 to 2,777.76 (release 3.0: 95.52 to 2,770.08)
 
-Release 3.0 keeps every pin on its release 2.0 edge, on the same layer and in the same order
-along the edge, and moves it along the edge with the smaller outline: the segment pins gather
-over the segment path's region in the upper part of the west edge, the track and scan pins scale
-with the edge, and the clock and reset pins keep their offsets from the column gap's west side
-(1,217.92 um, against 1,118.08 um in release 2.0). ``make lef-pins`` holds the abstract to release
-2.0's pin names, directions, layers, edges and order. The core clock and reset enter at the gap
-between the two macro columns, where the clock trunk starts, and sit on Metal4, one of the
-trunk's two layers. Every pin with its exact
-rectangle, and every supply shape, is listed edge by edge in the pin table (Moonbow-CSL pins). That
-table is generated from the committed abstract and must be regenerated whenever the abstract
-changes::
+Release 3.1 keeps every pin on the edge and layer of releases 2.0 and 3.0, in the same order along
+the edge. The AHB-Lite pins, ``fabric_clk``, ``fabric_rst_n`` and ``seg_valid`` keep release 3.0's
+places. The other segment pins gather over the segment path's region in the upper part of the west
+edge, the track and scan pins scale with the new edges, and the core clock and reset pins keep their
+offsets from the column gap's west side (1,214.56 um, against 1,217.92 um in release 3.0).
+``make lef-pins`` holds the abstract to release 2.0's pin names, directions, layers, edges and
+order, with no difference on run r121. The core clock and reset enter at the gap between the two
+macro columns, where the clock trunk starts, and sit on Metal4, one of the trunk's two layers.
+Every pin with its exact rectangle, and every supply shape, is listed edge by edge in the pin
+table (Moonbow-CSL pins). That table is generated from the committed abstract and must be
+regenerated whenever the abstract changes::
 
    tclsh scripts/pin_table.tcl views/csl.lef doc/pins.rst
 
@@ -91,12 +92,13 @@ Views
 ``SHA256SUMS`` file. ``make signoff`` rebuilds them before the sign-off run, which holds the LEF,
 the timing models and the SDC files to the copies committed in ``views/``.
 
-Release 3.0's views replace release 2.0's (kept in ``views/release_2.0/``, and release 1.3's in
-``views/release_1.3/``). The chip takes a new abstract: the die, every pin's place, the supply pins
-and the antenna figures change. The timing models change in every arc, since the layout and the
-clock tree are new: the clock tree path arcs carry the insertion of the table under "Clocks", and
-the port arcs the new paths behind the port buffers. The chip's timing must read release 3.0's
-models and SPEF.
+Release 3.1's views replace release 3.0's (kept in ``views/release_3.0/``, with release 2.0's in
+``views/release_2.0/`` and release 1.3's in ``views/release_1.3/``). The chip takes a new abstract,
+in which the die, the reserved tracks, the places of 142 of the 238 signal pins and the antenna
+figures change. The supply pins are release 3.0's. The timing models change in every arc, since
+the layout and the clock tree are new. The clock tree path arcs carry the insertion of the table
+under "Clocks", and the port arcs the new paths behind the port buffers. The chip's timing must
+read release 3.1's models and SPEF.
 
 Library revision: the timing models, the layout behind them and the sign-off (from release 1.1
 on) all read the IHP SG13G2 kit's own standard-cell Liberty, ``libs.ref/sg13g2_stdcell/lib``,
@@ -153,13 +155,14 @@ Clocks
      - 25 MHz from the tester
 
 Inside the block, the ``core_clk`` tree runs on Metal4 and Metal5 above the leaf level and reaches
-14,851 register and SRAM clock pins, the 252 spare flip-flops among them (release 3.0). The port budgets of the block are taken against the mean
-clock arrival at its own registers, so the chip's tree must balance the neighbours' registers
-(segment receiver, serializer and AHB bridge) against the insertion delay below. The timing models
-carry the same insertion as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
-``core_clk`` and ``fabric_clk`` pins, as a function of the input transition.
+14,919 register and SRAM clock pins, the 256 spare flip-flops among them (run r121). The port
+budgets of the block are taken against the mean clock arrival at its own registers, so the chip's
+tree must balance the neighbours' registers (segment receiver, serializer and AHB bridge) against
+the insertion delay below. The timing models carry the same insertion as the ``min_clock_tree_path``
+and ``max_clock_tree_path`` arcs of the ``core_clk`` and ``fabric_clk`` pins, as a function of the
+input transition.
 
-.. list-table:: Insertion delay inside the block, from the clock pin (ns), release 3.0 (run r78)
+.. list-table:: Insertion delay inside the block, from the clock pin (ns), release 3.1 (run r121)
    :header-rows: 1
 
    * - clock and corner
@@ -168,43 +171,43 @@ carry the same insertion as the ``min_clock_tree_path`` and ``max_clock_tree_pat
      - skew over late arrivals
      - earliest early to latest late
      - mean late arrival
-     - release 2.0, mean late arrival
+     - release 3.0, mean late arrival
    * - ``core_clk``, slow, max RC
-     - 2.866
-     - 2.294
-     - 0.285
-     - 0.572
+     - 2.674
+     - 2.116
+     - 0.302
+     - 0.558
+     - 2.496
      - 2.721
-     - 2.412
    * - ``core_clk``, fast, min RC
-     - 1.266
-     - 0.916
-     - 0.231
-     - 0.350
+     - 1.196
+     - 0.858
+     - 0.224
+     - 0.338
+     - 1.042
      - 1.126
-     - 1.022
    * - ``fabric_clk``, slow, max RC
-     - 0.773
-     - 0.658
-     - 0.014
-     - 0.114
+     - 0.750
+     - 0.633
+     - 0.022
+     - 0.117
+     - 0.740
      - 0.765
-     - 0.776
    * - ``fabric_clk``, fast, min RC
-     - 0.328
-     - 0.271
-     - 0.013
-     - 0.057
+     - 0.315
+     - 0.262
+     - 0.010
+     - 0.052
+     - 0.310
      - 0.322
-     - 0.324
 
-Release 3.0's ``core_clk`` arrives 0.31 ns later at the slow corner than release 2.0's (mean late
-arrival 2.721 against 2.412 ns): the tree is built to a tighter skew bound (0.15 ns against 0.25)
-with sink clusters of at most 150 um, which adds buffer levels. The chip's tree must be balanced
-again against these figures.
+Release 3.1's ``core_clk`` arrives 0.225 ns earlier at the slow corner than release 3.0's (mean
+late arrival 2.496 against 2.721 ns). The tree builder's wire bound went from 800 to 1,200 um, so
+the trunk takes fewer and stronger stages. The chip's tree must be balanced again against these
+figures.
 
-The rows are those of ``make clock-arrivals`` on the final layout (run r78), each corner with its
-own SPEF, over all 14,851 register and SRAM clock pins of ``core_clk`` and the 219 register clock
+The rows are those of ``make clock-arrivals`` on the final layout (run r121), each corner with its
+own SPEF, over all 14,919 register and SRAM clock pins of ``core_clk`` and the 219 register clock
 pins of ``fabric_clk`` ("earliest" is the earliest early arrival, with the 5% early derate); its
 ``core_clk`` figures equal those of ``make clock-report``, which judges ``core_clk`` alone. The port budgets refer to a register whose arrival is nearest the mean (the
 constraints' ``at_mean_arrival``), which is why the chip's tree must balance the neighbours'
@@ -243,11 +246,13 @@ tester must hold it steady around the shift edges.
 
 Inside the block the released core reset reaches its registers, and from release 2.0 the enables
 of the clock gates that open in reset, through a buffer tree with buffers added against crosstalk
-(plan, "Core reset distribution"). On release 3.0's layout (run r78) it reaches 2,553 pins, up to
-21 cells deep on its latest path, and arrives at most 8.553 ns after the ``core_clk`` edge at the
-slow corner with max RC (3.545 ns at fast), with +1.332 ns of recovery at slow and +0.805 ns of
-removal at fast in the flow's final timing (release 2.0: 7.439 ns, +2.062 and +0.665 ns). The
-sign-off reads +1.332 ns of recovery (run s21). In test mode the same tree carries ``core_rst_n`` from its pin.
+(plan, "Core reset distribution"). On release 3.1's layout (run r121) it reaches 2,595 pins, 16
+cells deep on its latest path and 18 at most, and arrives at most 7.519 ns after the ``core_clk``
+edge at the slow corner with max RC (3.087 ns at fast), with +2.276 ns of recovery at slow and
++0.767 ns of removal at fast in the flow's final timing (release 3.0: 8.553 ns, +1.332 and +0.805
+ns). The sign-off reads +2.276 ns of recovery on the core reset tree and +0.127 ns of removal on
+``fabric_rst_n`` at fast, the least of its removal checks (run s23). In test mode the same tree
+carries ``core_rst_n`` from its pin.
 
 Test
 ====
@@ -256,29 +261,30 @@ Every flip-flop of the logic is a scan flop, and the chains are stitched by loca
 placement. The spare flip-flops (see "Spare cells and metal-only changes") are on no chain. Chain
 ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
 
-.. list-table:: Scan chains of release 3.0 (run r78, placed as r45), the same lengths as release 2.0's
+.. list-table:: Scan chains of release 3.1 (run r121, placed as r120)
    :header-rows: 1
 
    * - chains
      - clock
      - flops per chain
-   * - 0, 1, 3, 4, 6, 7, 9, 10, 12, 13
+   * - 0, 2, 5, 7, 10, 12
      - ``core_clk``
-     - 972
-   * - 2, 5, 8, 11, 14
+     - 976
+   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
      - ``core_clk``
-     - 973
+     - 977
    * - 15
      - ``fabric_clk``
      - 219
 
-That is 14,804 flops, release 1.3's four table-full flag registers among them, so one load takes
-973 shift cycles (38.9 us at 25 MHz). The chains are stitched anew on each release's placement,
-so the lengths stay but the order of the flops in every chain is release 3.0's own, and no earlier
-release's patterns fit it. The shift order of every chain is written
-by the placement stage to ``scan_chains.txt`` in its build folder, and the scan shift simulation
-checks the routed netlist against it. Release 1.3 (its four flag flip-flops threaded into chains 5
-to 7 as spares, 974 flops in the longest chain) is described in its own commit's notes.
+That is 14,868 flops, release 1.3's four table-full flag registers among them, so one load takes 977
+shift cycles (39.1 us at 25 MHz). Release 3.1's netlist has 64 more flip-flops on ``core_clk`` than
+release 3.0's, whose chains held 972 or 973 flops on ``core_clk`` and 14,804 in all. The chains are
+stitched anew on each release's placement, so the order of the flops in every chain is release 3.1's
+own, and no earlier release's patterns fit it. The shift order of every chain is written by the
+placement stage to ``scan_chains.txt`` in its build folder, and the scan shift simulation checks the
+routed netlist against it. Release 1.3 (its four flag flip-flops threaded into chains 5 to 7 as
+spares, 974 flops in the longest chain) is described in its own commit's notes.
 
 In the shift mode ``scan_en`` and ``test_mode`` are both held high and both clocks run at 25 MHz.
 ``scan_en`` or ``test_mode`` forces every clock gate open, and ``test_mode`` also hands
@@ -290,17 +296,14 @@ cycle (``scan_en`` low, ``test_mode`` high) has no constraint mode of its own.
 Power
 =====
 
-Release 3.0 draws 137.28 mW on the bench's workload at the typical corner, 65.86 mW of it in the
-SRAMs (sign-off run s19), against release 2.0's 135.83 mW and release 1.3's 158.74 mW (run p03).
+Release 3.1 draws 135.52 mW on the bench's workload at the typical corner, 65.86 mW of it in the
+SRAMs (sign-off run s23), against release 3.0's 137.51 mW (run s21).
 
-The supply pins are vertical TopMetal1 straps, 6.56 um wide and 14.90 to 1,905.34 um high in
-release 3.0 (14.90 to 2,011.18 um in release 2.0). VDD and VSS alternate every 49.2 um (98.4 um
-between straps of one net), starting with VSS at x = 36.68 um. Release 3.0 has 29 VDD and 29 VSS
-straps on the narrower die; release 2.0 has 30 full VDD straps and 31 VSS straps, on the same
-places as release 1.3's. Release
-1.3 also had an extra VDD strap at x = 1,129.96 um in its 40 um center gap, in four pieces where
-the SRAM rows are (34 VDD shapes in its abstract); the 80 um gap of release 2.0 has none, so a chip
-via placed on one of those pieces must go. The chip joins the straps from its own TopMetal2 grid.
+The supply pins are vertical TopMetal1 straps, 6.56 um wide and 14.90 to 1,905.34 um high. VDD and
+VSS alternate every 49.2 um (98.4 um between straps of one net), starting with VSS at x = 36.68 um.
+There are 29 VDD and 29 VSS straps, at the same places and of the same length as in release 3.0,
+since the core keeps its south-west corner and its height. The chip joins the straps from its own
+TopMetal2 grid.
 
 The IR-drop run assumes the following chip grid, which the chip's power plan must match or
 improve on:
@@ -311,11 +314,10 @@ improve on:
 - each strap joins every TopMetal1 pin of its own net that it crosses, through a TopVia2 array that
   is taken as ideal, and the straps themselves are taken as ideal supplies.
 
-That gives 290 VDD and 261 VSS feed points on release 3.0's straps (300 and 310 on release
-2.0's). With them the static drop is
-0.163% (1.96 mV) on VDD and 0.182% (2.18 mV) on VSS in run s19 (release 2.0: 0.152% and 0.187%),
-on the workload's power, against the specification's limit of 3%. The chip's own drop down to the feed points adds to this, so the 3% is shared between the
-chip grid and the block.
+That gives 290 VDD and 261 VSS feed points on the straps, as in release 3.0. With them the static
+drop is 0.184% (2.21 mV) on VDD and 0.192% (2.31 mV) on VSS in run s23 (release 3.0: 0.162% and
+0.241%, run s21), on the workload's power, against the specification's limit of 3%. The chip's own
+drop down to the feed points adds to this, so the 3% is shared between the chip grid and the block.
 
 If the chip's TopMetal2 grid is sparser or offset, the feed points are written again for the real
 grid and the sign-off's IR check is repeated. The three numbers are the strap pitch and the VDD
@@ -331,8 +333,8 @@ holds each metal segment and via array of both supplies to the kit's DC current-
 (SG13G2 Process Specification, Rev. 1.2, section 2.15, "Maximum Current Densities"), and fails on
 any excess. Those limits are given for 105 C and carry no figure for 125 C, so they are applied
 unchanged at the block's 125 C corner, where the true limits are lower. On the final layout the
-most loaded piece carries 0.240 of its limit on release 3.0's layout (run s19; 0.201 in release
-2.0's, 0.141 in release 1.2's). A sparser chip grid concentrates the
+most loaded piece, a VDD Metal1 pin, carries 0.194 of its limit on release 3.1's layout (run s23,
+against 0.244 on release 3.0's in run s21). A sparser chip grid concentrates the
 current in fewer straps, so the check is repeated after the IR check above::
 
    make current-density SIGNOFF_OUT=build/signoff/NAME
@@ -340,12 +342,12 @@ current in fewer straps, so the check is repeated after the IR check above::
 Reserved Metal5 tracks
 ======================
 
-One Metal5 track in four is kept free for the chip's own east-west wiring over the block. These
-are 1,207 horizontal tracks at y = k x 1.68 um, from 0 to 2,026.08 um. No block shape comes within
-0.31 um of a reserved track's center (half the layer's least width plus its spacing), so a chip
-wire on such a track must be of the least width and centered on it. The abstract's Metal5
-obstruction is cut open by the same 0.31 um on each side of every reserved track, and the
-abstract's first lines list them.
+One Metal5 track in four is kept free for the chip's own east-west wiring over the block. These are
+1,141 horizontal tracks at y = k x 1.68 um, from 0 to 1,915.20 um (run r121). No block shape comes
+within 0.31 um of a reserved track's center (half the layer's least width plus its spacing), so a
+chip wire on such a track must be of the least width and centered on it. The abstract's Metal5
+obstruction is cut open by the same 0.31 um on each side of every reserved track, and the abstract's
+first lines list them.
 
 Hand-off report
 ===============
@@ -361,7 +363,7 @@ ways into pins), that every cell that needs padding has a free site on each side
 shape lies on a reserved Metal5 track, and that the block has no TopMetal2 or TopVia2 shape. It
 prints one PASS or FAIL line per rule. ``make clock-report`` gives the ``core_clk`` insertion delay
 and skew against 3.0 ns and 0.6 ns, and the slew on every clock tree pin against 0.5 ns, at the
-slow, typical and fast corners in both modes. Both passed on release 3.0's layout (run r78), and
+slow, typical and fast corners in both modes. Both passed on release 3.1's layout (run r121), and
 ``make handoff-cases`` shows that each rule fails on a copy of the block with that fault planted.
 
 Spare cells and metal-only changes
@@ -370,13 +372,13 @@ Spare cells and metal-only changes
 Where the clusters are
 ----------------------
 
-The block's base layers hold 126 clusters of spare cells in release 3.0 (128 in release 2.0, 127 up
-to release 1.3;
-``doc/routed.png`` marks them), made by
-the placement stage from two committed tables: ``flow/spare_kinds.tsv`` (the kinds of a cluster)
-and ``flow/spare_clusters.tsv`` (the place of each cluster, in um from the die's lower left
-corner). The plan and its reasons are in the block specification (Moonbow-CSL curler segment
-linker, "Spare cells"). Every cluster holds, in three neighbouring rows:
+The block's base layers hold 128 clusters of spare cells in release 3.1, planned on a placement of
+its own floorplan (run r119; 126 in release 3.0, 128 in release 2.0, 127 up to release 1.3;
+``doc/routed.png`` marks them), made by the placement stage from two committed tables:
+``flow/spare_kinds.tsv`` (the kinds of a cluster) and ``flow/spare_clusters.tsv`` (the place of each
+cluster, in um from the die's lower left corner). The plan and its reasons are in the block
+specification (Moonbow-CSL curler segment linker, "Spare cells"). Every cluster holds, in three
+neighbouring rows:
 
 - two ``sg13g2_inv_2``, two ``sg13g2_nand2_1``, one each of ``sg13g2_nor2_1``,
   ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
@@ -390,17 +392,20 @@ A spare is named ``spare_<cluster>_<kind>_<n>`` (``spare_c042_nand2_1``), and it
 them with ``_out``. The outputs of the spares are open. The clusters keep out of the channels C2
 and C3 between the SRAM rows; every standard cell outside them has a spare of each kind within
 300 um, and every cell in them within 750 um, at the channels' ends or through the column gap
-(``make spare-reach``; 245 and 690 um at most on release 3.0's layout). The bounds are derived
-from the floorplan in the block specification ("Floorplan", "Release 3.0").
+(``make spare-reach``; 244 and 704 um at most on release 3.1's layout, run r121). The bounds are
+derived from the floorplan in the block specification ("Floorplan", "Release 3.0").
 
-The spare flip-flops are clock sinks of the core clock tree, so using one needs no clock wire.
-From release 2.0 most registers are behind clock gates, so the table gives each cluster a clock
-kind. The flip-flops of 17 clusters in release 3.0 (``ungated``), one or two per unit and each within 200 um of
-ungated registers, hang on the free-running core clock; every register of the block lies within
-1,100 um of one of them. The flip-flops of every other cluster hang on the clock net of the
-nearest register of the unit it serves, which is most often a gated branch, so a fix that needs a
-register on the free-running clock takes one from an ``ungated`` cluster. Their reset pins are tied high (no reset), their
-data and scan pins tied low, and they are on no scan chain. They count in the clock figures above.
+The spare flip-flops are clock sinks of the core clock tree, so using one needs no clock wire. From
+release 2.0 most registers are behind clock gates, so the table gives each cluster a clock kind. The
+flip-flops of 17 clusters (``ungated``), one or two per unit, hang on the free-running core clock.
+Each is planned within 150 um of ungated registers. On release 3.1's layout (run r121) every one
+lies within 200 um of an ungated register except spare_c066_dff_0, at 207 um, which is listed in
+``signoff/pending``. Every register of the block lies within 1,100 um of one of them (976 um at
+most). The flip-flops of every other cluster hang on the clock net of the nearest register of the
+unit it serves, which is most often a gated branch, so a fix that needs a register on the
+free-running clock takes one from an ``ungated`` cluster. Their reset pins are tied high (no reset),
+their data and scan pins tied low, and they are on no scan chain. They count in the clock figures
+above.
 
 Test: the spares' faults are untestable, since every input is tied, and the test program must
 count them so. A spare flip-flop that a change uses is not scanned unless the change also threads
@@ -443,18 +448,18 @@ TopVia1, TopMetal1 and everything above stay as released.
 What the trial showed
 ---------------------
 
-Release 3.0's trial is on its own layout (run r78, ``flow/metal_eco_trial.changes``, runs t09 and
-t10): a NOR2 of the segment path cloned onto the spare NOR2 of cluster c087, 19 um away, which
-takes the same two inputs (seven and six loads before) and drives three of its seven loads; and
-the spare buffer of cluster c000, 110 um away, in front of the D input of the AHB register on the
-fabric clock's least-hold path. The stage took 1.5 minutes at eight threads, changed 11
-connections and routed 8 nets again with 0 router and 0 antenna violations; only Metal1 to Metal5
-and Via1 to Via4 differ from the released GDS, and the three cases were caught. Hold at the
-buffered input went from +0.125 to +0.236 ns at the fast corner. ``signoff run
-signoff/csl_metal_eco.toml --record`` said SIGNOFF PASS, 30 checks (run t10): the frozen check
-found 0 cells added, removed, resized or moved and 8 nets rerouted, the base layers, placement,
-pins, outline and clock tree unchanged.
-The same list on the first 3.0 layout, r45, passed the same way (runs t07 and t08).
+The trial list is release 3.0's and has not yet been run on release 3.1's layout. Release 3.0's
+trial is on its own layout (run r78, ``flow/metal_eco_trial.changes``, runs t09 and t10): a NOR2 of
+the segment path cloned onto the spare NOR2 of cluster c087, 19 um away, which takes the same two
+inputs (seven and six loads before) and drives three of its seven loads; and the spare buffer of
+cluster c000, 110 um away, in front of the D input of the AHB register on the fabric clock's
+least-hold path. The stage took 1.5 minutes at eight threads, changed 11 connections and routed 8
+nets again with 0 router and 0 antenna violations; only Metal1 to Metal5 and Via1 to Via4 differ
+from the released GDS, and the three cases were caught. Hold at the buffered input went from +0.125
+to +0.236 ns at the fast corner. ``signoff run signoff/csl_metal_eco.toml --record`` said SIGNOFF
+PASS, 30 checks (run t10): the frozen check found 0 cells added, removed, resized or moved and 8
+nets rerouted, the base layers, placement, pins, outline and clock tree unchanged. The same list on
+the first 3.0 layout, r45, passed the same way (runs t07 and t08).
 
 Release 2.0's trial was on its layout r34 (runs t05 and t06): a NOR2 of the fit's sine table decode cloned onto the spare NOR2 of a cluster
 28 um away, which takes the same two inputs and drives three of its six loads; and the spare
@@ -500,10 +505,10 @@ Left to the chip
 
 - Metal fill and the density rules. The block carries no fill shapes on any layer and its
   density was not checked, so the chip's fill and density run must cover the block's area.
-- Nothing of the kit's extra DRC rules: the block's sign-off runs the main rules (0 markers in
-  run s21), and the kit's full deck, extra rules included (862 rules), was run on release 3.0's
-  layout with 0 markers (run d06; d05 on the first 3.0 layout, and d04, d03, d02 and d01 on the
-  layouts of releases 2.0, 1.2, 1.1 and 1.0). Density
+- The kit's extra DRC rules on release 3.1's layout. The block's sign-off runs the main rules
+  (590 rules, 0 markers in run s23). The kit's full deck, extra rules included (862 rules), was run
+  on release 3.0's layout with 0 markers (run d06; d05 on the first 3.0 layout, and d04, d03, d02
+  and d01 on the layouts of releases 2.0, 1.2, 1.1 and 1.0), and not on release 3.1's. Density
   was not checked in any of them.
 - The chip's TopMetal2 straps over the block, which must keep the kit's TopMetal2 spacing for wide
   lines (5 um between lines over 5 um wide that run side by side for over 50 um).
