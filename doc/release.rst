@@ -7,9 +7,9 @@ Release 3.1
 
 Release 3.1 of ``csl`` mends four defects of release 3.0's RTL and its outline, and is laid out
 anew for them. The function is otherwise release 3.0's, and so are the ID (0x43534C32), the locked
-limits, library revision 0.1.4, the margins and the pins' edges and order. The die, the pins'
-places along the east and north edges, the timing models and the scan chains' order change, and
-the chip takes a new abstract. Its layout is run r121.
+limits, library revision 0.1.4, the repair margins and the pins' edges and order. The die, the places of
+142 of the 238 pins along their edges (the segment, track, scan, core clock and reset pins), the
+timing models and the scan chains' order change, and the chip takes a new abstract. Its layout is run r121.
 
 What changed and why
 --------------------
@@ -105,7 +105,7 @@ Figures
      - 0 (target met)
      - 4 gcell edges, one track each (target 0, pending)
    * - spare clusters, ungated
-     - 126, 19 (planned on r40)
+     - 126, 17 (planned on r40)
      - 128, 17 (planned on r119); one ungated flip-flop 207 um from an ungated register (bound
        200 um, pending)
    * - coverage lines / branches, mutants all / control

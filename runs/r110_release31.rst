@@ -139,7 +139,7 @@ The release layout
      - 21 cells, 4.238 ns after the select
      - 16 cells, 3.373 ns after the select
    * - spare clusters, ungated
-     - 126, 19
+     - 126, 17
      - 128, 17
 
 Two misses stand in ``signoff/pending``: the four edges over where detailed routing starts, and
