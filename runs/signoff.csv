@@ -14,19 +14,19 @@ csl,synth_cells,100730
 csl,timed_endpoints,67159
 csl,wire_length_um,6.98134e+06
 csl_metal_eco,bench_throughput_pct,100
-csl_metal_eco,cell_area_um2,2.0227e+06
-csl_metal_eco,core_area_um2,5.35792e+06
-csl_metal_eco,die_area_um2,5.50264e+06
-csl_metal_eco,excepted_endpoints,5642
+csl_metal_eco,cell_area_um2,1.99968e+06
+csl_metal_eco,core_area_um2,5.35702e+06
+csl_metal_eco,die_area_um2,5.50566e+06
+csl_metal_eco,excepted_endpoints,5730
 csl_metal_eco,exceptions,11
-csl_metal_eco,hold_slack_ns,0.071876
+csl_metal_eco,hold_slack_ns,0.084534
 csl_metal_eco,max_delays_ns,44.722
 csl_metal_eco,period_ns,7.861
-csl_metal_eco,power_mw,137.513
-csl_metal_eco,setup_slack_ns,0.145822
-csl_metal_eco,synth_cells,100730
-csl_metal_eco,timed_endpoints,67159
-csl_metal_eco,wire_length_um,6.98159e+06
+csl_metal_eco,power_mw,135.518
+csl_metal_eco,setup_slack_ns,0.15511
+csl_metal_eco,synth_cells,101012
+csl_metal_eco,timed_endpoints,67503
+csl_metal_eco,wire_length_um,6.90562e+06
 csl_table_full,bench_throughput_pct,100
 csl_table_full,cell_area_um2,1.9542e+06
 csl_table_full,core_area_um2,5.96549e+06
