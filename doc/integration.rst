@@ -448,8 +448,19 @@ TopVia1, TopMetal1 and everything above stay as released.
 What the trial showed
 ---------------------
 
-The trial list is release 3.0's and has not yet been run on release 3.1's layout. Release 3.0's
-trial is on its own layout (run r78, ``flow/metal_eco_trial.changes``, runs t09 and t10): a NOR2 of
+Release 3.1's trial is on its own layout (run r121, ``flow/metal_eco_trial.changes``, runs t11
+and t12): the NOR2 ``_142882_`` of refit engine 1 cloned onto the spare NOR2 of cluster c048, 43 um
+away, which takes the same two inputs (three and four loads before) and drives five of its seven
+loads; and the spare buffer of cluster c001, 93 um away, in front of the D input of the AHB register
+on the fabric clock's least-hold path. The stage took 2 minutes at eight threads, ran 13 commands
+and routed 8 nets again with 0 router and 0 antenna violations; only Metal1 to Metal5 and Via1 to
+Via4 differ from the released GDS, and the three cases were caught. Hold at the buffered input
+went from +0.105 to +0.178 ns at the fast corner. ``signoff run signoff/csl_metal_eco.toml
+--record`` said SIGNOFF PASS, 30 checks (run t12): the frozen check found 0 cells added, removed,
+resized or moved and 9 nets rerouted, the base layers, placement, pins, outline and clock tree
+unchanged.
+
+Release 3.0's trial was on its layout (run r78, runs t09 and t10, the list in commit 465348e): a NOR2 of
 the segment path cloned onto the spare NOR2 of cluster c087, 19 um away, which takes the same two
 inputs (seven and six loads before) and drives three of its seven loads; and the spare buffer of
 cluster c000, 110 um away, in front of the D input of the AHB register on the fabric clock's

@@ -9,7 +9,8 @@ Release 3.1 of ``csl`` mends four defects of release 3.0's RTL and its outline, 
 anew for them. The function is otherwise release 3.0's, and so are the ID (0x43534C32), the locked
 limits, library revision 0.1.4, the repair margins and the pins' edges and order. The die, the places of
 142 of the 238 pins along their edges (the segment, track, scan, core clock and reset pins), the
-timing models and the scan chains' order change, and the chip takes a new abstract. Its layout is run r121.
+timing models and the scan chains' order change, and the chip takes a new abstract. It is commit
+4ff9c2b on main (layout r121); later commits add the metal-only trial, records and documents.
 
 What changed and why
 --------------------
@@ -117,6 +118,9 @@ Figures
    * - DRC with the kit's full deck (run of its own)
      - 862 rules, 0 markers (run d06)
      - not run
+   * - metal-only trial change, frozen check
+     - SIGNOFF PASS, 30 checks; frozen 12 of 12, 0 cells changed, 8 nets rerouted (run t10)
+     - SIGNOFF PASS, 30 checks; frozen 12 of 12, 0 cells changed, 9 nets rerouted (run t12)
 
 
 What stays open in 3.1
@@ -127,8 +131,6 @@ What stays open in 3.1
   left 2 to 14 (runs r111 to r121).
 - One ungated spare flip-flop, spare_c066_dff_0, lies 207 um from the nearest ungated register,
   against the spare check's 200 um (``signoff/pending``).
-- The metal-only change stage's trial change list names cells of release 3.0's layout, so its
-  trial was not repeated on release 3.1's; the stage's refusal case passes on the new layout.
 - The kit's full DRC deck was not run on release 3.1's layout; the sign-off's main rules were.
 - Everything listed open for 3.0 that belongs to the method stays open.
 
@@ -137,7 +139,11 @@ How to rebuild 3.1
 
 ``make signoff`` on a clean checkout of the release commit, with ``build/`` empty, rebuilds the
 layout and views, runs the sign-off with the release bars and every own check, the bench's
-two-engine case among them. Release 3.0 rebuilds from its commit 72e11f3 beside a lock folder
+two-engine case among them. On a clean checkout of 4ff9c2b (run s24) it took 64 minutes of wall
+time on 15 cores, beside a CI run and another sign-off: the route and ECO stages' DEF files came
+out byte for byte as run r121's, the sign-off said SIGNOFF PASS with the release bars (31 checks:
+lock passed, both die-area goals and the power goal met, every recorded figure matched, 16 of 16),
+and every own script and broken case passed. Release 3.0 rebuilds from its commit 72e11f3 beside a lock folder
 that holds only its own limits, bench and model (run k02), and its views are kept in
 ``views/release_3.0/``.
 

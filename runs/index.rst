@@ -919,3 +919,40 @@ Release 3.1, release 3.0's RTL defects mended and the die at 1.5:1 (record of ru
      - 0 router violations; setup +0.153, hold +0.085 ns; insertion 2.674 ns, spread 0.558 ns; 4
        edges and one spare flip-flop at 207 um pending
      - `r110 to r121 <r110_release31.rst>`_
+   * - **s23**
+     - ce6f9a5 (layout r121)
+     - whole sign-off with ``--record``
+     - **SIGNOFF PASS**, 30 checks; die 5,505,664 um2 (goal 5,506,302), power 135.52 mW (goal
+       142.8), setup +0.1551, hold +0.0845 ns, cell area 1.9997 mm2, mutants 26 of 30 and 19 of 20
+     - `r110 to r121 <r110_release31.rst>`_
+   * - c28
+     - 76e2d02 (clean clone, empty HOME)
+     - ``bash .ci/run``
+     - 27 of 29 steps passed: congestion-margin and its case stopped on the saved database's stale
+       grid (mended in b8108ab)
+     - `r110 to r121 <r110_release31.rst>`_
+   * - c29
+     - 4ff9c2b (clean clone, empty HOME)
+     - ``bash .ci/run``
+     - 29 of 29 steps passed, 26 minutes (beside run s24); route and ECO DEF files byte for byte
+       as r121's
+     -
+   * - t11
+     - 734235e
+     - trial metal-only change on r121 (``make metal-eco``)
+     - 13 commands, 8 nets rerouted, 0 cells changed, 0 router and antenna violations; only
+       Metal1 to Metal5 and Via1 to Via4 changed; the three cases caught
+     - `r110 to r121 <r110_release31.rst>`_
+   * - **t12**
+     - 734235e (layout r121)
+     - the trial's sign-off with ``signoff/csl_metal_eco.toml --record``
+     - **SIGNOFF PASS**, 30 checks; frozen 12 of 12, 0 cells added, removed, resized or moved,
+       9 nets rerouted; 68 minutes beside other runs
+     - `r110 to r121 <r110_release31.rst>`_
+   * - **s24**
+     - 4ff9c2b (clean checkout)
+     - ``make signoff``: layout and views rebuilt, sign-off with ``--release``, every own script and
+       broken case
+     - exit 0, 64 minutes (beside runs c29 and t12); **SIGNOFF PASS**, 31 checks, lock passed,
+       record 16 of 16; route and ECO DEF files byte for byte as r121's
+     - `r110 to r121 <r110_release31.rst>`_

@@ -151,3 +151,8 @@ fails on any miss that it does not name.
 The close queue's assertion (a push into a full queue) was seen to fail: on a copy of the RTL with
 two queue entries the bench's limits and backpressure runs stopped with "refit_drain: close record
 pushed into a full queue".
+
+The metal-only change stage was tried again on r121 with a new trial list, since release 3.0's
+named cells of its own layout (runs t11 and t12): a NOR2 of refit engine 1 cloned onto a spare 43
+um away and a spare buffer in front of the fabric clock's least-hold register, 13 commands, 8 nets
+routed again, 0 cells changed, and SIGNOFF PASS with the frozen check (9 nets rerouted).
