@@ -956,3 +956,8 @@ Release 3.1, release 3.0's RTL defects mended and the die at 1.5:1 (record of ru
      - exit 0, 64 minutes (beside runs c29 and t12); **SIGNOFF PASS**, 31 checks, lock passed,
        record 16 of 16; route and ECO DEF files byte for byte as r121's
      - `r110 to r121 <r110_release31.rst>`_
+   * - c30
+     - c25d0e9 (clean clone, empty HOME)
+     - ``bash .ci/run``
+     - 29 of 29 steps passed, 23 minutes; ECO DEF file byte for byte as r121's
+     -
