@@ -1222,6 +1222,44 @@ module csl_tb;
     end
     wait_drained();
     check_counters("first write of each word");
+
+    same_tag_eight_windows_later();
+    wait_drained();
+    check_counters("same tag eight windows later");
+    if (directed_checked != directed_expected)
+      fail($sformatf("%0d of %0d directed windows reached the track stream", directed_checked, directed_expected));
+  endtask
+
+  // A bin written in one window holds that window's tag again eight windows later, and only the
+  // flag clear at the later window's first token keeps it dead. Every word of every bank gets one
+  // such bin, read back behind a bad-superlayer first segment so that no checked token is a first.
+  // Window n writes words 1 to 511 of bank n and window n + 4 word 0, so that a read window stays
+  // within 512 segments.
+  task automatic same_tag_eight_windows_later();
+    logic [39:0] segments[$];
+    int x;
+    int y;
+    int lane;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int part = 0; part < 2; part++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          segments.delete();
+          if (pass == 1) segments.push_back(make_segment(0, 9, 0, 0, 0));
+          for (int word = 0; word < 512; word++) begin
+            if ((part == 0) == (word == 0)) continue;
+            lane = (word + (word >> 5)) % 4;
+            x = 8 * (word >> 5) + 2 * lane + (bank & 1);
+            y = 2 * (word & 31) + (bank >> 1);
+            segments.push_back(seg_for_bin(x, y, word % 2, (word >> 1) % 2, (word + bank) % 9, 3000 + 512 * bank + word));
+          end
+          send_window(segments);
+          expect_marker(REASON_NONE, 0);
+          if (part == 0) wait_drained();
+          else idle_core(50);
+        end
+      end
+    end
   endtask
 
   // Outside segments open a candidate each, so a segment sent five times in a row gives five
