@@ -961,3 +961,8 @@ Release 3.1, release 3.0's RTL defects mended and the die at 1.5:1 (record of ru
      - ``bash .ci/run``
      - 29 of 29 steps passed, 23 minutes; ECO DEF file byte for byte as r121's
      -
+   * - f02
+     - f54a9bc
+     - the bench's same-tag test, and ``signoff run --only bench,mutants``
+     - 27 of 30 and 19 of 20; mutant 18 caught by the tag0 run
+     - `f02 <f02_mutants.rst>`_
