@@ -516,11 +516,11 @@ Left to the chip
 
 - Metal fill and the density rules. The block carries no fill shapes on any layer and its
   density was not checked, so the chip's fill and density run must cover the block's area.
-- The kit's extra DRC rules on release 3.1's layout. The block's sign-off runs the main rules
+- The kit's extra DRC rules in the sign-off itself. The block's sign-off runs the main rules
   (590 rules, 0 markers in run s23). The kit's full deck, extra rules included (862 rules), was run
-  on release 3.0's layout with 0 markers (run d06; d05 on the first 3.0 layout, and d04, d03, d02
-  and d01 on the layouts of releases 2.0, 1.2, 1.1 and 1.0), and not on release 3.1's. Density
-  was not checked in any of them.
+  on its own on release 3.1's layout with 0 markers (run d07; d06 and d05 on release 3.0's layouts,
+  and d04, d03, d02 and d01 on those of releases 2.0, 1.2, 1.1 and 1.0). Density was not checked
+  in any of them.
 - The chip's TopMetal2 straps over the block, which must keep the kit's TopMetal2 spacing for wide
   lines (5 um between lines over 5 um wide that run side by side for over 50 um).
 - The inside of the SRAMs, which DRC and LVS of the block treat as the kit's black boxes.

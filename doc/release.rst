@@ -117,7 +117,7 @@ Figures
      - 0, clean, 0 markers, clean
    * - DRC with the kit's full deck (run of its own)
      - 862 rules, 0 markers (run d06)
-     - not run
+     - 862 rules, 0 markers (run d07)
    * - metal-only trial change, frozen check
      - SIGNOFF PASS, 30 checks; frozen 12 of 12, 0 cells changed, 8 nets rerouted (run t10)
      - SIGNOFF PASS, 30 checks; frozen 12 of 12, 0 cells changed, 9 nets rerouted (run t12)
@@ -131,7 +131,6 @@ What stays open in 3.1
   left 2 to 14 (runs r111 to r121).
 - One ungated spare flip-flop, spare_c066_dff_0, lies 207 um from the nearest ungated register,
   against the spare check's 200 um (``signoff/pending``).
-- The kit's full DRC deck was not run on release 3.1's layout; the sign-off's main rules were.
 - Everything listed open for 3.0 that belongs to the method stays open.
 
 How to rebuild 3.1

@@ -966,3 +966,14 @@ Release 3.1, release 3.0's RTL defects mended and the die at 1.5:1 (record of ru
      - the bench's same-tag test, and ``signoff run --only bench,mutants``
      - 27 of 30 and 19 of 20; mutant 18 caught by the tag0 run
      - `f02 <f02_mutants.rst>`_
+   * - c31
+     - bae5fef (clean clone, empty HOME)
+     - ``bash .ci/run``
+     - 29 of 29 steps passed, 28 minutes (beside run d07)
+     -
+   * - d07
+     - layout r121 of ce6f9a5 (release 3.1)
+     - the kit's full DRC deck on release 3.1's layout (``signoff/csl_full_drc.toml --only drc``)
+     - 862 rules, 0 markers, 75 minutes at three jobs beside CI runs; the SRAMs' insides not
+       checked, density not run
+     -
